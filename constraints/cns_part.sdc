@@ -1,0 +1,70 @@
+# Rodriguesa-CNS partition constraints
+# The mode file sets mode to func, shift or bist before it sources this file.
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists mode]} {
+    error "cns_part.sdc: source it from a mode file that sets mode"
+}
+
+# Clock
+if {$mode eq "shift"} {
+    create_clock -name clk -period 50.0 [get_ports clk]
+} else {
+    create_clock -name clk -period 7.518 [get_ports clk]
+}
+set_clock_uncertainty -setup 0.225 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Propagated clock once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Mode
+# test_mode and scan_en are static in each mode, and bist_en is held by the BIST sequencer for a whole run.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "bist"} {
+    set_case_analysis 1 [get_ports bist_en]
+}
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports bist_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# Boundary budgets
+# Both sides of the boundary are registered. The top's share of a period (4.0 ns) covers its
+# register and up to 1.5 mm of repeated wire; the partition keeps 3.3 ns for its own side.
+set outside [at_mean_arrival clk]
+set boundary_inputs [get_ports {rst_n smp_* med_* cfg_* bist_*}]
+set boundary_outputs [get_ports {out_* stat_* bist_fail*}]
+set_input_delay {*}$outside -max 4.0 $boundary_inputs
+set_input_delay {*}$outside -min 0.0 $boundary_inputs
+set_output_delay {*}$outside -max 4.0 $boundary_outputs
+set_output_delay {*}$outside -min 0.0 $boundary_outputs
+
+# Scan ports
+# Outside shift mode the chains' last flops still drive scan_out, which nothing reads then.
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+} else {
+    set_false_path -to [get_ports scan_out*]
+}

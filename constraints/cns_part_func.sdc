@@ -1,0 +1,4 @@
+# Rodriguesa-CNS partition, func mode
+
+set mode func
+source constraints/cns_part.sdc

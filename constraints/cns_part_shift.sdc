@@ -1,0 +1,4 @@
+# Rodriguesa-CNS partition, shift mode
+
+set mode shift
+source constraints/cns_part.sdc

@@ -1,0 +1,109 @@
+# Rodriguesa-CNS top constraints
+# The mode file sets mode to func, shift or bist before it sources this file.
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists mode]} {
+    error "cns_top.sdc: source it from a mode file that sets mode"
+}
+
+set adc_ports {0 1 2 3}
+
+# Clocks
+if {$mode eq "shift"} {
+    set core_period 50.0
+    set adc_period 50.0
+} else {
+    set core_period 7.518
+    set adc_period 15.625
+}
+create_clock -name clk -period $core_period [get_ports clk]
+foreach n $adc_ports {
+    create_clock -name adc${n}_clk -period $adc_period [get_ports adc${n}_clk]
+}
+create_clock -name tck -period 100.0 [get_ports tck]
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Propagated clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Mode
+# test_mode and scan_en are static in each mode; the BIST enable register is set by the mode file.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# Clock crossings
+# Gray pointers, level synchronizers and the TAP handshake only need a bounded skew of one
+# core period; hold across unrelated clocks has no meaning.
+foreach n $adc_ports {
+    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks adc${n}_clk] -to [get_clocks clk]
+    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks adc${n}_clk]
+    set_false_path -hold -from [get_clocks adc${n}_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks adc${n}_clk]
+}
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# Asynchronous resets
+# Each reset asserts at once and is released through a synchronizer, so only a bound applies.
+set reset_ports [get_ports {rst_n adc*_rst_n trst_n}]
+set_max_delay 7.0 -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# ADC ports
+foreach n $adc_ports {
+    set adc_inputs [get_ports [list adc${n}_valid adc${n}_sync adc${n}_data*]]
+    set outside [at_mean_arrival adc${n}_clk]
+    set_input_delay {*}$outside -max 7.0 $adc_inputs
+    set_input_delay {*}$outside -min 0.0 $adc_inputs
+}
+
+# Downlink and uplink
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 3.0 [get_ports {dl_valid dl_data* ul_ready}]
+set_input_delay {*}$outside -min 0.0 [get_ports {dl_valid dl_data* ul_ready}]
+set_output_delay {*}$outside -max 2.6 [get_ports {ul_valid ul_data*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {ul_valid ul_data*}]
+
+# TAP
+set outside [at_mean_arrival tck]
+set_input_delay {*}$outside -max 40.0 [get_ports {tms tdi}]
+set_input_delay {*}$outside -min 0.0 [get_ports {tms tdi}]
+set_output_delay {*}$outside -max 40.0 [get_ports tdo]
+set_output_delay {*}$outside -min 0.0 [get_ports tdo]
+
+# Scan ports
+# Chains 0 to 9 are in the core domain, 10 to 13 in the ADC domains and 14 in the TAP domain.
+# Outside shift mode the chains' last flops still drive scan_out, which nothing reads then.
+if {$mode eq "shift"} {
+    set scan_clocks [list clk clk clk clk clk clk clk clk clk clk adc0_clk adc1_clk adc2_clk adc3_clk tck]
+    for {set chain 0} {$chain < 15} {incr chain} {
+        set outside [at_mean_arrival [lindex $scan_clocks $chain]]
+        set_input_delay {*}$outside -max 10.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$outside -max 10.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+    }
+} else {
+    set_false_path -to [get_ports scan_out*]
+}

@@ -1,0 +1,4 @@
+# Rodriguesa-CNS top, func mode
+
+set mode func
+source constraints/cns_top.sdc

@@ -1,0 +1,4 @@
+# Rodriguesa-CNS top, shift mode
+
+set mode shift
+source constraints/cns_top.sdc

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R17 come from a second reading of the plan. Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Protection flags set as words arrive judge the first words of frame n+1 against m[n-1] and the rest against m[n], and the split moves with the ADC clock phases.
+     - serious
+     - All channels of a frame are judged against m[n-1] once the frame is complete (two cycles in the latency budget).
+     - bench:median (case median_step, exact against the reference model)
+   * - R2
+     - A correlated step larger than the protection threshold protects all 64 channels, the median freezes at its old value, and the noise passes uncorrected.
+     - serious
+     - The unprotected channels are counted first. Below the configured minimum (default half of the available channels) the search runs over all available channels and the header's fallback flag is set.
+     - bench:median (case step3thr), bench:workload
+   * - R3
+     - A configuration write to an active coefficient is overwritten by that word's own LMS write-back, and a back-to-back fallback load outruns the free port B cycles.
+     - serious
+     - A write to an active word takes that word's write-back slot and skips its update. Other writes go through a four-entry write buffer into free port B cycles, with a stated sustained rate, and a write to a full buffer is dropped and counted.
+     - bench:config
+   * - R4
+     - A reset of one side of an ADC FIFO, a stopped ADC clock or a small frequency offset pairs a port with the wrong frames for good, and a Gray pointer jump can read stale words as valid.
+     - serious
+     - Either reset clears the whole FIFO. A port drops input until its first sync word. A FIFO holding 17 or more words drops its oldest frame, and a port missing for 67 cycles is absent for the frame.
+     - bench:resets, bench:adc_faults
+   * - R5
+     - Scan shift through the reset synchronizers and the partition reset register clears every partition flip-flop.
+     - serious
+     - In ``test_mode`` each reset synchronizer and the partition reset register pass the raw reset through.
+     - Scan shift simulation through every chain at both levels (after stitching)
+   * - R6
+     - BIST while the engine runs changes BIST_EN next to functional accesses, which the macro forbids and no model checks.
+     - serious
+     - The sequencer drains and holds the engine, leaves an idle cycle on each side of every BIST_EN change, and the partitions clear their memories afterwards.
+     - bench:bist, with the assertion in every SRAM wrapper, and the netlist BIST simulation
+   * - R7
+     - The notch cuts the south taps' path to the east partition, and with 1.0% for the top the drop came to 0.92 to 1.08%.
+     - serious
+     - Drop shared as 1.3% for the top and 0.3% for the partition, dense TopMetal2 over the row, wide west rings and west taps.
+     - Sign-off ir at both levels with the ten taps as sources, and the electromigration script
+   * - R8
+     - With no full-adder cell, a resolved 64-input count, an add and a compare reach 8.4 to 9.2 ns against 7.518 ns.
+     - serious
+     - One carry-save tree over the candidate bits, the count below and the negated rank, resolving only the sign.
+     - Placed timing of the median loop at the slow corner, recorded in runs/
+   * - R9
+     - The macros ask for up to 1.02 ns of hold, and over 900 macro pins failed hold by up to 0.75 ns.
+     - serious
+     - The macros' clock pins are clocked about 0.8 ns ahead of their pin registers, with two delay cells a pin as the fallback.
+     - Sign-off hold at the slow and fast corners in ``func`` and ``bist``
+   * - R10
+     - Utilization counted over the whole L gave 33% at the top instead of 54%.
+     - serious
+     - The channels are routing channels with soft blockages, and the top's utilization counts its own cells and macros over the south strip.
+     - The floorplan check in CI
+   * - R11
+     - The channel beneath the partitions was 40 um, not under 40 um.
+     - minor
+     - 36 um.
+     - The floorplan check in CI
+   * - R12
+     - The two notch sections run in series, so their row of the latency budget needs 9 cycles, not 7.
+     - minor
+     - Latency budget corrected to 105 cycles.
+     - bench:workload, figure latency_cycles
+   * - R13
+     - A port that stops or is reset after its sync word never completes its frame, so the frame never completes and one dead port silences all 64 channels.
+     - serious
+     - A port is also absent when its sixteenth word has not arrived 67 cycles after its sync word, when a sync word arrives early, or when its FIFO is reset in mid-frame. Its words are discarded up to its next sync word.
+     - bench:adc_faults (clock stopped in mid-frame), bench:resets
+   * - R14
+     - When the receiver holds the uplink off longer than the buffer lasts, discarding single entries shifts the channel order of every later frame until reset.
+     - serious
+     - A frame is accepted only if the buffer has room for all of it at its first entry. Otherwise the whole frame is discarded and counted, and the header's frame number shows the gap.
+     - bench:backpressure
+   * - R15
+     - An ADC reset reaches the FIFO's core side asynchronously and can change its pointers just before a clock edge while the frame assembler runs, corrupting or stalling all four ports.
+     - serious
+     - The core side sees an ADC reset only through a two-flop synchronizer, as a synchronous clear, and the port's open frame is discarded.
+     - bench:resets (ADC reset swept over the cycles of a word's crossing)
+   * - R16
+     - The partitions cannot tell a missing sample, so the filters of an absent port adapt to invalid data for as long as the port is away.
+     - serious
+     - Each sample carries an absent flag. For an absent sample the words are written back unchanged, the pending update is dropped, and the output is 16'h8000.
+     - bench:adc_faults
+   * - R17
+     - Active coefficients written before the ADC ports start wait for a write-back slot that never comes, and later writes are dropped.
+     - serious
+     - With no frame in the partition, and after the memory clear, writes to active words go straight through port B.
+     - bench:config (active words written before the ADC ports start)

@@ -1,0 +1,412 @@
+Interface
+=========
+
+Rodriguesa-CNS takes 64 channels of 12-bit samples on four ADC ports, removes the noise that is common to the channels, and sends the cleaned samples on a 32-bit uplink. You configure it with packets on an 8-bit downlink and test its memories through a 1149.1 TAP. This document gives what you see at the ports and in the registers, in enough detail to verify the design from. The specification gives the architecture behind it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk``
+     - 7.518 ns (133 MHz)
+     - engine, partitions, FIFO read sides, BIST sequencer
+   * - ``adc0_clk`` to ``adc3_clk``
+     - 15.625 ns (64 MHz)
+     - ADC receivers and FIFO write sides
+   * - ``tck``
+     - 100 ns (10 MHz)
+     - TAP
+
+All clocks are asynchronous to each other. In the scan shift mode every clock runs at 50 ns (``tck`` at 100 ns or faster).
+
+Every reset is active low, takes effect asynchronously and is released through a two-flop reset synchronizer in its own domain. No port accepts a transfer while the logic behind it is in reset: ADC words, downlink bytes and TAP shifts are ignored, and ``ul_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+   * - ``rst_n``
+     - 64 ns, with ``clk`` and the ADC clocks running
+     - The whole engine, the partitions, all registers (back to their reset values), both sides of all four ADC FIFOs and the BIST sequencer. A running BIST stops with every macro enable low. The TAP is not reset.
+   * - ``adcN_rst_n``
+     - 64 ns, with ``clk`` and ``adcN_clk`` running
+     - ADC receiver N and both sides of FIFO N. The core side sees the reset through a two-flop synchronizer and clears FIFO N's read side synchronously, and the frame assembler discards port N's open frame. The other ports and the engine go on, and port N is absent from every frame until it delivers a whole frame again.
+   * - ``trst_n``
+     - 200 ns, with ``tck`` running
+     - The TAP only. The instruction becomes IDCODE and the BIST control bit 0. A running BIST completes, and its result can be read after the TAP is out of reset.
+
+The minimum lengths cover the two-flop synchronizers on the other side of each FIFO (three cycles of ``clk`` or four of an ADC clock) and leave margin. After ``rst_n`` is released, each partition clears its memories for 256 cycles, and the engine takes the first frame whose sync word arrives after that.
+
+ADC ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``adcN_valid``
+     - in
+     - 1
+     - a sample is on ``adcN_data``
+   * - ``adcN_sync``
+     - in
+     - 1
+     - the sample is channel 0 of the port's frame
+   * - ``adcN_data``
+     - in
+     - 12
+     - sample, unsigned ADC code
+
+The inputs are sampled on the rising edge of ``adcN_clk`` and are valid 7.0 ns after the previous rising edge at the latest. A port delivers its 16 channels in order, one sample every second ADC cycle, with ``adcN_sync`` high on channel 0. Port N carries channels 16N to 16N+15.
+
+After a reset of either side, a port writes nothing into its FIFO until the first sample with ``adcN_sync`` high. A word that finds the FIFO full (32 words) is dropped.
+
+Frame assembly
+--------------
+
+A frame is one sample of each of the 64 channels. The engine starts a frame when it reads the first sync word from any FIFO, and takes from each port the sync word and the 15 words that follow it. Each word has its channel's pedestal subtracted, giving a 13-bit signed value.
+
+A port is absent from a frame, and its 16 channels are marked absent, when:
+
+* its sync word has not been read 67 cycles after the frame's first sync word,
+* its sixteenth word has not been read 67 cycles after its own sync word,
+* a sync word arrives before its sixteenth word, or
+* its FIFO is reset while the frame is open.
+
+An absent port's words of that frame are discarded up to its next sync word. Words after the sixteenth that are not sync words are discarded. A frame in which all four ports are absent is discarded and gets no frame number. Otherwise the frame is complete when every port is either done or absent, and gets the next frame number, counting from 0 after reset.
+
+A port whose FIFO holds 17 or more words while the engine waits to start a frame drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. This keeps a port whose clock runs fast, or which arrived a frame early, aligned with the others.
+
+The engine drops all input (reads and discards every word) while ``CTRL.RUN`` is 0, while any partition is clearing its memories, and from a BIST request until the engine is released after the run.
+
+Median
+------
+
+The median of frame n, m[n], is a 13-bit signed value computed from the frame's values d[c] and the previous median m[n-1] (0 after reset). The median unit works as follows.
+
+1. Channel c is available when it is not masked (``MASK``) and not absent. Let A be the number of available channels.
+2. Channel c is protected when it is not available or when |d[c] - m[n-1]| > ``MED_THR``. Let U be the number of unprotected channels.
+3. The minimum is ``MED_MIN`` if it is not 0, else floor(A / 2). If U is at least the minimum and U > 0, the candidates are the unprotected channels. Otherwise the candidates are the available channels, and the frame's fallback flag is set.
+4. With N candidates (N > 0), m[n] is the candidate value of rank floor((N - 1) / 2) in ascending order (the lower median). With no available channel, m[n] = m[n-1].
+
+The hardware resolves m[n] one bit per cycle, most significant bit first, on the values offset by 4096 (sign bit inverted). At bit b it counts the candidates that equal the result so far in every higher bit and have bit b clear. If the count of candidates already known to be below, plus that count, exceeds the rank, bit b is 0 and the candidates with bit b set drop out. Otherwise bit b is 1, the count is added to those below, and the candidates with bit b clear drop out. This gives exactly the value of step 4.
+
+Partition processing
+--------------------
+
+Partition p processes channels 16p to 16p+15, one channel every four cycles, in slot order 0 to 15. Every channel has 16 FIR coefficients w[c][k] (k = 0 to 15) in 24-bit two's complement with 22 fractional bits, and the partition keeps the medians m[n] to m[n-16]. In each step below, sgn(v) is +1 for v >= 0 and -1 otherwise, and clamp(v, lo, hi) limits v to the range.
+
+For a present sample x = d[c] of frame n:
+
+1. If LMS is enabled (``LMS.ENABLE``) and the channel's update is pending, each coefficient is updated: w[k] = clamp(w[k] + sgn(e[c][n-1]) * sgn(m[n-1-k]) * 2^(MU+4), -2^23, 2^23 - 1), where e[c][n-1] is the channel's last FIR output.
+2. The FIR estimate is est = floor(sum over k of w[k] * m[n-k] / 2^22), with the updated coefficients.
+3. The FIR output is e = clamp(x - est, -32767, 32767). Its sign is kept for the next update, and the update becomes pending.
+4. Notch section 1 filters e, and notch section 2 filters section 1's output. Section 2's output is the cleaned sample.
+5. The updated coefficients are written back, whether or not LMS is enabled.
+
+For an absent sample the cleaned sample is 16'h8000, the coefficients and notch words are written back unchanged, the stored sign is kept, and the channel's update stops being pending.
+
+A notch section has input s, its last two inputs s1 and s2, its last two outputs t1 and t2, a 16-bit coefficient a with 14 fractional bits, and a pole shift R = ``NOTCH.Rk`` + 1. Shifts are arithmetic (floor).
+
+.. code-block:: text
+
+   p1  = (a * s1) >>> 14
+   ra  = a - (a >>> R)
+   p2  = (ra * t1) >>> 14
+   q   = t2 - (t2 >>> (R - 1)) + (t2 >>> (2 * R))
+   t   = clamp(s + p1 + s2 - p2 - q, -32767, 32767)
+   out = t if the section is enabled, else s
+
+This is the notch 1 + a z^-1 + z^-2 over 1 + r a z^-1 + r^2 z^-2 with r = 1 - 2^-R. If the section is enabled and adaptation is enabled (``NOTCH.ADAPT``), a becomes clamp(a - sgn(t) * sgn(s1) * 2^NMU, -32767, 32767). In every case s2 becomes s1, s1 becomes s, t2 becomes t1 and t1 becomes out. Section 2's input history is section 1's output history.
+
+Partition memories
+------------------
+
+Each partition has three coefficient memories and a notch memory, each 256 words of 32 bits. Coefficient word address 4c + j holds taps 4j to 4j+3 of channel slot c as 96 bits, tap 4j + i in bits [24i+23:24i]. Bits [31:0] are in ``u_coef0``, [63:32] in ``u_coef1`` and [95:64] in ``u_coef2``. Words 0 to 63 form set 0 and words 128 to 191 set 1, and ``COEF_SET`` selects the active set. The other set is the fallback set, which you can load while the engine runs and switch to at a frame boundary.
+
+.. list-table:: Notch memory, channel slot c
+   :header-rows: 1
+
+   * - Address
+     - Bits [31:16]
+     - Bits [15:0]
+   * - 4c
+     - x1 (section 1 input history)
+     - x2
+   * - 4c + 1
+     - u1 (section 1 output, section 2 input history)
+     - u2
+   * - 4c + 2
+     - y1 (section 2 output history)
+     - y2
+   * - 4c + 3
+     - a1 (section 1 coefficient)
+     - a2 (section 2 coefficient)
+
+After a reset and after every BIST run, each partition writes 0 to all 256 words of its four memories before the engine takes a frame.
+
+Registers
+---------
+
+Registers are 32 bits wide and written by downlink packets. Bits not listed read as 0 and are ignored on writes. There is no register read: the engine reports its state in the uplink stream. Writes to ``LMS``, ``NOTCH`` and ``COEF_SET`` are passed to all four partitions, which apply them from the next frame that they start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``CTRL``
+     - [0] RUN
+     - 1
+     - 0 drops all ADC input
+   * - 0x0001
+     - ``MED_THR``
+     - [12:0]
+     - 256
+     - protection threshold in ADC codes
+   * - 0x0002
+     - ``MED_MIN``
+     - [6:0]
+     - 0
+     - minimum number of unprotected channels, 0 for half of the available ones
+   * - 0x0003
+     - ``MASK0``
+     - [31:0]
+     - 0
+     - bit c masks channel c from the median (channels 0 to 31)
+   * - 0x0004
+     - ``MASK1``
+     - [31:0]
+     - 0
+     - bit c masks channel 32 + c
+   * - 0x0010
+     - ``LMS``
+     - [3:0] MU, [8] ENABLE
+     - MU 6, ENABLE 1
+     - LMS step 2^(MU+4) coefficient LSBs
+   * - 0x0011
+     - ``NOTCH``
+     - [3:0] R1, [7:4] R2, [11:8] NMU, [16] EN1, [17] EN2, [18] ADAPT
+     - R1 5, R2 5, NMU 4, others 0
+     - pole shifts, adaptation step 2^NMU, section enables, adaptation enable
+   * - 0x0012
+     - ``COEF_SET``
+     - [0]
+     - 0
+     - active coefficient set
+   * - 0x0100 + c
+     - ``PEDESTAL`` c
+     - [11:0]
+     - 2048
+     - pedestal of channel c (c = 0 to 63)
+
+A register write to the frame assembler or median unit (``CTRL``, ``MED_THR``, ``MED_MIN``, ``MASK0``, ``MASK1``, ``PEDESTAL``) takes effect within two cycles of the packet's last byte. A frame that is being assembled or searched at that time may see the old or the new value, and the order is free.
+
+Downlink
+--------
+
+``dl_valid`` and ``dl_data`` are sampled on the rising edge of ``clk`` and are valid 3.0 ns after the previous edge at the latest. Each cycle with ``dl_valid`` high carries one byte. There is no back-pressure, so the engine takes one byte every cycle. Packets may follow each other with no gap. Every packet starts with an opcode byte, and its length follows from the opcode. Multi-byte fields are sent most significant byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Packet
+     - Bytes
+     - Action
+   * - 0x01
+     - opcode, address (2), data (4)
+     - 7
+     - write register
+   * - 0x02
+     - opcode, partition (1), word (1), data (12)
+     - 15
+     - write coefficient word
+   * - 0x03
+     - opcode, partition (1), word (1), data (4)
+     - 7
+     - write notch word
+
+The partition byte's bits [1:0] select the partition, and its other bits are ignored. An opcode byte with another value is discarded and counted as a downlink error, and the next byte is read as an opcode. A register write to an address that is not in the table is ignored and counted as a downlink error. Bytes that arrive while ``rst_n`` is asserted are ignored, and the decoder starts with an opcode after reset.
+
+Coefficient and notch writes
+----------------------------
+
+A memory write reaches its partition two cycles after the packet's last byte and enters a four-entry write buffer. The buffer writes its entries in order through port B of the memory.
+
+* A word of the active coefficient set (or notch words 0 to 63) is written in place of that word's next LMS or notch write-back, and the word's update is skipped for that frame. If no frame is in the partition, the word is written directly. The frame that reads the word first after the write uses the configured value (with its own update applied). Whether that is the frame in progress or the next one depends on whether the word had already been read, so the order within one frame is free.
+* Any other word is written in a cycle in which port B is not busy. Port B is free for at least two cycles in every frame and in every cycle between frames.
+* A write that finds the buffer full is dropped and counted in the status word. The sustained rate that is never dropped is one memory word per partition per frame. Back-to-back coefficient packets to one partition (one every 15 cycles) fill the buffer within a frame, and later writes are dropped until it drains.
+
+A ``COEF_SET`` change takes effect at the start of the next frame in each partition. LMS then adapts the new active set, and the old set becomes the fallback set.
+
+Uplink
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``ul_valid``
+     - out
+     - 1
+     - ``ul_data`` holds a word
+   * - ``ul_data``
+     - out
+     - 32
+     - frame word
+   * - ``ul_ready``
+     - in
+     - 1
+     - the receiver takes the word
+
+A word is transferred on a rising edge of ``clk`` with both ``ul_valid`` and ``ul_ready`` high. Once ``ul_valid`` is high, it stays high and ``ul_data`` stays unchanged until the transfer. Both outputs are registered and are valid 2.6 ns after the clock edge at the latest from the receiver's view, and ``ul_ready`` must be valid 3.0 ns after the previous edge at the latest. ``ul_valid`` may go low between the words of a frame while the output buffer waits for samples.
+
+Each frame is sent as 34 words: a header, 32 data words and a status word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:28]
+     - 4'hA
+   * - [27:24]
+     - absent ports, bit N for port N
+   * - [23]
+     - median fallback used (fewer unprotected channels than the minimum)
+   * - [22:16]
+     - number of candidates in the median search (0 to 64)
+   * - [15:0]
+     - frame number
+
+Data word 2j holds channel j in bits [15:0] and channel 16 + j in bits [31:16]. Data word 2j + 1 holds channel 32 + j in bits [15:0] and channel 48 + j in bits [31:16] (j = 0 to 15).
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:19]
+     - median m[n]
+   * - [18]
+     - the last BIST run found a fault (0 until a run completes)
+   * - [17:12]
+     - frames dropped at the output buffer, modulo 64
+   * - [11:6]
+     - memory writes dropped by the partitions' write buffers, modulo 64
+   * - [5:0]
+     - downlink errors, modulo 64
+
+The counters are cumulative from reset, and the status word carries their values in the cycle it is loaded into the output register.
+
+The output buffer holds 256 entries of two data words, 16 frames. A frame is accepted when, at its first entry, the buffer has 16 free entries. Otherwise the whole frame is discarded and counted, and the frame numbers of the frames that are sent show the gap. An entry is free once it has been read. The buffer starts sending a frame while the frame is still being written, so the latency from the frame's last ADC word to its last data word on the uplink is at most 120 cycles with ``ul_ready`` high (105 cycles in the plan).
+
+TAP
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``tck``
+     - in
+     - test clock
+   * - ``tms``, ``tdi``
+     - in
+     - sampled on the rising edge of ``tck``
+   * - ``trst_n``
+     - in
+     - TAP reset
+   * - ``tdo``
+     - out
+     - changes on the falling edge of ``tck``, 0 outside Shift-IR and Shift-DR
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register, which captures 4'b0001. Boundary scan belongs to the chip's own TAP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE (after reset)
+     - 0001
+     - 32 bits, 32'h1C5E_0001 (version 1, part 0xC5E0, manufacturer field 0 for the chip to assign)
+   * - BIST_CTRL
+     - 1000
+     - 1 bit, START. Capture-DR loads its value, Update-DR writes it.
+   * - BIST_STATUS
+     - 1001
+     - 36 bits, read only: [0] done, [1] running, [35:2] fail bits 0 to 33
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+A rising edge of START starts a BIST run, unless one is running. To run again, write 0 and then 1. Done is set when a run completes and stays set until the next run starts or ``rst_n``. Fail bit 8p + k belongs to partition p: k = 0 ``u_coef0`` port A, 1 ``u_coef0`` port B, 2 and 3 ``u_coef1``, 4 and 5 ``u_coef2``, 6 and 7 ``u_notch``. Fail bits 32 and 33 belong to ``u_obuf0`` and ``u_obuf1``. The fail bits are valid while done is 1 and running is 0.
+
+Memory BIST
+-----------
+
+A BIST run tests all 18 macros at once through their BIST ports with March C-, { up-or-down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up-or-down(r0) }, as written in the simulation model study of memory diagnostic methods (section Methods and research model). It runs four passes, port A and then port B, each with a solid background (all 0) and then a checkerboard background (32'h5555_5555 at even addresses, 32'hAAAA_AAAA at odd ones). In a pass, 0 stands for the background and 1 for its inverse. The output buffer macros have one port and take part in the port A passes. A pass has 10 x 256 operations, one a cycle, so a run takes about 10,300 cycles (77 us).
+
+When a run is requested, the engine stops taking frames, finishes the frames it holds, and sends them on the uplink. Once it is idle, with the output buffer empty, every functional macro enable is low, and the run starts.
+
+1. One idle cycle, then BIST_EN rises at every macro.
+2. One idle cycle, then the four passes.
+3. BIST MEN falls after the last read. One idle cycle later BIST_EN falls. After one more idle cycle the engine is released.
+4. Each partition clears its memories (256 cycles), and the engine takes the next frame whose sync word arrives after that.
+
+No macro sees an access in the cycle before or after a change of BIST_EN. If the uplink is held off, the run waits until the buffered frames are sent. ADC input, downlink packets and register writes arriving during the run are handled as usual, except that ADC input is dropped. A memory write in the partitions' write buffers is kept until the memories are cleared and then written.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Memory write to an active word, and that word's LMS or notch write-back
+     - The configured value is written and the update of that word is skipped for the frame. Whether the frame in progress or the next one reads it first is free.
+   * - Memory write to a fallback word, and the LMS write-backs
+     - The write waits for a free port B cycle, at most one frame.
+   * - Memory write when the write buffer holds four entries
+     - The write is dropped and counted.
+   * - Memory write while the partition clears its memories
+     - The write stays in the buffer and is written after the clear.
+   * - Packets back to back on the downlink
+     - Each is decoded in turn. Memory writes to one partition faster than one per frame can be dropped, as above.
+   * - Register write while a frame is assembled or searched
+     - The frame uses the old or the new value, and the order is free.
+   * - ``COEF_SET`` or partition register write during a frame
+     - Takes effect at the next frame in each partition.
+   * - Uplink held off while frames arrive
+     - Up to 16 frames are buffered. A frame that does not fit whole is discarded and counted.
+   * - BIST request while frames are in flight
+     - The frames in the engine are finished and sent. New input is dropped until the run ends.
+   * - BIST request while a run is in progress
+     - Ignored.
+   * - ``rst_n`` during a BIST run
+     - The run stops with every enable low. Done stays 0.
+   * - Two ADC ports delivering frames a fraction of a frame apart
+     - The frame waits up to 67 cycles for the later sync word.

@@ -1,0 +1,251 @@
+Specification
+=============
+
+Rodriguesa-CNS removes coherent noise from the 64 wire channels of a TPC readout board. Every 500 ns each channel delivers one 12-bit sample. The top subtracts pedestals and forms a protected median of the 64 channels. Four identical partitions then subtract from each channel its own FIR estimate of the coupled median noise, adapted by sign-sign LMS, and pass the result through two adaptive IIR notches. The cleaned frame leaves on a 32-bit valid/ready uplink. The design is built in IHP SG13G2 at 133 MHz and hardened in two levels, the partition and the top.
+
+The ports, registers, packet formats and numerics are given in the interface document. This document gives the architecture, the schedule, the clocking and test structure, and the floorplan and power grid.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Layers
+   * - Partition
+     - ``cns_part``
+     - ``u_part0`` to ``u_part3``, west to east
+     - 18,000
+     - Metal1 to TopMetal1
+   * - Top
+     - ``cns_top``
+     - one
+     - 16,000 of its own
+     - Metal1 to TopMetal2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Domain
+     - ``func``, ``bist``
+     - ``shift``
+   * - ``clk``
+     - engine and partitions
+     - 7.518 ns
+     - 50 ns
+   * - ``adc0_clk`` to ``adc3_clk``
+     - ADC receivers and FIFO write sides
+     - 15.625 ns
+     - 50 ns
+   * - ``tck``
+     - TAP
+     - 100 ns
+     - 100 ns
+
+All clocks are asynchronous to each other. Setup uncertainty is 0.225 ns and hold uncertainty 0.05 ns in every mode. Timing is signed off at the slow corner (1.08 V, 125 C) with maximum RC and at the fast corner with minimum RC, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Meaning
+     - Case analysis
+   * - ``func``
+     - normal processing
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - scan shift at 20 MHz
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``bist``
+     - memory BIST at 133 MHz
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+
+Each reset is asserted asynchronously and released through a ``reset_sync`` in its own domain. The top synchronizes ``rst_n`` once and drives every partition's ``rst_n`` from one register of that synchronized reset, so all partitions leave reset in the same cycle. Inside a partition ``rst_n`` is a timed input, not a crossing. In ``test_mode`` every ``reset_sync`` and the partition reset register pass their raw reset input straight through, so that no shifted value resets a domain.
+
+Schedule
+--------
+
+One frame is one sample of all 64 channels, 66.5 core cycles apart on average (133 MHz / 2 MS/s). The engine needs 64 cycles for a frame, so it has 2.5 idle cycles a frame on average.
+
+1. Each ADC receiver writes its words into an asynchronous FIFO of 32 words of 13 bits (sync flag and data), with Gray-coded 6-bit pointers and two-flop synchronizers.
+2. The frame assembler reads the four FIFOs, one word a cycle from each, subtracts the pedestal and writes the 13-bit result into one half of a double-buffered 64 x 13-bit frame register, with an absent flag per port. It applies the frame rules of the interface document.
+3. When a frame is complete and the median of the last frame is known, the median unit judges all 64 channels against m[n-1] (one cycle), counts the unprotected and available channels and picks the candidates (one cycle), and resolves m[n] in 13 cycles plus a result register.
+4. Dispatch sends each partition its 16 channels, one every four cycles, with the median. All four partitions run in step. The next frame's median search overlaps the dispatch of this one.
+5. Each partition reads a channel's four coefficient words in its four-cycle slot, applies the pending update, multiplies with the median history four taps a cycle, writes the words back through port B, subtracts the estimate and runs the two notch sections, whose states are read from and written back to the notch memory.
+6. The top collects the four partitions' cleaned samples of each slot, packs them into one 64-bit entry of the output buffer, and the uplink framer sends header, data and status.
+
+The frame register half that holds frame n is free once its last channel has been dispatched. The next frame but one waits in the FIFOs until then, for about 13 cycles, which the 32-word FIFOs hold.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Pedestal subtraction after the frame's last FIFO word
+     - 2
+   * - Protection flags against m[n-1] and the counts
+     - 2
+   * - Median search, 13 bits and result register
+     - 15
+   * - Dispatch of the 16th channel after the first
+     - 60
+   * - Transport into the partition and coefficient read
+     - 3
+   * - Update, MAC over four cycles, pipeline
+     - 7
+   * - FIR subtraction and two notch sections in series
+     - 9
+   * - Transport to the top, packing, buffer write and read, output register
+     - 7
+   * - Total to the last cleaned sample on the uplink
+     - 105
+
+The requirement is 120 cycles. The 15-cycle margin is not spent on pipelining the median loop.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+   * - ADC receiver and FIFO (four)
+     - ``adc_fifo``
+     - ``adcN_clk`` and ``clk``
+   * - Frame assembler with pedestals and frame register
+     - ``frame_assembler``
+     - ``clk``
+   * - Median unit
+     - ``median_unit``
+     - ``clk``
+   * - Dispatch
+     - ``dispatch``
+     - ``clk``
+   * - Downlink decoder
+     - ``downlink_decoder``
+     - ``clk``
+   * - Configuration and status registers
+     - ``config_regs``
+     - ``clk``
+   * - Output buffer and uplink framer
+     - ``output_buffer``, ``uplink_framer``
+     - ``clk``
+   * - BIST sequencer
+     - ``bist_sequencer``
+     - ``clk``
+   * - TAP
+     - ``tap_controller``
+     - ``tck``
+
+Median loop
+~~~~~~~~~~~
+
+The loop resolves one bit of m[n] a cycle through a 64-input population count. The kit has no full-adder cell, and a resolved 7-bit count followed by an add and a compare reaches 8.4 ns with setup, OCV and uncertainty. The median unit therefore keeps an "equal so far" flag per channel and feeds one carry-save tree with the 64 candidate bits, the running count of candidates below and the negated rank, and resolves only the sign of the sum, about 6.2 ns in all. The loop can't be pipelined under the latency bound, so it stays one bit a cycle.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+   * - Channel sequencer and median history
+     - ``part_sequencer``
+   * - Coefficient update and MAC array
+     - ``fir_lms``
+   * - Notch sections
+     - ``notch_filter``
+   * - Configuration write buffer and memory clear
+     - ``write_buffer``
+   * - BIST expansion and compare
+     - ``part_bist``
+
+For channel slot c, the sequencer reads coefficient words 4c to 4c+3 of the active set through port A in the slot's four cycles, one word a cycle. Every DOUT bit goes into a register at the macro's pin edge. The update and the MAC take two pipeline stages a word, with the products in carry-save form. The updated words are written back through port B in the same order a few cycles later. Each word is read once and written once a frame, so port A never reads a word in the cycle port B writes it. The notch words 4c to 4c+3 follow the same pattern on the notch memory. The notch multipliers are pipelined, and one section's arithmetic spreads over its channel's four-cycle slot. A partition's output for slot c follows its input by 19 cycles at most.
+
+The LMS update is applied lazily. The words stored for channel c hold w[n-1], and the sign of e[n-1] is kept in a 16-bit register, with a 16-bit register of pending flags. At frame n the partition reads w[n-1], forms w[n], uses it for the FIR and writes it back within the channel's slot plus a short pipeline. The median history therefore keeps 17 medians. The partition registers ``LMS``, ``NOTCH`` and ``COEF_SET`` are copied into working registers at slot 0 of each frame.
+
+The write buffer holds four configuration writes. Its head entry is written in place of a write-back when its address matches, or through port B in a cycle without a write-back. A direct write to an active word happens only when no frame is in the partition, and never in a cycle in which port A reads the same address. After reset and after each BIST run, the write buffer first writes 0 to all 256 words of the four memories, and ``stat_ready`` rises when it has finished.
+
+The partition drives ``stat_idle`` high when no slot is in its pipeline.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Level
+     - Use
+   * - ``u_coef0``, ``u_coef1``, ``u_coef2``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - partition
+     - coefficients, port A read for the MAC, port B write-back and configuration
+   * - ``u_notch``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - partition
+     - notch states and coefficients, port A read, port B write-back
+   * - ``u_obuf0``, ``u_obuf1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - top
+     - output buffer, 64 bits wide, read and write cycles alternate
+
+Every macro sits behind a wrapper (``sram_2p_256x32``, ``sram_sp_256x32``) that ties A_DLY and B_DLY to 1, ties the bit masks to all ones, clocks every port and BIST port from ``clk``, and brings out the BIST ports. The macros' clock-to-output is 5.32 ns at the slow corner against a 7.518 ns period, so every DOUT bit goes straight into a register at the macro's pin edge, and every address, data and enable pin is driven from a register. The slow-corner Liberty asks for up to 1.02 ns of hold on data and mask pins and 0.85 ns on addresses and enables, more than a register's clock-to-output. The macros' clock pins are therefore clocked about 0.8 ns ahead of their pin registers by a clock structure built after the tree, which also gives the DOUT paths that much more time. Hold is repaired at both corners, and if the skew can't be built, two delay cells a pin are budgeted at the pin edge.
+
+The macro datasheet forbids any access in the cycle before and after BIST_EN changes, and neither the Liberty nor the macro model checks this. Each wrapper holds an assertion for it, which every simulation of the RTL runs.
+
+Memory BIST
+-----------
+
+A central March C- sequencer in the core domain, started and read through the TAP across two-flop synchronizers, drives all 18 macros at once. It broadcasts enable, access, write, port, address and background on the registered ``bist_`` bus to each partition. Each partition delays every ``bist_`` input by the same number of register stages to its macros' BIST pins, so the idle cycles around a BIST_EN change hold at the pins. It compares read data next to each macro with the expected background, delayed to match, and keeps a sticky fail bit per macro and port. A partition stops issuing memory writes from the cycle it registers ``bist_en`` high, at least one cycle before BIST_EN reaches its macros, and starts its memory clear two cycles after BIST_EN has fallen at the macros. The top tests its own two macros in the same way. The BIST fail bits and the done and running flags are quasi-static when read, and cross into the ``tck`` domain through two-flop synchronizers and a capture qualified by the synchronized done flag.
+
+The TAP holds START in the ``tck`` domain, and the core domain starts a run on a rising edge of its synchronized copy. A TAP reset lowers START, which starts nothing.
+
+Test
+----
+
+Every flip-flop is a scan flop. Each chain holds one clock domain. Each partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``, declared in its RTL with the outputs tied low until the chains are stitched after placement. The top brings every partition chain and its own chains out on ``scan_in[14:0]`` and ``scan_out[14:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+   * - 0 to 7
+     - partition p on 2p and 2p + 1
+   * - 8, 9
+     - top ``clk``
+   * - 10 to 13
+     - ``adc0_clk`` to ``adc3_clk``
+   * - 14
+     - ``tck``
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind a ``clock_gate`` wrapper, with ``scan_en`` on its test input. Synchronizers sit behind a ``sync_2ff`` wrapper, and no chain ends on a synchronizer's first stage. Reset synchronizers are ``reset_sync`` modules with the ``test_mode`` bypass.
+
+Floorplan
+---------
+
+The macros are placed unrotated (R0 or MX), so that their Metal4 supply pins stay vertical and horizontal Metal5 straps cross them.
+
+The partition is about 760 um wide and 1,840 um tall at 53% utilization (cell area after scan plus macro area, over the core). From north to south it holds ``u_coef0`` (R0, pins south), the MAC band with the FIR array, LMS update and coefficient registers, ``u_coef1`` (MX, pins north), a 50 um channel for the registers of ``u_coef2``, ``u_coef2`` (MX, pins north), ``u_notch`` (R0, pins south) back to back with it, and the notch and interface band with the sequencer, median history, configuration and BIST logic and the ports on the south edge. The read and write-back buses of ``u_coef2`` cross ``u_coef1`` on TopMetal1 in corridors left open in the partition grid, registered at both ends.
+
+The top is an L about 3.3 mm wide and 2.2 mm tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, about 300 um tall, runs from the west edge to the notch, which is about 600 um wide and cut from the southeast corner for the link serializer. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge. The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, 54% at the start.
+
+Power grid
+----------
+
+Supply taps come from the chip grid on TopMetal2, five per rail, three on the south edge and two on the west edge, none on the notch. At the top, TopMetal2 straps run east-west over the whole die and join each partition's TopMetal1 supply pins, and TopMetal1 straps run north-south in the strip and in the channels. The notch leaves only a long, narrow ring path from the south taps to the east partition, which carries about a quarter of its current within the drop limit. The partition row is therefore fed mainly from the two west taps. TopMetal2 over the row runs at 60 to 70% density, each west ring is at least 30 um wide, and each west tap lands on at least 25 um of TopMetal2. The south taps feed the strip. A ring follows the L, including the notch's inner edges. In the partition, Metal1 rails, Metal5 straps over the cells and across the macros' Metal4 pins, and TopMetal1 straps form the grid, with corridors for the ``u_coef2`` buses.
+
+Static IR drop must stay under 2% per rail at 1.25 times the peak workload's power. Drop is linear in current, so at the workload's own power the limit is 1.6%, shared as 1.3% for the top and 0.3% for the partition. The electromigration check scales the sign-off run's currents by 1.25 and holds every supply wire and via to 70% of the kit's DC limit at 125 C. The process specification gives its limits for 105 C (section Maximum Current Densities). They are derated to 125 C by Black's equation with an activation energy of 0.9 eV and a current exponent of 2, a factor of 0.50, so the check's bound is 35% of the table.
