@@ -291,7 +291,7 @@ Each frame is sent as 34 words: a header, 32 data words and a status word.
    * - [27:24]
      - absent ports, bit N for port N
    * - [23]
-     - median fallback used (fewer unprotected channels than the minimum)
+     - median fallback used (fewer unprotected channels than the minimum, or none)
    * - [22:16]
      - number of candidates in the median search (0 to 64)
    * - [15:0]
