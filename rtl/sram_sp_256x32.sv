@@ -42,10 +42,15 @@ module sram_sp_256x32 (
     // The datasheet forbids them and neither the Liberty nor the model checks it.
     wire access = men | bist_men;
 
-    property idle_around_bist_en;
-        @(posedge clk) $changed(bist_en) |-> !access && !$past(access) ##1 !access;
+    property idle_before_bist_en_change;
+        @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en) |-> !access && !$past(access);
     endproperty
 
-    assert property (idle_around_bist_en);
+    property idle_after_bist_en_change;
+        @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en) |=> !access;
+    endproperty
+
+    assert property (idle_before_bist_en_change);
+    assert property (idle_after_bist_en_change);
 
 endmodule
