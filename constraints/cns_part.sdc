@@ -28,12 +28,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# test_mode and scan_en are static in each mode, and bist_en is held by the BIST sequencer for a whole run.
+# scan_en is static in each mode, and bist_en is held by the BIST sequencer for a whole run.
 if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
 } else {
-    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "bist"} {
@@ -51,7 +49,7 @@ set_load 0.015 [all_outputs]
 # Both sides of the boundary are registered. The top's share of a period (4.0 ns) covers its
 # register and up to 1.5 mm of repeated wire; the partition keeps 3.3 ns for its own side.
 set outside [at_mean_arrival clk]
-set boundary_inputs [get_ports {rst_n smp_* med_* cfg_* bist_*}]
+set boundary_inputs [get_ports {rst_n smp_* med_* cfg_* bist_en bist_men bist_wen bist_port bist_addr* bist_inv bist_chk bist_clr}]
 set boundary_outputs [get_ports {out_* stat_* bist_fail*}]
 set_input_delay {*}$outside -max 4.0 $boundary_inputs
 set_input_delay {*}$outside -min 0.0 $boundary_inputs

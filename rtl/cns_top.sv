@@ -259,7 +259,6 @@ module cns_top (
     cns_part u_part0 (
         .clk           (clk),
         .rst_n         (part_rst_n),
-        .test_mode     (test_mode),
         .smp_valid     (smp_valid),
         .smp_chan      (smp_chan),
         .smp_absent    (smp_absent[0]),
@@ -292,7 +291,6 @@ module cns_top (
     cns_part u_part1 (
         .clk           (clk),
         .rst_n         (part_rst_n),
-        .test_mode     (test_mode),
         .smp_valid     (smp_valid),
         .smp_chan      (smp_chan),
         .smp_absent    (smp_absent[1]),
@@ -325,7 +323,6 @@ module cns_top (
     cns_part u_part2 (
         .clk           (clk),
         .rst_n         (part_rst_n),
-        .test_mode     (test_mode),
         .smp_valid     (smp_valid),
         .smp_chan      (smp_chan),
         .smp_absent    (smp_absent[2]),
@@ -358,7 +355,6 @@ module cns_top (
     cns_part u_part3 (
         .clk           (clk),
         .rst_n         (part_rst_n),
-        .test_mode     (test_mode),
         .smp_valid     (smp_valid),
         .smp_chan      (smp_chan),
         .smp_absent    (smp_absent[3]),
