@@ -1,0 +1,317 @@
+// Frame assembler
+
+module frame_assembler (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
+
+    input  logic                    run,
+    input  logic                    parts_ready,
+    input  logic                    hold,
+    input  logic                    ped_write,
+    input  logic [5:0]              ped_index,
+    input  logic [11:0]             ped_value,
+
+    input  logic [3:0]              head_valid,
+    input  logic [3:0]              head_sync,
+    input  logic [3:0][11:0]        head_data,
+    input  logic [3:0]              backlog,
+    input  logic [3:0]              port_reset,
+    output logic [3:0]              pop,
+
+    output logic [1:0][63:0][12:0]  frame_values,
+    output logic [1:0][3:0]         frame_absent,
+    output logic [1:0]              frame_ready,
+    input  logic                    frame_take,
+    input  logic                    frame_take_half,
+    input  logic                    frame_shift,
+    input  logic                    frame_release,
+    input  logic                    frame_dispatch_half,
+    output logic                    holding
+);
+
+    typedef enum logic [1:0] {
+        WAIT,
+        ACTIVE,
+        DONE,
+        ABSENT
+    } port_state_t;
+
+    localparam logic [6:0] TIMEOUT = 7'd67;
+
+    // Pedestals, one clock gate a channel
+    // Keep the gates open during reset too, so that a simulation that starts in
+    // reset without an edge on rst_n still loads the reset value.
+    logic [63:0][11:0] pedestal;
+
+    for (genvar c = 0; c < 64; c++) begin : g_pedestal
+        logic        pedestal_clk;
+        logic [11:0] value;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (!rst_n || (ped_write && (ped_index == 6'(c)))),
+            .test_enable (scan_en),
+            .gated_clk   (pedestal_clk)
+        );
+
+        always_ff @(posedge pedestal_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= 12'd2048;
+            end else begin
+                value <= ped_value;
+            end
+        end
+
+        assign pedestal[c] = value;
+    end
+
+    // Frame state
+    port_state_t [3:0] state;
+    logic [3:0][3:0]   count;
+    logic [3:0][6:0]   age;
+    logic [3:0]        purge;
+    logic [3:0]        purge_first;
+    logic              frame_open;
+    logic              fill_half;
+    logic [1:0]        full;
+
+    logic              drop;
+    logic              settled;
+    logic              all_absent;
+    logic              start;
+    logic [3:0]        take;
+    logic [3:0]        discard;
+
+    port_state_t [3:0] state_next;
+    logic [3:0][3:0]   count_next;
+    logic [3:0][6:0]   age_next;
+    logic [3:0]        purge_next;
+    logic [3:0]        purge_first_next;
+
+    assign drop = !run || !parts_ready || hold;
+
+    // Find a settled frame
+    always_comb begin
+        settled = frame_open;
+        all_absent = 1'b1;
+        for (int p = 0; p < 4; p++) begin
+            if (state[p] != DONE && state[p] != ABSENT) begin
+                settled = 1'b0;
+            end
+            if (state[p] != ABSENT) begin
+                all_absent = 1'b0;
+            end
+        end
+    end
+
+    // Open a frame on the first sync word
+    always_comb begin
+        start = 1'b0;
+        if (!frame_open && !drop && !full[fill_half]) begin
+            for (int p = 0; p < 4; p++) begin
+                if (head_valid[p] && head_sync[p] && !purge[p] && !backlog[p]) begin
+                    start = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Step each port
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            logic timed_out;
+
+            state_next[p] = state[p];
+            count_next[p] = count[p];
+            age_next[p] = (age[p] == TIMEOUT) ? age[p] : age[p] + 7'd1;
+            purge_next[p] = purge[p];
+            purge_first_next[p] = purge_first[p];
+            take[p] = 1'b0;
+            discard[p] = 1'b0;
+            timed_out = age[p] == TIMEOUT;
+
+            if (drop) begin
+                discard[p] = head_valid[p];
+                purge_next[p] = 1'b0;
+            end else if (purge[p]) begin
+                if (port_reset[p]) begin
+                    purge_next[p] = 1'b0;
+                end else if (head_valid[p] && (purge_first[p] || !head_sync[p])) begin
+                    discard[p] = 1'b1;
+                    purge_first_next[p] = 1'b0;
+                end else if (head_valid[p]) begin
+                    purge_next[p] = 1'b0;
+                end
+            end else if (!frame_open) begin
+                if (head_valid[p] && backlog[p]) begin
+                    purge_next[p] = 1'b1;
+                    purge_first_next[p] = 1'b1;
+                end else if (head_valid[p] && !head_sync[p]) begin
+                    discard[p] = 1'b1;
+                end else if (head_valid[p] && start) begin
+                    take[p] = 1'b1;
+                    state_next[p] = ACTIVE;
+                    count_next[p] = 4'd1;
+                end
+            end
+
+            if (frame_open) begin
+                case (state[p])
+                    WAIT: begin
+                        if (port_reset[p] || timed_out) begin
+                            state_next[p] = ABSENT;
+                        end else if (!drop && !purge[p] && head_valid[p]) begin
+                            if (head_sync[p]) begin
+                                take[p] = 1'b1;
+                                state_next[p] = ACTIVE;
+                                count_next[p] = 4'd1;
+                                age_next[p] = 7'd1;
+                            end else begin
+                                discard[p] = 1'b1;
+                            end
+                        end
+                    end
+
+                    ACTIVE: begin
+                        if (port_reset[p] || timed_out) begin
+                            state_next[p] = ABSENT;
+                        end else if (!drop && head_valid[p]) begin
+                            if (head_sync[p]) begin
+                                state_next[p] = ABSENT;
+                            end else begin
+                                take[p] = 1'b1;
+                                count_next[p] = count[p] + 4'd1;
+                                if (count[p] == 4'd15) begin
+                                    state_next[p] = DONE;
+                                end
+                            end
+                        end
+                    end
+
+                    DONE: begin
+                        if (port_reset[p]) begin
+                            state_next[p] = ABSENT;
+                        end else if (!drop && head_valid[p] && !head_sync[p]) begin
+                            discard[p] = 1'b1;
+                        end
+                    end
+
+                    default: begin
+                        if (!drop && head_valid[p] && !head_sync[p]) begin
+                            discard[p] = 1'b1;
+                        end
+                    end
+                endcase
+            end
+
+            // Close or abandon the frame
+            if (settled || (frame_open && drop)) begin
+                state_next[p] = WAIT;
+            end
+            if (state_next[p] == WAIT || state_next[p] == ABSENT) begin
+                count_next[p] = 4'd0;
+            end
+            if (start) begin
+                age_next[p] = 7'd1;
+            end
+        end
+    end
+
+    assign pop = take | discard;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= {4{WAIT}};
+            count <= '0;
+            age <= '0;
+            purge <= 4'd0;
+            purge_first <= 4'd0;
+            frame_open <= 1'b0;
+        end else begin
+            state <= state_next;
+            count <= count_next;
+            age <= age_next;
+            purge <= purge_next;
+            purge_first <= purge_first_next;
+            if (start) begin
+                frame_open <= 1'b1;
+            end else if (settled || drop) begin
+                frame_open <= 1'b0;
+            end
+        end
+    end
+
+    // Commit the frame into its half
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_half <= 1'b0;
+            full <= 2'b00;
+            frame_ready <= 2'b00;
+            frame_absent <= '0;
+        end else begin
+            if (frame_release) begin
+                full[frame_dispatch_half] <= 1'b0;
+            end
+            if (frame_take) begin
+                frame_ready[frame_take_half] <= 1'b0;
+            end
+            if (settled && !all_absent) begin
+                fill_half <= !fill_half;
+                full[fill_half] <= 1'b1;
+                frame_ready[fill_half] <= 1'b1;
+                for (int p = 0; p < 4; p++) begin
+                    frame_absent[fill_half][p] <= state[p] == ABSENT;
+                end
+            end
+        end
+    end
+
+    assign holding = full[0] || full[1] || settled;
+
+    // Register the word and its pedestal
+    logic [3:0]        word_valid;
+    logic [3:0][11:0]  word_data;
+    logic [3:0][11:0]  word_pedestal;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_valid <= 4'd0;
+        end else begin
+            word_valid <= take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            word_data[p] <= head_data[p];
+            word_pedestal[p] <= pedestal[16 * p + 32'(count[p])];
+        end
+    end
+
+    // Subtract the pedestal and shift the value into the half
+    // A half shifts by a port's word as it fills and by a slot as it is
+    // dispatched, so position 0 always holds the next channel to send.
+    for (genvar h = 0; h < 2; h++) begin : g_half
+        for (genvar p = 0; p < 4; p++) begin : g_port
+            logic              shift_clk;
+            logic [15:0][12:0] position;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((word_valid[p] && (fill_half == 1'(h))) || (frame_shift && (frame_dispatch_half == 1'(h)))),
+                .test_enable (scan_en),
+                .gated_clk   (shift_clk)
+            );
+
+            always_ff @(posedge shift_clk) begin
+                position <= {{1'b0, word_data[p]} - {1'b0, word_pedestal[p]}, position[15:1]};
+            end
+
+            for (genvar k = 0; k < 16; k++) begin : g_channel
+                assign frame_values[h][16 * p + k] = position[k];
+            end
+        end
+    end
+
+endmodule

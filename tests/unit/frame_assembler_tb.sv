@@ -1,0 +1,432 @@
+// Frame assembler bench
+
+`timescale 1ns/1ps
+
+module frame_assembler_tb;
+
+    logic                    clk;
+    logic                    rst_n;
+    logic                    run;
+    logic                    parts_ready;
+    logic                    hold;
+    logic                    ped_write;
+    logic [5:0]              ped_index;
+    logic [11:0]             ped_value;
+    logic [3:0]              head_valid;
+    logic [3:0]              head_sync;
+    logic [3:0][11:0]        head_data;
+    logic [3:0]              backlog;
+    logic [3:0]              port_reset;
+    logic [3:0]              pop;
+    logic [1:0][63:0][12:0]  frame_values;
+    logic [1:0][3:0]         frame_absent;
+    logic [1:0]              frame_ready;
+    logic                    frame_take;
+    logic                    frame_take_half;
+    logic                    frame_shift;
+    logic                    frame_release;
+    logic                    frame_dispatch_half;
+    logic                    holding;
+
+    frame_assembler u_dut (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .scan_en             (1'b0),
+        .run                 (run),
+        .parts_ready         (parts_ready),
+        .hold                (hold),
+        .ped_write           (ped_write),
+        .ped_index           (ped_index),
+        .ped_value           (ped_value),
+        .head_valid          (head_valid),
+        .head_sync           (head_sync),
+        .head_data           (head_data),
+        .backlog             (backlog),
+        .port_reset          (port_reset),
+        .pop                 (pop),
+        .frame_values        (frame_values),
+        .frame_absent        (frame_absent),
+        .frame_ready         (frame_ready),
+        .frame_take          (frame_take),
+        .frame_take_half     (frame_take_half),
+        .frame_shift         (frame_shift),
+        .frame_release       (frame_release),
+        .frame_dispatch_half (frame_dispatch_half),
+        .holding             (holding)
+    );
+
+    initial begin
+        clk = 1'b0;
+        forever #3.759 clk = !clk;
+    end
+
+    // Model the FIFO heads as queues of words with their arrival cycles
+    typedef struct {
+        bit          sync;
+        logic [11:0] data;
+        int          arrival;
+    } word_t;
+
+    word_t fifo [4][$];
+    int    cycle;
+    int    errors;
+    int    checks;
+    logic [63:0][11:0] pedestal;
+
+    function automatic int arrived(input logic [1:0] p);
+        int count;
+        count = 0;
+        foreach (fifo[p][i]) begin
+            if (fifo[p][i].arrival <= cycle) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    // Sample the pops just before the rising edge
+    logic [3:0] popped;
+
+    initial begin
+        popped = 4'd0;
+        forever begin
+            @(negedge clk);
+            #3;
+            popped = pop & head_valid;
+        end
+    end
+
+    // Apply the pops, then present the heads for the next cycle
+    initial begin
+        forever begin
+            @(negedge clk);
+            for (int p = 0; p < 4; p++) begin
+                if (popped[p]) begin
+                    void'(fifo[p].pop_front());
+                end
+                if (port_reset[p]) begin
+                    fifo[p].delete();
+                end
+            end
+            cycle++;
+            for (int p = 0; p < 4; p++) begin
+                head_valid[p] = !port_reset[p] && fifo[p].size() > 0 && fifo[p][0].arrival <= cycle;
+                head_sync[p] = head_valid[p] && fifo[p][0].sync;
+                head_data[p] = head_valid[p] ? fifo[p][0].data : 12'd0;
+                backlog[p] = arrived(2'(p)) >= 17;
+            end
+        end
+    end
+
+    // Queue one frame of a port, a word every few cycles from a given cycle on
+    task automatic send(input int p, input int first, input int spacing, input int words, input int seed, input int last = -1);
+        for (int k = 0; k < words; k++) begin
+            word_t word;
+            word.sync = k == 0;
+            word.data = 12'((seed * 37 + k * 101 + p * 613) % 4096);
+            word.arrival = (last >= 0 && k == words - 1) ? last : first + k * spacing;
+            fifo[p].push_back(word);
+        end
+    endtask
+
+    function automatic logic [12:0] expected_value(input int p, input int k, input int seed);
+        return 13'({1'b0, 12'((seed * 37 + k * 101 + p * 613) % 4096)} - {1'b0, pedestal[16 * p + k]});
+    endfunction
+
+    // Take the next committed frame and check it
+    int take_half;
+
+    task automatic expect_frame(input string name, input logic [3:0] absent, input int seeds [4], input int limit);
+        int waited;
+        waited = 0;
+        while (!frame_ready[take_half]) begin
+            @(negedge clk);
+            waited++;
+            if (waited > limit) begin
+                $display("ERROR %s: no frame limit %0d cycles", name, limit);
+                errors++;
+                return;
+            end
+        end
+        if (frame_absent[take_half] != absent) begin
+            $display("ERROR %s: absent %b, expected %b", name, frame_absent[take_half], absent);
+            errors++;
+        end
+        for (int p = 0; p < 4; p++) begin
+            for (int k = 0; k < 16; k++) begin
+                if (!absent[p] && frame_values[take_half][16 * p + k] != expected_value(p, k, seeds[p])) begin
+                    $display("ERROR %s: channel %0d is %0d, expected %0d", name, 16 * p + k,
+                             frame_values[take_half][16 * p + k], expected_value(p, k, seeds[p]));
+                    errors++;
+                end
+            end
+        end
+        checks++;
+        $display("frame_assembler_tb: %s checked at cycle %0d, absent %b", name, cycle, frame_absent[take_half]);
+
+        // Take it, then shift it out as dispatch does and release the half
+        frame_take = 1'b1;
+        frame_take_half = 1'(take_half);
+        @(negedge clk);
+        frame_take = 1'b0;
+        frame_dispatch_half = 1'(take_half);
+        for (int s = 0; s < 16; s++) begin
+            frame_shift = 1'b1;
+            frame_release = s == 15;
+            @(negedge clk);
+            frame_shift = 1'b0;
+            frame_release = 1'b0;
+        end
+        take_half = 1 - take_half;
+    endtask
+
+    task automatic expect_no_frame(input string name, input int cycles);
+        repeat (cycles) begin
+            @(negedge clk);
+            if (frame_ready[take_half]) begin
+                $display("ERROR %s: unexpected frame", name);
+                errors++;
+                return;
+            end
+        end
+        checks++;
+        $display("frame_assembler_tb: %s, no frame", name);
+    endtask
+
+    task automatic settle_idle();
+        repeat (5) @(negedge clk);
+        for (int p = 0; p < 4; p++) begin
+            fifo[p].delete();
+        end
+        repeat (3) @(negedge clk);
+    endtask
+
+    initial begin
+        int base;
+        int seeds [4];
+
+        rst_n = 1'b0;
+        cycle = 0;
+        errors = 0;
+        checks = 0;
+        take_half = 0;
+        run = 1'b1;
+        parts_ready = 1'b1;
+        hold = 1'b0;
+        ped_write = 1'b0;
+        ped_index = 6'd0;
+        ped_value = 12'd0;
+        port_reset = 4'd0;
+        frame_take = 1'b0;
+        frame_take_half = 1'b0;
+        frame_shift = 1'b0;
+        frame_release = 1'b0;
+        frame_dispatch_half = 1'b0;
+        for (int c = 0; c < 64; c++) begin
+            pedestal[c] = 12'd2048;
+        end
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(negedge clk);
+
+        // Aligned ports with the reset pedestals
+        base = cycle + 2;
+        seeds = '{1, 2, 3, 4};
+        for (int p = 0; p < 4; p++) send(p, base + p, 4, 16, seeds[p]);
+        expect_frame("aligned, reset pedestals", 4'b0000, seeds, 100);
+
+        // Written pedestals
+        for (int c = 0; c < 64; c++) begin
+            @(negedge clk);
+            ped_write = 1'b1;
+            ped_index = 6'(c);
+            ped_value = 12'((c * 53 + 1700) % 4096);
+            pedestal[c] = ped_value;
+        end
+        @(negedge clk);
+        ped_write = 1'b0;
+        base = cycle + 2;
+        seeds = '{5, 6, 7, 8};
+        for (int p = 0; p < 4; p++) send(p, base, 4, 16, seeds[p]);
+        expect_frame("written pedestals", 4'b0000, seeds, 100);
+
+        // Garbage before the first sync word is discarded
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{9, 10, 11, 12};
+        for (int p = 0; p < 4; p++) begin
+            word_t junk;
+            junk.sync = 1'b0;
+            junk.data = 12'd77;
+            junk.arrival = base;
+            fifo[p].push_back(junk);
+            fifo[p].push_back(junk);
+            send(p, base + 1, 4, 16, seeds[p]);
+        end
+        expect_frame("words before the sync", 4'b0000, seeds, 100);
+
+        // A sync word read 66 cycles after the first one is in time
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{13, 14, 15, 16};
+        send(0, base, 2, 16, seeds[0]);
+        send(1, base, 2, 16, seeds[1]);
+        send(2, base + 66, 2, 16, seeds[2]);
+        send(3, base, 2, 16, seeds[3]);
+        expect_frame("sync at 66 cycles", 4'b0000, seeds, 200);
+
+        // At 67 cycles the port is absent, and its sync word opens the next frame
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{17, 18, 19, 20};
+        send(0, base, 2, 16, seeds[0]);
+        send(1, base, 2, 16, seeds[1]);
+        send(2, base + 67, 2, 16, seeds[2]);
+        send(3, base, 2, 16, seeds[3]);
+        expect_frame("sync at 67 cycles", 4'b0100, seeds, 200);
+        expect_frame("late sync opens the next frame", 4'b1011, seeds, 200);
+
+        // The sixteenth word read 66 cycles after its sync word is in time
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{21, 22, 23, 24};
+        send(0, base, 2, 16, seeds[0]);
+        send(1, base, 2, 16, seeds[1], base + 66);
+        send(2, base, 2, 16, seeds[2]);
+        send(3, base, 2, 16, seeds[3]);
+        expect_frame("sixteenth word at 66 cycles", 4'b0000, seeds, 200);
+
+        // At 67 cycles the port is absent and the late word is discarded
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{25, 26, 27, 28};
+        send(0, base, 2, 16, seeds[0]);
+        send(1, base, 2, 16, seeds[1], base + 67);
+        send(2, base, 2, 16, seeds[2]);
+        send(3, base, 2, 16, seeds[3]);
+        expect_frame("sixteenth word at 67 cycles", 4'b0010, seeds, 200);
+        seeds = '{29, 30, 31, 32};
+        base = cycle + 70;
+        for (int p = 0; p < 4; p++) send(p, base, 2, 16, seeds[p]);
+        expect_frame("frame after the late word", 4'b0000, seeds, 200);
+
+        // A sync word before the sixteenth word makes the port absent and opens the next frame
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{33, 34, 35, 36};
+        send(0, base, 4, 16, seeds[0]);
+        send(1, base, 4, 16, seeds[1]);
+        send(2, base, 4, 9, seeds[2]);
+        send(2, base + 40, 4, 16, 37);
+        send(3, base, 4, 16, seeds[3]);
+        expect_frame("sync before the sixteenth word", 4'b0100, seeds, 200);
+        seeds = '{0, 0, 37, 0};
+        expect_frame("early sync opens the next frame", 4'b1011, seeds, 200);
+
+        // A port reset while the port waits for its sync, reads its words, or is done
+        for (int state = 0; state < 3; state++) begin
+            int at;
+            settle_idle();
+            base = cycle + 2;
+            seeds = '{40 + state, 44 + state, 48 + state, 52 + state};
+            send(0, base, 4, 16, seeds[0]);
+            send(1, base, 4, 16, seeds[1]);
+            send(2, base, 4, 16, seeds[2]);
+            send(3, (state == 0) ? base + 30 : base, (state == 2) ? 1 : 4, 16, seeds[3]);
+            at = (state == 0) ? 10 : (state == 1) ? 20 : 40;
+            while (cycle < base + at) @(negedge clk);
+            port_reset[3] = 1'b1;
+            repeat (4) @(negedge clk);
+            port_reset[3] = 1'b0;
+            expect_frame($sformatf("port reset in state %0d", state), 4'b1000, seeds, 200);
+        end
+
+        // A frame without any port is discarded
+        settle_idle();
+        base = cycle + 2;
+        for (int p = 0; p < 4; p++) send(p, base, 4, 5, 60);
+        for (int p = 0; p < 4; p++) send(p, base + 30, 4, 5, 61);
+        expect_no_frame("all ports absent", 150);
+        seeds = '{62, 63, 64, 65};
+        base = cycle + 2;
+        for (int p = 0; p < 4; p++) send(p, base, 4, 16, seeds[p]);
+        expect_frame("frame after a discarded one", 4'b0000, seeds, 200);
+
+        // A port holding 17 words while both halves are held drops its oldest frame
+        settle_idle();
+        base = cycle + 2;
+        for (int p = 0; p < 4; p++) send(p, base, 1, 16, 70 + p);
+        for (int p = 0; p < 4; p++) send(p, base + 30, 1, 16, 74 + p);
+        repeat (80) @(negedge clk);
+        if (frame_ready != 2'b11) begin
+            $display("ERROR: both halves should hold a frame");
+            errors++;
+        end
+        base = cycle + 2;
+        for (int p = 0; p < 4; p++) send(p, base, 1, 16, 80 + p);
+        send(1, base + 20, 1, 1, 90);
+        send(1, base + 21, 1, 16, 84);
+        repeat (60) @(negedge clk);
+        seeds = '{70, 71, 72, 73};
+        expect_frame("first held frame", 4'b0000, seeds, 10);
+        seeds = '{74, 75, 76, 77};
+        expect_frame("second held frame", 4'b0000, seeds, 10);
+        seeds = '{80, 84, 82, 83};
+        expect_frame("port 1 dropped its oldest frame", 4'b0000, seeds, 100);
+
+        // Cleared run abandons the open frame
+        settle_idle();
+        base = cycle + 2;
+        for (int p = 0; p < 4; p++) send(p, base, 4, 16, 90 + p);
+        repeat (20) @(negedge clk);
+        run = 1'b0;
+        if (!holding) begin
+            checks++;
+        end else begin
+            $display("ERROR: an open frame counts as held");
+            errors++;
+        end
+        expect_no_frame("run cleared during a frame", 100);
+        run = 1'b1;
+        seeds = '{94, 95, 96, 97};
+        base = cycle + 2;
+        for (int p = 0; p < 4; p++) send(p, base, 4, 16, seeds[p]);
+        expect_frame("frame after run is set", 4'b0000, seeds, 200);
+
+        // Hold keeps the complete frame and drops the open one
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{100, 101, 102, 103};
+        for (int p = 0; p < 4; p++) send(p, base, 1, 16, seeds[p]);
+        for (int p = 0; p < 4; p++) send(p, base + 30, 4, 16, 104 + p);
+        repeat (40) @(negedge clk);
+        hold = 1'b1;
+        if (!holding) begin
+            $display("ERROR: a complete frame is not held");
+            errors++;
+        end
+        expect_frame("frame complete before hold", 4'b0000, seeds, 10);
+        expect_no_frame("frame open at hold", 100);
+        if (holding) begin
+            $display("ERROR: holding after the frames left");
+            errors++;
+        end
+        hold = 1'b0;
+
+        $display("frame_assembler_tb: %0d checks, %0d errors", checks, errors);
+        if (errors == 0 && checks == 24) begin
+            $display("PASS");
+        end else begin
+            $display("FAIL");
+        end
+        $finish;
+    end
+
+    // Stop a hung run
+    initial begin
+        #100us;
+        $display("FAIL: watchdog");
+        $finish;
+    end
+
+endmodule
