@@ -1,0 +1,32 @@
+# Partition placement
+
+source $::env(FLOW_ROOT)/flow/cns_part/setup.tcl
+
+# Global placement
+global_placement -timing_driven -density 0.60
+
+# Scan chains by location
+set scan_chains {
+  {clk scan_in[0] scan_out[0]}
+  {clk scan_in[1] scan_out[1]}
+}
+set sync_first_stage {*stage1*}
+source $::env(FLOW_ROOT)/scripts/scan/stitch.tcl
+global_placement -incremental -timing_driven -density 0.60
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+buffer_ports -inputs -outputs
+repair_design
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+check_stage 4_place
+report_stage_timing 4_place
+report_stage_area 4_place
+save_stage 4_place

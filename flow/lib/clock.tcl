@@ -1,0 +1,146 @@
+# Planned clock skew of the memory macros
+
+# Take the macros' clock pins off their clock net, so that the tree balances
+# the registers alone, and return them as {instance pin} pairs
+proc detach_macro_clocks {master} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "detached [llength $pins] macro clock pins of $master"
+  return $pins
+}
+
+# Mean clock arrival at the registers that talk to a macro, in ns
+proc macro_register_latency {inst_name} {
+  set name [regsub -all {\\(.)} $inst_name {\1}]
+  set cell [get_cells $name]
+  set registers [concat \
+    [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells] \
+    [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells]]
+  set sum 0.0
+  set count 0
+  foreach register $registers {
+    if {[get_full_name $register] in [list $name ""]} {
+      continue
+    }
+    foreach pin [get_pins -quiet [get_full_name $register]/CLK] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Hang the macro clock pins on a branch of their own from the clock port,
+# with a buffer at each macro, and time the branch against the register tree
+# so that the macros are clocked skew ns ahead of their registers
+proc build_macro_clock_branch {clock_port pins skew buffer delay_cell} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set micron [$block getDbUnitsPerMicron]
+  set root [[$block findBTerm $clock_port] getNet]
+  set tree_roots {}
+  foreach iterm [$root getITerms] {
+    lappend tree_roots [regsub -all {\\(.)} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {\1}]
+  }
+
+  # Trunk buffer at the middle of the macros, one buffer at each macro
+  set by_macro {}
+  foreach pair $pins {
+    dict lappend by_macro [lindex $pair 0] [lindex $pair 1]
+  }
+  set master [$db findMaster $buffer]
+  set trunk [odb::dbInst_create $block $master macro_clock_trunk]
+  set trunk_net [odb::dbNet_create $block macro_clock_trunk]
+  [$trunk findITerm A] connect $root
+  [$trunk findITerm X] connect $trunk_net
+  set sum_x 0
+  set sum_y 0
+  set branches 0
+  dict for {inst_name pin_names} $by_macro {
+    set inst [$block findInst $inst_name]
+    set index [incr branches]
+    set leaf [odb::dbInst_create $block $master macro_clock_$index]
+    set leaf_net [odb::dbNet_create $block macro_clock_$index]
+    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm X] connect $leaf_net
+    set x 0
+    set y 0
+    foreach pin_name $pin_names {
+      set iterm [$inst findITerm $pin_name]
+      $iterm connect $leaf_net
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $pin_names]}]
+    set y [expr {$y / [llength $pin_names]}]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $trunk setLocation [expr {$sum_x / $branches}] [expr {$sum_y / $branches}]
+  $trunk setPlacementStatus PLACED
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Delay the register tree or the macro branch until every macro leads its
+  # registers by skew, within a delay cell's step
+  set trunk_input macro_clock_trunk/A
+  set step 0
+  while {1} {
+    set least 1e9
+    set most -1e9
+    dict for {inst_name pin_names} $by_macro {
+      set pin [get_pins "[regsub -all {\\(.)} $inst_name {\1}]/[lindex $pin_names 0]"]
+      set lead [expr {[macro_register_latency $inst_name] - [get_property $pin arrival_max_rise]}]
+      set least [expr {min($least, $lead)}]
+      set most [expr {max($most, $lead)}]
+    }
+    puts [format "macro clock lead: %.3f to %.3f ns after %d delay cells" $least $most $step]
+    if {$step >= 10 || ($least >= $skew - 0.05 && $most <= $skew + 0.2)} {
+      break
+    }
+    incr step
+    if {$least < $skew - 0.05} {
+      insert_buffer -buffer_cell $delay_cell -load_pins $tree_roots \
+        -buffer_name clock_delay_$step -net_name clock_delay_$step -load_pins_on_diff_nets
+      set tree_roots [list "[get_full_name [get_cells clock_delay_$step*]]/A"]
+    } else {
+      insert_buffer -buffer_cell $delay_cell -load_pins $trunk_input \
+        -buffer_name macro_clock_delay_$step -net_name macro_clock_delay_$step
+      set trunk_input "[get_full_name [get_cells macro_clock_delay_$step*]]/A"
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# Write each macro's clock arrival against its registers'
+proc report_macro_skew {master} {
+  set file $::env(FLOW_OUT)/reports/macro_clock_skew.txt
+  set handle [open $file w]
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
+    set name [get_full_name $cell]
+    set macro [get_property [lindex [get_pins $name/*CLK] 0] arrival_max_rise]
+    set registers [macro_register_latency $name]
+    set line [format "%s: macro clock %.3f ns, its registers %.3f ns, lead %.3f ns" \
+      $name $macro $registers [expr {$registers - $macro}]]
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+}

@@ -1,0 +1,19 @@
+# Layout picture
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(FLOW_OUT)/$::env(FLOW_STAGE).def
+
+# Draw the supply nets only for the grid stage, and no signal wires
+set hidden {Nets/Signal Nets/Clock}
+if {$::env(FLOW_STAGE) ne "3_pdn"} {
+  lappend hidden Nets/Power Nets/Ground
+}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+save_image -width 1600 {*}$options $::env(FLOW_OUT)/$::env(FLOW_STAGE).png

@@ -1,0 +1,127 @@
+# Stage helpers
+
+set flow_previous_stage {pdn 2_floorplan place 3_pdn clock 4_place abstract 5_clock}
+
+proc read_kit {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  source $::env(RC_SCRIPT)
+}
+
+proc load_netlist {top} {
+  read_kit
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $top
+  read_constraints
+}
+
+# Stages from the clock tree on are timed with propagated clocks
+proc load_stage {stage} {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(FLOW_OUT)/$stage.odb
+  set ::clock_tree_built [expr {[scan $stage %d] >= 5}]
+  read_constraints
+}
+
+proc load_previous_stage {} {
+  load_stage [dict get $::flow_previous_stage $::env(FLOW_STAGE)]
+}
+
+proc save_stage {stage} {
+  puts "writing $stage"
+  write_db $::env(FLOW_OUT)/$stage.odb
+  write_def $::env(FLOW_OUT)/$stage.def
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Write the timing summary of a stage, and print its worst slack
+proc report_stage_timing {stage} {
+  set file $::env(FLOW_OUT)/reports/${stage}_timing.txt
+  sta::redirect_file_begin $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
+  report_checks -path_delay min -group_path_count 5
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  puts [format "%s: setup WNS %.3f ns, TNS %.2f ns" $stage $wns $tns]
+}
+
+# Write cell count, areas and utilization of the core, or of a region given
+# in um, which then leaves out the cells and macros placed outside it
+proc report_stage_area {stage {region {}}} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  if {$region eq ""} {
+    set core [$block getCoreArea]
+    set region [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+      expr {double($value) / $micron}
+    }]
+  }
+  lassign [lmap value $region {expr {round($value * $micron)}}] left bottom right top
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    set outside [expr {$x < $left || $x >= $right || $y < $bottom || $y >= $top}]
+    if {$outside && [$inst isPlaced]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set width [expr {double($right - $left) / $micron}]
+  set height [expr {double($top - $bottom) / $micron}]
+  set summary [format "%s: %d cells, cell area %.0f um2, macro area %.0f um2, region %.1f x %.1f um, utilization %.1f%%" \
+    $stage $cells $cell_area $macro_area $width $height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+  puts $summary
+  set handle [open $::env(FLOW_OUT)/reports/${stage}_area.txt w]
+  puts $handle $summary
+  close $handle
+}
+
+# Write the constraint gaps of a stage and stop on a cut supply grid
+proc check_stage {stage} {
+  set file $::env(FLOW_OUT)/reports/${stage}_checks.txt
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $file
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "Warning:*" $line]} {
+      puts "$stage: $line"
+    }
+  }
+  close $handle
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
