@@ -57,13 +57,17 @@ set_output_delay {*}$outside -max 4.0 $boundary_outputs
 set_output_delay {*}$outside -min 0.0 $boundary_outputs
 
 # Scan ports
-# Outside shift mode scan_in only reaches the deselected scan inputs of the first flops,
-# and scan_out carries the last flops' state, which nothing reads then.
-set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
+# Outside shift mode scan_in is timed like the other boundary inputs, and scan_out
+# carries the last flops' state, which nothing reads then.
+if {$mode eq "shift"} {
+    set scan_budget 10.0
+} else {
+    set scan_budget 4.0
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 if {$mode ne "shift"} {
-    set_false_path -from [get_ports scan_in*]
     set_false_path -to [get_ports scan_out*]
 }

@@ -94,17 +94,21 @@ set_output_delay {*}$outside -min 0.0 [get_ports tdo]
 
 # Scan ports
 # Chains 0 to 9 are in the core domain, 10 to 13 in the ADC domains and 14 in the TAP domain.
-# Outside shift mode scan_in only reaches the deselected scan inputs of the first flops,
-# and scan_out carries the last flops' state, which nothing reads then.
+# Outside shift mode scan_in is timed like the downlink, and scan_out carries the last
+# flops' state, which nothing reads then.
+if {$mode eq "shift"} {
+    set scan_budget 10.0
+} else {
+    set scan_budget 3.0
+}
 set scan_clocks [list clk clk clk clk clk clk clk clk clk clk adc0_clk adc1_clk adc2_clk adc3_clk tck]
 for {set chain 0} {$chain < 15} {incr chain} {
     set outside [at_mean_arrival [lindex $scan_clocks $chain]]
-    set_input_delay {*}$outside -max 10.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -max 10.0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 if {$mode ne "shift"} {
-    set_false_path -from [get_ports scan_in*]
     set_false_path -to [get_ports scan_out*]
 }

@@ -22,6 +22,9 @@ sdc = ["constraints/cns_part_bist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # boundary budgets: the top's register and wire take 4.0 ns of the period
 [[timing.port]]
 name = "*"
@@ -29,34 +32,48 @@ driver = "sg13g2_buf_2"
 load_ff = 15
 
 [[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
 name = "smp_*"
-modes = ["func", "bist"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "med_*"
-modes = ["func", "bist"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func", "bist"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
 name = "out_*"
-modes = ["func", "bist"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "stat_*"
-modes = ["func", "bist"]
 output_ns = [0.0, 4.0]
 
+# scan ports: 10 ns of the 50 ns shift period outside
 [[timing.port]]
-name = "bist_fail*"
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["func", "bist"]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

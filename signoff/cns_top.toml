@@ -32,6 +32,70 @@ gds = "build/flow/cns_part/final.gds"
 lib = { slow = "build/flow/cns_part/cns_part_slow.lib", fast = "build/flow/cns_part/cns_part_fast.lib", typical = "build/flow/cns_part/cns_part_typ.lib" }
 report = "build/signoff/cns_part/report.json"
 
+# TAP: 40 ns of the 100 ns period outside
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 40.0]
+
+# scan ports: 10 ns of the 50 ns shift period outside, the downlink's budget otherwise
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 10.0]
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "adc*_data*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "adc*_valid"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "adc*_sync"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "dl_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ul_ready"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ul_data*"
+modes = ["shift"]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "ul_valid"
+modes = ["shift"]
+output_ns = [0.0, 2.6]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
