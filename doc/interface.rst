@@ -407,6 +407,6 @@ Requests that meet
    * - BIST request while a run is in progress
      - Ignored.
    * - ``rst_n`` during a BIST run
-     - The run stops with every enable low. Done stays 0.
+     - The run stops with every enable low. Done stays 0. The reset drops BIST_EN together with the enables, which the macros' idle-cycle rule can't allow for, and the memory clear after the reset rewrites every word.
    * - Two ADC ports delivering frames a fraction of a frame apart
      - The frame waits up to 67 cycles for the later sync word.

@@ -261,6 +261,7 @@ module cns_part
     // Macros
     sram_2p_256x32 u_coef0 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .a_men       (read_enable[0]),
         .a_wen       (1'b0),
         .a_ren       (read_enable[0]),
@@ -288,6 +289,7 @@ module cns_part
 
     sram_2p_256x32 u_coef1 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .a_men       (read_enable[1]),
         .a_wen       (1'b0),
         .a_ren       (read_enable[1]),
@@ -315,6 +317,7 @@ module cns_part
 
     sram_2p_256x32 u_coef2 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .a_men       (read_enable[2]),
         .a_wen       (1'b0),
         .a_ren       (read_enable[2]),
@@ -342,6 +345,7 @@ module cns_part
 
     sram_2p_256x32 u_notch (
         .clk         (clk),
+        .rst_n       (rst_n),
         .a_men       (read_enable[3]),
         .a_wen       (1'b0),
         .a_ren       (read_enable[3]),

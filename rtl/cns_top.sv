@@ -442,6 +442,7 @@ module cns_top (
 
     sram_sp_256x32 u_obuf0 (
         .clk       (clk),
+        .rst_n     (core_rst_n),
         .men       (obuf_men),
         .wen       (obuf_wen),
         .ren       (obuf_ren),
@@ -458,6 +459,7 @@ module cns_top (
 
     sram_sp_256x32 u_obuf1 (
         .clk       (clk),
+        .rst_n     (core_rst_n),
         .men       (obuf_men),
         .wen       (obuf_wen),
         .ren       (obuf_ren),

@@ -2,6 +2,7 @@
 
 module sram_2p_256x32 (
     input  logic        clk,
+    input  logic        rst_n,
 
     input  logic        a_men,
     input  logic        a_wen,
@@ -69,14 +70,16 @@ module sram_2p_256x32 (
 
     // Check the idle cycles around a BIST_EN change
     // The datasheet forbids them and neither the Liberty nor the model checks it.
+    // An asynchronous reset drops BIST_EN and every enable at once, which no
+    // sequence can avoid, so the check rests while rst_n is low.
     wire access = a_men | b_men | a_bist_men | b_bist_men;
 
     property idle_before_bist_en_change;
-        @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en) |-> !access && !$past(access);
+        @(posedge clk) disable iff (!rst_n) !$isunknown($past(bist_en)) && $changed(bist_en) |-> !access && !$past(access);
     endproperty
 
     property idle_after_bist_en_change;
-        @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en) |=> !access;
+        @(posedge clk) disable iff (!rst_n) !$isunknown($past(bist_en)) && $changed(bist_en) |=> !access;
     endproperty
 
     assert property (idle_before_bist_en_change);
