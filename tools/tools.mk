@@ -62,3 +62,20 @@ define run_viewer
 	$(VIEWER) $(VIEWER_OPTIONS) $(3) > $(BUILD)/$(2)/logs/$(1)_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(2)/logs/$(1)_picture.log; exit 1; }
 endef
+
+# Routing, final layout and views
+# The router and the stages after it get 8 threads of their own.
+ROUTE_THREADS := 8
+ROUTE_PNR_OPTIONS := -threads $(ROUTE_THREADS) -no_splash -no_init -exit
+
+# run_route_stage: stage name, block, script, added environment, log name
+define run_route_stage
+	@mkdir -p $(BUILD)/$(2)/logs $(BUILD)/$(2)/reports
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	FLOW_STAGE=$(1) FLOW_BLOCK=$(2) FLOW_OUT=$(BUILD)/$(2) $(4) \
+	$(PNR) $(ROUTE_PNR_OPTIONS) $(3) > $(BUILD)/$(2)/logs/$(5).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(2)/logs/$(5).log; exit 1; }; \
+	echo "$(1): $(2) done in $$(( $$(date +%s) - start )) s"; \
+	grep -hE '^[0-9a-z_]+: .*(WNS|corner,|markers|cells,)' $(BUILD)/$(2)/logs/$(5).log || true
+endef
