@@ -97,15 +97,6 @@ $(PART)/clock.sig: $(PART)/4_place.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/
 $(PART)/5_clock.odb: $(PART)/clock.sig
 	$(call run_pnr,clock,cns_part,flow/cns_part/clock.tcl)
 
-# Partition views for the top, from the partition with its clock tree
-$(PART)/abstract.sig: $(PART)/5_clock.odb flow/cns_part/setup.tcl flow/cns_part/abstract.tcl $(FLOW_LIB) FORCE
-	$(call signature,$(PNR_VERSION) $(PNR_OPTIONS))
-
-$(PART)/cns_part.lef: $(PART)/abstract.sig
-	$(call run_pnr,abstract,cns_part,flow/cns_part/abstract.tcl)
-
-$(PART)/cns_part_slow.lib: $(PART)/cns_part.lef
-
 $(PART)/%.png: $(PART)/%.odb flow/lib/picture.tcl
 	$(call run_viewer,$*,cns_part,flow/lib/picture.tcl)
 
@@ -148,3 +139,344 @@ $(TOP)/5_clock.odb: $(TOP)/clock.sig
 
 $(TOP)/%.png: $(TOP)/%.odb flow/lib/picture.tcl
 	$(call run_viewer,$*,cns_top,flow/lib/picture.tcl)
+
+# Routed views and final layouts
+CELL_TYP_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+PART_TYP_LIBS := $(CELL_TYP_LIB) $(SRAM)/lib/$(PART_MACRO)_typ_1p20V_25C.lib
+PART_FAST_LIBS := $(CELL_FAST_LIB) $(SRAM)/lib/$(PART_MACRO)_fast_1p32V_m55C.lib
+TOP_TYP_LIBS := $(CELL_TYP_LIB) $(SRAM)/lib/$(TOP_MACRO)_typ_1p20V_25C.lib $(PART)/cns_part_typ.lib
+TOP_FAST_LIBS := $(CELL_FAST_LIB) $(SRAM)/lib/$(TOP_MACRO)_fast_1p32V_m55C.lib $(PART)/cns_part_fast.lib
+RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+PART_VIEWS := $(PART)/cns_part.lef $(addprefix $(PART)/cns_part_,slow.lib typ.lib fast.lib slow.spef typ.spef fast.spef)
+ROUTE_SOURCES := flow/lib/route.tcl $(FLOW_LIB)
+
+export RCX_RULES
+
+$(PART)/%: export FAST_LIBS = $(PART_FAST_LIBS)
+$(PART)/%: export TYP_LIBS = $(PART_TYP_LIBS)
+$(TOP)/%: export FAST_LIBS = $(TOP_FAST_LIBS)
+$(TOP)/%: export TYP_LIBS = $(TOP_TYP_LIBS)
+
+# The clock stage times both corners
+$(PART)/clock.sig: $(PART_FAST_LIBS)
+$(TOP)/clock.sig: $(TOP_FAST_LIBS)
+
+.PHONY: route-part final-part views-part route-top final-top handoff
+
+route-part: $(PART)/6_route.odb
+final-part: $(PART)/final.gds
+views-part: $(PART_VIEWS) $(PART)/final.v $(PART)/final.sdc
+route-top: $(TOP)/6_route.odb
+final-top: $(TOP)/final.gds
+handoff: $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.gds $(TOP)/power_sources.toml
+
+# Partition routing and final layout
+$(PART)/route.sig: $(PART)/5_clock.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/setup.tcl flow/cns_part/route.tcl $(ROUTE_SOURCES) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+
+$(PART)/6_route.odb: $(PART)/route.sig
+	$(call run_route_stage,route,cns_part,flow/cns_part/route.tcl,,route)
+
+$(PART)/final.sig: $(PART)/6_route.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/setup.tcl flow/cns_part/final.tcl $(ROUTE_SOURCES) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+
+$(PART)/final.odb: $(PART)/final.sig
+	$(call run_route_stage,final,cns_part,flow/cns_part/final.tcl,,final)
+
+$(PART)/final.def $(PART)/final.v $(PART)/final.sdc: $(PART)/final.odb
+
+# The merge reads final.def, which the final stage writes with the database
+$(PART)/final.gds: $(PART)/final.odb scripts/gds/merge.py
+	$(call run_merge,cns_part,$(PART),$(SRAM)/lef/$(PART_MACRO).lef,$(CELL_GDS) $(SRAM)/gds/$(PART_MACRO).gds)
+
+# Partition views, one session a corner
+$(PART)/views.sig: $(PART)/final.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/views.tcl $(FLOW_LIB) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+
+$(PART)/cns_part.lef: $(PART)/views.sig
+	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=slow,views_slow)
+	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=typ,views_typ)
+	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=fast,views_fast)
+
+$(filter-out $(PART)/cns_part.lef,$(PART_VIEWS)): $(PART)/cns_part.lef
+
+# Top routing and final layout, on the routed partition's views
+$(TOP)/power_sources.toml: $(TOP)/3_pdn.odb
+
+$(TOP)/route.sig: $(TOP)/5_clock.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setup.tcl flow/cns_top/route.tcl $(ROUTE_SOURCES) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+
+$(TOP)/6_route.odb: $(TOP)/route.sig
+	$(call run_route_stage,route,cns_top,flow/cns_top/route.tcl,,route)
+
+$(TOP)/final.sig: $(TOP)/6_route.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setup.tcl flow/cns_top/final.tcl $(ROUTE_SOURCES) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+
+$(TOP)/final.odb: $(TOP)/final.sig
+	$(call run_route_stage,final,cns_top,flow/cns_top/final.tcl,,final)
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc: $(TOP)/final.odb
+
+$(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds scripts/gds/merge.py
+	$(call run_merge,cns_top,$(TOP),$(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef,$(CELL_GDS) $(SRAM)/gds/$(TOP_MACRO).gds $(PART)/final.gds)
+
+# run_merge: block, folder, macro LEF files, cell and macro GDS files
+define run_merge
+	@echo "gds: $(1)"
+	@$(PYTHON_EXE) scripts/gds/merge.py --def $(2)/final.def --map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(3) --gds $(4) --out $(2)/final.gds > $(2)/logs/gds.log 2>&1 \
+	  || { tail -20 $(2)/logs/gds.log; exit 1; }; \
+	tail -1 $(2)/logs/gds.log
+endef
+
+# Continuous integration
+
+include tools/eqcheck.mk
+
+CI_OUT := build/ci
+SIGNOFF := signoff
+FLOORPLAN_CHECK := openroad -python -exit -threads $(THREADS) -no_splash scripts/check_floorplan.py
+PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
+TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
+BENCH_CHECKS := lock,design,bench
+CI_STEPS := bench-part bench-top place-part check-place-part eqcheck-part early-part \
+  check-floorplan-part place-top early-top check-floorplan-top check-fault
+
+.PHONY: ci bench-part bench-top check-place-part eqcheck-part early-part early-top \
+  check-floorplan-part check-floorplan-top check-fault
+
+# run_signoff: configuration, options, output folder
+# Only a PARTIAL or PASS verdict with no failed item passes, so OPEN fails here.
+define run_signoff
+	@mkdir -p $(dir $(3))
+	@echo "signoff: $(1) $(2)"
+	@set -o pipefail; $(SIGNOFF) run $(1) $(2) --out $(3) 2>&1 | tee $(3).log; \
+	verdict=$$(tail -n 1 $(3).log); \
+	failed=$$(grep -cE '^(FAIL|ERROR) ' $(3).log); \
+	echo "signoff: $(1): $${failed} failed items, verdict '$${verdict%% (*}'"; \
+	[[ $$failed -eq 0 && ( "$$verdict" == "SIGNOFF PARTIAL"* || "$$verdict" == "SIGNOFF PASS"* ) ]]
+endef
+
+# Benches on the RTL
+bench-part:
+	$(call run_signoff,signoff/cns_part.toml,--only $(BENCH_CHECKS),$(CI_OUT)/part-bench)
+
+bench-top:
+	$(call run_signoff,signoff/cns_top.toml,--only $(BENCH_CHECKS),$(CI_OUT)/top-bench)
+
+# Placed partition: constraints, placement, macros and supply
+check-place-part: $(PART)/4_place.odb
+	@mkdir -p $(CI_OUT)/place
+	@set -o pipefail; CHECK_DEF=$(PART)/4_place.def CHECK_SDC=$(PART_SDC) \
+	CHECK_SYNTH_LOG=$(PART)/logs/synth.log CHECK_SYNTH_MISS=$(SYNTH_SDC_MISS) \
+	MACRO_LEFS="$(SRAM)/lef/$(PART_MACRO).lef" SLOW_LIBS="$(PART_LIBS)" \
+	$(PNR) $(PNR_OPTIONS) scripts/check_placed.tcl 2>&1 | tee $(CI_OUT)/place/cns_part.log \
+	  | grep -E '^(PASS|FAIL|placed check| )'
+
+# Placed partition netlist against the RTL, with scan shifting off
+eqcheck-part: $(PART)/4_place.odb
+	@mkdir -p $(CI_OUT)/eqcheck
+	@echo "equivalence: cns_part netlist from $(PART)/4_place.odb"
+	@NETLIST_DB=$(PART)/4_place.odb NETLIST_OUT=$(CI_OUT)/eqcheck/cns_part_placed.v \
+	NETLIST_REDUCED=$(CI_OUT)/eqcheck/cns_part_functional.v NETLIST_REMOVE_PORTS="scan_out*" \
+	$(PNR) $(PNR_OPTIONS) scripts/write_proof_netlist.tcl > $(CI_OUT)/eqcheck/netlist.log 2>&1 \
+	  || { tail -20 $(CI_OUT)/eqcheck/netlist.log; exit 1; }
+	$(call run_equiv,cns_part,$(CI_OUT)/eqcheck/cns_part,$(PART_RTL),$(PART_LIBS),$(CI_OUT)/eqcheck/cns_part_functional.v,clk,scan_en: 0,scan_out,$(PART)/stages)
+
+# Constraints and taps of each level before routing
+early-part: $(PART)/4_place.odb
+	$(call run_signoff,signoff/cns_part.toml,--early $(PART)/4_place.def,$(CI_OUT)/part-early)
+
+early-top: $(TOP)/4_place.odb
+	$(call run_signoff,signoff/cns_top.toml,--early $(TOP)/4_place.def,$(CI_OUT)/top-early)
+
+# Floorplan and scan targets
+$(CI_OUT)/floorplan/%/core.json: $(BUILD)/%/4_place.odb scripts/write_core.tcl
+	@mkdir -p $(@D)
+	@CORE_DB=$< CORE_OUT=$@ $(PNR) $(PNR_OPTIONS) scripts/write_core.tcl > $(@D)/core.log 2>&1 \
+	  || { tail -20 $(@D)/core.log; exit 1; }
+
+check-floorplan-part: $(CI_OUT)/floorplan/cns_part/core.json
+	@set -o pipefail; $(FLOORPLAN_CHECK) flow/cns_part/targets.json $(PART)/4_place.def $< $(PART_LEFS) 2>&1 \
+	  | tee $(CI_OUT)/floorplan/cns_part/check.log | grep -E '^(PASS|FAIL|read|floorplan check)'
+
+check-floorplan-top: $(CI_OUT)/floorplan/cns_top/core.json
+	@set -o pipefail; $(FLOORPLAN_CHECK) flow/cns_top/targets.json $(TOP)/4_place.def $< $(TOP_LEFS) 2>&1 \
+	  | tee $(CI_OUT)/floorplan/cns_top/check.log | grep -E '^(PASS|FAIL|read|floorplan check)'
+
+# The floorplan check on damaged copies, which must fail with the planned message
+check-fault: $(CI_OUT)/floorplan/cns_part/core.json $(CI_OUT)/floorplan/cns_top/core.json
+	@python3 scripts/plant_faults.py --block cns_part --faults tests/faults --targets flow/cns_part/targets.json \
+	  --def $(PART)/4_place.def --core $(CI_OUT)/floorplan/cns_part/core.json --out $(CI_OUT)/faults \
+	  $(foreach lef,$(PART_LEFS),--lef $(lef)) -- $(FLOORPLAN_CHECK)
+	@python3 scripts/plant_faults.py --block cns_top --faults tests/faults --targets flow/cns_top/targets.json \
+	  --def $(TOP)/4_place.def --core $(CI_OUT)/floorplan/cns_top/core.json --out $(CI_OUT)/faults \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) -- $(FLOORPLAN_CHECK)
+
+# Every step in turn, each to its own log, and a summary of all
+ci:
+	@mkdir -p $(CI_OUT)/logs
+	@rm -f $(CI_OUT)/summary.txt
+	@echo "ci: synthesis $(or $(SYNTH_VERSION),missing)"
+	@echo "ci: place and route $(or $(PNR_VERSION),missing)"
+	@echo "ci: equivalence $(or $(EQUIV_VERSION),missing)"
+	@echo "ci: sign-off $(or $(shell $(SIGNOFF) --version 2>/dev/null | head -1),missing)"
+	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_OUT)/logs/$$step.log; status=$${PIPESTATUS[0]}; \
+	  seconds=$$(( $$(date +%s) - begin )); \
+	  if [ $$status -eq 0 ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$seconds s)" >> $(CI_OUT)/summary.txt; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$seconds s)" >> $(CI_OUT)/summary.txt; \
+	  fi; \
+	  echo "ci: $$step $$( [ $$status -eq 0 ] && echo passed || echo failed) in $$seconds s"; \
+	done; \
+	echo; echo "ci: summary after $$(( $$(date +%s) - start )) s"; cat $(CI_OUT)/summary.txt; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Netlist simulations
+
+include tools/sim.mk
+
+NETSIM := build/netsim
+NETSIM_FLOW ?= $(BUILD)
+NETSIM_STAGE ?= 4_place
+NETSIM_PART_STAGE ?= $(NETSIM_STAGE)
+NETSIM_TOP_STAGE ?= $(NETSIM_STAGE)
+NETSIM_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+NETSIM_PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
+NETSIM_TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(NETSIM_FLOW)/cns_part/cns_part.lef
+NETLIST_WRITER := openroad -threads $(THREADS) -no_splash -no_init -exit
+
+# Kit models of the cells and macros
+SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_PART_CORE := $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_TOP_CORE := $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_MACROS := $(SRAM)/verilog/$(PART_MACRO).v $(SIM_PART_CORE) $(SRAM)/verilog/$(TOP_MACRO).v $(SIM_TOP_CORE)
+SIM_DEFINES := FUNCTIONAL
+
+.PHONY: scan-sim-part scan-sim-top reset-check bist-netlist
+
+# write_layout_netlist: block, stage, LEF files
+define write_layout_netlist
+	@mkdir -p $(@D)
+	@echo "netlist: $(1) from $(NETSIM_FLOW)/$(1)/$(2).def"
+	@NETLIST_LEFS="$(3)" NETLIST_DEF=$(NETSIM_FLOW)/$(1)/$(2).def NETLIST_OUT=$@ \
+	$(NETLIST_WRITER) scripts/sim/write_netlist.tcl > $(@D)/$(1).log 2>&1 \
+	  || { tail -20 $(@D)/$(1).log; exit 1; }
+endef
+
+# layout_signature: block, stage, LEF files
+# The DEF is no prerequisite, so that these targets read what the flow has
+# written and never run the flow themselves.
+define layout_signature
+	@mkdir -p $(@D)
+	@[ -f $(NETSIM_FLOW)/$(1)/$(2).def ] || { echo "netlist: FAIL, no $(NETSIM_FLOW)/$(1)/$(2).def from the flow"; exit 1; }
+	@{ sha256sum $(NETSIM_FLOW)/$(1)/$(2).def $(filter-out FORCE,$^); echo '$(3)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Netlists of the layout stage
+$(NETSIM)/netlist/cns_part.sig: scripts/sim/write_netlist.tcl FORCE
+	$(call layout_signature,cns_part,$(NETSIM_PART_STAGE),$(NETSIM_PART_LEFS))
+
+$(NETSIM)/netlist/cns_part.v: $(NETSIM)/netlist/cns_part.sig
+	$(call write_layout_netlist,cns_part,$(NETSIM_PART_STAGE),$(NETSIM_PART_LEFS))
+
+$(NETSIM)/netlist/cns_top.sig: scripts/sim/write_netlist.tcl FORCE
+	$(call layout_signature,cns_top,$(NETSIM_TOP_STAGE),$(NETSIM_TOP_LEFS))
+
+$(NETSIM)/netlist/cns_top.v: $(NETSIM)/netlist/cns_top.sig
+	$(call write_layout_netlist,cns_top,$(NETSIM_TOP_STAGE),$(NETSIM_TOP_LEFS))
+
+# Scan shift through every chain, on a copy of the netlist. SCAN_FAULT=cut
+# opens one link of the copy and SCAN_FAULT=swap exchanges two of its registers.
+SCAN_SEED ?= 1
+SCAN_FAULT ?=
+SCAN_PART_FAULT_cut := --chain 'scan_in[1]' --cut 600
+SCAN_PART_FAULT_swap := --chain 'scan_in[0]' --swap 300 800
+SCAN_TOP_FAULT_cut := --chain 'scan_in[14]' --cut 40
+SCAN_TOP_FAULT_swap := --chain 'scan_in[10]' --swap 100 300
+
+# scan_copy: netlist, chain table, fault options, copy
+define scan_copy
+	@$(if $(SCAN_FAULT),python3 scripts/sim/break_chain.py --netlist $(1) --chains $(2) --out $(4) $(3),cp $(1) $(4))
+endef
+
+scan-sim-part: $(NETSIM)/netlist/cns_part.v $(NETSIM_FLOW)/cns_part/scan_chains.tsv
+	@mkdir -p $(NETSIM)/scan_part
+	@python3 scripts/sim/scan_chains.py --chains $(NETSIM_FLOW)/cns_part/scan_chains.tsv \
+	  --out $(NETSIM)/scan_part/scan_chains.svh
+	$(call scan_copy,$<,$(NETSIM_FLOW)/cns_part/scan_chains.tsv,$(SCAN_PART_FAULT_$(SCAN_FAULT)),$(NETSIM)/scan_part/cns_part.v)
+	@$(call run_sim,scan-sim-part,$(NETSIM)/scan_part/sim.log,scan_shift_tb,$(NETSIM)/scan_part,$(SIM_DEFINES),\
+	  $(SIM_CELLS) $(SIM_MACROS) $(NETSIM)/scan_part/cns_part.v tests/netlist/scan_shift_tb.sv +seed=$(SCAN_SEED))
+
+scan-sim-top: $(NETSIM)/netlist/cns_part.v $(NETSIM)/netlist/cns_top.v \
+  $(NETSIM_FLOW)/cns_part/scan_chains.tsv $(NETSIM_FLOW)/cns_top/scan_chains.tsv
+	@mkdir -p $(NETSIM)/scan_top
+	@python3 scripts/sim/scan_chains.py --chains $(NETSIM_FLOW)/cns_top/scan_chains.tsv \
+	  --part-chains $(NETSIM_FLOW)/cns_part/scan_chains.tsv --partitions $(NETSIM_PARTITIONS) \
+	  --out $(NETSIM)/scan_top/scan_chains.svh
+	$(call scan_copy,$(NETSIM)/netlist/cns_top.v,$(NETSIM_FLOW)/cns_top/scan_chains.tsv,$(SCAN_TOP_FAULT_$(SCAN_FAULT)),$(NETSIM)/scan_top/cns_top.v)
+	@$(call run_sim,scan-sim-top,$(NETSIM)/scan_top/sim.log,scan_shift_tb,$(NETSIM)/scan_top,$(SIM_DEFINES) SCAN_TOP,\
+	  $(SIM_CELLS) $(SIM_MACROS) $(NETSIM)/netlist/cns_part.v $(NETSIM)/scan_top/cns_top.v tests/netlist/scan_shift_tb.sv \
+	  +seed=$(SCAN_SEED))
+
+# Four-state reset check on the RTL and on the synthesized netlists. With
+# RESET_FAULT=FILE:REGISTER the RTL run takes a copy of rtl/FILE.sv in which
+# that register has lost its reset.
+RESET_FAULT ?=
+RESET_TOP_NETLIST ?= $(NETSIM_FLOW)/cns_top/synth.v
+RESET_PART_NETLIST ?= $(NETSIM_FLOW)/cns_part/synth.v
+RESET_FAULT_FILE := rtl/$(word 1,$(subst :, ,$(RESET_FAULT))).sv
+RESET_RTL := $(if $(RESET_FAULT),$(patsubst $(RESET_FAULT_FILE),$(NETSIM)/reset/$(notdir $(RESET_FAULT_FILE)),$(TOP_RTL)),$(TOP_RTL))
+
+reset-check: $(TOP_RTL)
+	@mkdir -p $(NETSIM)/reset
+	@for netlist in $(RESET_TOP_NETLIST) $(RESET_PART_NETLIST); do \
+	  [ -f $$netlist ] || { echo "reset-check: FAIL, no netlist $$netlist"; exit 1; }; \
+	  echo "netlist: $$netlist of $$(date -r $$netlist '+%F %T')"; \
+	done
+	@$(if $(RESET_FAULT),python3 scripts/sim/drop_reset.py --file $(RESET_FAULT_FILE) \
+	  --register $(word 2,$(subst :, ,$(RESET_FAULT))) --out $(NETSIM)/reset/$(notdir $(RESET_FAULT_FILE)),true)
+	@echo "simulator: $(SIM_VERSION)"
+	@status=0; \
+	$(call run_sim,reset-check RTL,$(NETSIM)/reset/rtl.log,reset_check_tb,,$(SIM_DEFINES),\
+	  $(SIM_CELLS) $(SIM_MACROS) $(RESET_RTL) tests/netlist/reset_check_tb.sv) || status=1; \
+	$(call run_sim,reset-check netlist,$(NETSIM)/reset/netlist.log,reset_check_tb,,$(SIM_DEFINES),\
+	  $(SIM_CELLS) $(SIM_MACROS) $(RESET_PART_NETLIST) $(RESET_TOP_NETLIST) tests/netlist/reset_check_tb.sv) || status=1; \
+	if [ $$status -eq 0 ]; then echo "reset-check: PASS"; else echo "reset-check: FAIL"; fi; \
+	exit $$status
+
+# Memory BIST through the TAP on the layout netlists, clean and then with a
+# stuck bit planted in one macro's model, whose fail bits alone must be set.
+# BIST_FAULT_EXPECT overrides the fail bits that the planted run expects.
+BIST_FAULT_MACRO ?= u_part1/u_coef1
+BIST_FAULT_EXPECT ?=
+BIST_FAULT_CORE := $(if $(filter u_obuf%,$(BIST_FAULT_MACRO)),$(SIM_TOP_CORE),$(SIM_PART_CORE))
+
+bist-netlist: $(NETSIM)/netlist/cns_part.v $(NETSIM)/netlist/cns_top.v
+	@mkdir -p $(NETSIM)/bist $(NETSIM)/bist_fault
+	@python3 scripts/sim/bist_ports.py --partitions $(NETSIM_PARTITIONS) --out $(NETSIM)/bist/bist_ports.svh
+	@python3 scripts/sim/plant_stuck_bit.py --macro $(BIST_FAULT_MACRO) --partitions $(NETSIM_PARTITIONS) \
+	  --model $(BIST_FAULT_CORE) --out-model $(NETSIM)/bist_fault/$(notdir $(BIST_FAULT_CORE)) \
+	  --out-header $(NETSIM)/bist_fault/bist_fault.svh
+	@echo "simulator: $(SIM_VERSION)"
+	@status=0; \
+	$(call run_sim,bist-netlist clean,$(NETSIM)/bist/clean.log,bist_tb,$(NETSIM)/bist,$(SIM_DEFINES),\
+	  $(SIM_CELLS) $(SIM_MACROS) $(NETSIM)/netlist/cns_part.v $(NETSIM)/netlist/cns_top.v \
+	  tests/netlist/bist_port_monitor.sv tests/netlist/bist_tb.sv) || status=1; \
+	$(call run_sim,bist-netlist stuck bit,$(NETSIM)/bist/fault.log,bist_tb,$(NETSIM)/bist $(NETSIM)/bist_fault,$(SIM_DEFINES) BIST_FAULT,\
+	  $(SIM_CELLS) $(patsubst $(BIST_FAULT_CORE),$(NETSIM)/bist_fault/$(notdir $(BIST_FAULT_CORE)),$(SIM_MACROS)) \
+	  $(NETSIM)/netlist/cns_part.v $(NETSIM)/netlist/cns_top.v tests/netlist/bist_port_monitor.sv tests/netlist/bist_tb.sv \
+	  $(if $(BIST_FAULT_EXPECT),+expect_fail=$(BIST_FAULT_EXPECT))) || status=1; \
+	if [ $$status -eq 0 ]; then echo "bist-netlist: PASS"; else echo "bist-netlist: FAIL"; fi; \
+	exit $$status

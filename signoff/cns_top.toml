@@ -96,6 +96,12 @@ name = "ul_valid"
 modes = ["shift"]
 output_ns = [0.0, 2.6]
 
+# supply taps from the chip grid on TopMetal2, three south and two west a rail, none on the notch;
+# the power grid script places them at these points (middle of each tap, um)
+[power]
+sources.VDD = [["TopMetal2", 560.76, 11.14], ["TopMetal2", 1471.80, 11.14], ["TopMetal2", 2382.84, 11.14], ["TopMetal2", 19.16, 1115.14], ["TopMetal2", 19.16, 1691.14]]
+sources.VSS = [["TopMetal2", 560.76, 35.14], ["TopMetal2", 1471.80, 35.14], ["TopMetal2", 2382.84, 35.14], ["TopMetal2", 36.16, 1083.14], ["TopMetal2", 36.16, 1659.14]]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

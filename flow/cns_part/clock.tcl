@@ -20,6 +20,17 @@ build_macro_clock_branch clk $macro_pins 0.8 sg13g2_buf_8 sg13g2_dlygate4sd1_1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+# The memories ask for up to 0.35 ns of hold at the fast corner, where the
+# planned lead of 0.8 ns shrinks to some 0.25 ns; 0.1 ns in hand covers the
+# routed wires.
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 report_macro_skew $macro_master
 report_clock_latency
 check_stage 5_clock

@@ -3,16 +3,20 @@
 source $::env(FLOW_ROOT)/flow/cns_part/setup.tcl
 
 # Outline
-# The core is 750.72 um wide. Its height comes from the first synthesis of
-# the RTL: 266,336 um2 of cells after the scan swap and 385,067 um2 of macros
-# over 53% of that width need 1,637 um, rounded up to 434 rows. The stage's
-# area report gives the utilization that results.
+# The core is 790.56 um wide, which leaves a strip of 44 um beside the
+# macros on each side. Some 310 nets cross the macro stack between the
+# bands, and over the macros only TopMetal1 runs north to south, so the
+# strips carry the rest; at 24 um they overflowed global routing by 1,291
+# tracks. The height comes from the first synthesis of the RTL: 266,336 um2
+# of cells after the scan swap and 385,067 um2 of macros over 53% of a
+# 750.72 um width need 1,637 um, rounded up to 434 rows. The stage's area
+# report gives the utilization that results.
 set site_width 0.48
 set row_height 3.78
 set core_rows 434
 set core_left 4.80
 set core_bottom 3.78
-set core_width 750.72
+set core_width 790.56
 set core_height [expr {$core_rows * $row_height}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_width [expr {$core_width + 2 * $core_left}]
@@ -62,8 +66,8 @@ foreach name $macro_order {
 }
 
 # Rows around the macros
-# The strips beside the macros are too narrow for useful rows; they stay free
-# as routing channels for the wires between the bands.
+# The strips beside the macros get no rows; they stay free as routing
+# channels for the wires between the bands.
 set side_width [expr {$macro_x - $core_left}]
 cut_rows -halo_width_x $side_width -halo_width_y $halo_y -row_min_width 10.0
 

@@ -19,6 +19,16 @@ build_macro_clock_branch clk $macro_pins 0.8 sg13g2_buf_8 sg13g2_dlygate4sd1_1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+# The output buffer macros ask for the partition macros' hold, so hold
+# repair keeps the same 0.1 ns in hand.
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 report_macro_skew $buffer_master
 report_clock_latency
 check_stage 5_clock

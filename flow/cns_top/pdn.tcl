@@ -88,7 +88,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 3.0 -pitch $chann
   -offset $channel_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 12.0 -pitch 64.0 -offset 10.0 \
   -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rails join TopMetal1 through stacks of single cuts on Metal2 to Metal4.
+# Stacks as wide as the straps closed a quarter of the Metal2 and Metal4
+# tracks in the strip and left global routing 41 tracks over, most of them
+# under the straps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -min_width_layers {Metal2 Metal3 Metal4}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Partitions join from TopMetal2 onto their TopMetal1 pins
@@ -138,6 +142,8 @@ proc add_tap {block net x1 y1 x2 y2} {
   $pin setPlacementStatus FIRM
   add_supply_box $block $net TopMetal2 $x1 $y1 $x2 $y2
   puts [format "tap %s: TopMetal2 (%.2f %.2f) (%.2f %.2f)" $net $x1 $y1 $x2 $y2]
+  dict lappend ::supply_taps $net [format {["TopMetal2", %.2f, %.2f]} \
+    [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
 }
 
 set tap_length 30.0
@@ -173,6 +179,14 @@ foreach net {VDD VSS} {
       [expr {[$best xMin] / double($micron) + $tap_length}] [expr {$middle + $tap_width / 2}]
   }
 }
+
+# Record the taps' middles as the sign-off's feed points
+set handle [open $::env(FLOW_OUT)/power_sources.toml w]
+puts $handle "\[power\]"
+dict for {net points} $::supply_taps {
+  puts $handle "sources.$net = \[[join $points {, }]\]"
+}
+close $handle
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -24,6 +24,7 @@ estimate_parasitics -placement
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 buffer_ports -inputs -outputs
+keep_port_buffers sg13g2_buf_1
 repair_design
 
 # Legal placement

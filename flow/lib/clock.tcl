@@ -60,7 +60,7 @@ proc build_macro_clock_branch {clock_port pins skew buffer delay_cell} {
     dict lappend by_macro [lindex $pair 0] [lindex $pair 1]
   }
   set master [$db findMaster $buffer]
-  set trunk [odb::dbInst_create $block $master macro_clock_trunk]
+  set trunk [odb::dbInst_create $block $master macro_clock_trunk_buffer]
   set trunk_net [odb::dbNet_create $block macro_clock_trunk]
   [$trunk findITerm A] connect $root
   [$trunk findITerm X] connect $trunk_net
@@ -70,7 +70,7 @@ proc build_macro_clock_branch {clock_port pins skew buffer delay_cell} {
   dict for {inst_name pin_names} $by_macro {
     set inst [$block findInst $inst_name]
     set index [incr branches]
-    set leaf [odb::dbInst_create $block $master macro_clock_$index]
+    set leaf [odb::dbInst_create $block $master macro_clock_buffer_$index]
     set leaf_net [odb::dbNet_create $block macro_clock_$index]
     [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm X] connect $leaf_net
@@ -98,7 +98,7 @@ proc build_macro_clock_branch {clock_port pins skew buffer delay_cell} {
 
   # Delay the register tree or the macro branch until every macro leads its
   # registers by skew, within a delay cell's step
-  set trunk_input macro_clock_trunk/A
+  set trunk_input macro_clock_trunk_buffer/A
   set step 0
   while {1} {
     set least 1e9
@@ -120,8 +120,8 @@ proc build_macro_clock_branch {clock_port pins skew buffer delay_cell} {
       set tree_roots [list "[get_full_name [get_cells clock_delay_$step*]]/A"]
     } else {
       insert_buffer -buffer_cell $delay_cell -load_pins $trunk_input \
-        -buffer_name macro_clock_delay_$step -net_name macro_clock_delay_$step
-      set trunk_input "[get_full_name [get_cells macro_clock_delay_$step*]]/A"
+        -buffer_name macro_clock_delay_buffer_$step -net_name macro_clock_delay_$step
+      set trunk_input "[get_full_name [get_cells macro_clock_delay_buffer_$step*]]/A"
     }
     global_connect
     detailed_placement

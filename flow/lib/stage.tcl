@@ -1,6 +1,33 @@
 # Stage helpers
 
-set flow_previous_stage {pdn 2_floorplan place 3_pdn clock 4_place abstract 5_clock}
+set flow_previous_stage {pdn 2_floorplan place 3_pdn clock 4_place route 5_clock final 6_route}
+
+# Timing corners of a stage: the slow one up to placement, the slow and the
+# fast one from the clock tree on, and a single corner given by FLOW_CORNER
+proc stage_corners {} {
+  if {[info exists ::env(FLOW_CORNER)]} {
+    return $::env(FLOW_CORNER)
+  }
+  if {$::env(FLOW_STAGE) in {clock route final}} {
+    return {slow fast}
+  }
+  return slow
+}
+
+# Liberty of each corner, from SLOW_LIBS, TYP_LIBS and FAST_LIBS
+proc read_libraries {} {
+  set corners [stage_corners]
+  define_corners {*}$corners
+  foreach corner $corners {
+    set variable [string toupper $corner]_LIBS
+    if {![info exists ::env($variable)]} {
+      error "no Liberty files for the $corner corner: $variable is not set"
+    }
+    foreach lib $::env($variable) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
 
 proc read_kit {} {
   read_lef $::env(TECH_LEF)
@@ -8,9 +35,7 @@ proc read_kit {} {
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
-  }
+  read_libraries
 }
 
 proc read_constraints {} {
@@ -27,11 +52,9 @@ proc load_netlist {top} {
 
 # Stages from the clock tree on are timed with propagated clocks
 proc load_stage {stage} {
-  foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
-  }
+  read_libraries
   read_db $::env(FLOW_OUT)/$stage.odb
-  set ::clock_tree_built [expr {[scan $stage %d] >= 5}]
+  set ::clock_tree_built [expr {![regexp {^[1-4]_} $stage]}]
   read_constraints
 }
 
@@ -67,6 +90,14 @@ proc report_stage_timing {stage} {
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
   puts [format "%s: setup WNS %.3f ns, TNS %.2f ns" $stage $wns $tns]
+  set handle [open $file a]
+  foreach corner [stage_corners] {
+    set line [format "%s: %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns" $stage $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    puts $line
+    puts $handle $line
+  }
+  close $handle
 }
 
 # Write cell count, areas and utilization of the core, or of a region given
@@ -124,4 +155,51 @@ proc check_stage {stage} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+}
+
+# Buffer each port and keep its buffer
+# buffer_ports leaves out the inputs under case analysis, which switch in
+# other modes, and later repairs take port buffers out where the flow's mode
+# leaves a path unconstrained. Each input that still meets logic directly
+# gets a buffer here, and every buffer at a port is kept with dont_touch.
+# Clock ports are left to the tree.
+proc keep_port_buffers {buffer} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set buffers {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      } elseif {[$bterm getIoType] eq "INPUT"} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+      set added_buffer [insert_buffer -net [$net getName] -buffer_cell $buffer \
+        -buffer_name ${name}_port_buffer -net_name ${name}_buffered]
+      lappend buffers [$block findInst [get_full_name $added_buffer]]
+      puts "buffered input port [$bterm getName]"
+      incr added
+    }
+    foreach inst $buffers {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffers: $added added, $kept kept"
 }
