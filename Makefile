@@ -480,3 +480,11 @@ bist-netlist: $(NETSIM)/netlist/cns_part.v $(NETSIM)/netlist/cns_top.v
 	  $(if $(BIST_FAULT_EXPECT),+expect_fail=$(BIST_FAULT_EXPECT))) || status=1; \
 	if [ $$status -eq 0 ]; then echo "bist-netlist: PASS"; else echo "bist-netlist: FAIL"; fi; \
 	exit $$status
+
+# Layout picture for the README, generated from the routed top
+.PHONY: layout-picture
+layout-picture: export PICTURE_FILE = doc/layout.png
+layout-picture: export PICTURE_WIDTH = 640
+layout-picture: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
+layout-picture: $(TOP)/final.odb flow/lib/picture.tcl
+	$(call run_viewer,final,cns_top,flow/lib/picture.tcl)

@@ -16,4 +16,10 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(FLOW_OUT)/$::env(FLOW_STAGE).png
+set width 1600
+set picture $::env(FLOW_OUT)/$::env(FLOW_STAGE).png
+if {[info exists ::env(PICTURE_FILE)]} {
+  set width $::env(PICTURE_WIDTH)
+  set picture $::env(PICTURE_FILE)
+}
+save_image -width $width {*}$options $picture

@@ -1,0 +1,96 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is in ns at the slow corner (setup) and the worst of the slow and fast corners (hold), with ideal clocks before the clock stage. Overflow counts global-route edges over capacity, and DRC counts the router's markers, or the sign-off deck's where it ran. Area is the die. A record that decided something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Die (mm2)
+     - Record
+   * - r01
+     - 8d4f42c
+     - partition
+     - placement
+     - +0.835
+     - 0
+     - -0.67
+     - 
+     - 
+     - 1.253
+     - :doc:`r01-first-synthesis`
+   * - r01
+     - 8d4f42c
+     - top
+     - placement
+     - +1.208
+     - 0
+     - -0.49
+     - 
+     - 
+     - 7.39
+     - :doc:`r01-first-synthesis`
+   * - r02
+     - 8d4f42c
+     - partition
+     - global route
+     - +0.17
+     - 0
+     - -0.07
+     - 1,852
+     - 
+     - 1.253
+     - :doc:`r02-partition-congestion`
+   * - r03
+     - 8d4f42c
+     - partition
+     - global route, flat layer adjustment 0.3
+     - -0.41
+     - 
+     - -0.24
+     - 1,291
+     - 
+     - 1.253
+     - :doc:`r02-partition-congestion`
+   * - r04
+     - 9988d37
+     - partition
+     - GDS
+     - +1.050
+     - 0
+     - +0.066
+     - 11
+     - 0
+     - 1.319
+     - :doc:`r02-partition-congestion`
+   * - r04
+     - 9988d37
+     - top
+     - GDS
+     - +1.398
+     - 0
+     - +0.078
+     - 3
+     - 0
+     - 7.75
+     - :doc:`r02-partition-congestion`
+   * - r05
+     - 85a288d and uncommitted flow changes
+     - partition
+     - whole sign-off, FAIL
+     - +0.943
+     - 0
+     - +0.078
+     - 
+     - 0
+     - 1.319
+     - :doc:`r05-first-partition-signoff`
