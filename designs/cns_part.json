@@ -63,7 +63,8 @@
    "+test=resets",
    "+test=adc_faults",
    "+test=bist",
-   "+test=downlink"
+   "+test=downlink",
+   "+test=coefsets"
   ]
  },
  "spec": "doc/specification.rst",

@@ -241,14 +241,14 @@ Downlink
      - 7
      - write notch word
 
-The partition byte's bits [1:0] select the partition, and its other bits are ignored. An opcode byte with another value is discarded and counted as a downlink error, and the next byte is read as an opcode. A register write to an address that is not in the table is ignored and counted as a downlink error. Bytes that arrive while ``rst_n`` is asserted are ignored, and the decoder starts with an opcode after reset.
+The partition byte's bits [1:0] select the partition, and its other bits are ignored. An opcode byte with another value is discarded and counted as a downlink error, and the next byte is read as an opcode. A register write to an address that is not in the table is ignored and counted as a downlink error. Bytes that arrive while ``rst_n`` is asserted, or before the core's reset synchronizer releases two or three cycles after ``rst_n`` rises, are ignored, and the decoder starts with an opcode after reset. The same holds for ADC words after ``rst_n`` or ``adcN_rst_n``.
 
 Coefficient and notch writes
 ----------------------------
 
 A memory write reaches its partition two cycles after the packet's last byte and enters a four-entry write buffer. The buffer writes its entries in order through port B of the memory.
 
-* A word of the active coefficient set (or notch words 0 to 63) is written in place of that word's next LMS or notch write-back, and the word's update is skipped for that frame. If no frame is in the partition, the word is written directly. The frame that reads the word first after the write uses the configured value (with its own update applied). Whether that is the frame in progress or the next one depends on whether the word had already been read, so the order within one frame is free.
+* A word of the active coefficient set (or notch words 0 to 63) is written in place of that word's next LMS or notch write-back, and the word's update is skipped for that frame. If no frame is in the partition, the word is written directly. Every frame that reads the word after that write uses the configured value (with its own update applied). Whether the first such frame is the next one or the one after depends on whether the word's write-back in the frame in progress had already passed, so the order is free within that frame.
 * Any other word is written in a cycle in which port B is not busy. Port B is free for at least two cycles in every frame and in every cycle between frames.
 * A write that finds the buffer full is dropped and counted in the status word. The sustained rate that is never dropped is one memory word per partition per frame. Back-to-back coefficient packets to one partition (one every 15 cycles) fill the buffer within a frame, and later writes are dropped until it drains.
 
@@ -376,7 +376,7 @@ When a run is requested, the engine stops taking frames, finishes the frames it 
 3. BIST MEN falls after the last read. One idle cycle later BIST_EN falls. After one more idle cycle the engine is released.
 4. Each partition clears its memories (256 cycles), and the engine takes the next frame whose sync word arrives after that.
 
-No macro sees an access in the cycle before or after a change of BIST_EN. If the uplink is held off, the run waits until the buffered frames are sent. ADC input, downlink packets and register writes arriving during the run are handled as usual, except that ADC input is dropped. A memory write in the partitions' write buffers is kept until the memories are cleared and then written.
+No macro sees an access in the cycle before or after a change of BIST_EN. A run keeps the last median, the partitions' median history and the frame counter. The memory clear after it zeroes the coefficients and notch words and drops every pending LMS update. If the uplink is held off, the run waits until the buffered frames are sent. ADC input, downlink packets and register writes arriving during the run are handled as usual, except that ADC input is dropped. A memory write in the partitions' write buffers is kept until the memories are cleared and then written.
 
 Requests that meet
 ------------------

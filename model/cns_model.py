@@ -190,6 +190,7 @@ class Partition:
     def clear_memories(self):
         self.coef = [[0] * MEMORY_WORDS for _ in range(3)]
         self.notch = [0] * MEMORY_WORDS
+        self.pending = [False] * SLOTS
 
     def coefficient_word(self, address):
         return self.coef[0][address] | self.coef[1][address] << 32 | self.coef[2][address] << 64
