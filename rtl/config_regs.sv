@@ -85,16 +85,18 @@ module config_regs (
     end
 
     // Channel masks
+    // The gates open during reset, so that the masks take their reset value at a clock
+    // edge even where the reset was low from the start and no reset edge came.
     clock_gate u_mask0_gate (
         .clk         (clk),
-        .enable      (write_mask0),
+        .enable      (!rst_n || write_mask0),
         .test_enable (scan_en),
         .gated_clk   (mask0_clk)
     );
 
     clock_gate u_mask1_gate (
         .clk         (clk),
-        .enable      (write_mask1),
+        .enable      (!rst_n || write_mask1),
         .test_enable (scan_en),
         .gated_clk   (mask1_clk)
     );

@@ -96,9 +96,11 @@ module part_sequencer
     logic        work_set;
     logic [12:0] work_median;
 
+    // Open the banks' gates during reset, so that they take their reset values at a
+    // clock edge even where the reset was low from the start and no reset edge came.
     clock_gate u_gate_frame (
         .clk         (clk),
-        .enable      (first_slot),
+        .enable      (!rst_n || first_slot),
         .test_enable (scan_en),
         .gated_clk   (gated_frame)
     );
@@ -206,7 +208,7 @@ module part_sequencer
 
     clock_gate u_gate_history (
         .clk         (clk),
-        .enable      (slot_phase[3] && input_chan == 4'd0),
+        .enable      (!rst_n || (slot_phase[3] && input_chan == 4'd0)),
         .test_enable (scan_en),
         .gated_clk   (gated_history)
     );

@@ -131,7 +131,7 @@ module tap_controller (
 
     clock_gate u_fail_gate (
         .clk         (tck),
-        .enable      (fail_capture),
+        .enable      (!rst_n || fail_capture),
         .test_enable (scan_en),
         .gated_clk   (fail_clk)
     );
