@@ -94,3 +94,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319
      - :doc:`r05-first-partition-signoff`
+   * - r06
+     - cb3ec13
+     - partition
+     - whole sign-off, FAIL on mutants only
+     - +0.803
+     - 0
+     - +0.062
+     - 
+     - 0
+     - 1.319
+     - :doc:`r06-partition-signoff`
