@@ -241,7 +241,7 @@ SIGNOFF := signoff
 FLOORPLAN_CHECK := openroad -python -exit -threads $(THREADS) -no_splash scripts/check_floorplan.py
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 CI_STEPS := bench-part bench-top place-part check-place-part eqcheck-part early-part \
   check-floorplan-part place-top early-top check-floorplan-top check-fault
 
@@ -488,3 +488,42 @@ layout-picture: export PICTURE_WIDTH = 640
 layout-picture: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
 layout-picture: $(TOP)/final.odb flow/lib/picture.tcl
 	$(call run_viewer,final,cns_top,flow/lib/picture.tcl)
+
+
+# Flat timing and supply electromigration
+
+FLAT_EM := build/flat_em
+FLAT_FAULT ?=
+EM_RUNS ?= build/signoff/cns_part build/signoff/cns_top
+EM_FAULT_RUN ?= build/signoff/cns_part
+EM_CHECK := openroad -python -no_splash -exit scripts/em/check_em.py
+
+.PHONY: flat-timing em-check check-fault-em
+
+# Every mode at the slow and the fast corner, one session each; with
+# FLAT_FAULT=FILE one damaged session, which must fail
+flat-timing:
+	@python3 scripts/timing/flat_timing.py --out $(FLAT_EM)/flat --threads $(THREADS) \
+	  $(if $(FLAT_FAULT),--fault $(FLAT_FAULT))
+
+em-check:
+	@status=0; \
+	for run in $(EM_RUNS); do \
+	  $(EM_CHECK) --run $$run --out $(FLAT_EM)/em/$$(basename $$run) 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	echo "em-check: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# The check on damaged copies of the partition's current files and the LEF
+check-fault-em:
+	@status=0; caught=0; total=0; \
+	for fault in tests/faults/em/*.json; do \
+	  total=$$((total + 1)); \
+	  $(EM_CHECK) --run $(EM_FAULT_RUN) --out $(FLAT_EM)/em/$$(basename $(EM_FAULT_RUN)) --fault $$fault 2>&1 \
+	    | grep -v '^\[WARNING ORD-0039\]'; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then caught=$$((caught + 1)); else status=1; fi; \
+	done; \
+	[ $$total -gt 0 ] || status=1; \
+	echo "check-fault-em: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL), $$caught of $$total caught"; \
+	exit $$status
