@@ -115,7 +115,8 @@
    "+test=adc_faults",
    "+test=bist",
    "+test=downlink",
-   "+test=coefsets"
+   "+test=coefsets",
+   "+test=settings"
   ]
  },
  "spec": "doc/specification.rst",

@@ -435,6 +435,7 @@ module cns_tb;
     localparam int MODE_NONE = 0;
     localparam int MODE_CASE = 1;
     localparam int MODE_LIVE = 2;
+    localparam int MODE_EXACT = 3;
 
     function automatic int channel_value(frame_record record_in, int channel);
         logic [31:0] data_word;
@@ -737,6 +738,103 @@ module cns_tb;
         medians_checked++;
     endfunction
 
+    // Exact reference of the partitions
+    // The settings run keeps LMS off and every active coefficient word at 0, so each FIR output
+    // is the pedestal-subtracted code and the reference follows the two notch sections alone.
+    int notch_state [64][8];
+    int notch_from [$];
+    logic [31:0] notch_values [$];
+    int exact_frames_checked = 0;
+    int exact_mismatches = 0;
+
+    function automatic logic [31:0] notch_setting(int number);
+        logic [31:0] value;
+        value = register_reset(REG_NOTCH);
+        foreach (notch_from[i])
+            if (notch_from[i] <= number)
+                value = notch_values[i];
+        return value;
+    endfunction
+
+    function automatic void check_exact(frame_record record_in);
+        int values [64];
+        bit available [64];
+        int previous;
+        int result;
+        bit fallback;
+        int candidates;
+        logic [31:0] setting;
+        int state [8];
+        int a1;
+        int a2;
+        int out1;
+        int out2;
+        int observed;
+        int bad;
+        int number;
+        number = record_in.number;
+
+        // Every port brings its input frame of the same number
+        if (record_in.absent != 0) begin
+            fail($sformatf("frame %0d: absent ports %b in a run without faults", number, record_in.absent[3:0]));
+            return;
+        end
+        for (int port = 0; port < 4; port++) begin
+            if (adc_completed[port] < number)
+                fail($sformatf("frame %0d sent before port %0d delivered its input frame %0d", number, port, number));
+            record_in.seq[port] = number;
+        end
+        for (int c = 0; c < 64; c++) begin
+            values[c] = int'(port_sample(c / 16, number, c % 16)) - int'(register_reset(REG_PEDESTAL + c));
+            available[c] = 1'b1;
+            record_in.dval[c] = values[c];
+            record_in.dknown[c] = 1'b1;
+        end
+
+        // Median
+        previous = 0;
+        if (number > 0) begin
+            if (!median_by_number.exists(number - 1)) begin
+                fail($sformatf("frame %0d: no median of the frame before", number));
+                return;
+            end
+            previous = median_by_number[number - 1];
+        end
+        median_reference(values, available, previous, int'(register_reset(REG_MED_THR)),
+                         int'(register_reset(REG_MED_MIN)), result, fallback, candidates);
+        if (result != status_median(record_in) || fallback != record_in.word[0][23]
+            || candidates != int'(record_in.word[0][22:16]))
+            fail($sformatf("frame %0d: median %0d, fallback %0b, %0d candidates; expected %0d, %0b, %0d",
+                           number, status_median(record_in), record_in.word[0][23],
+                           record_in.word[0][22:16], result, fallback, candidates));
+        else
+            medians_checked++;
+
+        // Notch sections of every channel
+        setting = notch_setting(number);
+        bad = 0;
+        for (int c = 0; c < 64; c++) begin
+            state = notch_state[c];
+            a1 = state[6];
+            a2 = state[7];
+            out1 = notch_section(values[c], state[0], state[1], state[2], state[3], a1,
+                                 int'(setting[3:0]) + 1, setting[16], setting[18], int'(setting[11:8]));
+            out2 = notch_section(out1, state[2], state[3], state[4], state[5], a2,
+                                 int'(setting[7:4]) + 1, setting[17], setting[18], int'(setting[11:8]));
+            notch_state[c] = '{values[c], state[0], out1, state[2], out2, state[4], a1, a2};
+            observed = channel_value(record_in, c);
+            if (observed != out2) begin
+                bad++;
+                exact_mismatches++;
+                if (exact_mismatches <= 6)
+                    fail($sformatf("frame %0d: channel %0d reads %0d, expected %0d (code %0d, NOTCH %05h)",
+                                   number, c, observed, out2, values[c], setting));
+            end
+        end
+        if (bad == 0)
+            exact_frames_checked++;
+    endfunction
+
     // Exact comparison with the case file
     function automatic void check_case(frame_record record_in);
         logic [31:0] expected;
@@ -841,6 +939,8 @@ module cns_tb;
             check_case(record_in);
         else if (check_mode == MODE_LIVE)
             check_live(record_in);
+        else if (check_mode == MODE_EXACT)
+            check_exact(record_in);
         frames_checked++;
         if (frames_checked % progress_step == 0)
             $display("[%s] %0d frames checked at %0.1f us", test_name, frames_checked, $realtime / 1000.0);
@@ -881,7 +981,9 @@ module cns_tb;
     endfunction
 
     // Uplink monitor
+    // data_frame is the number of the last frame whose first data word went out.
     int word_index = 0;
+    int data_frame = -1;
     frame_record receiving;
     bit hold_pending = 1'b0;
     logic [31:0] hold_data;
@@ -910,8 +1012,10 @@ module cns_tb;
                     receiving.epoch = epoch;
                 end
                 receiving.word[word_index] = ul_data;
-                if (word_index == 1)
+                if (word_index == 1) begin
                     receiving.first_cycle = cycle + 1;
+                    data_frame = receiving.number;
+                end
                 if (word_index == 32) begin
                     receiving.last_cycle = cycle + 1;
                     receiving.done_time = $realtime;
@@ -1348,6 +1452,112 @@ module cns_tb;
         wait_frames(8, 8000.0);
     endtask
 
+    // Settings run
+    function automatic logic [31:0] notch_value(int r1, int r2, int step, bit enable1, bit enable2, bit adapt);
+        return {13'd0, adapt, enable2, enable1, 4'd0, step[3:0], r2[3:0], r1[3:0]};
+    endfunction
+
+    // Write NOTCH while the partitions are inside one frame, so that it applies from the next
+    // The write goes out as soon as a frame's first data word is on the uplink, which the
+    // partitions have then computed. The next frame cannot have started in them before every
+    // port has delivered that frame's last word, which the bench checks once the write is in.
+    task automatic change_notch(logic [31:0] value);
+        int number;
+        number = data_frame;
+        wait (data_frame != number);
+        number = data_frame;
+        send_register(REG_NOTCH, value);
+        wait_downlink();
+        wait_cycles(2);
+        for (int port = 0; port < 4; port++)
+            if (adc_completed[port] > number)
+                fail($sformatf("NOTCH write during frame %0d arrived after port %0d delivered frame %0d",
+                               number, port, adc_completed[port]));
+        notch_from.push_back(number + 1);
+        notch_values.push_back(value);
+        $display("[%s] NOTCH %05h written during frame %0d, expected from frame %0d", test_name, value, number, number + 1);
+        wait_frames(3, 5000.0);
+    endtask
+
+    task automatic test_settings();
+        logic [31:0] value;
+        logic [95:0] word;
+        int a1;
+        int a2;
+        int drops_before;
+        int drops;
+        check_mode = MODE_EXACT;
+        ready_mode = 0;
+        power_on();
+        wait_cycles(3);
+        live_setup();
+        value = notch_value(3, 4, 4, 1'b1, 1'b1, 1'b1);
+        send_register(REG_NOTCH, value);
+        notch_from.push_back(0);
+        notch_values.push_back(value);
+        wait_downlink();
+
+        // Load the notch coefficients after the memory clear
+        wait_cycles(300);
+        $display("[%s] notch coefficients of all 64 channels loaded before traffic", test_name);
+        for (int c = 0; c < 64; c++) begin
+            a1 = int'(mix(seed, 1000 + c) % 60001) - 30000;
+            a2 = int'(mix(seed, 2000 + c) % 60001) - 30000;
+            send_notch(c / 16, 4 * (c % 16) + 3, {a1[15:0], a2[15:0]});
+            notch_state[c] = '{0, 0, 0, 0, 0, 0, a1, a2};
+        end
+        wait_downlink();
+        wait_cycles(20);
+        start_ports(2, 1'b1);
+        wait_frames(6, 10000.0);
+
+        // Partition settings changed in mid-frame
+        $display("[%s] NOTCH changes during traffic", test_name);
+        change_notch(notch_value(3, 4, 9, 1'b1, 1'b1, 1'b1));
+        change_notch(notch_value(3, 4, 9, 1'b0, 1'b1, 1'b1));
+        change_notch(notch_value(6, 2, 7, 1'b1, 1'b0, 1'b1));
+        change_notch(notch_value(6, 2, 2, 1'b1, 1'b1, 1'b0));
+        change_notch(notch_value(1, 9, 5, 1'b1, 1'b1, 1'b1));
+        change_notch(notch_value(1, 9, 5, 1'b0, 1'b0, 1'b1));
+        change_notch(notch_value(4, 3, 6, 1'b1, 1'b1, 1'b1));
+
+        // Unused coefficient words of partition 0, paced within the sustained rate
+        $display("[%s] unused coefficient words of partition 0 written during traffic", test_name);
+        word = tap_word(0, 1 << 22) | tap_word(1, -(3 << 20) + 'h5A) | tap_word(2, 5 << 19) | tap_word(3, -(1 << 22));
+        for (int c = 0; c < 16; c++) begin
+            send_coefficient(0, 64 + 4 * c + (c % 4), word, 1'b1);
+            wait_cycles(70);
+        end
+        for (int c = 0; c < 4; c++) begin
+            send_coefficient(0, 192 + 4 * c + 3, word, 1'b1);
+            wait_cycles(70);
+        end
+        wait_downlink();
+        wait_frames(4, 5000.0);
+
+        // Unused notch words of partition 0 back to back
+        // Port B of the notch memory writes back 64 words in every frame of about 66.5 cycles,
+        // so few of these writes find it free and the four-entry buffer must overflow.
+        $display("[%s] 24 unused notch words of partition 0 back to back", test_name);
+        drops_before = int'(frames[frames.size() - 1].word[33][11:6]);
+        mem_drops_allowed = 1'b1;
+        mem_drop_count = drops_before;
+        for (int i = 0; i < 24; i++)
+            send_notch(0, 64 + 8 * i, 32'hA5C3_0000 | i);
+        wait_downlink();
+        wait_frames(6, 8000.0);
+        drops = (int'(frames[frames.size() - 1].word[33][11:6]) - drops_before) & 63;
+        $display("[%s] %0d of 24 back-to-back notch writes dropped", test_name, drops);
+        if (drops < 6)
+            fail($sformatf("only %0d of 24 back-to-back notch writes dropped, though port B is busy with write-backs", drops));
+        if (drops > 20)
+            fail($sformatf("%0d of 24 back-to-back notch writes dropped, though the buffer holds four", drops));
+
+        // One more change after the writes
+        change_notch(notch_value(5, 5, 4, 1'b1, 1'b1, 1'b1));
+        $display("[%s] %0d frames matched the exact reference", test_name, exact_frames_checked);
+    endtask
+
     // Test selection
     initial begin : main
         real period_setting;
@@ -1367,6 +1577,7 @@ module cns_tb;
             "resets":       test_resets();
             "adc_faults":   test_adc_faults();
             "bist":         test_bist();
+            "settings":     test_settings();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
@@ -1384,6 +1595,8 @@ module cns_tb;
                  test_name, frames_checked, medians_checked, fir_channels_checked);
         if (check_mode == MODE_LIVE && medians_checked * 2 < frames_checked)
             fail("fewer than half of the frames could be checked in full");
+        if (check_mode == MODE_EXACT && exact_frames_checked != frames_checked)
+            fail($sformatf("only %0d of %0d frames matched the exact reference", exact_frames_checked, frames_checked));
         if (frames_checked == 0)
             fail("no frame was checked");
         if (errors == 0) begin

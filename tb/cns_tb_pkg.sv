@@ -189,6 +189,38 @@ package cns_tb_pkg;
         return int'(value);
     endfunction
 
+    // Notch section reference
+    function automatic int notch_section(
+        input  int sample,
+        input  int s1,
+        input  int s2,
+        input  int t1,
+        input  int t2,
+        inout  int coefficient,
+        input  int shift,
+        input  bit enabled,
+        input  bit adapt,
+        input  int step
+    );
+        longint p1;
+        longint ra;
+        longint p2;
+        longint q;
+        longint t;
+        longint a;
+        a = longint'(coefficient);
+        p1 = (a * longint'(s1)) >>> 14;
+        ra = a - (a >>> shift);
+        p2 = (ra * longint'(t1)) >>> 14;
+        q = longint'(t2) - (longint'(t2) >>> (shift - 1)) + (longint'(t2) >>> (2 * shift));
+        t = longint'(clamp_output(longint'(sample) + p1 + longint'(s2) - p2 - q));
+        if (enabled && adapt) begin
+            a = a - ((t >= 0) == (s1 >= 0) ? 1 : -1) * (longint'(1) << step);
+            coefficient = clamp_output(a);
+        end
+        return enabled ? int'(t) : sample;
+    endfunction
+
     // Coefficient word with one tap set
     function automatic logic [95:0] tap_word(int tap, int weight);
         logic [95:0] word;
