@@ -46,3 +46,5 @@ The whole run of ``signoff/cns_part.toml`` at commit cb3ec13, with the flow rebu
      - 23
 
 The IR figure is the partition's own grid with ideal supplies on its TopMetal1 pins, so it is the partition's share alone. The control draw of the mutant check passes. Of the seven survivors in the main draw, four are inside the BIST expansion (the fail-bit clear, the BIST write enable, the port select and the write blocking at BIST entry), which no run can show without a faulty memory, and three are in the paths of memory writes to unused and active words, for which better tests are being written.
+
+The electromigration check (``make em-check``) read this run's current files: 247,016 supply segments and vias, the worst a VSS Metal1 segment at 0.427 of the bound (70% of the DC limit derated to 125 C, with the currents scaled by 1.25).
