@@ -174,17 +174,13 @@ def distance(rect, point):
     return math.hypot(dx, dy)
 
 
-def nearest_via(index, layer_vias, first, second, reach):
+def nearest_via(index, first, second, reach):
     """The via whose cuts lie nearest both nodes of a via record."""
     best, best_gap = None, None
-    middle = ((first[0] + second[0]) // 2, (first[1] + second[1]) // 2)
-    i, j = middle[0] // BUCKET, middle[1] // BUCKET
-    for di in (-1, 0, 1):
-        for dj in (-1, 0, 1):
-            for via in index.get((i + di, j + dj), ()):
-                gap = max(distance(via["outline"], first), distance(via["outline"], second))
-                if best_gap is None or gap < best_gap:
-                    best, best_gap = via, gap
+    for via in index.get((first[0] // BUCKET, first[1] // BUCKET), ()):
+        gap = max(distance(via["outline"], first), distance(via["outline"], second))
+        if best_gap is None or gap < best_gap:
+            best, best_gap = via, gap
     if best is None or best_gap > reach:
         return None
     return best
@@ -198,9 +194,10 @@ def check_net(name, records, shapes, vias, tech, limits, bound, scale, reach):
     for layer, layer_vias in vias.items():
         index = indexes.setdefault(layer, {})
         for via in layer_vias:
-            x = (via["outline"][0] + via["outline"][2]) // 2
-            y = (via["outline"][1] + via["outline"][3]) // 2
-            index.setdefault((x // BUCKET, y // BUCKET), []).append(via)
+            x0, y0, x1, y1 = via["outline"]
+            for i in range(int(x0 - reach) // BUCKET, int(x1 + reach) // BUCKET + 1):
+                for j in range(int(y0 - reach) // BUCKET, int(y1 + reach) // BUCKET + 1):
+                    index.setdefault((i, j), []).append(via)
 
     for first, second, current in records:
         if first[0] == second[0]:
@@ -227,7 +224,7 @@ def check_net(name, records, shapes, vias, tech, limits, bound, scale, reach):
         layer = cut.getName()
         if layer not in limits:
             raise CheckError(f"no current limit for {layer} in the technology LEF")
-        via = nearest_via(indexes.get(layer, {}), vias.get(layer, []), lower[1:], upper[1:], reach)
+        via = nearest_via(indexes.get(layer, {}), lower[1:], upper[1:], reach)
         if via is None:
             unmatched.append(f"{layer} ({lower[1] / 1000:.3f}, {lower[2] / 1000:.3f}) to "
                              f"({upper[1] / 1000:.3f}, {upper[2] / 1000:.3f})")
