@@ -494,6 +494,7 @@ layout-picture: $(TOP)/final.odb flow/lib/picture.tcl
 
 FLAT_EM := build/flat_em
 FLAT_FAULT ?=
+FLAT_ARGS ?=
 EM_RUNS ?= build/signoff/cns_part build/signoff/cns_top
 EM_FAULT_RUN ?= build/signoff/cns_part
 EM_CHECK := openroad -python -no_splash -exit scripts/em/check_em.py
@@ -501,9 +502,10 @@ EM_CHECK := openroad -python -no_splash -exit scripts/em/check_em.py
 .PHONY: flat-timing em-check check-fault-em
 
 # Every mode at the slow and the fast corner, one session each; with
-# FLAT_FAULT=FILE one damaged session, which must fail
+# FLAT_FAULT=FILE one damaged session, which must fail. FLAT_ARGS may name
+# other sign-off runs (--top-run, --part-run).
 flat-timing:
-	@python3 scripts/timing/flat_timing.py --out $(FLAT_EM)/flat --threads $(THREADS) \
+	@python3 scripts/timing/flat_timing.py --out $(FLAT_EM)/flat --threads $(THREADS) $(FLAT_ARGS) \
 	  $(if $(FLAT_FAULT),--fault $(FLAT_FAULT))
 
 em-check:
