@@ -65,7 +65,8 @@
    "+test=bist",
    "+test=downlink",
    "+test=coefsets",
-   "+test=settings"
+   "+test=settings",
+   "+test=memfault"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1578,6 +1578,7 @@ module cns_tb;
             "adc_faults":   test_adc_faults();
             "bist":         test_bist();
             "settings":     test_settings();
+            "memfault":     test_memfault();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
@@ -1988,7 +1989,8 @@ module cns_tb;
     endfunction
 
     // Poll until done, checking that running was seen
-    task automatic wait_bist_done(string what, realtime limit, output realtime done_time);
+    task automatic wait_bist_done(string what, realtime limit, output realtime done_time,
+                                  input logic [33:0] expected_fail = '0);
         bit running_seen;
         realtime deadline;
         running_seen = 1'b0;
@@ -2004,8 +2006,8 @@ module cns_tb;
             fail($sformatf("%s: BIST_STATUS never showed running", what));
         if (!(bist_status[0] && !bist_status[1]))
             fail($sformatf("%s: BIST not done after %0.0f us (status %09h)", what, limit / 1000.0, bist_status));
-        if (bist_status[35:2] != 0)
-            fail($sformatf("%s: BIST fail bits %09h", what, bist_status[35:2]));
+        if (bist_status[35:2] != expected_fail)
+            fail($sformatf("%s: BIST fail bits %09h, expected %09h", what, bist_status[35:2], expected_fail));
     endtask
 
     task automatic check_held_frames(realtime update_time, string what);
@@ -2022,6 +2024,64 @@ module cns_tb;
         if (last_taken < last_held)
             fail($sformatf("%s: input frame %0d was complete before the request but never sent (last sent %0d)",
                            what, last_held, last_taken));
+    endtask
+
+    // BIST runs with planted memory faults
+    // The macro model of the partitions' memories can hold one read data bit
+    // of one port stuck at 1. The first run has a bit of port A of partition
+    // 1's u_coef1 stuck during the port A passes, and then a bit of port B of
+    // partition 2's u_notch stuck during the port B passes: it must report
+    // fail bits 10 and 23 alone, which also shows the order of the passes.
+    // The second run has nothing planted and must report no fail, so the
+    // fail bits were cleared at its start.
+    localparam int PASS_OPERATIONS = 10 * 256;
+    localparam logic [33:0] PLANTED_FAIL_BITS = (34'd1 << 10) | (34'd1 << 23);
+
+    task automatic plant_fault(int macro, bit port_b, logic [31:0] stuck_bits);
+        memory_fault_pkg::macro = macro;
+        memory_fault_pkg::port_b = port_b;
+        memory_fault_pkg::stuck_bits = stuck_bits;
+    endtask
+
+    task automatic test_memfault();
+        logic captured;
+        realtime update_time;
+        realtime done_time;
+        realtime half_time;
+        int first;
+        live_start();
+        u_tap.go_idle_from_reset();
+        wait_cycles(300);
+        start_ports(2, 1'b1);
+        wait_frames(6, 12000.0);
+
+        // With no frame in flight the run starts a few cycles after START,
+        // so the passes' bounds are known to well within the 256 operations
+        // that open each pass with writes alone.
+        stop_ports();
+        wait_cycles(600);
+        $display("[%s] BIST run with a stuck bit in port A, then in port B", test_name);
+        plant_fault(4 * 1 + 1, 1'b0, 32'h0000_0400);
+        write_start(1'b1, update_time, captured);
+        record_wipe(update_time);
+        half_time = update_time + real'(2 * PASS_OPERATIONS + 128) * clk_period;
+        $display("[%s] START updated at %0.1f ns, faults swapped at %0.1f ns", test_name, update_time, half_time);
+        #(half_time - $realtime);
+        plant_fault(4 * 2 + 3, 1'b1, 32'h0002_0000);
+        wait_bist_done("run with planted faults", 150000.0, done_time, PLANTED_FAIL_BITS);
+        plant_fault(-1, 1'b0, '0);
+
+        $display("[%s] BIST run with nothing planted", test_name);
+        write_start(1'b0, update_time, captured);
+        write_start(1'b1, update_time, captured);
+        record_wipe(update_time);
+        wait_bist_done("run after the faults", 150000.0, done_time);
+
+        // Traffic resumes
+        start_ports(2, 1'b1);
+        wait_frames(8, 12000.0);
+        first = first_frame_after(done_time);
+        check_steady(4'hF, first + 1, "after the runs");
     endtask
 
     // BIST run

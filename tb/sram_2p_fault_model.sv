@@ -1,0 +1,135 @@
+// Simulation model of the two-port 256 x 32 SRAM macro with a plantable fault
+//
+// The model wraps the kit's functional core of the two-port macro and adds
+// one fault that the bench can plant at run time: a read data bit of one
+// port of one macro stuck at 1. While nothing is planted (the default), the
+// model is the kit's functional model. The sign-off configurations give this
+// file and the kit's core model as the macro's model; the netlist simulations
+// under tests/netlist use the kit's models unchanged.
+
+package memory_fault_pkg;
+
+    // Planted fault: macro number (4 * partition + k, with k = 0 for u_coef0,
+    // 1 for u_coef1, 2 for u_coef2 and 3 for u_notch), port and read data
+    // bits stuck at 1. The macro number -1 plants nothing.
+    int          macro = -1;
+    bit          port_b = 1'b0;
+    logic [31:0] stuck_bits = '0;
+
+    // First position of part in text, or -1
+    function automatic int find(string text, string part);
+        for (int i = 0; i + part.len() <= text.len(); i++)
+            if (text.substr(i, i + part.len() - 1) == part)
+                return i;
+        return -1;
+    endfunction
+
+    // Macro number from an instance path, -2 where the path names no
+    // partition memory. Flattened netlists keep the names inside escaped
+    // identifiers, which the search finds too.
+    function automatic int number_of(string path);
+        string memories [4];
+        int at;
+        memories = '{"u_coef0", "u_coef1", "u_coef2", "u_notch"};
+        at = find(path, "u_part");
+        if (at < 0 || at + 6 >= path.len())
+            return -2;
+        for (int k = 0; k < 4; k++)
+            if (find(path, memories[k]) > at)
+                return 4 * (int'(path[at + 6]) - 48) + k;
+        return -2;
+    endfunction
+
+endpackage
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+    input  wire        A_CLK,
+    input  wire        A_MEN,
+    input  wire        A_WEN,
+    input  wire        A_REN,
+    input  wire [7:0]  A_ADDR,
+    input  wire [31:0] A_DIN,
+    input  wire        A_DLY,
+    output wire [31:0] A_DOUT,
+    input  wire [31:0] A_BM,
+    input  wire        A_BIST_CLK,
+    input  wire        A_BIST_EN,
+    input  wire        A_BIST_MEN,
+    input  wire        A_BIST_WEN,
+    input  wire        A_BIST_REN,
+    input  wire [7:0]  A_BIST_ADDR,
+    input  wire [31:0] A_BIST_DIN,
+    input  wire [31:0] A_BIST_BM,
+    input  wire        B_CLK,
+    input  wire        B_MEN,
+    input  wire        B_WEN,
+    input  wire        B_REN,
+    input  wire [7:0]  B_ADDR,
+    input  wire [31:0] B_DIN,
+    input  wire        B_DLY,
+    output wire [31:0] B_DOUT,
+    input  wire [31:0] B_BM,
+    input  wire        B_BIST_CLK,
+    input  wire        B_BIST_EN,
+    input  wire        B_BIST_MEN,
+    input  wire        B_BIST_WEN,
+    input  wire        B_BIST_REN,
+    input  wire [7:0]  B_BIST_ADDR,
+    input  wire [31:0] B_BIST_DIN,
+    input  wire [31:0] B_BIST_BM
+);
+
+    wire [31:0] core_a_dout;
+    wire [31:0] core_b_dout;
+
+    SRAM_2P_behavioral_bm_bist #(
+        .P_DATA_WIDTH (32),
+        .P_ADDR_WIDTH (8)
+    ) u_core (
+        .A_CLK       (A_CLK),
+        .A_DLY       (A_DLY),
+        .A_MEN       (A_MEN),
+        .A_ADDR      (A_ADDR),
+        .A_DIN       (A_DIN),
+        .A_BM        (A_BM),
+        .A_WEN       (A_WEN),
+        .A_REN       (A_REN),
+        .A_DOUT      (core_a_dout),
+        .A_BIST_EN   (A_BIST_EN),
+        .A_BIST_ADDR (A_BIST_ADDR),
+        .A_BIST_DIN  (A_BIST_DIN),
+        .A_BIST_BM   (A_BIST_BM),
+        .A_BIST_MEN  (A_BIST_MEN),
+        .A_BIST_WEN  (A_BIST_WEN),
+        .A_BIST_REN  (A_BIST_REN),
+        .A_BIST_CLK  (A_BIST_CLK),
+        .B_CLK       (B_CLK),
+        .B_DLY       (B_DLY),
+        .B_MEN       (B_MEN),
+        .B_ADDR      (B_ADDR),
+        .B_DIN       (B_DIN),
+        .B_BM        (B_BM),
+        .B_WEN       (B_WEN),
+        .B_REN       (B_REN),
+        .B_DOUT      (core_b_dout),
+        .B_BIST_EN   (B_BIST_EN),
+        .B_BIST_ADDR (B_BIST_ADDR),
+        .B_BIST_DIN  (B_BIST_DIN),
+        .B_BIST_BM   (B_BIST_BM),
+        .B_BIST_MEN  (B_BIST_MEN),
+        .B_BIST_WEN  (B_BIST_WEN),
+        .B_BIST_REN  (B_BIST_REN),
+        .B_BIST_CLK  (B_BIST_CLK)
+    );
+
+    // This macro's number, from its place in the design
+    int number;
+
+    initial number = memory_fault_pkg::number_of($sformatf("%m"));
+
+    wire planted = memory_fault_pkg::macro == number;
+
+    assign A_DOUT = core_a_dout | (planted && !memory_fault_pkg::port_b ? memory_fault_pkg::stuck_bits : 32'd0);
+    assign B_DOUT = core_b_dout | (planted && memory_fault_pkg::port_b ? memory_fault_pkg::stuck_bits : 32'd0);
+
+endmodule
