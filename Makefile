@@ -3,6 +3,7 @@
 include tools/tools.mk
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 BUILD := build/flow
 FLOW_ROOT := $(CURDIR)
 PART := $(BUILD)/cns_part
@@ -529,3 +530,34 @@ check-fault-em:
 	[ $$total -gt 0 ] || status=1; \
 	echo "check-fault-em: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL), $$caught of $$total caught"; \
 	exit $$status
+
+
+# Whole build and sign-off
+
+.PHONY: all signoff
+
+all: handoff layout-picture
+
+# Both levels to GDS, the sign-off command on each, partition first, and the
+# project's own checks on the final layouts. Every step runs even after a
+# failure, and only SIGNOFF PASS at both levels counts as signed off.
+SIGNOFF_LEVELS := cns_part cns_top
+OWN_CHECKS := check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top bist-netlist \
+  reset-check flat-timing em-check
+
+signoff: handoff
+	@mkdir -p build/logs
+	@rm -f build/logs/signoff-summary.txt
+	@for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level, whole run"; \
+	  $(SIGNOFF) run signoff/$$level.toml 2>&1 | tee build/logs/signoff-$$level.log; \
+	  echo "$$(tail -n 1 build/logs/signoff-$$level.log)" >> build/logs/signoff-summary.txt; \
+	done
+	@for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check NETSIM_STAGE=final > build/logs/$$check.log 2>&1; status=$$?; \
+	  tail -n 3 build/logs/$$check.log; \
+	  echo "$$( [ $$status -eq 0 ] && echo PASS || echo FAIL) $$check" >> build/logs/signoff-summary.txt; \
+	done
+	@echo; echo "signoff: summary"; cat build/logs/signoff-summary.txt
+	@! grep -qvE '^(SIGNOFF PASS|PASS )' build/logs/signoff-summary.txt
