@@ -242,7 +242,7 @@ SIGNOFF := signoff
 FLOORPLAN_CHECK := openroad -python -exit -threads $(THREADS) -no_splash scripts/check_floorplan.py
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := bench-part bench-top place-part check-place-part eqcheck-part early-part \
   check-floorplan-part place-top early-top check-floorplan-top check-fault
 

@@ -105,3 +105,80 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319
      - :doc:`r06-partition-signoff`
+   * - r07
+     - 9988d37
+     - top
+     - layout groups of sign-off (placement to electrical), all pass
+     - +1.378
+     - 0
+     - +0.074
+     - 
+     - 
+     - 7.75
+     - 
+   * - r08
+     - 521d310
+     - partition
+     - bench and mutants, 25 of 30 caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r13-partition-signoff-pass`
+   * - r09
+     - c381380
+     - top
+     - bench and mutants, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r10
+     - cb3ec13
+     - top
+     - parasitics, power and IR: 181.8 mW, 0.73% drop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7.75
+     - 
+   * - r11
+     - 8b510c5 before the design file named memfault
+     - partition
+     - bench and mutants, still 25 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r13-partition-signoff-pass`
+   * - r12
+     - dabe3b9
+     - top
+     - DRC and LVS on the layout of cb3ec13, both clean
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 7.75
+     - 
+   * - r13
+     - 8b510c5
+     - partition
+     - whole sign-off, SIGNOFF PASS
+     - +0.803
+     - 0
+     - +0.062
+     - 
+     - 0
+     - 1.319
+     - :doc:`r13-partition-signoff-pass`
