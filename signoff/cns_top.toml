@@ -104,6 +104,51 @@ output_ns = [0.0, 2.6]
 sources.VDD = [["TopMetal2", 560.76, 11.14], ["TopMetal2", 1471.80, 11.14], ["TopMetal2", 2382.84, 11.14], ["TopMetal2", 19.16, 1115.14], ["TopMetal2", 19.16, 1691.14]]
 sources.VSS = [["TopMetal2", 560.76, 35.14], ["TopMetal2", 1471.80, 35.14], ["TopMetal2", 2382.84, 35.14], ["TopMetal2", 36.16, 1083.14], ["TopMetal2", 36.16, 1659.14]]
 
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_path.g_port[*].u_fifo.write_gray", "u_frame_path.g_port[*].u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers between each ADC clock and the core clock, through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.start"]
+reason = "BIST_CTRL START, held by the TAP for many core cycles, into the core clock through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_sequencer.done", "u_bist_sequencer.running"]
+reason = "BIST done and running levels into the TAP clock through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_path.g_port[*].u_fifo.g_word[*].word"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["part_fail", "u_buffer_bist.fail"]
+to = ["u_tap_controller.fail_held"]
+reason = "BIST fail bits, settled before done rises and captured in the TAP clock on the synchronized rise of done"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_frame_path.g_port[*].u_fifo.u_write_reset.stage1", "u_frame_path.g_port[*].u_fifo.u_write_reset.stage2"]
+reason = "the core reset, asserted asynchronously and released through reset_sync in the core clock and in each FIFO's write clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc*_rst_n"]
+to = ["u_frame_path.g_port[*].u_fifo.u_write_reset.stage1", "u_frame_path.g_port[*].u_fifo.u_write_reset.stage2", "u_frame_path.g_port[*].u_fifo.u_port_reset_sync.stage1"]
+reason = "an ADC reset, released through reset_sync in its ADC clock and seen by the core clock only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_reset.stage1", "u_tap_reset.stage2"]
+reason = "the TAP reset, released through reset_sync in the TAP clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
