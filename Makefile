@@ -482,13 +482,21 @@ bist-netlist: $(NETSIM)/netlist/cns_part.v $(NETSIM)/netlist/cns_top.v
 	if [ $$status -eq 0 ]; then echo "bist-netlist: PASS"; else echo "bist-netlist: FAIL"; fi; \
 	exit $$status
 
-# Layout picture for the README, generated from the routed top
-.PHONY: layout-picture
-layout-picture: export PICTURE_FILE = doc/layout.png
-layout-picture: export PICTURE_WIDTH = 640
-layout-picture: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
-layout-picture: $(TOP)/final.odb flow/lib/picture.tcl
+# Layout pictures for the documents, generated from the routed levels
+.PHONY: layout-picture layout-picture-top layout-picture-part
+layout-picture: layout-picture-top layout-picture-part
+
+layout-picture-top: export PICTURE_FILE = doc/layout.png
+layout-picture-top: export PICTURE_WIDTH = 640
+layout-picture-top: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
+layout-picture-top: $(TOP)/final.odb flow/lib/picture.tcl
 	$(call run_viewer,final,cns_top,flow/lib/picture.tcl)
+
+layout-picture-part: export PICTURE_FILE = doc/layout_part.png
+layout-picture-part: export PICTURE_WIDTH = 320
+layout-picture-part: export MACRO_LEFS = $(SRAM)/lef/$(PART_MACRO).lef
+layout-picture-part: $(PART)/final.odb flow/lib/picture.tcl
+	$(call run_viewer,final,cns_part,flow/lib/picture.tcl)
 
 
 # Flat timing and supply electromigration

@@ -7,8 +7,11 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(FLOW_OUT)/$::env(FLOW_STAGE).def
 
-# Draw the supply nets only for the grid stage, and no signal wires
-set hidden {Nets/Signal Nets/Clock}
+# Draw the supply nets only for the grid stage, and signal wires only for the final layout
+set hidden {}
+if {$::env(FLOW_STAGE) ne "final"} {
+  lappend hidden Nets/Signal Nets/Clock
+}
 if {$::env(FLOW_STAGE) ne "3_pdn"} {
   lappend hidden Nets/Power Nets/Ground
 }
