@@ -36,27 +36,27 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - Scan shift through the reset synchronizers and the partition reset register clears every partition flip-flop.
      - serious
      - In ``test_mode`` each reset synchronizer and the partition reset register pass the raw reset through.
-     - Scan shift simulation through every chain at both levels (after stitching)
+     - Scan shift simulation through every chain at both levels, on the final netlists (``make scan-sim-part scan-sim-top``, passing with the r13 and r15 layouts)
    * - R6
      - BIST while the engine runs changes BIST_EN next to functional accesses, which the macro forbids and no model checks.
      - serious
      - The sequencer drains and holds the engine, leaves an idle cycle on each side of every BIST_EN change, and the partitions clear their memories afterwards.
-     - bench:bist, with the assertion in every SRAM wrapper, and the netlist BIST simulation
+     - bench:bist and bench:memfault, with the assertion in every SRAM wrapper, and the netlist BIST simulation on the final netlists
    * - R7
      - The notch cuts the south taps' path to the east partition, and with 1.0% for the top the drop came to 0.92 to 1.08%.
      - serious
      - Drop shared as 1.3% for the top and 0.3% for the partition, dense TopMetal2 over the row, wide west rings and west taps.
-     - Sign-off ir at both levels with the ten taps as sources, and the electromigration script
+     - Sign-off ir at both levels with the ten taps as sources (r13 0.034%, r15 0.73%), and the electromigration script
    * - R8
      - With no full-adder cell, a resolved 64-input count, an add and a compare reach 8.4 to 9.2 ns against 7.518 ns.
      - serious
      - One carry-save tree over the candidate bits, the count below and the negated rank, resolving only the sign.
-     - Placed timing of the median loop at the slow corner, recorded in runs/
+     - Placed timing of the median loop at the slow corner (+1.02 ns in r04, recorded with r01), and sign-off slack in r15
    * - R9
      - The macros ask for up to 1.02 ns of hold, and over 900 macro pins failed hold by up to 0.75 ns.
      - serious
      - The macros' clock pins are clocked about 0.8 ns ahead of their pin registers, with two delay cells a pin as the fallback.
-     - Sign-off hold at the slow and fast corners in ``func`` and ``bist``
+     - Sign-off hold at the slow and fast corners in ``func`` and ``bist`` (r13 +0.062 ns, r15 +0.074 ns)
    * - R10
      - Utilization counted over the whole L gave 33% at the top instead of 54%.
      - serious

@@ -239,9 +239,9 @@ Floorplan
 
 The macros are placed unrotated (R0 or MX), so that their Metal4 supply pins stay vertical and horizontal Metal5 straps cross them.
 
-The partition is about 760 um wide and 1,840 um tall at 53% utilization (cell area after scan plus macro area, over the core). From north to south it holds ``u_coef0`` (R0, pins south), the MAC band with the FIR array, LMS update and coefficient registers, ``u_coef1`` (MX, pins north), a 50 um channel for the registers of ``u_coef2``, ``u_coef2`` (MX, pins north), ``u_notch`` (R0, pins south) back to back with it, and the notch and interface band with the sequencer, median history, configuration and BIST logic and the ports on the south edge. The read and write-back buses of ``u_coef2`` cross ``u_coef1`` on TopMetal1 in corridors left open in the partition grid, registered at both ends.
+The partition is 800.16 um wide and 1,648.08 um tall. Utilization is the cell area after scan plus the macro area, over the core. At 53% the core would be about 750 um wide, and it is 790.56 um wide so that the nets that cross the macros get 44 um strips beside them, which gives 51.7% at the start. From north to south it holds ``u_coef0`` (R0, pins south), the MAC band with the FIR array, LMS update and coefficient registers, ``u_coef1`` (MX, pins north), a 50 um channel for the registers of ``u_coef2``, ``u_coef2`` (MX, pins north), ``u_notch`` (R0, pins south) back to back with it, and the notch and interface band with the sequencer, median history, configuration and BIST logic and the ports on the south edge. The read and write-back buses of ``u_coef2`` cross ``u_coef1`` on TopMetal1 in corridors left open in the partition grid, registered at both ends.
 
-The top is an L about 3.3 mm wide and 2.2 mm tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, about 300 um tall, runs from the west edge to the notch, which is about 600 um wide and cut from the southeast corner for the link serializer. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge. The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, 54% at the start.
+The top is an L 3,437.76 um wide and 2,253.66 um tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, 468.72 um tall, runs from the west edge to the notch, which is 600 um wide and 517.86 um tall and cut from the southeast corner for the link serializer. The strip is taller than the planned 300 um because the top's own logic came to 19,700 cells, not 16,000. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge. The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, planned at 54% and 52.9% at the start.
 
 Power grid
 ----------
@@ -249,3 +249,24 @@ Power grid
 Supply taps come from the chip grid on TopMetal2, five per rail, three on the south edge and two on the west edge, none on the notch. At the top, TopMetal2 straps run east-west over the whole die and join each partition's TopMetal1 supply pins, and TopMetal1 straps run north-south in the strip and in the channels. The notch leaves only a long, narrow ring path from the south taps to the east partition, which carries about a quarter of its current within the drop limit. The partition row is therefore fed mainly from the two west taps. TopMetal2 over the row runs at 60 to 70% density, each west ring is at least 30 um wide, and each west tap lands on at least 25 um of TopMetal2. The south taps feed the strip. A ring follows the L, including the notch's inner edges. In the partition, Metal1 rails, Metal5 straps over the cells and across the macros' Metal4 pins, and TopMetal1 straps form the grid, with corridors for the ``u_coef2`` buses.
 
 Static IR drop must stay under 2% per rail at 1.25 times the peak workload's power. Drop is linear in current, so at the workload's own power the limit is 1.6%, shared as 1.3% for the top and 0.3% for the partition. The electromigration check scales the sign-off run's currents by 1.25 and holds every supply wire and via to 70% of the kit's DC limit at 125 C. The process specification gives its limits for 105 C (section Maximum Current Densities). They are derated to 125 C by Black's equation with an activation energy of 0.9 eV and a current exponent of 2, a factor of 0.50, so the check's bound is 35% of the table.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cb3ec13, the last change under ``rtl/``. From then on, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit and run record must give that reason. The outline below comes from the starting utilization and stands with the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Area
+     - Utilization at the start
+   * - ``cns_part``
+     - 800.16 x 1,648.08 um
+     - 1,318,728 um2
+     - 51.7% of the 790.56 x 1,640.52 um core, planned at 53%
+   * - ``cns_top``
+     - 3,437.76 x 2,253.66 um, less the 600.00 x 517.86 um notch at the southeast corner
+     - 7,436,826 um2 (bounding box 7,747,542 um2)
+     - 52.9% of the south strip, planned at 54%

@@ -182,3 +182,25 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319
      - :doc:`r13-partition-signoff-pass`
+   * - r14
+     - 8b510c5
+     - top
+     - whole sign-off, FAIL on crossings only
+     - +1.292
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 7.75
+     - :doc:`r15-top-signoff`
+   * - r15
+     - c8246f3
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +1.292
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 7.75
+     - :doc:`r15-top-signoff`
