@@ -172,7 +172,7 @@ final-part: $(PART)/final.gds
 views-part: $(PART_VIEWS) $(PART)/final.v $(PART)/final.sdc
 route-top: $(TOP)/6_route.odb
 final-top: $(TOP)/final.gds
-handoff: $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.gds $(TOP)/power_sources.toml
+handoff: $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.gds $(TOP)/power_sources.toml build/handoff/manifest.txt
 
 # Partition routing and final layout
 $(PART)/route.sig: $(PART)/5_clock.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/setup.tcl flow/cns_part/route.tcl $(ROUTE_SOURCES) FORCE
@@ -221,6 +221,19 @@ $(TOP)/final.odb: $(TOP)/final.sig
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc: $(TOP)/final.odb
 
+# Top views, one session a corner
+TOP_VIEWS := $(TOP)/cns_top.lef $(addprefix $(TOP)/cns_top_,slow.lib typ.lib fast.lib slow.spef typ.spef fast.spef)
+
+$(TOP)/views.sig: $(TOP)/final.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/views.tcl $(FLOW_LIB) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+
+$(TOP)/cns_top.lef: $(TOP)/views.sig
+	$(call run_route_stage,views,cns_top,flow/cns_top/views.tcl,FLOW_CORNER=slow,views_slow)
+	$(call run_route_stage,views,cns_top,flow/cns_top/views.tcl,FLOW_CORNER=typ,views_typ)
+	$(call run_route_stage,views,cns_top,flow/cns_top/views.tcl,FLOW_CORNER=fast,views_fast)
+
+$(filter-out $(TOP)/cns_top.lef,$(TOP_VIEWS)): $(TOP)/cns_top.lef
+
 $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds scripts/gds/merge.py
 	$(call run_merge,cns_top,$(TOP),$(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef,$(CELL_GDS) $(SRAM)/gds/$(TOP_MACRO).gds $(PART)/final.gds)
 
@@ -232,6 +245,23 @@ define run_merge
 	  || { tail -20 $(2)/logs/gds.log; exit 1; }; \
 	tail -1 $(2)/logs/gds.log
 endef
+
+# Hand-off views of both levels, under the names of the integration notes
+HANDOFF := build/handoff
+HANDOFF_SOURCES := $(PART)/final.gds $(PART_VIEWS) $(PART)/final.v $(TOP)/final.gds $(TOP_VIEWS) $(TOP)/final.v \
+  $(wildcard constraints/cns_top_*.sdc constraints/cns_part_*.sdc) constraints/cns_top.sdc constraints/cns_part.sdc
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_SOURCES)
+	@mkdir -p $(HANDOFF)
+	@cp $(PART)/final.gds $(HANDOFF)/cns_part.gds
+	@cp $(TOP)/final.gds $(HANDOFF)/cns_top.gds
+	@cp $(PART)/final.v $(HANDOFF)/cns_part.v
+	@cp $(TOP)/final.v $(HANDOFF)/cns_top.v
+	@cp $(PART_VIEWS) $(TOP_VIEWS) $(HANDOFF)/
+	@mkdir -p $(HANDOFF)/constraints
+	@cp constraints/cns_top*.sdc constraints/cns_part*.sdc $(HANDOFF)/constraints/
+	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.txt))) files in $(HANDOFF)"
 
 # Continuous integration
 

@@ -6,7 +6,7 @@ These notes are for you if you place Rodriguesa-CNS on a readout chip. The engin
 Views
 -----
 
-``make handoff`` builds the views of both levels into ``build/handoff/``.
+``make handoff`` builds the views of both levels and collects them in ``build/handoff/``, with ``manifest.txt`` giving each file's SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -14,17 +14,21 @@ Views
    * - View
      - Files
    * - Layout
-     - ``cns_top.gds``, ``cns_part.gds``
+     - ``cns_top.gds`` (with the partitions and macros merged in), ``cns_part.gds``
    * - Abstract
      - ``cns_top.lef``, ``cns_part.lef``
    * - Timing
-     - ``cns_top_slow.lib``, ``cns_top_fast.lib``, and the same for ``cns_part``, each written in a session with one corner loaded
+     - ``cns_top_slow.lib``, ``cns_top_typ.lib``, ``cns_top_fast.lib``, and the same for ``cns_part``
    * - Netlist
      - ``cns_top.v``, ``cns_part.v``
    * - Parasitics
-     - ``cns_top_slow.spef``, ``cns_top_fast.spef`` and the same for ``cns_part``
+     - ``cns_top_slow.spef``, ``cns_top_typ.spef``, ``cns_top_fast.spef``, and the same for ``cns_part``
    * - Constraints
-     - ``cns_top_func.sdc``, ``cns_top_shift.sdc``, ``cns_top_bist.sdc``
+     - ``constraints/cns_top_func.sdc``, ``constraints/cns_top_shift.sdc``, ``constraints/cns_top_bist.sdc``, the common ``constraints/cns_top.sdc``, and the same for ``cns_part``
+
+Each Liberty view is written in a session with only its corner loaded, from the functional constraints without their input drivers, so that no arc carries a driving cell's delay. The timing model leaves out exceptions given with ``-to`` or ``-through``, such as the false path to the scan outputs in the functional mode, so it can be tighter than the block there. The top's views time the partitions through the partitions' own views. The SPEF files come from the router's extraction with the kit's nominal RC rules. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
+
+Source a mode file from the folder that holds ``constraints/``, since it sources the common file by that path. The common file also sources the sign-off tool's SDC helper (``/opt/signoff/sdc.tcl``), which defines the port budgets' arrival commands.
 
 Outline and pins
 ----------------
