@@ -1,12 +1,7 @@
-// Simulation model of the two-port 256 x 32 SRAM macro with a plantable fault
-//
-// The model wraps the kit's functional core of the two-port macro and adds
-// one fault that the bench can plant at run time: a read data bit of one
-// port of one macro stuck at 1. While nothing is planted (the default), the
-// model is the kit's functional model. The sign-off configurations give this
-// file and the kit's core model as the macro's model; the netlist simulations
-// under tests/netlist use the kit's models unchanged.
+// Two-port SRAM model with a plantable read fault
 
+// With nothing planted the model is the kit's functional model. The bench
+// plants a fault through this package, never through the design.
 package memory_fault_pkg;
 
     // Planted fault: macro number (4 * partition + k, with k = 0 for u_coef0,
