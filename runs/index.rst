@@ -204,3 +204,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 7.75
      - :doc:`r15-top-signoff`
+   * - r16
+     - 9f65325
+     - both
+     - make signoff: SIGNOFF PASS at both levels with the recorded figures compared, and every own check passing
+     - +0.803, +1.292
+     - 0
+     - +0.062, +0.074
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r15-top-signoff`

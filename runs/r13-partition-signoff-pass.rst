@@ -3,7 +3,7 @@ r13: partition sign-off passes with the planted memory faults
 
 After the settings run (r08) the partition's mutant check caught 25 of 30 against the bar of 26. Three of the five survivors sat in the BIST expansion (``part_bist``): the fail-bit clear stuck at 0, the BIST write enable stuck at 1 and the port select inverted. With fault-free memories none of them changes ``BIST_STATUS``, since a run that never reads, never clears or tests the ports in the other order still reports no fail.
 
-The bench gained the ``memfault`` run and a model of the two-port macro that wraps the kit's functional core and can hold one read data bit of one port stuck at 1, planted by the bench through a package. The run stops the ADC ports so that the BIST run starts a fixed 23 cycles after Update-DR, plants a stuck bit in port A of partition 1's ``u_coef1`` during the two port A passes and one in port B of partition 2's ``u_notch`` during the two port B passes, and requires fail bits 10 and 23 alone. The swap falls 103 cycles after the last port A read and 154 cycles before the first port B read, as a trial with a tracing copy of the model showed. A second run with nothing planted must report no fail.
+The bench gained the ``memfault`` run and a model of the two-port macro that wraps the kit's functional core and can hold one read data bit of one port stuck at 1, planted by the bench through a package. The run stops the ADC ports so that the BIST run starts about 23 cycles after Update-DR, plants a stuck bit in port A of partition 1's ``u_coef1`` during the two port A passes and one in port B of partition 2's ``u_notch`` during the two port B passes, and requires fail bits 10 and 23 alone. The swap falls 103 cycles after the last port A read and 154 cycles before the first port B read, as a trial with a tracing copy of the model showed. A second run with nothing planted must report no fail.
 
 The first mutant run (r11) still read 25 of 30, because the partition's design file lists its own bench runs and did not yet name ``memfault``. With it added, the three BIST survivors were caught by ``memfault``:
 

@@ -57,4 +57,19 @@ The kit's antenna deck, in a stricter copy that gives no credit for a driver joi
 
 The top's mutant check passes with nine survivors, for which the bench has no test yet: ``stat_ready`` at the top and ``cmd_valid`` in the downlink decoder each without its reset, a partition's port B BIST enable stuck at 1 at one macro, ``dispatch_busy`` left out of the engine's idle term, three terms of the partition write buffer's notch protection, notch match and full flag, the TAP's Update-DR term of START, and one bit of the output buffer's BIST delay line.
 
+Run r16 repeated both whole runs and the project's own checks through ``make signoff`` at commit 9f65325, in 80 minutes. Both levels gave SIGNOFF PASS again, now with the record check comparing the figures against ``runs/signoff.csv``, and every own check passed:
+
+::
+
+    SIGNOFF PASS cns_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS cns_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS check-floorplan-part
+    PASS check-floorplan-top
+    PASS scan-sim-part
+    PASS scan-sim-top
+    PASS bist-netlist
+    PASS reset-check
+    PASS flat-timing
+    PASS em-check
+
 Not checked by the sign-off command and not run here: metal density (the DRC note above), the inside of the SRAM macros, and glitch power.
