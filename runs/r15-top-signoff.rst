@@ -57,7 +57,7 @@ The kit's antenna deck, in a stricter copy that gives no credit for a driver joi
 
 The top's mutant check passes with nine survivors, for which the bench has no test yet: ``stat_ready`` at the top and ``cmd_valid`` in the downlink decoder each without its reset, a partition's port B BIST enable stuck at 1 at one macro, ``dispatch_busy`` left out of the engine's idle term, three terms of the partition write buffer's notch protection, notch match and full flag, the TAP's Update-DR term of START, and one bit of the output buffer's BIST delay line.
 
-Run r16 repeated both whole runs and the project's own checks through ``make signoff`` at commit 9f65325, in 80 minutes. Both levels gave SIGNOFF PASS again, now with the record check comparing the figures against ``runs/signoff.csv``, and every own check passed:
+Run r16 repeated both whole runs and the project's own checks through ``make signoff``, started at commit 9f65325, in 80 minutes. The commits made while it ran changed only the hand-off collection and a comment in the memory model. Both levels gave SIGNOFF PASS again, now with the record check comparing the figures against ``runs/signoff.csv``, and every own check passed:
 
 ::
 
