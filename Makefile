@@ -265,7 +265,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_SOURCES)
 
 # Continuous integration
 
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 CI_OUT := build/ci
 SIGNOFF := signoff
@@ -273,10 +273,10 @@ FLOORPLAN_CHECK := openroad -python -exit -threads $(THREADS) -no_splash scripts
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := bench-part bench-top place-part check-place-part eqcheck-part early-part \
+CI_STEPS := bench-part bench-top place-part check-place-part equiv-part early-part \
   check-floorplan-part place-top early-top check-floorplan-top check-fault
 
-.PHONY: ci bench-part bench-top check-place-part eqcheck-part early-part early-top \
+.PHONY: ci bench-part bench-top check-place-part equiv-part early-part early-top \
   check-floorplan-part check-floorplan-top check-fault
 
 # run_signoff: configuration, options, output folder
@@ -308,14 +308,14 @@ check-place-part: $(PART)/4_place.odb
 	  | grep -E '^(PASS|FAIL|placed check| )'
 
 # Placed partition netlist against the RTL, with scan shifting off
-eqcheck-part: $(PART)/4_place.odb
-	@mkdir -p $(CI_OUT)/eqcheck
+equiv-part: $(PART)/4_place.odb
+	@mkdir -p $(CI_OUT)/equiv
 	@echo "equivalence: cns_part netlist from $(PART)/4_place.odb"
-	@NETLIST_DB=$(PART)/4_place.odb NETLIST_OUT=$(CI_OUT)/eqcheck/cns_part_placed.v \
-	NETLIST_REDUCED=$(CI_OUT)/eqcheck/cns_part_functional.v NETLIST_REMOVE_PORTS="scan_out*" \
-	$(PNR) $(PNR_OPTIONS) scripts/write_proof_netlist.tcl > $(CI_OUT)/eqcheck/netlist.log 2>&1 \
-	  || { tail -20 $(CI_OUT)/eqcheck/netlist.log; exit 1; }
-	$(call run_equiv,cns_part,$(CI_OUT)/eqcheck/cns_part,$(PART_RTL),$(PART_LIBS),$(CI_OUT)/eqcheck/cns_part_functional.v,clk,scan_en: 0,scan_out,$(PART)/stages)
+	@NETLIST_DB=$(PART)/4_place.odb NETLIST_OUT=$(CI_OUT)/equiv/cns_part_placed.v \
+	NETLIST_REDUCED=$(CI_OUT)/equiv/cns_part_functional.v NETLIST_REMOVE_PORTS="scan_out*" \
+	$(PNR) $(PNR_OPTIONS) scripts/write_proof_netlist.tcl > $(CI_OUT)/equiv/netlist.log 2>&1 \
+	  || { tail -20 $(CI_OUT)/equiv/netlist.log; exit 1; }
+	$(call run_equiv,cns_part,$(CI_OUT)/equiv/cns_part,$(PART_RTL),$(PART_LIBS),$(CI_OUT)/equiv/cns_part_functional.v,clk,scan_en: 0,scan_out,$(PART)/stages)
 
 # Constraints and taps of each level before routing
 early-part: $(PART)/4_place.odb
