@@ -67,7 +67,7 @@ for {set round 1} {$round <= 5} {incr round} {
   puts "6_eco: round $round, $touched nets touched by the repair"
   global_route -end_incremental
   set drc $out/reports/6_eco_round${round}_drc.rpt
-  detailed_route -output_drc $drc -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 -verbose 1
+  detailed_route -output_drc $drc -bottom_routing_layer Metal2 -top_routing_layer $::top_signal_layer -verbose 1
   write_db $out/6_eco_round$round.odb
   write_def $out/6_eco_round$round.def
   set state [list $out/6_eco_round$round.odb $out/6_eco_round$round.def $drc]

@@ -32,7 +32,7 @@ check_placement -verbose
 
 # Detailed routing
 detailed_route -output_drc $::env(FLOW_OUT)/reports/6_route_drc.rpt \
-  -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 -verbose 1
+  -bottom_routing_layer Metal2 -top_routing_layer $::top_signal_layer -verbose 1
 report_route_result 6_route
 save_stage 6_route
 

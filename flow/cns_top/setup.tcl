@@ -10,7 +10,11 @@ if {$::env(FLOW_STAGE) eq "floorplan"} {
 }
 
 # Routing layers, once the floorplan has tracks
-set signal_layers Metal2-TopMetal2
+# Keep signals off TopMetal2. The router ran a 280 um signal wire 2.14 um
+# beside a 20 um supply strap, where the kit's rule TM2.bR wants 5 um, and
+# the straps leave no track on TopMetal2 that keeps 5 um from both sides.
+set signal_layers Metal2-TopMetal1
+set top_signal_layer TopMetal1
 set clock_layers Metal2-Metal5
 if {$::env(FLOW_STAGE) ne "floorplan"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
