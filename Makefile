@@ -775,3 +775,12 @@ pi-reports:
 
 prove-part:
 	@python3 tests/formal/prove.py --out build/formal
+
+
+# Proofs that the top's surviving mutants change no output after reset, each
+# also run on a damaged copy that must fail
+
+.PHONY: prove-top-mutants
+
+prove-top-mutants:
+	@python3 tests/formal/prove_mutants.py --out build/formal-mutants
