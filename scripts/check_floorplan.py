@@ -484,10 +484,17 @@ for kind in ("signal_layers", "clock_layers"):
         continue
     first, last = settings[kind].split("-")
     ok = bottom <= level(first) <= level(last) <= top
+    detail = f"{rule['settings']} routes on {first} to {last}, the plan on {rule['bottom']} to {rule['top']}"
+
+    # Signals end on the plan's top layer, or on the one that the targets name with a reason
     if kind == "signal_layers":
-        ok = ok and level(last) == top
-    report(f"layers {kind.split('_')[0]}", ok, f"{rule['settings']} routes on {first} to {last}, "
-           f"the plan on {rule['bottom']} to {rule['top']}")
+        signal_top = rule.get("signal_top", rule["top"])
+        if signal_top != rule["top"] and not rule.get("signal_top_reason"):
+            stop("routing_layers names a signal_top without a signal_top_reason")
+        ok = ok and level(last) == level(signal_top) <= top
+        if signal_top != rule["top"]:
+            detail += f", signals to {signal_top} ({rule['signal_top_reason']})"
+    report(f"layers {kind.split('_')[0]}", ok, detail)
 
 used = {}
 
