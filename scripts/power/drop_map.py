@@ -44,10 +44,21 @@ def read_config(path):
     includes = config.get("include", [])
     for name in [includes] if isinstance(includes, str) else includes:
         with open(name, "rb") as handle:
-            included = tomllib.load(handle)
-        for key, value in included.items():
-            config.setdefault(key, value)
+            merge(config, tomllib.load(handle))
     return config
+
+
+def merge(config, included):
+    """Add an included file's keys: tables merge key by key, arrays of tables add up."""
+    for key, value in included.items():
+        if key not in config:
+            config[key] = value
+        elif isinstance(config[key], dict) and isinstance(value, dict):
+            merge(config[key], value)
+        elif isinstance(config[key], list) and isinstance(value, list):
+            config[key] = config[key] + value
+        elif config[key] != value:
+            raise MapError(f"{key} is set both in the configuration and in an included file")
 
 
 def expand(path):
