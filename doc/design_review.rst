@@ -101,4 +101,4 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - The partition held ``bist_en`` at 1 by case analysis in ``bist`` mode, and its timing views were written with ``scan_en`` and ``bist_en`` at 0, so no transition of ``bist_en`` into the partition was timed in any mode at either level, although it switches at 133 MHz with one idle cycle on each side.
      - serious
      - ``bist_en`` is timed as data in ``bist`` mode with the port budget. The flow and the timing views use a ``flow`` mode that leaves the mode pins free, so every boundary arc is in the views. ``bist_en`` is registered at the partition's edge (``u_bist/en_q``), and the kit's Liberty has no check at the macros' BIST_EN pins, so the idle cycles are held by the delay line and checked by the memory models at the pins.
-     - Flat timing, mode ``bist``, on the layouts of commit 93dc329 with the flow's extraction, worst path from ``u_bist_sequencer/bist_en`` through ``u_partN/bist_en`` to ``u_partN/u_bist/en_q`` (setup and hold at the slow corner, then at the fast corner, ns): u_part0 +2.004, +3.886, +5.200, +1.482; u_part1 +2.911, +3.179, +5.580, +1.185; u_part2 +3.897, +2.398, +5.951, +0.901; u_part3 +5.052, +1.490, +6.403, +0.551. Latest arrival at a BIST_EN pin 4.040 ns (slow) and 1.702 ns (fast). Sign-off's top run times each ``u_partN/bist_en`` in every mode (``scripts/timing/boundary_pins.py``, run r17).
+     - Flat timing, mode ``bist``, in run r21 of ``make signoff`` at commit d2bb51a with the sign-off extraction, worst path from ``u_bist_sequencer/bist_en`` through ``u_partN/bist_en`` to ``u_partN/u_bist/en_q`` (setup and hold at the slow corner, then at the fast corner, ns): u_part0 +3.520, +2.682, +5.866, +0.979; u_part1 +4.241, +2.099, +6.169, +0.727; u_part2 +4.766, +1.669, +6.374, +0.560; u_part3 +5.518, +1.086, +6.624, +0.365. Latest arrival at a BIST_EN pin 4.195 ns (slow) and 1.755 ns (fast). Sign-off's top run times each ``u_partN/bist_en`` in every mode (``scripts/timing/boundary_pins.py``, run r17).

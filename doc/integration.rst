@@ -38,7 +38,7 @@ The top is an L, notched at its southeast corner for the link serializer. Keep t
 Power
 -----
 
-The engine takes its supply from the chip grid on TopMetal2 at ten taps, five per rail, three on the south edge and two on the west edge, none on the notch. Connect your grid to each tap over the tap's whole shape. The engine draws 181.8 mW on the peak workload at the typical corner, the four partitions included, which is about 151 mA per rail at 1.2 V.
+The engine takes its supply from the chip grid on TopMetal2 at ten taps, five per rail, three on the south edge and two on the west edge, none on the notch. Connect your grid to each tap over the tap's whole shape. The engine draws 225.6 mW on the peak workload at the typical corner, the four partitions included, which is about 188 mA per rail at 1.2 V. This is the power while frames stream through every unit, from 10 to 69 us of the workload run.
 
 .. list-table:: Supply taps on TopMetal2 (um, origin at the die's southwest corner)
    :header-rows: 1
@@ -66,29 +66,29 @@ The engine takes its supply from the chip grid on TopMetal2 at ten taps, five pe
 
 A south tap is a 30 um length of the south supply ring. A west tap widens one TopMetal2 strap of the partition row to 26 um from the die edge to 30 um past the strap's west end, so the VSS taps reach further in than the VDD taps.
 
-The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from sign-off run r16, which timed and analysed the partition's layout of r13 and the top's layout of r15. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. The power integrity guide gives the drop maps and the electromigration figures.
+The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r21, the release run of ``make signoff`` at commit d2bb51a, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. The power integrity guide gives the drop maps and the electromigration figures.
 
 .. list-table:: Static drop per rail and what is left for the chip grid (% of 1.2 V)
    :header-rows: 1
 
    * - Rail
-     - Top, r16
-     - Partition, r16
+     - Top, r21
+     - Partition, r21
      - Both levels
      - Left at the workload's power (of 1.6)
      - Left at 1.25 times that power (of 2.0)
    * - VDD
-     - 0.730 (8.76 mV)
-     - 0.034 (0.40 mV)
-     - 0.764
-     - 0.836 (10.0 mV)
-     - 1.045 (12.5 mV)
+     - 0.733 (8.80 mV)
+     - 0.040 (0.48 mV)
+     - 0.774
+     - 0.826 (9.9 mV)
+     - 1.033 (12.4 mV)
    * - VSS
-     - 0.686 (8.23 mV)
-     - 0.034 (0.41 mV)
-     - 0.720
-     - 0.880 (10.6 mV)
-     - 1.100 (13.2 mV)
+     - 0.712 (8.54 mV)
+     - 0.043 (0.51 mV)
+     - 0.754
+     - 0.846 (10.1 mV)
+     - 1.057 (12.7 mV)
 
 Fill and density
 ----------------
@@ -183,9 +183,9 @@ The port budgets count from the mean clock arrival at the engine's port register
 
 The functional ports keep their budgets in the ``shift`` mode. The resets are asynchronous and reach every register within 7.0 ns, with no hold check. ``test_mode`` and ``scan_en`` are static in each mode. Inside the top, each partition keeps 3.3 ns of the core period for its own side of the boundary and leaves 4.0 ns to the top, which matters to you only if you time both levels flat.
 
-The second table gives the mean clock arrival at the port registers, from the clock port to the registers, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 6.537 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 3.537 ns), and must hold until 3.200 ns after that edge.
+The second table gives the mean clock arrival at the port registers, from the clock port to the registers, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 6.647 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 3.647 ns), and must hold until 3.300 ns after that edge.
 
-.. list-table:: Clock arrival at the top's port registers, sign-off run r16 (ns)
+.. list-table:: Clock arrival at the top's port registers, run r21 (ns)
    :header-rows: 1
 
    * - Clock
@@ -194,40 +194,40 @@ The second table gives the mean clock arrival at the port registers, from the cl
      - Fast
      - Farthest register from the mean, slow and fast
    * - ``clk``
-     - 3.368
-     - 2.073
-     - 1.340
-     - 0.043, 0.020
+     - 3.474
+     - 2.138
+     - 1.385
+     - 0.067, 0.036
    * - ``adc0_clk``
-     - 1.053
-     - 0.670
-     - 0.447
-     - 0.027, 0.015
+     - 1.015
+     - 0.651
+     - 0.440
+     - 0.007, 0.007
    * - ``adc1_clk``
-     - 1.039
-     - 0.674
-     - 0.461
-     - 0.010, 0.003
+     - 1.091
+     - 0.701
+     - 0.471
+     - 0.017, 0.010
    * - ``adc2_clk``
-     - 0.963
+     - 0.958
      - 0.616
-     - 0.416
-     - 0.023, 0.015
+     - 0.419
+     - 0.013, 0.013
    * - ``adc3_clk``
-     - 0.938
-     - 0.594
-     - 0.392
-     - 0.008, 0.006
+     - 0.901
+     - 0.572
+     - 0.377
+     - 0.018, 0.017
    * - ``tck``
-     - 1.251
-     - 0.814
+     - 1.236
+     - 0.809
      - 0.562
-     - 0.022, 0.013
+     - 0.011, 0.007
 
 Timing constraints
 ------------------
 
-Each constraints file holds one mode at one corner and sources nothing, so any timer reads it alone. The timer wrote it from the committed constraints of that mode, on the final netlist with that corner's views and the sign-off extraction, so every variable, loop and arrival is resolved to a number. Each port delay in a file is the budget plus the clock arrival of the table above at the file's own corner, late for the maximum and early for the minimum, and the file's header lists the arrivals it holds. Use a file at its own corner only. The slow file read at the fast corner, for example, puts the partition's worst hold slack at -0.975 ns instead of +0.062 ns.
+Each constraints file holds one mode at one corner and sources nothing, so any timer reads it alone. The timer wrote it from the committed constraints of that mode, on the final netlist with that corner's views and the sign-off extraction, so every variable, loop and arrival is resolved to a number. Each port delay in a file is the budget plus the clock arrival of the table above at the file's own corner, late for the maximum and early for the minimum, and the file's header lists the arrivals it holds. Use a file at its own corner only, since its port delays hold that corner's clock arrivals.
 
 A file carries the clocks as propagated clocks, the setup uncertainty of 0.225 ns and hold uncertainty of 0.05 ns, the 5% early and late derates on cells and nets with on-chip-variation analysis, the case analysis of the mode pins, the exceptions, and the drivers and loads of the ports. The reason for each exception is in the committed constraints. Set your timer to check recovery and removal at the asynchronous resets and the clock-gating checks, and to remove common clock path pessimism, as sign-off does. OpenSTA does all three by default.
 
@@ -246,9 +246,9 @@ A file carries the clocks as propagated clocks, the setup uncertainty of 0.225 n
 
 The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` and the macros' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C``.
 
-``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against sign-off run r16, all 18 cases agreed within 0.003 ps, so the figures below are those of sign-off and of the hand-off files alike. The typical corner agreed as well.
+``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against the sign-off runs of run r21, all 18 cases agreed within 0.001 ps, so the figures below are those of sign-off and of the hand-off files alike. The typical corner agreed as well.
 
-.. list-table:: Worst slack from the hand-off files, sign-off run r16 (ns)
+.. list-table:: Worst slack from the hand-off files, run r21 (ns)
    :header-rows: 1
 
    * - Level
@@ -259,28 +259,28 @@ The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast
      - Hold, fast
    * - ``cns_top``
      - ``func``, ``bist``
-     - 1.292
-     - 0.278
-     - 3.228
-     - 0.074
+     - 1.037
+     - 0.256
+     - 3.147
+     - 0.071
    * - ``cns_top``
      - ``shift``
-     - 1.508
-     - 0.278
-     - 4.805
-     - 0.074
+     - 1.801
+     - 0.256
+     - 4.836
+     - 0.071
    * - ``cns_part``
      - ``func``, ``bist``
-     - 0.803
-     - 0.199
-     - 2.416
-     - 0.062
+     - 0.058
+     - 0.290
+     - 1.906
+     - 0.096
    * - ``cns_part``
      - ``shift``
-     - 38.125
-     - 0.199
-     - 39.160
-     - 0.062
+     - 38.196
+     - 0.290
+     - 39.206
+     - 0.096
 
 Test
 ----

@@ -3,7 +3,7 @@ Power integrity
 
 Rodriguesa-CNS is hardened in two levels that share one supply path. The chip grid feeds the top ``cns_top`` on TopMetal2 at five taps per rail. The top's grid carries the current along the L to the south strip and to the four partitions ``u_part0`` to ``u_part3`` in the row along the north edge, and each partition ``cns_part`` spreads it from its TopMetal1 supply pins over its own grid down to the cells and the four two-port SRAMs. Static drop adds along this path, so the specification shares its limit between the levels. This page gives the power at the peak workload, the static drop of each rail at each level, the maps of that drop, the electromigration bound and the worst wires and vias, and what these figures leave out.
 
-Every figure here comes from run r16, the ``make signoff`` run at commit 9f65325, whose files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``. The earlier whole runs r13 (partition) and r15 (top) recorded the same power. The project's own scripts read those run folders. ``make pi-reports`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
+Every figure here comes from run r21, the release run of ``make signoff`` at commit d2bb51a, whose files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``. The project's own scripts read those run folders. ``make pi-reports`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
 
 Supply taps and limits
 ----------------------
@@ -38,51 +38,52 @@ The case sends 120 frames of all 64 channels, one every 500 ns, after 821 setup 
 * Each coefficient memory and the notch memory read 64 words through port A and write 64 words back through port B in each frame, so each of these ports is busy in 64 of the 66.5 cycles of a frame. The output buffer macros are written and read in alternate cycles.
 * The uplink sends every frame as soon as it is ready, without waiting.
 
+The sign-off configurations of both levels count the power only from 10 to 69 us of the run, while frames stream through every unit. The first frame leaves the engine at about 9.6 us and the last at 69.1 us, so the window holds 59 us of full traffic. The first 10 us hold the reset, the memory clear and the setup bytes, and the engine drains after the last frame. Counting the whole run of 72.6 us would dilute the peak with these quieter parts, so the window starts after the setup and ends before the drain.
+
 Some parts are less than fully busy, and you should keep this in mind when you read the figures:
 
 * The channels do not each swing over the whole ADC range. Each channel spans between 1,510 and 3,861 of the 4,096 codes (2,358 in the median), and only two channels, which carry pulses, reach code 0 or 4095.
 * The uplink carries 34 words a frame (header, 32 data words and status), so ``ul_valid`` is high in about half of the cycles. This is the full rate of the data, not of the port.
 * The BIST ports of all macros are idle, the fallback coefficient set is never read, and the downlink is idle while frames flow.
-* The figures average the whole run of 72.6 us. Frames flow through the engine for about 60 us of it. About the first 10 us hold the reset, the memory clear and the setup bytes, and the last 3 us drain the engine. Power while frames flow is therefore higher than the average, by at most about a fifth (72.6 / 60), and by less because the clock trees and the memory clear also draw power in the setup. The sign-off configuration sets no window on the frames alone.
 
 Power by group
 --------------
 
-The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give about half of each level's power (21.4 of 40.4 mW in the partition, 87.0 of 181.8 mW in the top with its partitions), and every total, drop and current on this page is an estimate for that reason.
+The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give more than half of each level's power (29.9 of 51.0 mW in the partition, 121.6 of 225.6 mW in the top with its partitions), and every total, drop and current on this page is an estimate for that reason.
 
-.. list-table:: Power at the peak workload, r16 (mW)
+.. list-table:: Power at the peak workload, 10 to 69 us, r21 (mW)
    :header-rows: 1
 
    * - Group
      - ``cns_part``
      - ``cns_top``
    * - Registers
-     - 10.12
-     - 10.94
+     - 10.47
+     - 11.72
    * - Clock tree
-     - 3.78
-     - 6.26
+     - 3.72
+     - 6.48
    * - Combinational logic
-     - 5.11
-     - 1.58
+     - 6.81
+     - 1.79
    * - Macros (estimate)
-     - 21.44 (four two-port SRAMs, 5.33 to 5.41 each)
-     - 162.98 (four partitions at 40.43 and the two output buffer SRAMs at 0.63 each)
+     - 29.95 (four two-port SRAMs, 7.45 to 7.55 each)
+     - 205.59 (four partitions at 50.95 and the two output buffer SRAMs at 0.89 each)
    * - Leakage, included above
-     - 0.004
+     - 0.005
      - 0.008
    * - Total (estimate)
-     - 40.43
-     - 181.77, of which 20.04 in the top's own logic and buffers
+     - 50.95
+     - 225.58, of which 21.77 in the top's own logic and buffers
 
-At 1.2 V the partition draws 33.7 mA from each rail and the whole top 151.5 mA.
+At 1.2 V the partition draws 42.5 mA from each rail and the whole top 188.0 mA.
 
 Static drop
 -----------
 
-The sign-off command solves each rail's grid with the cells' power as current sinks and the sources as ideal supplies. The top's grid carries the partitions' current to their pins, and the partition's own grid is solved apart, so the drops of the two levels add. The sum below adds the worst drop of each level, which is pessimistic, since the two worst places need not be on one path.
+The sign-off command solves each rail's grid with the cells' power as current sinks and the sources as ideal supplies. The top's grid carries the partitions' current to their pins, and the partition's own grid is solved apart, so the drops of the two levels add. The partition is fed at the 259 (VDD) and 270 (VSS) points where the top's TopMetal2 straps land on its TopMetal1 supply pins through TopVia2 cuts. ``make partition-feeds`` writes these points from the top's layout, and it fails when the committed list no longer matches. The sum below adds the worst drop of each level, which is pessimistic, since the two worst places need not be on one path.
 
-.. list-table:: Worst static drop per rail, r16 (estimate)
+.. list-table:: Worst static drop per rail, r21 (estimate)
    :header-rows: 1
 
    * - Level
@@ -94,69 +95,67 @@ The sign-off command solves each rail's grid with the cells' power as current si
      - Limit
    * - ``cns_top``
      - VDD
-     - 8.76
-     - 0.730
-     - 10.95
-     - 0.913
+     - 8.80
+     - 0.733
+     - 11.00
+     - 0.917
      - 1.3% at the workload
    * - ``cns_top``
      - VSS
-     - 8.24
-     - 0.686
-     - 10.29
-     - 0.858
+     - 8.54
+     - 0.712
+     - 10.68
+     - 0.890
      - 1.3% at the workload
    * - ``cns_part``
      - VDD
-     - 0.404
-     - 0.034
-     - 0.505
-     - 0.042
+     - 0.481
+     - 0.040
+     - 0.601
+     - 0.050
      - 0.3% at the workload
    * - ``cns_part``
      - VSS
-     - 0.409
-     - 0.034
-     - 0.511
+     - 0.513
      - 0.043
+     - 0.641
+     - 0.053
      - 0.3% at the workload
    * - Both levels
      - VDD
-     - 9.17
-     - 0.764
-     - 11.46
-     - 0.955
+     - 9.28
+     - 0.774
+     - 11.60
+     - 0.967
      - 2% at 1.25 times
    * - Both levels
      - VSS
-     - 8.64
-     - 0.720
-     - 10.80
-     - 0.900
+     - 9.05
+     - 0.754
+     - 11.32
+     - 0.943
      - 2% at 1.25 times
 
-If the power while frames flow were a fifth above the average, the summed drop at 1.25 times that power would be 1.16% on VDD (0.764% times 1.25 times 1.21), still under 2%.
-
-In r16 the partition was fed over its 19 TopMetal1 pin shapes per rail, each taken as an ideal supply. Its configuration now feeds it at the 259 (VDD) and 270 (VSS) points where the top's TopVia2 cuts land on those pins, so the partition rows change with its next whole run. Both configurations now also count the power from 10 to 69 us of the workload run, while frames stream through every unit, instead of over the whole run. On the partition's layout of run r17, fed at those points and counted in that window, the partition draws 50.8 mW and its drop is 0.042% on the worse rail. The top's figures with the window come with its next whole run.
+Both levels stay well inside their shares. The summed drop at 1.25 times the workload's power is under half of the 2% on both rails.
 
 Drop maps
 ---------
 
-``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal.
+``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal. Each map gives the run folder that it was drawn from, here that of run r21.
 
 .. image:: ir_top_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the top, with the four partitions, the taps and the notch
+   :alt: Static drop of VDD over the top in run r21, with the four partitions, the taps and the notch
 
 .. image:: ir_top_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the top
+   :alt: Static drop of VSS over the top in run r21
 
-On the top, the south taps feed the south strip, whose drop stays under 3.5 mV on both rails, also at its east end beside the notch. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 3.9, 5.5, 6.5 and 7.0 mV on VDD, and 3.7, 5.3, 6.4 and 6.8 mV on VSS, and the channels between the partitions follow the same rise. The drop is highest at ``u_part3``, the partition farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
+On the top, the south taps feed the south strip. Its drop is about 2.1 mV in the median cell and stays under 3.4 mV in 99% of its cells on both rails, also at its east end beside the notch. It reaches 5.3 mV on VDD and 6.2 mV on VSS only in a few cells along the strip's north edge, under the partitions. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 4.9, 6.9, 8.2 and 8.8 mV on VDD, and 4.7, 6.7, 8.0 and 8.5 mV on VSS, and the channels between the partitions follow the same rise, up to 8.3 mV (VDD) and 8.1 mV (VSS) at the north end of the channel between ``u_part2`` and ``u_part3``. The drop is highest at ``u_part3``, the partition farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
 
 The current file confirms this path. The table gives the current on the wires that cross each side of a partition. The file gives each segment's current without its direction, so each sum is an upper bound on the net flow. No top wire crosses a partition's south or north edge, because the top's TopMetal1 straps run only in the strip and the channels.
 
-.. list-table:: Current across the partitions' sides, r16 (mA, estimate)
+.. list-table:: Current across the partitions' sides, r21 (mA, estimate)
    :header-rows: 1
 
    * - Partition
@@ -165,39 +164,39 @@ The current file confirms this path. The table gives the current on the wires th
      - VSS west
      - VSS east
    * - ``u_part0``
-     - 114.4
-     - 80.7
-     - 112.5
-     - 79.2
+     - 143.8
+     - 101.4
+     - 141.5
+     - 99.5
    * - ``u_part1``
-     - 81.4
-     - 48.9
-     - 87.9
-     - 53.3
+     - 102.3
+     - 61.5
+     - 110.6
+     - 67.0
    * - ``u_part2``
-     - 54.3
-     - 23.1
-     - 53.3
-     - 22.6
-   * - ``u_part3``
-     - 28.3
-     - 7.7
+     - 68.3
+     - 29.0
+     - 67.0
      - 28.4
-     - 9.2
+   * - ``u_part3``
+     - 35.6
+     - 9.7
+     - 35.7
+     - 11.7
 
-``u_part0`` to ``u_part2`` each take 31 to 34 mA out of the eastward flow on TopMetal2, close to their 33.7 mA. ``u_part3`` receives about 28 mA from the west, and at most 7.7 mA (VDD) and 9.2 mA (VSS) across its east side, where the ring comes up from the notch's inner edges and down from the north edge. The path from the south taps past the notch therefore carries at most about a quarter of the east partition's current, which is the share that the specification's power grid plan gives it, and the rest comes from the west taps.
+``u_part0`` to ``u_part2`` each take 39 to 44 mA out of the eastward flow on TopMetal2, close to their 42.5 mA. ``u_part3`` receives about 36 mA from the west, and at most 9.7 mA (VDD) and 11.7 mA (VSS) across its east side, where the ring comes up from the notch's inner edges and down from the north edge. The path from the south taps past the notch therefore carries at most about a quarter of the east partition's current (23% on VDD, 28% on VSS), close to the share that the specification's power grid plan gives it, and the rest comes from the west taps.
 
-The worst drop of the top, 8.76 mV on VDD and 8.24 mV on VSS, is local. It lies in the channel between ``u_part0`` and ``u_part1``, in the rows near y = 655 um, where a clock buffer of the core clock's tree sits, while the rest of that channel stays under 5 mV. The top's worst vias are at the same place, a stack of single cuts from Metal1 to Metal5 on each rail, which carries 0.069 mA at 1.25 times the workload's current (see the tables below).
+The worst drop of the top, 8.80 mV on VDD and 8.54 mV on VSS, is at the terminal of ``u_part3`` itself, so the partition's own drop adds to it directly. The top's worst vias are stacks of single cuts from Metal1 to Metal5 in the northern rows of the strip, at (990.3, 544.3) um on VDD and (1856.3, 457.4) um on VSS, which carry 0.034 and 0.033 mA at 1.25 times the workload's current (see the tables below).
 
 .. image:: ir_part_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the partition, with its SRAMs and TopMetal1 feed pins
+   :alt: Static drop of VDD over the partition in run r21, with its SRAMs and feed points
 
 .. image:: ir_part_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the partition
+   :alt: Static drop of VSS over the partition in run r21
 
-In the partition, the light lines are the TopMetal1 pin shapes over which r16 fed the grid. The drop is highest in the MAC band in the north and in the notch and interface band in the south, toward the west, where most of the cells are placed, and reaches 0.40 mV on VDD and 0.41 mV on VSS. The east quarter, which holds few cells, stays under 0.27 mV.
+In the partition, the small squares are the 259 VDD and 270 VSS feed points. The drop is about 0.09 mV in the median cell and stays under 0.31 mV in 99% of the cells. It is highest in the rows beside the macros, toward the west, where most of the cells are placed. The worst place is local on each rail, at a clock buffer of the core clock's tree in the rows between the macro bands near (259, 862) um on VDD with 0.481 mV, and at the macros' clock buffers near (401, 1047) um on VSS with 0.513 mV. The east quarter, which holds few cells, stays under 0.34 mV.
 
 Electromigration bound
 ----------------------
@@ -254,63 +253,63 @@ The bound is 70% of the derated limit, 0.3498 of the LEF's value. The check mult
      - 4.997
      - 3.498
 
-In r16 none of the partition's 247,016 segments and vias, nor the top's 431,584, exceeds the bound. The worst ratios are 0.427 in the partition and 0.582 in the top, both on Metal1 segments of the VSS rails in the logic rows. The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the place in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
+In r21 none of the partition's 254,332 segments and vias, nor the top's 438,229, exceeds the bound. The worst ratios are 0.456 in the partition and 0.580 in the top, both on Metal1 segments of the VSS rails. The partition's worst lie in the row of the macros' clock buffers near y = 1047 um, and the top's in the logic rows of the strip. The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the place in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
 
-.. csv-table:: Ten worst supply wires of the partition, r16 (estimate)
+.. csv-table:: Ten worst supply wires of the partition, r21 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Metal1, 0.260, 0.0389, 0.0910, 0.427, "502.8, 1047.1"
-   2, VSS, Metal1, 0.440, 0.0598, 0.1539, 0.389, "397.6, 1047.1"
-   3, VSS, Metal1, 0.250, 0.0319, 0.0874, 0.365, "432.3, 1205.8"
-   4, VSS, Metal1, 0.260, 0.0325, 0.0910, 0.357, "393.2, 1492.8"
-   5, VDD, Metal1, 0.440, 0.0522, 0.1539, 0.339, "53.0, 37.8"
-   6, VDD, Metal1, 0.260, 0.0301, 0.0910, 0.332, "157.1, 1066.0"
-   7, VDD, Metal1, 0.260, 0.0290, 0.0910, 0.319, "182.7, 1065.5"
-   8, VDD, Metal1, 0.260, 0.0290, 0.0910, 0.319, "182.9, 1066.5"
-   9, VSS, Metal1, 0.440, 0.0475, 0.1539, 0.308, "331.5, 1047.1"
-   10, VSS, Metal1, 0.440, 0.0475, 0.1539, 0.308, "331.7, 1047.1"
+   1, VSS, Metal1, 0.440, 0.0701, 0.1539, 0.456, "462.6, 1047.1"
+   2, VSS, Metal1, 0.440, 0.0672, 0.1539, 0.437, "458.1, 1047.1"
+   3, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "456.7, 1047.1"
+   4, VDD, Metal1, 0.260, 0.0371, 0.0910, 0.408, "254.8, 1050.6"
+   5, VDD, Metal1, 0.260, 0.0371, 0.0910, 0.408, "254.9, 1050.8"
+   6, VSS, Metal1, 0.260, 0.0360, 0.0910, 0.396, "206.0, 865.6"
+   7, VSS, Metal1, 0.260, 0.0360, 0.0910, 0.396, "206.1, 865.9"
+   8, VDD, Metal1, 0.260, 0.0343, 0.0910, 0.377, "110.5, 22.6"
+   9, VDD, Metal1, 0.260, 0.0343, 0.0910, 0.377, "110.6, 23.0"
+   10, VDD, Metal1, 0.440, 0.0569, 0.1539, 0.370, "191.2, 884.5"
 
-.. csv-table:: Ten worst supply vias of the partition, r16 (estimate)
+.. csv-table:: Ten worst supply vias of the partition, r21 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, TopVia1, 20, 0.5951, 9.7948, 0.061, "396.4, 963.6"
-   2, VSS, TopVia1, 20, 0.4704, 9.7948, 0.048, "396.4, 983.6"
-   3, VDD, TopVia1, 20, 0.4055, 9.7948, 0.041, "59.0, 949.6"
-   4, VSS, TopVia1, 20, 0.3881, 9.7948, 0.040, "396.4, 943.6"
-   5, VDD, TopVia1, 20, 0.3767, 9.7948, 0.038, "403.4, 969.6"
-   6, VSS, TopVia1, 20, 0.3650, 9.7948, 0.037, "740.8, 963.6"
-   7, VDD, TopVia1, 20, 0.3532, 9.7948, 0.036, "59.0, 929.6"
-   8, VDD, TopVia1, 20, 0.3484, 9.7948, 0.036, "59.0, 1009.6"
-   9, VSS, Via2, 12, 0.0588, 1.6791, 0.035, "396.4, 1047.1"
-   10, VSS, Via4, 12, 0.0588, 1.6791, 0.035, "396.4, 1047.1"
+   1, VSS, TopVia1, 20, 0.7771, 9.7948, 0.079, "396.4, 963.6"
+   2, VSS, TopVia1, 20, 0.6851, 9.7948, 0.070, "396.4, 983.6"
+   3, VDD, TopVia1, 20, 0.6117, 9.7948, 0.062, "59.0, 949.6"
+   4, VDD, TopVia1, 20, 0.5329, 9.7948, 0.054, "59.0, 1009.6"
+   5, VSS, TopVia1, 20, 0.5050, 9.7948, 0.052, "740.8, 963.6"
+   6, VDD, TopVia1, 20, 0.4953, 9.7948, 0.051, "747.8, 949.6"
+   7, VSS, TopVia1, 20, 0.4742, 9.7948, 0.048, "396.4, 943.6"
+   8, VDD, TopVia1, 20, 0.4729, 9.7948, 0.048, "59.0, 929.6"
+   9, VDD, TopVia1, 20, 0.4716, 9.7948, 0.048, "403.4, 969.6"
+   10, VSS, Via4, 12, 0.0804, 1.6791, 0.048, "396.4, 563.2"
 
-.. csv-table:: Ten worst supply wires of the top, r16 (estimate)
+.. csv-table:: Ten worst supply wires of the top, r21 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Metal1, 0.265, 0.0540, 0.0927, 0.582, "2588.3, 230.1"
-   2, VSS, Metal1, 0.260, 0.0520, 0.0910, 0.572, "351.4, 321.6"
-   3, VSS, Metal1, 0.260, 0.0457, 0.0910, 0.503, "1627.9, 449.8"
-   4, VSS, Metal1, 0.235, 0.0411, 0.0822, 0.501, "1723.6, 449.8"
-   5, VDD, Metal1, 0.270, 0.0466, 0.0945, 0.493, "1807.4, 453.6"
-   6, VSS, Metal1, 0.260, 0.0426, 0.0910, 0.469, "1213.6, 321.0"
-   7, VSS, Metal1, 0.260, 0.0424, 0.0910, 0.466, "2548.5, 230.6"
-   8, VSS, Metal1, 0.260, 0.0415, 0.0910, 0.456, "1783.3, 336.1"
-   9, VSS, Metal1, 0.250, 0.0398, 0.0874, 0.455, "2349.4, 366.7"
-   10, VSS, Metal1, 0.260, 0.0414, 0.0910, 0.455, "1789.0, 336.9"
+   1, VSS, Metal1, 0.260, 0.0528, 0.0910, 0.580, "1638.8, 412.1"
+   2, VSS, Metal1, 0.260, 0.0528, 0.0910, 0.580, "1639.0, 412.3"
+   3, VSS, Metal1, 0.250, 0.0474, 0.0875, 0.542, "451.2, 275.8"
+   4, VSS, Metal1, 0.250, 0.0460, 0.0875, 0.526, "2589.0, 215.2"
+   5, VSS, Metal1, 0.250, 0.0459, 0.0875, 0.525, "2613.0, 222.8"
+   6, VDD, Metal1, 0.260, 0.0466, 0.0910, 0.512, "1750.0, 461.0"
+   7, VDD, Metal1, 0.260, 0.0466, 0.0910, 0.512, "1750.1, 461.2"
+   8, VDD, Metal1, 0.260, 0.0462, 0.0910, 0.508, "996.4, 378.3"
+   9, VDD, Metal1, 0.260, 0.0432, 0.0910, 0.475, "1802.9, 400.6"
+   10, VDD, Metal1, 0.260, 0.0432, 0.0910, 0.475, "1803.0, 400.8"
 
-.. csv-table:: Ten worst supply vias of the top, r16 (estimate)
+.. csv-table:: Ten worst supply vias of the top, r21 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VDD, Via4, 1, 0.0690, 0.1399, 0.493, "884.0, 657.7"
-   2, VDD, Via3, 1, 0.0690, 0.1399, 0.493, "884.0, 657.7"
-   3, VDD, Via2, 1, 0.0690, 0.1399, 0.493, "884.0, 657.7"
-   4, VDD, Via1, 1, 0.0690, 0.1399, 0.493, "884.0, 657.7"
-   5, VSS, Via4, 1, 0.0690, 0.1399, 0.493, "896.3, 653.9"
-   6, VSS, Via3, 1, 0.0690, 0.1399, 0.493, "896.3, 653.9"
-   7, VSS, Via2, 1, 0.0690, 0.1399, 0.493, "896.3, 653.9"
-   8, VSS, Via1, 1, 0.0690, 0.1399, 0.493, "896.3, 653.9"
-   9, VSS, Via4, 1, 0.0326, 0.1399, 0.233, "896.3, 321.3"
-   10, VSS, Via3, 1, 0.0326, 0.1399, 0.233, "896.3, 321.3"
+   1, VDD, Via4, 1, 0.0343, 0.1399, 0.245, "990.3, 544.3"
+   2, VDD, Via3, 1, 0.0343, 0.1399, 0.245, "990.3, 544.3"
+   3, VDD, Via2, 1, 0.0343, 0.1399, 0.245, "990.3, 544.3"
+   4, VDD, Via1, 1, 0.0343, 0.1399, 0.245, "990.3, 544.3"
+   5, VSS, Via4, 1, 0.0326, 0.1399, 0.233, "1856.3, 457.4"
+   6, VSS, Via3, 1, 0.0326, 0.1399, 0.233, "1856.3, 457.4"
+   7, VSS, Via2, 1, 0.0326, 0.1399, 0.233, "1856.3, 457.4"
+   8, VSS, Via1, 1, 0.0326, 0.1399, 0.233, "1856.3, 457.4"
+   9, VSS, Via4, 1, 0.0322, 0.1399, 0.230, "1776.3, 457.4"
+   10, VSS, Via3, 1, 0.0322, 0.1399, 0.230, "1776.3, 457.4"
 
 What the figures leave out
 --------------------------

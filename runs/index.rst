@@ -292,3 +292,58 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 7.75
      - :doc:`r18-release-attempt`
+   * - r20
+     - 9c47694
+     - partition
+     - whole sign-off with record: pass
+     - +0.058
+     - 0
+     - +0.096
+     - 
+     - 0
+     - 1.319
+     - :doc:`r20-whole-record-runs`
+   * - r20
+     - 9c47694
+     - top
+     - whole sign-off with record: fails DRC on TM2.bR
+     - +0.983
+     - 0
+     - +0.078
+     - 
+     - 1
+     - 7.75
+     - :doc:`r20-whole-record-runs`
+   * - r20
+     - df6176f
+     - top
+     - signals off TopMetal2; record of size, placement, timing, routing
+     - +1.037
+     - 0
+     - +0.071
+     - 
+     - 
+     - 7.75
+     - :doc:`r20-whole-record-runs`
+   * - r21
+     - d2bb51a
+     - both
+     - release run: SIGNOFF PASS at both levels; pi-reports failed on a script fault
+     - +0.058, +1.037
+     - 0
+     - +0.096, +0.071
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r21-release`
+   * - r22
+     - d1ab6fa
+     - both
+     - release run: SIGNOFF PASS at both levels, every own check passes
+     - +0.058, +1.037
+     - 0
+     - +0.096, +0.071
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r21-release`
