@@ -2,15 +2,16 @@
 
 source $::env(FLOW_ROOT)/flow/cns_part/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/route.tcl
+source $::env(FLOW_ROOT)/flow/lib/decap.tcl
 
 # Repair on extracted wires, up to four rounds
 # Global routes underestimate some long nets, so a few paths lose up to half
 # a nanosecond in detailed routing. Each round repairs slew and load on the
 # extracted wires, repairs timing while a slack is short of its margin, and
 # routes the touched nets again. It ends when timing is met and slew and load
-# need no change, and that state is the stage's result. Sign-off scales the
-# slow corner's capacitance by 1.12, which cost long-wire paths 0.07 to
-# 0.19 ns against this extraction, so setup keeps 0.15 ns in hand. Timing
+# need no change, and that state is the stage's result. The extraction has
+# sign-off's capacitance scale at each corner, and setup keeps 0.15 ns in
+# hand for the next change after hand-off. Timing
 # repair only resizes cells. A round can lose slack on its new wires, so if
 # no round ends clean, the best routed state with hold met is kept.
 set out $::env(FLOW_OUT)
@@ -18,7 +19,7 @@ set state [list $out/6_route.odb $out/6_route.def $out/reports/6_route_drc.rpt]
 set best_setup -1e9
 set best_round 0
 for {set round 1} {$round <= 5} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_corners
   report_stage_timing 6_eco_round$round
   set setup [worst_slack -max]
   set hold [worst_slack -min]
@@ -59,7 +60,7 @@ for {set round 1} {$round <= 5} {incr round} {
     repair_timing -setup -setup_margin 0.25 -sequence sizeup,swap
     repair_timing -hold -hold_margin 0.05
   }
-  detailed_placement
+  legalize_with_decap
   check_placement -verbose
 
   # Route the touched nets again

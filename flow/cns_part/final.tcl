@@ -24,6 +24,6 @@ write_verilog -remove_cells {sg13g2_fill_*} $::env(FLOW_OUT)/final.v
 write_sdc -no_timestamp $::env(FLOW_OUT)/final.sdc
 
 # Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_corners
 check_stage final
 report_stage_timing final

@@ -5,6 +5,12 @@ source $::env(FLOW_ROOT)/flow/cns_part/setup.tcl
 # Global placement
 global_placement -timing_driven -density 0.60
 
+# Spare cells
+# A 190 um grid gives 28 clusters over the three bands, about 2% of the
+# cells, and puts a cluster within 190 um of Manhattan wire of any cell.
+source $::env(FLOW_ROOT)/flow/lib/spares.tcl
+insert_spare_cells [core_region] 190 clk
+
 # Scan chains by location
 set scan_chains {
   {clk scan_in[0] scan_out[0]}
@@ -23,7 +29,9 @@ keep_port_buffers sg13g2_buf_1
 repair_design
 
 # Legal placement
+release_spare_cells
 detailed_placement
+fix_spare_cells
 check_placement -verbose
 
 estimate_parasitics -placement

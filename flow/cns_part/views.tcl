@@ -38,9 +38,8 @@ read_sdc [copy_without_drivers $::env(FLOW_SDC) $folder]
 source $::env(RC_SCRIPT)
 
 # Parasitics and timing model of the corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_OUT)/cns_part_$corner.spef
-read_spef $::env(FLOW_OUT)/cns_part_$corner.spef
+extract_corners
+file copy -force $::env(FLOW_OUT)/parasitics/views_$corner.spef $::env(FLOW_OUT)/cns_part_$corner.spef
 report_stage_timing views_$corner
 write_timing_model -library_name cns_part_$corner -cell_name cns_part $::env(FLOW_OUT)/cns_part_$corner.lib
 

@@ -5,6 +5,12 @@ source $::env(FLOW_ROOT)/flow/cns_top/setup.tcl
 # Global placement
 global_placement -timing_driven -density 0.70
 
+# Spare cells in the south strip
+# The strip is 469 um tall, so a 170 um grid gives two rows of 16 clusters,
+# about 1.6% of the cells, within 170 um of Manhattan wire of any cell.
+source $::env(FLOW_ROOT)/flow/lib/spares.tcl
+insert_spare_cells [strip_region] 170 clk
+
 # Scan chains by location, one clock domain a chain
 set scan_chains {
   {clk scan_in[8] scan_out[8]}
@@ -28,7 +34,9 @@ keep_port_buffers sg13g2_buf_1
 repair_design
 
 # Legal placement
+release_spare_cells
 detailed_placement
+fix_spare_cells
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -30,6 +30,15 @@ report_stage_timing 6_repair
 repair_antennas sg13g2_antennanp -ratio_margin 20
 check_placement -verbose
 
+# Decoupling cells
+# They go in last before detailed routing, which keeps Metal1 clean around
+# them, and stay fixed, so that later legalization works around them. The
+# reserve keeps room for the eco stage's buffers and resized cells and for
+# metal-only changes at the spares.
+source $::env(FLOW_ROOT)/flow/lib/decap.tcl
+insert_decap_cells [strip_region] 10 0.5 10 4
+check_placement -verbose
+
 # Detailed routing
 detailed_route -output_drc $::env(FLOW_OUT)/reports/6_route_drc.rpt \
   -bottom_routing_layer Metal2 -top_routing_layer $::top_signal_layer -verbose 1
@@ -38,5 +47,5 @@ save_stage 6_route
 
 # Timing on extracted wires, after saving: extraction drops the router's
 # patches
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_corners
 report_stage_timing 6_route

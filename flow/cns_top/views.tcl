@@ -40,9 +40,8 @@ source $::env(RC_SCRIPT)
 # Parasitics of the top's own wiring and timing model of the corner
 # The partitions enter through their own timing views, so the model covers
 # the paths inside them as those views give them.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_OUT)/cns_top_$corner.spef
-read_spef $::env(FLOW_OUT)/cns_top_$corner.spef
+extract_corners
+file copy -force $::env(FLOW_OUT)/parasitics/views_$corner.spef $::env(FLOW_OUT)/cns_top_$corner.spef
 report_stage_timing views_$corner
 write_timing_model -library_name cns_top_$corner -cell_name cns_top $::env(FLOW_OUT)/cns_top_$corner.lib
 

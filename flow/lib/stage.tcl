@@ -68,12 +68,51 @@ proc save_stage {stage} {
   write_def $::env(FLOW_OUT)/$stage.def
 }
 
+# Core area in um
+proc core_region {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $micron}}]
+}
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Extract the routed wires for the corners of the stage
+# Sign-off extracts with the kit's nominal rules and scales the capacitance
+# by 1.12 at the slow corner and 0.88 at the fast one, resistance unchanged.
+# Timing on the nominal extraction read setup up to 0.24 ns better than
+# sign-off, so each corner gets the nominal extraction with sign-off's
+# scale, and repair aims at what sign-off will read.
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc extract_corners {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set folder $::env(FLOW_OUT)/parasitics
+  file mkdir $folder
+  set nominal $folder/$::env(FLOW_STAGE)_nominal.spef
+  write_spef $nominal
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "extraction: $nominal has no capacitance unit of 1 PF to scale"
+  }
+  foreach corner [stage_corners] {
+    set scale [dict get $::corner_capacitance_scale $corner]
+    regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled
+    set file $folder/$::env(FLOW_STAGE)_$corner.spef
+    set handle [open $file w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $file
+  }
 }
 
 # Write the timing summary of a stage, and print its worst slack
