@@ -121,6 +121,99 @@ module mutant_miter #(
         end
     end
 
+    // Invariants of the gold copy that bound the mutant's idle term. Idle differs
+    // only while dispatch is busy and no half is held, which is steps 61 to 63 of a
+    // frame, and partition 0 is then still busy with the frame's last slots, so the
+    // BIST sequencer's quiet term is the same in both copies.
+    if (MUTANT == 23) begin : g_dispatch_busy
+        logic        busy;
+        logic [5:0]  step;
+        logic        dispatch_half;
+        logic        smp_valid;
+        logic [1:0]  full;
+        logic [1:0]  frame_ready;
+        logic        fill_half;
+        logic        frame_open;
+        logic        holding;
+        logic [1:0]  median_state;
+        logic        median_half;
+        logic        result_valid;
+        logic        result_half;
+        logic        part_reset;
+        logic [16:1] slot_phase;
+        logic        part_idle;
+        logic        stat_idle;
+
+        assign busy          = u_gold.u_frame_path.u_dispatch.busy;
+        assign step          = u_gold.u_frame_path.u_dispatch.step;
+        assign dispatch_half = u_gold.u_frame_path.u_dispatch.frame_half;
+        assign smp_valid     = u_gold.u_frame_path.u_dispatch.smp_valid;
+        assign full          = u_gold.u_frame_path.u_assembler.full;
+        assign frame_ready   = u_gold.u_frame_path.u_assembler.frame_ready;
+        assign fill_half     = u_gold.u_frame_path.u_assembler.fill_half;
+        assign frame_open    = u_gold.u_frame_path.u_assembler.frame_open;
+        assign holding       = u_gold.u_frame_path.u_assembler.holding;
+        assign median_state  = u_gold.u_frame_path.u_median.state;
+        assign median_half   = u_gold.u_frame_path.u_median.half;
+        assign result_valid  = u_gold.u_frame_path.u_median.result_valid;
+        assign result_half   = u_gold.u_frame_path.u_median.result_half;
+        assign part_reset    = u_gold.part_reset;
+        assign slot_phase    = u_gold.u_part0.u_sequencer.slot_phase;
+        assign part_idle     = u_gold.u_part0.u_sequencer.stat_idle;
+        assign stat_idle     = u_gold.stat_idle[0];
+
+        // Halves in the assembler
+        always_comb begin
+            for (int h = 0; h < 2; h++) begin
+                assert (!frame_ready[h] || full[h]);
+            end
+            assert (!frame_open || !full[fill_half]);
+        end
+
+        // Half under search and the result waiting for dispatch
+        always_comb begin
+            if (median_state != 2'd0) begin
+                assert (full[median_half] && !frame_ready[median_half] && !result_valid);
+            end
+            if (result_valid) begin
+                assert (full[result_half] && !frame_ready[result_half] && median_half != result_half);
+            end
+        end
+
+        // Half in dispatch, up to its release at step 60
+        always_comb begin
+            if (busy && step <= 6'd60) begin
+                assert (full[dispatch_half] && !frame_ready[dispatch_half]);
+                assert (median_state == 2'd0 || median_half != dispatch_half);
+                assert (!result_valid || result_half != dispatch_half);
+            end
+        end
+
+        // Slots of the frame in partition 0's pipeline
+        always_comb begin
+            assert (part_reset || !busy);
+            if (busy && step >= 6'd1) begin
+                assert (smp_valid == (step[1:0] == 2'd1));
+            end
+            for (int k = 1; k <= 16; k++) begin
+                if (busy && step >= 6'(k + 1)) begin
+                    assert (slot_phase[k] == (2'(step - 6'(k + 1)) == 2'd0));
+                end
+            end
+            if (busy && step >= 6'd3) begin
+                assert (!part_idle);
+            end
+            if (busy && step >= 6'd4) begin
+                assert (!stat_idle);
+            end
+        end
+
+        // Busy with no half held leaves partition 0 busy
+        always_comb begin
+            assert (!busy || holding || !stat_idle);
+        end
+    end
+
     if (MUTANT == 102) begin : g_cmd_valid
         always_comb begin
             if (u_gold.core_rst_n) begin

@@ -88,8 +88,14 @@ MUTANTS = [
 # Steps of the global clock, two or more for each cycle of clk
 PROOF_DEPTH = 2
 
+# Steps that reach past the reset and the synchronizers into the damage
+DAMAGE_DEPTH = 40
+
 # Stop a proof after this many seconds, which counts as a failure
 PROOF_SECONDS = 900
+
+# Register types whose pairs can be shared
+SHARED_TYPES = {"$ff", "$dff", "$dffe", "$adff", "$aldff", "$dlatch"}
 
 REGISTER_TYPES = {
     "$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre",
@@ -213,6 +219,49 @@ def tie_copies(netlist, boxes, free_start):
                 box_inputs.append((f"{name}.{port}", partner["connections"][port], cell["connections"][port]))
         del cells[name]
 
+    # Share each register pair, so that both copies read the gold register.
+    # Its inputs are compared instead, the data only outside an asynchronous
+    # load or a closed latch, and logic that the mutant leaves alone merges.
+    gold_register = {}
+    for name, cell in cells.items():
+        if cell["type"] in REGISTER_TYPES and not name.startswith("u_mutant."):
+            gold_register[tuple(map(str, cell["connections"]["Q"]))] = name
+    shared = []
+    unpaired = []
+    free = 0
+    for name in list(cells):
+        cell = cells[name]
+        if cell["type"] not in REGISTER_TYPES:
+            continue
+        mutant_bits = cell["connections"]["Q"]
+        label = bit_name.get(mutant_bits[0], (name, 0))[0] if isinstance(mutant_bits[0], int) else name
+        if not label.startswith("u_mutant."):
+            continue
+        names = bit_names.get(mutant_bits[0], set()) if isinstance(mutant_bits[0], int) else set()
+        if names & set(free_start):
+            free += 1
+            continue
+        gold = gold_bits(mutant_bits)
+        partner = gold_register.get(tuple(map(str, gold))) if gold is not None else None
+        if partner == name:
+            # A harness register seen through a port of both copies
+            continue
+        if partner is None:
+            unpaired.append(label)
+            continue
+        partner_cell = cells[partner]
+        if partner_cell["type"] != cell["type"] or partner_cell["parameters"] != cell["parameters"]:
+            fail(f"{label} is a {cell['type']} and its gold partner a {partner_cell['type']}")
+        if cell["type"] not in SHARED_TYPES:
+            fail(f"{label} is a {cell['type']}, which the pairing does not handle")
+        for bit, gold_bit in zip(mutant_bits, gold):
+            if isinstance(bit, int):
+                replace[bit] = gold_bit
+        shared.append((label, cell, partner_cell))
+        del cells[name]
+    if free != len(free_start):
+        fail(f"the mutated register is not among the paired ones ({free} of {len(free_start)} found)")
+
     def mapped(bits):
         return [replace.get(bit, bit) if isinstance(bit, int) else bit for bit in bits]
 
@@ -222,23 +271,6 @@ def tie_copies(netlist, boxes, free_start):
     for net in netnames.values():
         net["bits"] = mapped(net["bits"])
     box_inputs = [(label, gold, mapped(mutant)) for label, gold, mutant in box_inputs]
-
-    # Pair the registers of the two copies by name
-    pairs = []
-    unpaired = []
-    for name, cell in cells.items():
-        if cell["type"] not in REGISTER_TYPES:
-            continue
-        mutant_bits = cell["connections"]["Q"]
-        label = bit_name.get(mutant_bits[0], (name, 0))[0] if isinstance(mutant_bits[0], int) else name
-        if not label.startswith("u_mutant."):
-            continue
-        names = bit_names.get(mutant_bits[0], set()) if isinstance(mutant_bits[0], int) else set()
-        gold = gold_bits(mutant_bits)
-        if gold is None:
-            unpaired.append(label)
-            continue
-        pairs.append((label, names, gold, mutant_bits))
 
     def new_bit():
         nonlocal next_bit
@@ -263,30 +295,42 @@ def tie_copies(netlist, boxes, free_start):
             {"A": "input", "B": "input", "Y": "output"})
         return result
 
-    # Assert equal inputs at the boxes and equal registers, and start the copies alike
-    initial = new_bit()
-    add("$initstate", "initial_step", {"Y": [initial]}, {}, {"Y": "output"})
-    later = new_bit()
-    add("$not", "initial_step", {"A": [initial], "Y": [later]},
-        {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1}, {"A": "input", "Y": "output"})
-    for label, gold, mutant in box_inputs:
-        add("$assert", f"box_input:{label}", {"A": [equal(label, gold, mutant)], "EN": ["1"]},
-            {}, {"A": "input", "EN": "input"})
-    free = 0
-    for label, names, gold, mutant in pairs:
-        if names & set(free_start):
-            free += 1
-            continue
-        same = equal(label, gold, mutant)
-        add("$assert", f"register:{label}", {"A": [same], "EN": ["1"]}, {}, {"A": "input", "EN": "input"})
-        start = new_bit()
-        add("$or", f"start:{label}", {"A": [later], "B": [same], "Y": [start]},
+    def level(label, bit, high):
+        if high:
+            return bit
+        result = new_bit()
+        add("$not", label, {"A": [bit], "Y": [result]},
+            {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1}, {"A": "input", "Y": "output"})
+        return result
+
+    def either(label, first, second):
+        result = new_bit()
+        add("$or", label, {"A": [first], "B": [second], "Y": [result]},
             {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
             {"A": "input", "B": "input", "Y": "output"})
-        add("$assume", f"start:{label}", {"A": [start], "EN": ["1"]}, {}, {"A": "input", "EN": "input"})
-    if free != len(free_start):
-        fail(f"the mutated register is not among the paired ones ({free} of {len(free_start)} found)")
-    return len(box_inputs), len(pairs), unpaired
+        return result
+
+    def check(label, bit):
+        add("$assert", label, {"A": [bit], "EN": ["1"]}, {}, {"A": "input", "EN": "input"})
+
+    # Assert equal inputs at the boxes and at the shared registers
+    for label, gold, mutant in box_inputs:
+        check(f"box_input:{label}", equal(label, gold, mutant))
+    for label, cell, partner in shared:
+        ports = cell["connections"]
+        gold_ports = partner["connections"]
+        for port in ("CLK", "ARST", "ALOAD", "AD", "EN"):
+            if port in ports:
+                check(f"register_{port.lower()}:{label}", equal(label, gold_ports[port], mapped(ports[port])))
+        same = equal(label, gold_ports["D"], mapped(ports["D"]))
+        parameters = cell["parameters"]
+        for port, polarity, ignored_when in (("ARST", "ARST_POLARITY", 1), ("ALOAD", "ALOAD_POLARITY", 1),
+                                             ("EN", "EN_POLARITY", 0)):
+            if port in ports:
+                high = int(str(parameters[polarity]), 2) == ignored_when
+                same = either(label, same, level(label, gold_ports[port][0], high))
+        check(f"register:{label}", same)
+    return len(box_inputs), len(shared), unpaired
 
 
 def elaborate(folder, mutant, edits):
@@ -321,6 +365,8 @@ def elaborate(folder, mutant, edits):
         "hierarchy -top mutant_miter",
         "cutpoint -blackbox",
         "select -assert-none t:$mem*",
+        "opt_expr -keepdc",
+        "opt_merge",
         "opt_clean",
         "write_rtlil miter.il",
     ])
@@ -379,7 +425,7 @@ def main():
         if os.path.isdir(folder):
             shutil.rmtree(folder)
         boxes, pairs, unpaired = elaborate(folder, mutant, mutant["edits"])
-        print(f"{name}: {pairs} register pairs and {boxes} boxed inputs compared, "
+        print(f"{name}: {pairs} register pairs shared, their inputs and {boxes} boxed inputs compared, "
               f"{len(unpaired)} registers unpaired", flush=True)
         for label in unpaired:
             print(f"  unpaired {label}", flush=True)
@@ -396,23 +442,21 @@ def main():
             word = {"UNKNOWN": "undecided", "TIMEOUT": "timed out"}.get(status, status)
             print(f"{name}: {word} after {seconds:.0f} s, see {os.path.join(folder, 'miter')}", flush=True)
 
-        # Damage the mutant and expect a counterexample
+        # Damage the mutant and expect a trace from reset
         damage, meaning, edits = mutant["damage"]
         print(f"{damage}: {meaning}", flush=True)
         folder = os.path.join(out, damage)
         if os.path.isdir(folder):
             shutil.rmtree(folder)
         elaborate(folder, mutant, edits)
-        print(f"{damage}: k-induction, depth {PROOF_DEPTH}", flush=True)
+        print(f"{damage}: bounded check, depth {DAMAGE_DEPTH}", flush=True)
         start = time.time()
-        status, failed = run_sby(folder, "prove", PROOF_DEPTH, "smtbmc yices")
+        status, failed = run_sby(folder, "bmc", DAMAGE_DEPTH, "smtbmc yices")
         seconds = time.time() - start
         for line in failed:
             print(f"  {line}", flush=True)
         if status == "FAIL" and failed:
             print(f"{damage}: failed from reset as it must in {seconds:.0f} s", flush=True)
-        elif status == "UNKNOWN" and failed:
-            print(f"{damage}: not proved as it must, induction counterexample in {seconds:.0f} s", flush=True)
         else:
             good = False
             print(f"{damage}: {status} after {seconds:.0f} s, where a failed assertion was expected", flush=True)
