@@ -86,7 +86,7 @@ $(PART)/pdn.sig: $(PART)/2_floorplan.odb flow/cns_part/setup.tcl flow/cns_part/p
 $(PART)/3_pdn.odb: $(PART)/pdn.sig
 	$(call run_pnr,pdn,cns_part,flow/cns_part/pdn.tcl)
 
-$(PART)/place.sig: $(PART)/3_pdn.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/setup.tcl flow/cns_part/place.tcl scripts/scan/stitch.tcl $(FLOW_LIB) FORCE
+$(PART)/place.sig: $(PART)/3_pdn.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/setup.tcl flow/cns_part/place.tcl scripts/scan/stitch.tcl flow/lib/spares.tcl $(FLOW_LIB) FORCE
 	$(call signature,$(PNR_VERSION) $(PNR_OPTIONS))
 
 $(PART)/4_place.odb: $(PART)/place.sig
@@ -126,7 +126,7 @@ $(TOP)/pdn.sig: $(TOP)/2_floorplan.odb flow/cns_top/setup.tcl flow/cns_top/pdn.t
 $(TOP)/3_pdn.odb: $(TOP)/pdn.sig
 	$(call run_pnr,pdn,cns_top,flow/cns_top/pdn.tcl)
 
-$(TOP)/place.sig: $(TOP)/3_pdn.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setup.tcl flow/cns_top/place.tcl scripts/scan/stitch.tcl $(FLOW_LIB) FORCE
+$(TOP)/place.sig: $(TOP)/3_pdn.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setup.tcl flow/cns_top/place.tcl scripts/scan/stitch.tcl flow/lib/spares.tcl $(FLOW_LIB) FORCE
 	$(call signature,$(PNR_VERSION) $(PNR_OPTIONS))
 
 $(TOP)/4_place.odb: $(TOP)/place.sig
@@ -152,7 +152,7 @@ RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 LAYER_MAP := $(PLATFORM)/sg13g2.map
 PART_VIEWS := $(PART)/cns_part.lef $(addprefix $(PART)/cns_part_,slow.lib typ.lib fast.lib slow.spef typ.spef fast.spef)
-ROUTE_SOURCES := flow/lib/route.tcl $(FLOW_LIB)
+ROUTE_SOURCES := flow/lib/route.tcl flow/lib/decap.tcl flow/lib/spares.tcl flow/lib/extract.tcl $(FLOW_LIB)
 
 export RCX_RULES
 
@@ -202,7 +202,7 @@ $(PART)/final.gds: $(PART)/final.odb scripts/gds/merge.py
 	$(call run_merge,cns_part,$(PART),$(SRAM)/lef/$(PART_MACRO).lef,$(CELL_GDS) $(SRAM)/gds/$(PART_MACRO).gds)
 
 # Partition views, one session a corner
-$(PART)/views.sig: $(PART)/final.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/views.tcl $(FLOW_LIB) FORCE
+$(PART)/views.sig: $(PART)/final.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/views.tcl flow/lib/extract.tcl $(FLOW_LIB) FORCE
 	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
 
 $(PART)/cns_part.lef: $(PART)/views.sig
@@ -238,7 +238,7 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc: $(TOP)/final.odb
 # Top views, one session a corner
 TOP_VIEWS := $(TOP)/cns_top.lef $(addprefix $(TOP)/cns_top_,slow.lib typ.lib fast.lib slow.spef typ.spef fast.spef)
 
-$(TOP)/views.sig: $(TOP)/final.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/views.tcl $(FLOW_LIB) FORCE
+$(TOP)/views.sig: $(TOP)/final.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/views.tcl flow/lib/extract.tcl $(FLOW_LIB) FORCE
 	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
 
 $(TOP)/cns_top.lef: $(TOP)/views.sig
@@ -265,9 +265,15 @@ HANDOFF := build/handoff
 HANDOFF_SOURCES := $(PART)/final.gds $(PART)/cns_part.lef $(addprefix $(PART)/cns_part_,slow.lib typ.lib fast.lib) $(PART)/final.v \
   $(TOP)/final.gds $(TOP)/cns_top.lef $(addprefix $(TOP)/cns_top_,slow.lib typ.lib fast.lib) $(TOP)/final.v
 
+# Spare-cell maps of both levels, for metal-only changes
+SPARE_MAPS := $(HANDOFF)/spares/cns_part_spares.csv $(HANDOFF)/spares/cns_top_spares.csv
+
+$(HANDOFF)/spares/%_spares.csv: $(BUILD)/%/final.odb scripts/handoff/spare_map.py
+	@python3 scripts/handoff/spare_map.py --def $(BUILD)/$*/final.def --level $* --out $(HANDOFF)/spares
+
 # The layout views. The timing set belongs to the layout that was signed off,
 # so a set left from an earlier layout is removed with the old views.
-$(HANDOFF)/manifest.txt: $(HANDOFF_SOURCES)
+$(HANDOFF)/manifest.txt: $(HANDOFF_SOURCES) $(SPARE_MAPS)
 	@mkdir -p $(HANDOFF)
 	@rm -rf $(HANDOFF)/constraints $(HANDOFF)/*.spef $(HANDOFF)/timing.txt
 	@cp $(PART)/final.gds $(HANDOFF)/cns_part.gds
@@ -747,9 +753,13 @@ DROP_MAP := $(or $(PYTHON_EXE),python3) scripts/power/drop_map.py
 .PHONY: drop-maps pi-reports
 
 # Drop maps of both levels for the documents
+# RUN_NAME names the sign-off run in the records; the commit is the checkout's.
+RUN_NAME ?= unrecorded
+RUN_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+
 drop-maps:
-	@$(DROP_MAP) --run $(PI_PART_RUN) --config signoff/cns_part.toml --prefix doc/ir_part
-	@$(DROP_MAP) --run $(PI_TOP_RUN) --config signoff/cns_top.toml --prefix doc/ir_top
+	@$(DROP_MAP) --run $(PI_PART_RUN) --config signoff/cns_part.toml --prefix doc/ir_part --run-name $(RUN_NAME) --commit $(RUN_COMMIT)
+	@$(DROP_MAP) --run $(PI_TOP_RUN) --config signoff/cns_top.toml --prefix doc/ir_top --run-name $(RUN_NAME) --commit $(RUN_COMMIT)
 
 # Voltage and current files, figures, maps and electromigration tables of
 # both levels, each from its sign-off run
@@ -760,7 +770,8 @@ pi-reports:
 	  echo "pi-reports: $$name from $$run"; \
 	  rm -rf $$out; mkdir -p $$out/ir $$out/em; \
 	  cp $$run/report.json $$out/ && cp $$run/ir/*.voltage.csv $$run/ir/*.current.csv $$run/ir/*.log $$out/ir/ || status=1; \
-	  $(DROP_MAP) --run $$run --config signoff/$$name.toml --prefix $$out/ir/drop --summary $$out/ir/figures.txt || status=1; \
+	  $(DROP_MAP) --run $$run --config signoff/$$name.toml --prefix $$out/ir/drop --summary $$out/ir/figures.txt \
+	    --run-name $(RUN_NAME) --commit $(RUN_COMMIT) || status=1; \
 	  $(EM_CHECK) --run $$run --out $$out/em --tables 2>&1 | grep -v '^\[WARNING ORD-0039\]' | tee $$out/em/em.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
@@ -784,3 +795,25 @@ prove-part:
 
 prove-top-mutants:
 	@python3 tests/formal/prove_mutants.py --out build/formal-mutants
+
+
+# Decap count, capacitance, charge per cycle and leakage of both levels, from
+# their final layouts and sign-off runs
+
+.PHONY: decap-report
+
+decap-report:
+	@python3 scripts/power/decap_report.py --part-def $(PART)/final.def --top-def $(TOP)/final.def \
+	  --part-run $(PI_PART_RUN) --top-run $(PI_TOP_RUN) --out $(PI_OUT)/decap
+
+
+# Insertion delay of the core clock at both levels, at the slow and the fast
+# corner, from the sign-off runs' netlists, extraction and routed layouts.
+# CLOCK_ARGS may name other runs (--top-run, --part-run) or --out.
+
+CLOCK_ARGS ?=
+
+.PHONY: clock-insertion
+
+clock-insertion:
+	@python3 scripts/timing/clock_insertion.py --timer $(PNR) --layout-tool $(PNR) --threads $(THREADS) $(CLOCK_ARGS)

@@ -12,8 +12,11 @@ estimate_parasitics -placement
 
 # Planned skew
 # The output buffer macros have the partition macros' hold and read times,
-# so they too are clocked about 0.8 ns ahead of their pin registers.
-build_macro_clock_branch clk $macro_pins 0.8 sg13g2_buf_8 sg13g2_dlygate4sd1_1
+# so they too are clocked about 0.8 ns ahead of their pin registers. They
+# sit 2.4 mm east of the clock port, so their branch starts with a buffer at
+# the port and is repeated every 700 um. Hung on the port's own net, that
+# wire cost every register of the core clock 0.7 ns at the slow corner.
+build_macro_clock_branch clk $macro_pins 0.8 sg13g2_buf_8 sg13g2_dlygate4sd1_1 700
 
 # Timing behind the trees
 set ::clock_tree_built 1

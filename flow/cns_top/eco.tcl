@@ -4,56 +4,56 @@ source $::env(FLOW_ROOT)/flow/cns_top/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/route.tcl
 source $::env(FLOW_ROOT)/flow/lib/decap.tcl
 
-# Repair on extracted wires, up to four rounds
+# Repair on extracted wires, up to six rounds
 # Global routes underestimate some long nets, so a few paths lose up to half
 # a nanosecond in detailed routing. Each round repairs slew and load on the
 # extracted wires, repairs timing while a slack is short of its margin, and
-# routes the touched nets again. It ends when timing is met and slew and load
-# need no change, and that state is the stage's result. The extraction has
-# sign-off's capacitance scale at each corner, and setup keeps 0.15 ns in
-# hand for the next change after hand-off. Timing
-# repair only resizes cells. A round can lose slack on its new wires, so if
-# no round ends clean, the best routed state with hold met is kept.
+# routes the touched nets again. It ends when timing is met with no slew,
+# load or fanout violation. The extraction has sign-off's capacitance scale
+# at each corner, and setup keeps 0.15 ns in hand for the next change after
+# hand-off. Timing repair only resizes cells. A round can lose slack or
+# break a limit on its new wires, so the routed state that meets hold with
+# the fewest failures (limit violations, and a setup miss) and then the best
+# setup slack is kept.
 set out $::env(FLOW_OUT)
 set state [list $out/6_route.odb $out/6_route.def $out/reports/6_route_drc.rpt]
-set best_setup -1e9
+set rounds 6
+set best {}
 set best_round 0
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
   extract_corners
   report_stage_timing 6_eco_round$round
   set setup [worst_slack -max]
   set hold [worst_slack -min]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts [format "6_eco: round %d, setup %.3f ns, hold %.3f ns, %d slew, load and fanout violations" \
+    $round $setup $hold $limits]
 
   # Keep the best state, saved as routed
-  # Extraction drops the router's patches, so each state is written before it.
-  if {$hold >= 0.03 && $setup > $best_setup} {
-    set best_setup $setup
+  set failures [expr {$limits + ($setup < 0)}]
+  if {$hold >= 0.03 && ($best eq "" || $failures < [lindex $best 0]
+      || ($failures == [lindex $best 0] && $setup > [lindex $best 1]))} {
+    set best [list $failures $setup]
     set best_round $round
     foreach file $state suffix {.odb .def _drc.rpt} {
       set target [expr {$suffix eq "_drc.rpt" ? "$out/reports/6_eco_drc.rpt" : "$out/6_eco$suffix"}]
       file copy -force $file $target
     }
   }
-  if {$round == 5} {
+  set timing_met [expr {$setup >= 0.15 && $hold >= 0.03}]
+  if {$timing_met && $limits == 0} {
+    puts "6_eco: round $round, timing met with no slew, load or fanout violation"
     break
   }
-  set timing_met [expr {$setup >= 0.15 && $hold >= 0.03}]
+  if {$round == $rounds} {
+    break
+  }
 
   # Repair slew and load
   set before [instance_states]
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 25
-  if {$timing_met && [instance_states] eq $before} {
-    global_route -end_incremental
-    puts "6_eco: round $round, timing met and no slew or load repair"
-    set best_setup $setup
-    set best_round $round
-    foreach file $state suffix {.odb .def _drc.rpt} {
-      set target [expr {$suffix eq "_drc.rpt" ? "$out/reports/6_eco_drc.rpt" : "$out/6_eco$suffix"}]
-      file copy -force $file $target
-    }
-    break
-  }
 
   # Repair timing and legalize
   if {!$timing_met} {
@@ -77,4 +77,5 @@ if {!$best_round} {
   error "6_eco: no routed state met hold"
 }
 set markers [count_markers $out/reports/6_eco_drc.rpt]
-puts [format "6_eco: kept round %d, setup %.3f ns, %d router markers" $best_round $best_setup $markers]
+puts [format "6_eco: kept round %d, setup %.3f ns, %d failures, %d router markers" $best_round [lindex $best 1] \
+  [lindex $best 0] $markers]

@@ -43,27 +43,28 @@ proc macro_register_latency {inst_name} {
 
 # Hang the macro clock pins on a branch of their own from the clock port,
 # with a buffer at each macro, and time the branch against the register tree
-# so that the macros are clocked skew ns ahead of their registers
-proc build_macro_clock_branch {clock_port pins skew buffer delay_cell} {
+# so that the macros are clocked skew ns ahead of their registers. With a
+# repeat distance in um, the branch starts with a buffer at the port and runs
+# through a repeater every repeat um or less to one at the middle of the
+# macros; with none, that middle buffer hangs on the port's own net.
+proc build_macro_clock_branch {clock_port pins skew buffer delay_cell {repeat 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set micron [$block getDbUnitsPerMicron]
-  set root [[$block findBTerm $clock_port] getNet]
+  set port [$block findBTerm $clock_port]
+  set root [$port getNet]
   set tree_roots {}
   foreach iterm [$root getITerms] {
     lappend tree_roots [regsub -all {\\(.)} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {\1}]
   }
 
-  # Trunk buffer at the middle of the macros, one buffer at each macro
+  # One buffer at each macro
   set by_macro {}
   foreach pair $pins {
     dict lappend by_macro [lindex $pair 0] [lindex $pair 1]
   }
   set master [$db findMaster $buffer]
-  set trunk [odb::dbInst_create $block $master macro_clock_trunk_buffer]
-  set trunk_net [odb::dbNet_create $block macro_clock_trunk]
-  [$trunk findITerm A] connect $root
-  [$trunk findITerm X] connect $trunk_net
+  set leaves {}
   set sum_x 0
   set sum_y 0
   set branches 0
@@ -72,7 +73,6 @@ proc build_macro_clock_branch {clock_port pins skew buffer delay_cell} {
     set index [incr branches]
     set leaf [odb::dbInst_create $block $master macro_clock_buffer_$index]
     set leaf_net [odb::dbNet_create $block macro_clock_$index]
-    [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm X] connect $leaf_net
     set x 0
     set y 0
@@ -87,11 +87,45 @@ proc build_macro_clock_branch {clock_port pins skew buffer delay_cell} {
     set y [expr {$y / [llength $pin_names]}]
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
+    lappend leaves $leaf
     incr sum_x $x
     incr sum_y $y
   }
-  $trunk setLocation [expr {$sum_x / $branches}] [expr {$sum_y / $branches}]
-  $trunk setPlacementStatus PLACED
+
+  # Trunk from the port to the middle of the macros, first along x, then y
+  set port_box [$port getBBox]
+  set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set end_x [expr {$sum_x / $branches}]
+  set end_y [expr {$sum_y / $branches}]
+  set span_x [expr {$end_x - $start_x}]
+  set span_y [expr {$end_y - $start_y}]
+  set length [expr {abs($span_x) + abs($span_y)}]
+  set stages [expr {$repeat > 0 ? max(1, int(ceil(double($length) / ($repeat * $micron)))) : 0}]
+  set input $root
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set name [expr {$stage == 0 ? "macro_clock_trunk_buffer" : "macro_clock_repeater_$stage"}]
+    set cell [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [expr {$stage == 0 ? "macro_clock_trunk" : "macro_clock_trunk_$stage"}]]
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $net
+    set along [expr {$stages ? double($length) * $stage / $stages : $length}]
+    if {$along <= abs($span_x)} {
+      set x [expr {$start_x + round(($span_x < 0 ? -1 : 1) * $along)}]
+      set y $start_y
+    } else {
+      set x $end_x
+      set y [expr {$start_y + round(($span_y < 0 ? -1 : 1) * ($along - abs($span_x)))}]
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set input $net
+  }
+  foreach leaf $leaves {
+    [$leaf findITerm A] connect $input
+  }
+  puts [format "macro clock branch: %d trunk stages over %.0f um to %d macro buffers" [expr {$stages + 1}] \
+    [expr {double($length) / $micron}] $branches]
   global_connect
   detailed_placement
   estimate_parasitics -placement

@@ -85,19 +85,27 @@ proc snap_down {value step} {
 }
 
 # Extract the routed wires for the corners of the stage
-# Sign-off extracts with the kit's nominal rules and scales the capacitance
-# by 1.12 at the slow corner and 0.88 at the fast one, resistance unchanged.
-# Timing on the nominal extraction read setup up to 0.24 ns better than
-# sign-off, so each corner gets the nominal extraction with sign-off's
-# scale, and repair aims at what sign-off will read.
+# Sign-off extracts with the kit's nominal rules in OpenROAD's extractor and
+# scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
+# one, resistance unchanged. The place-and-route tool's own extraction, on
+# the same rules, read the partition's slow-corner setup 0.11 ns worse than
+# sign-off once scaled and 0.08 ns better unscaled, so the stage runs the
+# same extractor on its own DEF and gives each corner sign-off's scale.
 set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc extract_corners {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set folder $::env(FLOW_OUT)/parasitics
   file mkdir $folder
-  set nominal $folder/$::env(FLOW_STAGE)_nominal.spef
-  write_spef $nominal
+  set stage $::env(FLOW_STAGE)
+  set nominal $folder/${stage}_nominal.spef
+  write_def $folder/$stage.def
+  set ::env(EXTRACT_DEF) $folder/$stage.def
+  set ::env(EXTRACT_SPEF) $nominal
+  file delete $nominal
+  if {[catch {exec openroad -no_splash -no_init -threads 4 -exit $::env(FLOW_ROOT)/flow/lib/extract.tcl \
+      > $folder/${stage}_extract.log 2>@1} error] || ![file exists $nominal]} {
+    error "extraction: failed, see $folder/${stage}_extract.log ($error)"
+  }
   set handle [open $nominal]
   set text [read $handle]
   close $handle
@@ -107,12 +115,13 @@ proc extract_corners {} {
   foreach corner [stage_corners] {
     set scale [dict get $::corner_capacitance_scale $corner]
     regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled
-    set file $folder/$::env(FLOW_STAGE)_$corner.spef
+    set file $folder/${stage}_$corner.spef
     set handle [open $file w]
     puts -nonewline $handle $scaled
     close $handle
     read_spef -corner $corner $file
   }
+  puts "extraction: $stage, corners [stage_corners] from $nominal"
 }
 
 # Write the timing summary of a stage, and print its worst slack
