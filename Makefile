@@ -374,7 +374,7 @@ PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := bench-part bench-top place-part check-place-part equiv-part early-part \
-  check-floorplan-part place-top early-top check-floorplan-top check-fault prove-part
+  check-floorplan-part place-top early-top check-floorplan-top check-fault prove-part prove-top-mutants
 
 .PHONY: ci bench-part bench-top check-place-part equiv-part early-part early-top \
   check-floorplan-part check-floorplan-top check-fault
@@ -698,8 +698,8 @@ all: handoff layout-picture
 # --record to renew runs/signoff.csv after a change that moves the figures.
 SIGNOFF_LEVELS := cns_part cns_top
 SIGNOFF_RUN_ARGS ?=
-OWN_CHECKS := partition-feeds prove-part check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top bist-netlist \
-  reset-check flat-timing em-check handoff-timing check-handoff-sdc pi-reports
+OWN_CHECKS := partition-feeds prove-part prove-top-mutants check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top \
+  bist-netlist reset-check flat-timing em-check handoff-timing check-handoff-sdc pi-reports decap-report clock-insertion
 
 signoff: handoff
 	@mkdir -p build/logs
@@ -817,3 +817,16 @@ CLOCK_ARGS ?=
 
 clock-insertion:
 	@python3 scripts/timing/clock_insertion.py --timer $(PNR) --layout-tool $(PNR) --threads $(THREADS) $(CLOCK_ARGS)
+
+
+# Setup and hold gap between the flow's extraction and sign-off's
+
+SLACK_GAP_FLOW ?= $(BUILD)
+SLACK_GAP_SIGNOFF ?= build/signoff
+SLACK_GAP_OUT ?= build/slack_gap
+
+.PHONY: slack-gap
+
+slack-gap:
+	@python3 scripts/timing/slack_gap.py --flow $(SLACK_GAP_FLOW) --signoff $(SLACK_GAP_SIGNOFF) --out $(SLACK_GAP_OUT) \
+	  --pnr "$(PNR) -threads 1 -no_splash -no_init -exit" --threads $(THREADS)

@@ -2,6 +2,13 @@
 include = "signoff/cns_top.limits.toml"
 design = "design.json"
 
+# The kit's extra DRC rules run flat, on one core each, over the whole top
+# with the four partitions in it, and their time follows the devices there,
+# which the decap cells about double. On the layout before the decap, one
+# extra deck had not finished in three hours, the tools' time-out, so every
+# time-out here is three times as long.
+patience = 3
+
 [files]
 synth = "build/flow/cns_top/synth.v"
 def = "build/flow/cns_top/final.def"
