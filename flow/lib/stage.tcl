@@ -87,10 +87,12 @@ proc snap_down {value step} {
 # Extract the routed wires for the corners of the stage
 # Sign-off extracts with the kit's nominal rules in OpenROAD's extractor and
 # scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
-# one, resistance unchanged. The place-and-route tool's own extraction, on
-# the same rules, read the partition's slow-corner setup 0.11 ns worse than
-# sign-off once scaled and 0.08 ns better unscaled, so the stage runs the
-# same extractor on its own DEF and gives each corner sign-off's scale.
+# one, resistance unchanged. The place-and-route tool's own extraction read
+# the partition's worst setup 0.19 ns better than sign-off in release 1.0,
+# unscaled and with the RC script's cut resistance, a tenth of the LEF's;
+# scaled, it read 0.04 to 0.11 ns worse, since it finds 4% more capacitance
+# on the same rules. So the stage runs the same extractor on its own DEF and
+# gives each corner sign-off's scale.
 set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc extract_corners {} {
