@@ -47,9 +47,9 @@ if {$mode eq "flow"} {
 }
 
 # Slew in the flow
-# Sign-off extracts the slow corner with 12% more capacitance than the router's
-# extraction, which cost long nets driven by small cells up to 0.35 ns once their slew
-# passed 2 ns, so the flow keeps every slew under 1 ns.
+# The slow corner carries 12% more capacitance than the nominal extraction, which
+# cost long nets driven by small cells up to 0.35 ns once their slew passed 2 ns, so
+# the flow keeps every slew under 1 ns.
 if {$mode eq "flow"} {
     set_max_transition 1.0 [current_design]
 }
