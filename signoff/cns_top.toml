@@ -2,11 +2,14 @@
 include = "signoff/cns_top.limits.toml"
 design = "design.json"
 
-# The kit's extra DRC rules run flat, on one core each, over the whole top
-# with the four partitions in it, and their time follows the devices there,
-# which the decap cells about double. On the layout before the decap, one
-# extra deck had not finished in three hours, the tools' time-out, so every
-# time-out here is three times as long.
+# The kit's extra DRC rules run flat, one deck a core, and their time follows
+# the devices in the checked layout. A partition counts as checked only when
+# its own whole run covers the very GDS file named below; otherwise its four
+# copies are checked inside the top, and the largest deck grew to 12 GB and
+# had not ended after 22 minutes. With the partitions taken as checked, it
+# took 21 minutes on the top's own rows with their decap. On release 1.0's
+# route one deck had passed the three-hour time-out, so the time-outs keep
+# a factor of three in hand.
 patience = 3
 
 [files]
