@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan. Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
+The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan, and rows S1 to S6 from the review of the plan for release 1.1 (spare cells, decoupling, repair that sees sign-off's parasitics, the extra DRC rules on the top and the clock insertion delay). Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,34 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - serious
      - ``bist_en`` is timed as data in ``bist`` mode with the port budget. The flow and the timing views use a ``flow`` mode that leaves the mode pins free, so every boundary arc is in the views. ``bist_en`` is registered at the partition's edge (``u_bist/en_q``), and the kit's Liberty has no check at the macros' BIST_EN pins, so the idle cycles are held by the delay line and checked by the memory models at the pins.
      - Flat timing, mode ``bist``, in run r21 of ``make signoff`` at commit d2bb51a with the sign-off extraction, worst path from ``u_bist_sequencer/bist_en`` through ``u_partN/bist_en`` to ``u_partN/u_bist/en_q`` (setup and hold at the slow corner, then at the fast corner, ns): u_part0 +3.520, +2.682, +5.866, +0.979; u_part1 +4.241, +2.099, +6.169, +0.727; u_part2 +4.766, +1.669, +6.374, +0.560; u_part3 +5.518, +1.086, +6.624, +0.365. Latest arrival at a BIST_EN pin 4.195 ns (slow) and 1.755 ns (fast). Sign-off's top run times each ``u_partN/bist_en`` in every mode (``scripts/timing/boundary_pins.py``, run r17).
+   * - S1
+     - A spare flip-flop with its clock tied is an unclocked register, which the placed check and sign-off's ``constrained`` check reject, and the floorplan check fails a plain flip-flop and a scan flip-flop outside the chains alike.
+     - serious
+     - Each spare cluster's flip-flop is a scan flip-flop on the core clock, joined to the tree, with its scan enable on ``scan_en``. It is created before the chains are stitched, so it sits in a core-domain chain. Its D input is tied low and its reset tied high, so that it keeps the reset tree's loads as they were. No own check was changed.
+     - Run r23: the placed check, both floorplan checks (every scan register in a chain), the scan simulation of every chain, sign-off's ``constrained``, ``structure``, ``equiv``, ``rtl`` and ``lvs`` at both levels, with the spares in.
+   * - S2
+     - Decap cells are of the placer's spacer class. The eco stage's detailed placement refuses placed spacers, and removing the fillers removes the decap too, which put back after routing breaks Metal1 spacing.
+     - serious
+     - Decap goes in as the last step before detailed routing, fixed, with a reserve of free sites near the spares and along paths under 0.5 ns of slack. Around each legalization the eco stage lifts the decap out and puts each cell back where its sites are still free, before that round's routing, so every decap cell stands where the routing saw it. The final stage adds fillers only.
+     - Run r23: no placement warning or error about spacers or sites in any stage's log, and sign-off's ``drc`` (rule M1.b among them) clean at both levels.
+   * - S3
+     - Reading sign-off's SPEF back into the flow cannot work inside ``make``: a clean build has none, and one from an older layout is wrong.
+     - serious
+     - The flow runs OpenROAD's extractor on each routed stage's own DEF with the kit's nominal rules, as sign-off does, and gives each corner sign-off's capacitance scale (1.12 slow, 0.88 fast). No sign-off output is read.
+     - Run r23: the flow's final slack against sign-off's at each level, mode and corner, within 30 ps (``runs/r23-release-1.1.rst``).
+   * - S4
+     - The records disagreed on the flow-to-sign-off slack gap: one put it on the capacitance scale, another said the router's extraction reads only about 50 ps more than sign-off, and the flow times one merged mode.
+     - serious
+     - The gap was split by cause on the 1.0 layouts, with both parasitic sets and each sign-off mode, and the wrong record was corrected.
+     - ``make slack-gap`` on the 1.0 layouts (``runs/r23-release-1.1.rst``).
+   * - S5
+     - The extra DRC deck's time was to be set from the 1.0 layout, but the decap about doubles the devices in the top, and the deck's time follows them.
+     - moderate
+     - The top's time-outs are tripled with ``patience`` and the extra rules are run on the 1.1 layouts.
+     - Run r23, whole runs without ``--release`` at both levels, with each deck's time.
+   * - S6
+     - The top's output buffer macros hung their clock branch on the clock port's net, so 2.4 mm of wire loaded the port, and every core-clock register of the top arrived 0.58 ns late before the tree's first buffer.
+     - moderate
+     - The branch starts with a buffer at the port and is repeated every 700 um. The partitions keep their branch on the pin's net, where the register tree's depth, not the branch, sets the latency.
+     - ``make clock-insertion`` in run r23, against run r22's figures.
+

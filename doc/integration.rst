@@ -20,15 +20,17 @@ Views
    * - Timing
      - ``cns_top_slow.lib``, ``cns_top_typ.lib``, ``cns_top_fast.lib``, and the same for ``cns_part``
    * - Netlist
-     - ``cns_top.v``, ``cns_part.v``, without the fill cells
+     - ``cns_top.v``, ``cns_part.v``, with the decap and spare cells and without the filler cells
+   * - Spare cells
+     - ``spares/cns_top_spares.csv``, ``spares/cns_part_spares.csv``, and a count by cell for each level
    * - Parasitics
      - ``cns_top_slow.spef``, ``cns_top_typ.spef``, ``cns_top_fast.spef``, and the same for ``cns_part``
    * - Constraints
      - ``constraints/cns_top_MODE_CORNER.sdc`` for the modes ``func``, ``shift`` and ``bist`` at the corners ``slow``, ``typ`` and ``fast``, and the same for ``cns_part``
 
-Each Liberty view is written in a session with only its corner loaded, from the flow's own constraints without their input drivers, so that no arc carries a driving cell's delay. Those constraints leave ``scan_en`` free, and in the partition ``bist_en`` too, so that the views keep every boundary arc. The timing model leaves out exceptions given with ``-to`` or ``-through``, such as the false path to the scan outputs in ``func`` and ``bist``, so it can be tighter than the block in those modes. The top's views time the partitions through the partitions' own views.
+Each Liberty view is written in a session with only its corner loaded, on that corner's extraction (the nominal one with sign-off's capacitance scale), from the flow's own constraints without their input drivers, so that no arc carries a driving cell's delay. Those constraints leave ``scan_en`` free, and in the partition ``bist_en`` too, so that the views keep every boundary arc. The timing model leaves out exceptions given with ``-to`` or ``-through``, such as the false path to the scan outputs in ``func`` and ``bist``, so it can be tighter than the block in those modes. The top's views time the partitions through the partitions' own views.
 
-The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. They are not the router's extraction, which the flow uses. On the partition in ``func`` mode at the slow corner, the router's extraction gives about 50 ps more setup slack and about 80 ps less hold slack than sign-off. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
+The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's final slack is sign-off's within a few picoseconds (run r23). Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
 
 Outline and pins
 ----------------
@@ -66,34 +68,83 @@ The engine takes its supply from the chip grid on TopMetal2 at ten taps, five pe
 
 A south tap is a 30 um length of the south supply ring. A west tap widens one TopMetal2 strap of the partition row to 26 um from the die edge to 30 um past the strap's west end, so the VSS taps reach further in than the VDD taps.
 
-The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r21, the release run of ``make signoff`` at commit d2bb51a, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. The power integrity guide gives the drop maps and the electromigration figures.
+The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r23, the whole run of ``make signoff`` at commit ee6f7ec with the decap in both levels, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. The power integrity guide gives the drop maps and the electromigration figures.
 
 .. list-table:: Static drop per rail and what is left for the chip grid (% of 1.2 V)
    :header-rows: 1
 
    * - Rail
-     - Top, r21
-     - Partition, r21
+     - Top, r23
+     - Partition, r23
      - Both levels
      - Left at the workload's power (of 1.6)
      - Left at 1.25 times that power (of 2.0)
    * - VDD
-     - 0.733 (8.80 mV)
-     - 0.040 (0.48 mV)
-     - 0.774
-     - 0.826 (9.9 mV)
-     - 1.033 (12.4 mV)
+     - 0.745 (8.94 mV)
+     - 0.051 (0.62 mV)
+     - 0.796
+     - 0.804 (9.6 mV)
+     - 1.005 (12.1 mV)
    * - VSS
-     - 0.712 (8.54 mV)
-     - 0.043 (0.51 mV)
-     - 0.754
-     - 0.846 (10.1 mV)
-     - 1.057 (12.7 mV)
+     - 0.723 (8.68 mV)
+     - 0.048 (0.57 mV)
+     - 0.771
+     - 0.829 (9.9 mV)
+     - 1.036 (12.4 mV)
 
 Fill and density
 ----------------
 
-Both levels fill every free site of their standard-cell rows with the kit's filler cells ``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8``. The GDS holds them, and the netlists leave them out. No decoupling cells are placed, because placed after routing they break the Metal1 spacing rule.
+Both levels fill most free sites of their standard-cell rows with the kit's decoupling cells ``sg13g2_decap_8`` and ``sg13g2_decap_4``, placed as the last step before detailed routing and fixed there, so that the router sees them and Metal1 stays clean. The sites that they leave are filled with the kit's filler cells ``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8``. The GDS holds both kinds, and the netlists leave out the fillers. The power-integrity guide gives the decoupling capacitance of each level.
+
+The decap leaves a reserve of sites free of decap for later changes: every site within 10 um of a spare cell, every site within 10 um along the row (and one row above and below) of a cell on a path with less than 0.5 ns of setup slack when the decap went in, and four sites at the end of every gap. Those sites hold fillers only, which a change may remove by name (``sg13g2_fill_*``). Never remove a decap cell in a metal-only change, and remove fillers by name only, since the placer's filler removal takes the decap with it.
+
+.. list-table:: Decap and reserve in run r23
+   :header-rows: 1
+
+   * - Level
+     - Decap cells
+     - Free sites before the decap
+     - Left free for fillers
+     - Of them near spares or critical paths
+   * - ``cns_part``
+     - 32,933 ``decap_8``, 2,196 ``decap_4``
+     - 289,986
+     - 50,671 (17.5%)
+     - 13,729
+   * - ``cns_top``
+     - 34,090 ``decap_8``, 2,848 ``decap_4``
+     - 310,460
+     - 60,438 (19.5%)
+     - 12,779
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only changes, on a regular grid over their standard-cell rows. Each cluster holds two each of ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_2`` and ``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2`` and ``sg13g2_xor2_1``, and one resettable scan flip-flop ``sg13g2_sdfrbpq_1``. That mix covers the fixes this design's logic most often needs: a buffer or inversion, a gated enable, a select, a parity or compare bit, and one more register of state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Grid pitch
+     - Spare cells
+     - Tie cells
+   * - ``cns_part``
+     - 28
+     - 190 um
+     - 364, about 1.9% of the level's cells
+     - 112
+   * - ``cns_top``
+     - 32, in the south strip
+     - 170 um
+     - 416, about 1.6% of the top's own cells
+     - 128
+
+The pitch puts a cluster within about one pitch of Manhattan wire of any cell. Every gate input is tied low through one of the cluster's three ``sg13g2_tielo`` cells, at most eight inputs to a tie cell, and every gate output is open. The flip-flop's clock pin is on the core clock tree, its scan enable on ``scan_en``, and it sits in a core-domain scan chain, so it is timed and shifted like every other register. Its D input is tied low and its reset pin is tied high through the cluster's ``sg13g2_tiehi``, so that it adds no load to the reset tree, which has less than half a period inside the partition. The spare cells are fixed and kept from repair.
+
+``make handoff`` writes the map of each level to ``build/handoff/spares/``: ``LEVEL_spares.csv`` gives each spare's instance, cell, cluster, position of its lower left corner in um and orientation, and ``LEVEL_spare_counts.txt`` the count by cell. To use a spare gate, take the nearest cluster from the map, move the gate's inputs from their tie net onto the signals, connect its output, and route the change in metal. To use the flip-flop, move its D input from the tie and connect its Q output where it is needed, keeping Q's connection to the next register's scan input so that the chain stays whole, and move its reset pin onto the nearest branch of the core reset if the register must be reset. Its clock needs no change. Then rerun the scan simulation, whose chain order does not change.
 
 Neither level has metal fill on any layer. The engine's sign-off runs the kit's DRC deck without its density rules, and it checks the SRAM macros only as the kit's black boxes. You must therefore add the metal fill over the engine and check density on the chip. Fill near the engine's wiring adds capacitance that the handed-off extraction does not hold.
 
@@ -135,6 +186,96 @@ All six clocks are asynchronous to each other, and you may bring them in with an
      - ``tck``
 
 At power-up, start the clocks, then hold every reset low for at least its minimum length. You may assert and release the resets in any order and at any time. Releasing ``rst_n`` starts a 256-cycle memory clear, and the engine then takes the next frame whose sync word arrives. The engine ignores ADC words, downlink bytes and TAP shifts while the logic behind them is in reset, and holds ``ul_valid`` low.
+
+Clock insertion delay
+---------------------
+
+Your chip's clock tree must meet the engine's ``clk`` port 2.95 ns ahead of the registers that face your logic at the slow corner, and 1.25 ns ahead at the fast corner. ``make clock-insertion`` breaks the delay down from the sign-off runs' netlists and extraction, with both levels timed flat, at both corners in ``func`` mode and without the 5% derates. The table gives run r23.
+
+.. list-table:: Core clock insertion delay, run r23 (ns, without derates)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow
+     - Fast
+   * - Port ``clk`` to the top's root buffer (280 um on the way, on a 280 um net)
+     - 0.116
+     - 0.046
+   * - Trunk, ``clk`` to ``u_part0/clk`` (5 cells, 3,795 um of wire, 405 um Manhattan)
+     - 1.310
+     - 0.598
+   * - Trunk, ``clk`` to ``u_part1/clk`` (5 cells, 3,793 um of wire, 1,236 um Manhattan)
+     - 1.299
+     - 0.588
+   * - Trunk, ``clk`` to ``u_part2/clk`` (5 cells, 3,301 um of wire, 2,066 um Manhattan)
+     - 1.287
+     - 0.565
+   * - Trunk, ``clk`` to ``u_part3/clk`` (5 cells, 3,509 um of wire, 2,897 um Manhattan)
+     - 1.290
+     - 0.566
+   * - Partition registers after its pin (8 to 9 cells), min
+     - 1.421 to 1.425
+     - 0.639 to 0.643
+   * - Partition registers after its pin (8 to 9 cells), mean
+     - 1.523 to 1.527
+     - 0.689 to 0.693
+   * - Partition registers after its pin (8 to 9 cells), max
+     - 1.629 to 1.633
+     - 0.747 to 0.751
+   * - Partition boundary registers after its pin, mean
+     - 1.481 to 1.485
+     - 0.666 to 0.670
+   * - Partition macro clock pins after its pin
+     - 0.609 to 0.730
+     - 0.249 to 0.351
+   * - Partition macro lead over their registers
+     - 0.803 to 0.926
+     - 0.346 to 0.443
+   * - Partition registers from ``clk``, min / mean / max
+     - 2.711 / 2.822 / 2.939
+     - 1.206 / 1.270 / 1.345
+   * - Top registers other than port registers (14 to 15 cells), min / mean / max
+     - 2.861 / 2.950 / 3.028
+     - 1.193 / 1.247 / 1.314
+   * - Top port registers, min / mean / max
+     - 2.910 / 2.948 / 2.971
+     - 1.210 / 1.242 / 1.259
+   * - Top SRAM clock pins
+     - 1.592
+     - 0.642
+   * - Top SRAM lead over their registers
+     - 1.356 to 1.366
+     - 0.602 to 0.611
+   * - Skew of each partition's registers
+     - 0.209
+     - 0.108
+   * - Skew of the top's registers on ``clk``
+     - 0.167
+     - 0.121
+   * - Skew, partition boundary registers less the top registers facing them, between means
+     - -0.215 to -0.185
+     - -0.049 to -0.007
+   * - Skew of the ``adc0_clk`` registers
+     - 0.031
+     - 0.018
+   * - Skew of the ``adc1_clk`` registers
+     - 0.027
+     - 0.012
+   * - Skew of the ``adc2_clk`` registers
+     - 0.027
+     - 0.013
+   * - Skew of the ``adc3_clk`` registers
+     - 0.031
+     - 0.013
+   * - Skew of the ``tck`` registers
+     - 0.026
+     - 0.019
+
+Most of the delay sits inside the partitions. Each partition's register tree is 8 to 9 cells deep and takes about 1.52 ns at the slow corner from its ``clk`` pin to its registers. The partition's memories must be clocked about 0.8 ns ahead of their pin registers, and their branch, from a buffer at the middle of the four macros on the pin's own net, reaches them 0.61 to 0.73 ns after the pin. A branch started at the pin, as at the top, was tried and left out: the partition's routing then ended with 525 router markers, and the top's registers came later. The top's trunk then reaches the four partition pins 1.29 to 1.31 ns after the port through five cells. The top balances its own registers against the partitions' boundary registers, so they arrive at 2.95 ns.
+
+In release 1.0 the top's output buffer macros took their branch from the clock port's own net, through a buffer placed at the macros 2.4 mm away, so that wire loaded the port, and the clock reached the root of the register tree 0.58 ns after the port with a slew of 0.96 ns. The branch now starts with a buffer at the port and is repeated every 700 um, and the top's registers arrive 0.52 ns sooner at the slow corner (3.474 to 2.950 ns) and 0.14 ns sooner at the fast corner. The trunk to the partitions still runs through the tree builder's H-tree, whose wire to each partition pin is 1.2 to 9.4 times the Manhattan distance (``u_part0`` takes 3,795 um of wire for 405 um), because the partitions are ordinary sinks of the core clock's tree. A trunk of its own along the channel under the row would save an estimated 0.1 to 0.2 ns more. It was not built in this release, because the tree builder would have to leave the partition pins to it and the top's registers would have to be balanced against it again, a change to the whole top tree that was not tried.
+
+The output buffer macros now lead their registers by 1.36 ns at the slow corner rather than the planned 0.8 ns, since the estimate at the clock stage read the repeated branch 0.4 ns slower than the routed one. The larger lead takes time from the paths into the macros and adds to their hold margin, and the top still meets setup by 1.016 ns at the slow corner in every mode.
 
 Port timing
 -----------
@@ -183,46 +324,46 @@ The port budgets count from the mean clock arrival at the engine's port register
 
 The functional ports keep their budgets in the ``shift`` mode. The resets are asynchronous and reach every register within 7.0 ns, with no hold check. ``test_mode`` and ``scan_en`` are static in each mode. Inside the top, each partition keeps 3.3 ns of the core period for its own side of the boundary and leaves 4.0 ns to the top, which matters to you only if you time both levels flat.
 
-The second table gives the mean clock arrival at the port registers, from the clock port to the registers, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 6.647 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 3.647 ns), and must hold until 3.300 ns after that edge.
+The second table gives the mean clock arrival at the top's registers of each clock, from the clock port, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 6.096 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 3.096 ns), and must hold until 2.802 ns after that edge. Release 1.0 needed 3.474 ns of arrival for ``clk`` at the slow corner, and the section Clock insertion delay above gives where the difference comes from.
 
-.. list-table:: Clock arrival at the top's port registers, run r21 (ns)
+.. list-table:: Clock arrival at the top's registers, run r23 (ns)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Typical
      - Fast
-     - Farthest register from the mean, slow and fast
+     - Farthest port register from the mean, slow and fast
    * - ``clk``
-     - 3.474
-     - 2.138
-     - 1.385
-     - 0.067, 0.036
+     - 2.949
+     - 1.871
+     - 1.247
+     - 0.039, 0.037
    * - ``adc0_clk``
-     - 1.015
-     - 0.651
-     - 0.440
-     - 0.007, 0.007
+     - 1.023
+     - 0.657
+     - 0.444
+     - 0.018, 0.009
    * - ``adc1_clk``
-     - 1.091
-     - 0.701
-     - 0.471
-     - 0.017, 0.010
+     - 1.085
+     - 0.689
+     - 0.456
+     - 0.006, 0.006
    * - ``adc2_clk``
-     - 0.958
-     - 0.616
-     - 0.419
-     - 0.013, 0.013
+     - 0.957
+     - 0.613
+     - 0.414
+     - 0.007, 0.004
    * - ``adc3_clk``
-     - 0.901
-     - 0.572
-     - 0.377
-     - 0.018, 0.017
+     - 0.921
+     - 0.587
+     - 0.389
+     - 0.016, 0.005
    * - ``tck``
-     - 1.236
-     - 0.809
-     - 0.562
-     - 0.011, 0.007
+     - 1.208
+     - 0.777
+     - 0.530
+     - 0.011, 0.004
 
 Timing constraints
 ------------------
@@ -246,9 +387,9 @@ A file carries the clocks as propagated clocks, the setup uncertainty of 0.225 n
 
 The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` and the macros' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C``.
 
-``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against the sign-off runs of run r21, all 18 cases agreed within 0.001 ps, so the figures below are those of sign-off and of the hand-off files alike. The typical corner agreed as well.
+``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against the sign-off runs of run r23, all 18 cases agreed within 0.006 ps, so the figures below are those of sign-off and of the hand-off files alike. The typical corner agreed as well.
 
-.. list-table:: Worst slack from the hand-off files, run r21 (ns)
+.. list-table:: Worst slack from the hand-off files, run r23 (ns)
    :header-rows: 1
 
    * - Level
@@ -259,33 +400,33 @@ The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast
      - Hold, fast
    * - ``cns_top``
      - ``func``, ``bist``
-     - 1.037
-     - 0.256
-     - 3.147
-     - 0.071
+     - 1.016
+     - 0.236
+     - 3.161
+     - 0.069
    * - ``cns_top``
      - ``shift``
-     - 1.801
-     - 0.256
-     - 4.836
-     - 0.071
+     - 2.458
+     - 0.236
+     - 5.217
+     - 0.069
    * - ``cns_part``
      - ``func``, ``bist``
-     - 0.058
-     - 0.290
-     - 1.906
-     - 0.096
+     - 0.308
+     - 0.160
+     - 2.146
+     - 0.105
    * - ``cns_part``
      - ``shift``
-     - 38.196
-     - 0.290
-     - 39.206
-     - 0.096
+     - 38.118
+     - 0.160
+     - 39.162
+     - 0.105
 
 Test
 ----
 
-Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_out[14:0]``. Shift at 20 MHz with ``test_mode`` and ``scan_en`` high. In ``test_mode`` every reset synchronizer passes its raw reset through, so hold the resets high while you shift. The longest chain takes 2,295 shift cycles.
+Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_out[14:0]``. Shift at 20 MHz with ``test_mode`` and ``scan_en`` high. In ``test_mode`` every reset synchronizer passes its raw reset through, so hold the resets high while you shift. The longest chain takes 2,311 shift cycles. The chains include the spare flip-flops, one in each spare cluster.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -295,13 +436,13 @@ Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_ou
      - Registers
    * - 0, 2, 4, 6
      - ``clk``, chain 0 of ``u_part0`` to ``u_part3``
-     - 1,171 each
+     - 1,185 each
    * - 1, 3, 5, 7
      - ``clk``, chain 1 of ``u_part0`` to ``u_part3``
-     - 1,170 each
+     - 1,184 each
    * - 8, 9
      - ``clk``
-     - 2,295 each
+     - 2,311 each
    * - 10 to 13
      - ``adc0_clk`` to ``adc3_clk``
      - 457 each

@@ -1,9 +1,9 @@
 Power integrity
 ===============
 
-Rodriguesa-CNS is hardened in two levels that share one supply path. The chip grid feeds the top ``cns_top`` on TopMetal2 at five taps per rail. The top's grid carries the current along the L to the south strip and to the four partitions ``u_part0`` to ``u_part3`` in the row along the north edge, and each partition ``cns_part`` spreads it from its TopMetal1 supply pins over its own grid down to the cells and the four two-port SRAMs. Static drop adds along this path, so the specification shares its limit between the levels. This page gives the power at the peak workload, the static drop of each rail at each level, the maps of that drop, the electromigration bound and the worst wires and vias, and what these figures leave out.
+Rodriguesa-CNS is hardened in two levels that share one supply path. The chip grid feeds the top ``cns_top`` on TopMetal2 at five taps per rail. The top's grid carries the current along the L to the south strip and to the four partitions ``u_part0`` to ``u_part3`` in the row along the north edge, and each partition ``cns_part`` spreads it from its TopMetal1 supply pins over its own grid down to the cells and the four two-port SRAMs. Static drop adds along this path, so the specification shares its limit between the levels. This page gives the power at the peak workload, the decoupling capacitance, the static drop of each rail at each level, the maps of that drop, the electromigration bound and the worst wires and vias, and what these figures leave out.
 
-Every figure here comes from run r21, the release run of ``make signoff`` at commit d2bb51a, whose files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``. The project's own scripts read those run folders. ``make pi-reports`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
+Every figure here comes from run r23, a whole run of ``make signoff`` at commit ee6f7ec with the kit's extra DRC rules at both levels, which holds the decap and spare cells that release 1.1 adds to both levels. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
 
 Supply taps and limits
 ----------------------
@@ -49,41 +49,115 @@ Some parts are less than fully busy, and you should keep this in mind when you r
 Power by group
 --------------
 
-The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give more than half of each level's power (29.9 of 51.0 mW in the partition, 121.6 of 225.6 mW in the top with its partitions), and every total, drop and current on this page is an estimate for that reason.
+The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give more than half of each level's power (29.9 of 51.8 mW in the partition, 121.6 of 229.1 mW in the top with its partitions), and every total, drop and current on this page is an estimate for that reason. The decap cells draw only leakage, and they give most of it (0.027 of 0.032 mW in the partition, 0.028 of 0.036 mW in the top's own cells).
 
-.. list-table:: Power at the peak workload, 10 to 69 us, r21 (mW)
+.. list-table:: Power at the peak workload, 10 to 69 us, r23 (mW)
    :header-rows: 1
 
    * - Group
      - ``cns_part``
      - ``cns_top``
    * - Registers
-     - 10.47
-     - 11.72
+     - 10.63
+     - 11.89
    * - Clock tree
-     - 3.72
-     - 6.48
+     - 4.37
+     - 6.62
    * - Combinational logic
-     - 6.81
-     - 1.79
+     - 6.82
+     - 1.77
    * - Macros (estimate)
      - 29.95 (four two-port SRAMs, 7.45 to 7.55 each)
-     - 205.59 (four partitions at 50.95 and the two output buffer SRAMs at 0.89 each)
+     - 208.84 (four partitions at 51.77 and the two output buffer SRAMs at 0.89 each)
    * - Leakage, included above
-     - 0.005
-     - 0.008
+     - 0.032
+     - 0.036
    * - Total (estimate)
-     - 50.95
-     - 225.58, of which 21.77 in the top's own logic and buffers
+     - 51.77
+     - 229.12, of which 22.05 in the top's own logic and buffers
 
-At 1.2 V the partition draws 42.5 mA from each rail and the whole top 188.0 mA.
+At 1.2 V the partition draws 43.1 mA from each rail and the whole top 190.9 mA.
+
+Decoupling capacitance
+----------------------
+
+Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`` in the free row space beside the filler cells. Each is a gate capacitance between VDD and VSS with its pins on the Metal1 rails, like any other cell. Static drop and electromigration were signed off again with the decap in place, because the decap changes the rails' pin shapes and adds leakage. Run r23's ir check of both levels and ``make em-check`` include every decap cell, and both pass with the figures on this page.
+
+``make decap-report`` simulates each cell's transistor netlist from the kit in ngspice, with the kit's MOS models, at the supply and temperature of the typical corner (1.2 V, 25 C) and of the slow corner (1.08 V, 125 C). The capacitance is the imaginary part of the supply current of a small-signal analysis, divided by :math:`2 \pi f V`, at the core clock of 133 MHz. It is the same at 1 MHz, so it does not fall off at the clock frequency. The leakage is the Liberty's value, which the simulated operating point matches within 1.5%.
+
+.. list-table:: Decap cells
+   :header-rows: 1
+
+   * - Cell
+     - Capacitance, typical (fF)
+     - Capacitance, slow (fF)
+     - Leakage, typical (pW)
+     - Leakage, slow (pW)
+   * - ``sg13g2_decap_4``
+     - 17.92
+     - 17.07
+     - 395.6
+     - 98.6
+   * - ``sg13g2_decap_8``
+     - 35.48
+     - 33.77
+     - 791.2
+     - 197.3
+
+A level's capacitance C is the sum over the decap cells in its final layout, and the top's total adds that of each partition. The workload draws the charge Q = P / (V f) in each core cycle, with the run's power P, V = 1.2 V and f = 133 MHz. For the top's own cells P is the top's power less that of its partitions. C V is the charge that the decap holds at the supply, and C V / Q says how many cycles' charge that is.
+
+.. list-table:: Decap of each level, r23 (typical corner unless named)
+   :header-rows: 1
+
+   * - Figure
+     - ``cns_part``
+     - ``cns_top``, own cells
+     - ``cns_top`` with its partitions
+   * - Cells, ``decap_4`` and ``decap_8``
+     - 2,196 and 32,933
+     - 2,848 and 34,090
+     - 11,632 and 165,822
+   * - Capacitance C (nF)
+     - 1.208
+     - 1.260
+     - 6.091
+   * - Capacitance at the slow corner (nF)
+     - 1.150
+     - 1.200
+     - 5.798
+   * - Power P (mW)
+     - 51.77
+     - 22.05
+     - 229.12
+   * - Charge per core cycle Q (pC)
+     - 324.4
+     - 138.2
+     - 1,435.6
+   * - Charge held C V (pC)
+     - 1,449
+     - 1,512
+     - 7,309
+   * - C V / Q
+     - 4.47
+     - 10.9
+     - 5.09
+   * - Droop estimate Q / C (mV)
+     - 269
+     - 110
+     - 236
+   * - Leakage of the decap (uW)
+     - 26.9
+     - 28.1
+     - 135.8
+
+The partition's decap holds 4.5 cycles' charge, the least of the levels, and the top's own decap 11. Q / C is the droop if the decap alone gave one cycle's charge, with the grid and the package cut off. It leaves out the capacitance of idle cells, wells and the grid, the supply's refill within the cycle and the package's inductance, so it only weighs the decap against the load and must not be read as a dynamic drop, which is not analysed. The decap adds 0.136 mW of leakage to the whole engine, under 0.06% of its power.
 
 Static drop
 -----------
 
 The sign-off command solves each rail's grid with the cells' power as current sinks and the sources as ideal supplies. The top's grid carries the partitions' current to their pins, and the partition's own grid is solved apart, so the drops of the two levels add. The partition is fed at the 259 (VDD) and 270 (VSS) points where the top's TopMetal2 straps land on its TopMetal1 supply pins through TopVia2 cuts. ``make partition-feeds`` writes these points from the top's layout, and it fails when the committed list no longer matches. The sum below adds the worst drop of each level, which is pessimistic, since the two worst places need not be on one path.
 
-.. list-table:: Worst static drop per rail, r21 (estimate)
+.. list-table:: Worst static drop per rail, r23 (estimate)
    :header-rows: 1
 
    * - Level
@@ -95,67 +169,67 @@ The sign-off command solves each rail's grid with the cells' power as current si
      - Limit
    * - ``cns_top``
      - VDD
-     - 8.80
-     - 0.733
-     - 11.00
-     - 0.917
+     - 8.94
+     - 0.745
+     - 11.18
+     - 0.931
      - 1.3% at the workload
    * - ``cns_top``
      - VSS
-     - 8.54
-     - 0.712
-     - 10.68
-     - 0.890
+     - 8.68
+     - 0.723
+     - 10.85
+     - 0.904
      - 1.3% at the workload
    * - ``cns_part``
      - VDD
-     - 0.481
-     - 0.040
-     - 0.601
-     - 0.050
+     - 0.616
+     - 0.051
+     - 0.770
+     - 0.064
      - 0.3% at the workload
    * - ``cns_part``
      - VSS
-     - 0.513
-     - 0.043
-     - 0.641
-     - 0.053
+     - 0.573
+     - 0.048
+     - 0.716
+     - 0.060
      - 0.3% at the workload
    * - Both levels
      - VDD
-     - 9.28
-     - 0.774
-     - 11.60
-     - 0.967
+     - 9.56
+     - 0.796
+     - 11.95
+     - 0.995
      - 2% at 1.25 times
    * - Both levels
      - VSS
-     - 9.05
-     - 0.754
-     - 11.32
-     - 0.943
+     - 9.25
+     - 0.771
+     - 11.56
+     - 0.963
      - 2% at 1.25 times
 
-Both levels stay well inside their shares. The summed drop at 1.25 times the workload's power is under half of the 2% on both rails.
+Both levels stay well inside their shares. The summed drop at 1.25 times the workload's power is under half of the 2% on both rails, if only just on VDD.
 
 Drop maps
 ---------
 
-``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal. Each map gives the run folder that it was drawn from, here that of run r21.
+``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal. Each map names the run and the commit that it was drawn from, here run r23 at commit ee6f7ec.
 
 .. image:: ir_top_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the top in run r21, with the four partitions, the taps and the notch
+   :alt: Static drop of VDD over the top in run r23, with the four partitions, the taps and the notch
 
 .. image:: ir_top_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the top in run r21
+   :alt: Static drop of VSS over the top in run r23
 
-On the top, the south taps feed the south strip. Its drop is about 2.1 mV in the median cell and stays under 3.4 mV in 99% of its cells on both rails, also at its east end beside the notch. It reaches 5.3 mV on VDD and 6.2 mV on VSS only in a few cells along the strip's north edge, under the partitions. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 4.9, 6.9, 8.2 and 8.8 mV on VDD, and 4.7, 6.7, 8.0 and 8.5 mV on VSS, and the channels between the partitions follow the same rise, up to 8.3 mV (VDD) and 8.1 mV (VSS) at the north end of the channel between ``u_part2`` and ``u_part3``. The drop is highest at ``u_part3``, the partition farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
+On the top, the south taps feed the south strip. Its drop is about 2.2 mV in the median cell, and no logic cell of the strip sees more than 3.7 mV on either rail, also at its east end beside the notch. The highest logic cells are in the median unit's rows near (1690, 400) um, with 3.65 mV on VDD and 3.57 mV on VSS. Only the filler cells in the strip's top rows above the notch, under ``u_part3``, reach 5.3 mV on both rails. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 5.0, 7.0, 8.3 and 8.9 mV on VDD, and 4.8, 6.8, 8.1 and 8.7 mV on VSS, and the channels between the partitions follow the same rise, up to 8.4 mV (VDD) and 8.2 mV (VSS) in the upper part of the channel between ``u_part2`` and ``u_part3``, near y = 1880 um. The drop is highest at ``u_part3``, the partition farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
 
 The current file confirms this path. The table gives the current on the wires that cross each side of a partition. The file gives each segment's current without its direction, so each sum is an upper bound on the net flow. No top wire crosses a partition's south or north edge, because the top's TopMetal1 straps run only in the strip and the channels.
 
-.. list-table:: Current across the partitions' sides, r21 (mA, estimate)
+.. list-table:: Current across the partitions' sides, r23 (mA, estimate)
    :header-rows: 1
 
    * - Partition
@@ -164,39 +238,39 @@ The current file confirms this path. The table gives the current on the wires th
      - VSS west
      - VSS east
    * - ``u_part0``
-     - 143.8
-     - 101.4
-     - 141.5
-     - 99.5
+     - 146.1
+     - 103.0
+     - 143.7
+     - 101.1
    * - ``u_part1``
-     - 102.3
-     - 61.5
-     - 110.6
-     - 67.0
+     - 103.9
+     - 62.4
+     - 112.3
+     - 68.1
    * - ``u_part2``
-     - 68.3
-     - 29.0
-     - 67.0
-     - 28.4
+     - 69.4
+     - 29.5
+     - 68.1
+     - 28.9
    * - ``u_part3``
-     - 35.6
-     - 9.7
-     - 35.7
-     - 11.7
+     - 36.2
+     - 9.9
+     - 36.3
+     - 11.8
 
-``u_part0`` to ``u_part2`` each take 39 to 44 mA out of the eastward flow on TopMetal2, close to their 42.5 mA. ``u_part3`` receives about 36 mA from the west, and at most 9.7 mA (VDD) and 11.7 mA (VSS) across its east side, where the ring comes up from the notch's inner edges and down from the north edge. The path from the south taps past the notch therefore carries at most about a quarter of the east partition's current (23% on VDD, 28% on VSS), close to the share that the specification's power grid plan gives it, and the rest comes from the west taps.
+``u_part0`` to ``u_part2`` each take 39 to 44 mA out of the eastward flow on TopMetal2, close to their 43.1 mA. ``u_part3`` receives about 36 mA from the west, and at most 9.9 mA (VDD) and 11.8 mA (VSS) across its east side, where the ring comes up from the notch's inner edges and down from the north edge. The path from the south taps past the notch therefore carries at most about a quarter of the east partition's current (23% on VDD, 27% on VSS), close to the share that the specification's power grid plan gives it, and the rest comes from the west taps.
 
-The worst drop of the top, 8.80 mV on VDD and 8.54 mV on VSS, is at the terminal of ``u_part3`` itself, so the partition's own drop adds to it directly. The top's worst vias are stacks of single cuts from Metal1 to Metal5 in the northern rows of the strip, at (990.3, 544.3) um on VDD and (1856.3, 457.4) um on VSS, which carry 0.034 and 0.033 mA at 1.25 times the workload's current (see the tables below).
+The worst drop of the top, 8.94 mV on VDD and 8.68 mV on VSS, is at the terminal of ``u_part3`` itself, so the partition's own drop adds to it directly. The top's worst vias are VSS stacks of single cuts from Metal1 to Metal5 on the strip's row at y = 260.8 um, at x = 1536.3, 1456.3 and 1376.3 um, which carry 0.033 to 0.034 mA at 1.25 times the workload's current (see the tables below).
 
 .. image:: ir_part_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the partition in run r21, with its SRAMs and feed points
+   :alt: Static drop of VDD over the partition in run r23, with its SRAMs and feed points
 
 .. image:: ir_part_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the partition in run r21
+   :alt: Static drop of VSS over the partition in run r23
 
-In the partition, the small squares are the 259 VDD and 270 VSS feed points. The drop is about 0.09 mV in the median cell and stays under 0.31 mV in 99% of the cells. It is highest in the rows beside the macros, toward the west, where most of the cells are placed. The worst place is local on each rail, at a clock buffer of the core clock's tree in the rows between the macro bands near (259, 862) um on VDD with 0.481 mV, and at the macros' clock buffers near (401, 1047) um on VSS with 0.513 mV. The east quarter, which holds few cells, stays under 0.34 mV.
+In the partition, the small squares are the 259 VDD and 270 VSS feed points. The drop is about 0.09 mV in the median cell and stays under 0.33 mV in 99% of the cells. It is highest in the rows beside the macros, toward the west, in the rows between the two middle macros near y = 860 um and in the row of the macros' clock buffers near y = 1047 um. The worst place is local on each rail. On VDD it is at a large clock buffer of the core clock's tree in the southern logic near (438, 189) um, with 0.616 mV. On VSS it is at the macros' clock buffers near (402, 1047) um, with 0.573 mV. The east quarter, which holds few logic cells, stays under 0.45 mV.
 
 Electromigration bound
 ----------------------
@@ -253,63 +327,65 @@ The bound is 70% of the derated limit, 0.3498 of the LEF's value. The check mult
      - 4.997
      - 3.498
 
-In r21 none of the partition's 254,332 segments and vias, nor the top's 438,229, exceeds the bound. The worst ratios are 0.456 in the partition and 0.580 in the top, both on Metal1 segments of the VSS rails. The partition's worst lie in the row of the macros' clock buffers near y = 1047 um, and the top's in the logic rows of the strip. The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the place in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
+In r23 none of the partition's 639,343 segments and vias, nor the top's 871,513, exceeds the bound. The worst ratios are 0.513 in the partition, on a Metal1 segment of VDD, and 0.763 in the top, on a Metal1 segment of VSS. The partition's worst lie in the rows just north of the middle macros near y = 1047 to 1066 um and at the large clock buffer near (425, 189) um. The top's worst are all VSS pin segments in the logic rows of the strip, and three of the four worst places are on the rail at y = 291.1 um. The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the place in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
 
-.. csv-table:: Ten worst supply wires of the partition, r21 (estimate)
+.. csv-table:: Ten worst supply wires of the partition, r23 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Metal1, 0.440, 0.0701, 0.1539, 0.456, "462.6, 1047.1"
-   2, VSS, Metal1, 0.440, 0.0672, 0.1539, 0.437, "458.1, 1047.1"
-   3, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "456.7, 1047.1"
-   4, VDD, Metal1, 0.260, 0.0371, 0.0910, 0.408, "254.8, 1050.6"
-   5, VDD, Metal1, 0.260, 0.0371, 0.0910, 0.408, "254.9, 1050.8"
-   6, VSS, Metal1, 0.260, 0.0360, 0.0910, 0.396, "206.0, 865.6"
-   7, VSS, Metal1, 0.260, 0.0360, 0.0910, 0.396, "206.1, 865.9"
-   8, VDD, Metal1, 0.260, 0.0343, 0.0910, 0.377, "110.5, 22.6"
-   9, VDD, Metal1, 0.260, 0.0343, 0.0910, 0.377, "110.6, 23.0"
-   10, VDD, Metal1, 0.440, 0.0569, 0.1539, 0.370, "191.2, 884.5"
+   1, VDD, Metal1, 0.260, 0.0466, 0.0910, 0.513, "188.4, 1066.3"
+   2, VDD, Metal1, 0.260, 0.0460, 0.0910, 0.506, "425.1, 189.0"
+   3, VDD, Metal1, 0.260, 0.0453, 0.0910, 0.498, "184.9, 1066.1"
+   4, VDD, Metal1, 0.260, 0.0453, 0.0910, 0.498, "185.1, 1065.8"
+   5, VSS, Metal1, 0.260, 0.0448, 0.0910, 0.492, "399.6, 1046.9"
+   6, VDD, Metal1, 0.260, 0.0428, 0.0910, 0.470, "602.8, 460.9"
+   7, VSS, Metal1, 0.260, 0.0401, 0.0910, 0.441, "332.4, 1046.8"
+   8, VDD, Metal1, 0.260, 0.0377, 0.0910, 0.415, "605.5, 1194.1"
+   9, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "451.0, 1047.1"
+   10, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "454.6, 1047.1"
 
-.. csv-table:: Ten worst supply vias of the partition, r21 (estimate)
+.. csv-table:: Ten worst supply vias of the partition, r23 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
    1, VSS, TopVia1, 20, 0.7771, 9.7948, 0.079, "396.4, 963.6"
    2, VSS, TopVia1, 20, 0.6851, 9.7948, 0.070, "396.4, 983.6"
-   3, VDD, TopVia1, 20, 0.6117, 9.7948, 0.062, "59.0, 949.6"
-   4, VDD, TopVia1, 20, 0.5329, 9.7948, 0.054, "59.0, 1009.6"
-   5, VSS, TopVia1, 20, 0.5050, 9.7948, 0.052, "740.8, 963.6"
-   6, VDD, TopVia1, 20, 0.4953, 9.7948, 0.051, "747.8, 949.6"
-   7, VSS, TopVia1, 20, 0.4742, 9.7948, 0.048, "396.4, 943.6"
-   8, VDD, TopVia1, 20, 0.4729, 9.7948, 0.048, "59.0, 929.6"
-   9, VDD, TopVia1, 20, 0.4716, 9.7948, 0.048, "403.4, 969.6"
-   10, VSS, Via4, 12, 0.0804, 1.6791, 0.048, "396.4, 563.2"
+   3, VDD, TopVia1, 20, 0.6118, 9.7948, 0.062, "59.0, 949.6"
+   4, VSS, Via4, 12, 0.0956, 1.6791, 0.057, "396.4, 1047.1"
+   5, VSS, Via3, 12, 0.0956, 1.6791, 0.057, "396.4, 1047.1"
+   6, VSS, Via2, 12, 0.0956, 1.6791, 0.057, "396.4, 1047.1"
+   7, VSS, Via1, 12, 0.0956, 1.6791, 0.057, "396.4, 1047.1"
+   8, VDD, TopVia1, 20, 0.5329, 9.7948, 0.054, "59.0, 1009.6"
+   9, VSS, TopVia1, 20, 0.5052, 9.7948, 0.052, "740.8, 963.6"
+   10, VDD, TopVia1, 20, 0.4955, 9.7948, 0.051, "747.8, 949.6"
 
-.. csv-table:: Ten worst supply wires of the top, r21 (estimate)
+.. csv-table:: Ten worst supply wires of the top, r23 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Metal1, 0.260, 0.0528, 0.0910, 0.580, "1638.8, 412.1"
-   2, VSS, Metal1, 0.260, 0.0528, 0.0910, 0.580, "1639.0, 412.3"
-   3, VSS, Metal1, 0.250, 0.0474, 0.0875, 0.542, "451.2, 275.8"
-   4, VSS, Metal1, 0.250, 0.0460, 0.0875, 0.526, "2589.0, 215.2"
-   5, VSS, Metal1, 0.250, 0.0459, 0.0875, 0.525, "2613.0, 222.8"
-   6, VDD, Metal1, 0.260, 0.0466, 0.0910, 0.512, "1750.0, 461.0"
-   7, VDD, Metal1, 0.260, 0.0466, 0.0910, 0.512, "1750.1, 461.2"
-   8, VDD, Metal1, 0.260, 0.0462, 0.0910, 0.508, "996.4, 378.3"
-   9, VDD, Metal1, 0.260, 0.0432, 0.0910, 0.475, "1802.9, 400.6"
-   10, VDD, Metal1, 0.260, 0.0432, 0.0910, 0.475, "1803.0, 400.8"
+   1, VSS, Metal1, 0.260, 0.0694, 0.0910, 0.763, "435.5, 291.0"
+   2, VSS, Metal1, 0.260, 0.0694, 0.0910, 0.763, "435.6, 290.9"
+   3, VSS, Metal1, 0.260, 0.0575, 0.0910, 0.633, "2576.3, 230.4"
+   4, VSS, Metal1, 0.260, 0.0549, 0.0910, 0.603, "351.0, 291.0"
+   5, VSS, Metal1, 0.260, 0.0549, 0.0910, 0.603, "351.1, 290.8"
+   6, VSS, Metal1, 0.260, 0.0547, 0.0910, 0.601, "939.9, 291.1"
+   7, VSS, Metal1, 0.260, 0.0539, 0.0910, 0.592, "1851.2, 397.2"
+   8, VSS, Metal1, 0.260, 0.0538, 0.0910, 0.592, "1844.9, 396.8"
+   9, VSS, Metal1, 0.260, 0.0534, 0.0910, 0.587, "2308.0, 419.7"
+   10, VSS, Metal1, 0.260, 0.0534, 0.0910, 0.587, "2308.1, 419.8"
 
-.. csv-table:: Ten worst supply vias of the top, r21 (estimate)
+.. csv-table:: Ten worst supply vias of the top, r23 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VDD, Via4, 1, 0.0343, 0.1399, 0.245, "990.3, 544.3"
-   2, VDD, Via3, 1, 0.0343, 0.1399, 0.245, "990.3, 544.3"
-   3, VDD, Via2, 1, 0.0343, 0.1399, 0.245, "990.3, 544.3"
-   4, VDD, Via1, 1, 0.0343, 0.1399, 0.245, "990.3, 544.3"
-   5, VSS, Via4, 1, 0.0326, 0.1399, 0.233, "1856.3, 457.4"
-   6, VSS, Via3, 1, 0.0326, 0.1399, 0.233, "1856.3, 457.4"
-   7, VSS, Via2, 1, 0.0326, 0.1399, 0.233, "1856.3, 457.4"
-   8, VSS, Via1, 1, 0.0326, 0.1399, 0.233, "1856.3, 457.4"
-   9, VSS, Via4, 1, 0.0322, 0.1399, 0.230, "1776.3, 457.4"
-   10, VSS, Via3, 1, 0.0322, 0.1399, 0.230, "1776.3, 457.4"
+   1, VSS, Via4, 1, 0.0342, 0.1399, 0.245, "1536.3, 260.8"
+   2, VSS, Via3, 1, 0.0342, 0.1399, 0.245, "1536.3, 260.8"
+   3, VSS, Via2, 1, 0.0342, 0.1399, 0.245, "1536.3, 260.8"
+   4, VSS, Via1, 1, 0.0342, 0.1399, 0.245, "1536.3, 260.8"
+   5, VSS, Via4, 1, 0.0335, 0.1399, 0.240, "1456.3, 260.8"
+   6, VSS, Via3, 1, 0.0335, 0.1399, 0.240, "1456.3, 260.8"
+   7, VSS, Via2, 1, 0.0335, 0.1399, 0.240, "1456.3, 260.8"
+   8, VSS, Via1, 1, 0.0335, 0.1399, 0.240, "1456.3, 260.8"
+   9, VSS, Via4, 1, 0.0328, 0.1399, 0.234, "1376.3, 260.8"
+   10, VSS, Via3, 1, 0.0328, 0.1399, 0.234, "1376.3, 260.8"
+
+The top's worst ratio rose from 0.580 in r21 to 0.763 in r23, and the files do not show a physical cause. The worst segment is a 0.26 um piece of a cell's VSS pin on the rail at y = 291.1 um, in the west of the strip at an XOR cell, less than 1 um from a ``sg13g2_decap_4``. Before the factor of 1.25 the current file gives it 0.0555 mA. The cells on that rail between the two nearest via stacks, at x = 416.3 and 496.3 um, draw 0.032 mA in all, and those stacks take 0.017 and 0.019 mA, so the file does not balance at this piece. The piece's current is also about twice that of the busiest via stack of the whole top. The decap is not the evident cause either, because 60% of the top's 200 worst pin pieces have a decap cell within 1 um, against 90% of all VSS pin pieces in the strip. The ratios of the short pin pieces look pessimistic rather than like a local load, but the cause was not found. The check passes with them as they are.
 
 What the figures leave out
 --------------------------
@@ -317,16 +393,22 @@ What the figures leave out
 * The inside of the SRAMs. The solver draws each macro's current at its supply pins, so neither the drop nor the current density inside the macros is analysed. Their power rests on the kit's functional model and Liberty, as described above.
 * Glitch power. The activity comes from a simulation without cell delays.
 * Temperature and corners in the wiring. Power is computed at the typical corner with parasitics from the kit's nominal RC rules, which sign-off scales for the slow and fast corners. The drop uses the kit's nominal sheet and via resistances, with no increase for 125 C, and the electromigration check derates the limits to 125 C but uses the currents of the typical corner.
-* Dynamic drop. The analysis is static, with the average power of the run, so the drop of a clock edge and the effect of decoupling capacitance are not analysed.
+* Dynamic drop. The analysis is static, with the average power of the run, so the drop of a clock edge is not analysed, and the decap is weighed only by its charge.
 * The chip grid and the package. The ten taps are taken as ideal, so the chip grid's own drop must fit in what is left of the 2%.
 
 Producing the reports
 ---------------------
 
-``make pi-reports`` writes, for each level, the run's voltage and current files and solver logs, its report, the drop maps, a summary of the figures behind them and the electromigration tables into ``build/handoff/power/cns_part`` and ``build/handoff/power/cns_top``. It fails when a file is missing, when a voltage file's worst drop differs from the report's, or when a wire or via exceeds the bound. ``make drop-maps`` draws the four pictures of this page into ``doc/``. Both read ``build/signoff/cns_part`` and ``build/signoff/cns_top`` by default, and you can name other run folders with ``PI_PART_RUN`` and ``PI_TOP_RUN``:
+``make pi-reports`` writes, for each level, the run's voltage and current files and solver logs, its report, the drop maps, a summary of the figures behind them and the electromigration tables into ``build/handoff/power/cns_part`` and ``build/handoff/power/cns_top``. It fails when a file is missing, when a voltage file's worst drop differs from the report's, or when a wire or via exceeds the bound. ``make decap-report`` writes the decap tables into ``build/handoff/power/decap``, from both levels' final layouts in ``build/flow/`` and the power of their runs. ``make drop-maps`` draws the four pictures of this page into ``doc/``. They all read ``build/signoff/cns_part`` and ``build/signoff/cns_top`` by default, and you can name other run folders with ``PI_PART_RUN`` and ``PI_TOP_RUN``:
 
 .. code-block:: sh
 
    make pi-reports PI_PART_RUN=build/signoff/cns_part PI_TOP_RUN=build/signoff/cns_top
+
+Each map and each summary prints the run's name and commit. Give the name with ``RUN_NAME``, and give ``RUN_COMMIT`` when the run was made from another commit than the checkout's, or the pictures say ``unrecorded`` and the checkout's commit. The top's maps also read the partition's report at ``build/signoff/cns_part/report.json``, which the top's sign-off configuration names, so that file must exist even when ``PI_TOP_RUN`` points elsewhere:
+
+.. code-block:: sh
+
+   make drop-maps RUN_NAME=r23 RUN_COMMIT=ee6f7ec
 
 The map script marks the taps as the run fed each rail, which its report states. When a run was fed at the configuration's sources, the script draws those sources and fails if their number differs from the run's. Otherwise it draws the rail's pins from the run's layout.

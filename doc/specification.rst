@@ -245,6 +245,8 @@ The partition is 800.16 um wide and 1,648.08 um tall. Utilization is the cell ar
 
 The top is an L 3,437.76 um wide and 2,253.66 um tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, 468.72 um tall, runs from the west edge to the notch, which is 600 um wide and 517.86 um tall and cut from the southeast corner for the link serializer. The strip is taller than the planned 300 um because the top's own logic came to 19,700 cells, not 16,000. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge. The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, planned at 54% and 52.9% at the start.
 
+Both levels carry spare cells for metal-only changes after hand-off, in clusters on a regular grid over their rows: 28 clusters at a 190 um pitch in the partition and 32 at 170 um in the south strip, each with twelve gates and one scan flip-flop of the core clock, which is in a chain. Their free sites are filled with the kit's decap cells before detailed routing, except for a reserve near the spares and along the paths with the least setup slack. The integration notes give the cells and how a change uses them.
+
 Power grid
 ----------
 

@@ -347,3 +347,25 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r21-release`
+   * - r23
+     - ee6f7ec
+     - both
+     - whole runs with the extra DRC rules, spares and decap in: SIGNOFF PASS at both levels, every own check passes, record renewed
+     - +0.308, +1.016
+     - 0
+     - +0.105, +0.069
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r23-release-1.1`
+   * - r24
+     - 49e4e4e
+     - both
+     - release run of release 1.1: SIGNOFF PASS at both levels, every own check passes
+     - +0.308, +1.016
+     - 0
+     - +0.105, +0.069
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r23-release-1.1`
