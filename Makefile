@@ -830,3 +830,42 @@ SLACK_GAP_OUT ?= build/slack_gap
 slack-gap:
 	@python3 scripts/timing/slack_gap.py --flow $(SLACK_GAP_FLOW) --signoff $(SLACK_GAP_SIGNOFF) --out $(SLACK_GAP_OUT) \
 	  --pnr "$(PNR) -threads 1 -no_splash -no_init -exit" --threads $(THREADS)
+
+
+# Engineering change 1: saturating status counters, made in metal on release
+# 1.1's top. The frozen sources stay as they are; the patches in eco/eco1 are
+# applied to a copy under build/eco1, which the change's design file names.
+
+ECO1 := build/eco1
+ECO1_TOP := $(BUILD)/cns_top_eco1
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED := rtl tb model tests/cases
+ECO1_SOURCES := $(shell find $(ECO1_COPIED) -type f 2>/dev/null | sort)
+ECO1_RTL = $(call json_list,$(ECO1)/design.json,d["files"])
+
+.PHONY: eco1-sources synth-eco1
+
+eco1-sources: $(ECO1)/design.json
+synth-eco1: $(ECO1_TOP)/synth.v
+
+$(ECO1)/sources.sig: $(ECO1_PATCHES) $(ECO1_SOURCES) design.json scripts/eco/patched_design.py FORCE
+	$(call signature,patch -p1)
+
+# Copy the frozen sources afresh and patch them
+$(ECO1)/design.json: $(ECO1)/sources.sig
+	@rm -rf $(addprefix $(ECO1)/,$(ECO1_COPIED))
+	@mkdir -p $(ECO1)/tests
+	@cp -r rtl tb model $(ECO1)/ && cp -r tests/cases $(ECO1)/tests/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$patch"; \
+	  patch -s -p1 -d $(ECO1) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco/patched_design.py --design design.json --copy $(ECO1) --out $@ $(ECO1_PATCHES)
+
+# The patched RTL through the unchanged synthesis script, as the reference
+# of the changed top's equivalence check
+$(ECO1_TOP)/synth.sig: $(ECO1)/sources.sig $(ECO1)/design.json $(TOP_SDC) $(SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call signature,$(SYNTH_VERSION) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(TECH_LEF) $(TOP_LIBS))
+
+$(ECO1_TOP)/synth.v: $(ECO1_TOP)/synth.sig
+	$(call run_synth,cns_top,$(ECO1_TOP),$(ECO1_RTL),$(TOP_SDC),cns_part,$(TOP_LIBS))

@@ -309,13 +309,25 @@ Data word 2j holds channel j in bits [15:0] and channel 16 + j in bits [31:16]. 
    * - [18]
      - the last BIST run found a fault (0 until a run completes)
    * - [17:12]
-     - frames dropped at the output buffer, modulo 64
+     - frames dropped at the output buffer
    * - [11:6]
-     - memory writes dropped by the partitions' write buffers, modulo 64
+     - memory writes dropped by the partitions' write buffers
    * - [5:0]
-     - downlink errors, modulo 64
+     - downlink errors
 
-The counters are cumulative from reset, and the status word carries their values in the cycle it is loaded into the output register.
+The three counters count from the core reset, and the status word carries their values in the cycle it is loaded into the output register. In one cycle the frame counter can gain 1, the memory write counter 0 to 4 (one registered drop pulse from each partition) and the downlink error counter 0 to 2 (an unknown opcode and an unmapped address of the same packet). The releases differ only in what a counter does past 63:
+
+.. list-table:: Status counters past 63
+   :header-rows: 1
+
+   * - Release
+     - Behaviour
+   * - 1.0 and 1.1
+     - The counters wrap modulo 64. A count of 63 and one more event reads 0.
+   * - 1.2
+     - The counters saturate. A cycle whose events would carry a counter past 63 leaves it at 63, and a counter at 63 holds until the core reset. A reading of 63 means 63 or more events.
+
+Nothing else in the status word, the header or the data words differs between the releases. With a wrapping counter a receiver that misses status words cannot tell 0 events from 64, so release 1.2 reports a saturated count instead.
 
 The output buffer holds 256 entries of two data words, 16 frames. A frame is accepted when, at its first entry, the buffer has 16 free entries. Otherwise the whole frame is discarded and counted, and the frame numbers of the frames that are sent show the gap. An entry is free once it has been read. The buffer starts sending a frame while the frame is still being written, so the latency from the frame's last ADC word to its last data word on the uplink is at most 120 cycles with ``ul_ready`` high (105 cycles in the plan).
 
