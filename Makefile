@@ -869,3 +869,62 @@ $(ECO1_TOP)/synth.sig: $(ECO1)/sources.sig $(ECO1)/design.json $(TOP_SDC) $(SDC_
 
 $(ECO1_TOP)/synth.v: $(ECO1_TOP)/synth.sig
 	$(call run_synth,cns_top,$(ECO1_TOP),$(ECO1_RTL),$(TOP_SDC),cns_part,$(TOP_LIBS))
+
+# The change in metal on release 1.1's final top. The scratch session makes
+# the gate-level change and routes the touched nets alone, and their entries
+# then replace the old ones in a copy of release 1.1's DEF.
+ECO1_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+ECO1_SCRIPTS := eco/eco1/change.tcl eco/eco1/route.tcl scripts/eco/spare_edit.tcl scripts/eco/splice_def.py
+
+.PHONY: eco1
+
+eco1: $(ECO1_TOP)/final.gds $(ECO1_TOP)/cns_top.lef $(ECO1_TOP)/power_sources.toml $(ECO1_TOP)/scan_chains.tsv
+
+$(ECO1_TOP)/%: export FLOW_NETLIST = $(ECO1_TOP)/synth.v
+$(ECO1_TOP)/%: export FLOW_SDC = $(TOP_SDC)
+$(ECO1_TOP)/%: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
+$(ECO1_TOP)/%: export SLOW_LIBS = $(TOP_LIBS) $(PART)/cns_part_slow.lib
+$(ECO1_TOP)/%: export FAST_LIBS = $(TOP_FAST_LIBS)
+$(ECO1_TOP)/%: export TYP_LIBS = $(TOP_TYP_LIBS)
+
+$(ECO1_TOP)/layout.sig: $(TOP)/final.def $(PART)/cns_part.lef $(ECO1_SCRIPTS) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS) $(ECO1_LAYERS))
+
+$(ECO1_TOP)/final.def: $(ECO1_TOP)/layout.sig
+	$(call run_route_stage,eco1_route,cns_top_eco1,eco/eco1/route.tcl,\
+	  ECO_OUT=$(ECO1_TOP)/route ECO_START_DEF=$(TOP)/final.def ECO_CHANGE=eco/eco1/change.tcl,eco1_route)
+	@grep -E '^eco: [0-9]+ nets|violations|Total wire length =' $(ECO1_TOP)/logs/eco1_route.log
+	@python3 scripts/eco/splice_def.py --start $(TOP)/final.def --routed $(ECO1_TOP)/route/routed_scratch.def \
+	  --touched $(ECO1_TOP)/route/touched_nets.txt --layers $(ECO1_LAYERS) --out $@ --report $(ECO1_TOP)/reports/eco1_wiring.json
+
+# Database, netlist, checks and timing of the changed top, and the same
+# timing on release 1.1's top for comparison
+$(ECO1_TOP)/final.sig: $(ECO1_TOP)/final.def $(TOP)/final.def eco/eco1/final.tcl $(TOP_SDC) $(SDC_SOURCES) $(ROUTE_SOURCES) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+
+$(ECO1_TOP)/final.odb: $(ECO1_TOP)/final.sig
+	$(call run_route_stage,final,cns_top_eco1/before,eco/eco1/final.tcl,ECO_TAG=before ECO_DEF=$(TOP)/final.def,eco1_before)
+	$(call run_route_stage,final,cns_top_eco1,eco/eco1/final.tcl,ECO_TAG=eco1 ECO_DEF=$(ECO1_TOP)/final.def,eco1_final)
+
+$(ECO1_TOP)/final.v $(ECO1_TOP)/final.sdc: $(ECO1_TOP)/final.odb
+
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.odb $(PART)/final.gds scripts/gds/merge.py
+	$(call run_merge,cns_top,$(ECO1_TOP),$(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef,$(CELL_GDS) $(SRAM)/gds/$(TOP_MACRO).gds $(PART)/final.gds)
+
+# Views of the changed top, one session a corner
+$(ECO1_TOP)/views.sig: $(ECO1_TOP)/final.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/views.tcl flow/lib/extract.tcl $(FLOW_LIB) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+
+$(ECO1_TOP)/cns_top.lef: $(ECO1_TOP)/views.sig
+	$(call run_route_stage,views,cns_top_eco1,flow/cns_top/views.tcl,FLOW_CORNER=slow,views_slow)
+	$(call run_route_stage,views,cns_top_eco1,flow/cns_top/views.tcl,FLOW_CORNER=typ,views_typ)
+	$(call run_route_stage,views,cns_top_eco1,flow/cns_top/views.tcl,FLOW_CORNER=fast,views_fast)
+
+$(addprefix $(ECO1_TOP)/cns_top_,slow.lib typ.lib fast.lib slow.spef typ.spef fast.spef): $(ECO1_TOP)/cns_top.lef
+
+# Supply taps and scan chains are release 1.1's
+$(ECO1_TOP)/power_sources.toml: $(TOP)/power_sources.toml
+	@mkdir -p $(@D) && cp $< $@
+
+$(ECO1_TOP)/scan_chains.tsv: $(TOP)/scan_chains.tsv
+	@mkdir -p $(@D) && cp $< $@

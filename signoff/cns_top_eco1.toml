@@ -35,3 +35,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the 71 nets that the change names: 31 new, and 40 whose pins change
+# (counter bits and sums, the drop pulse and the used clusters' tie nets),
+# listed in the ECO stage's touched_nets.txt
+[[goal]]
+figure = "nets_rerouted"
+max = 71
