@@ -69,10 +69,12 @@ class Shapes:
             for j in range(y0 // BUCKET, y1 // BUCKET + 1):
                 self.buckets.setdefault((layer, i, j), []).append(rect)
 
-    def containing(self, layer, point):
-        x, y = point
-        return [rect for rect in self.buckets.get((layer, x // BUCKET, y // BUCKET), ())
-                if rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]]
+    def around(self, layer, first, second):
+        found = set()
+        for i in range(min(first[0], second[0]) // BUCKET, max(first[0], second[0]) // BUCKET + 1):
+            for j in range(min(first[1], second[1]) // BUCKET, max(first[1], second[1]) // BUCKET + 1):
+                found.update(self.buckets.get((layer, i, j), ()))
+        return found
 
 
 def corners(transform, box):
@@ -150,22 +152,86 @@ def read_currents(path):
     return records
 
 
-def wire_width(shapes, layer, first, second):
-    """Metal width across the segment, in dbu; 0 where no shape holds it."""
-    across = 3 if abs(second[0] - first[0]) >= abs(second[1] - first[1]) else 2
+def flow_axis(direction, first, second):
+    """0 where the segment's current runs along x, 1 along y."""
+    dx = abs(second[0] - first[0])
+    dy = abs(second[1] - first[1])
+    # The solver cuts a layer's metal into strips across its direction and
+    # puts its nodes on the strips' shared edges, so two nodes apart along the
+    # direction pass current along it, however far apart they are across it.
+    if direction == "HORIZONTAL" and dx:
+        return 0
+    if direction == "VERTICAL" and dy:
+        return 1
+    if direction in ("HORIZONTAL", "VERTICAL"):
+        return 0 if dx else 1
+    return 0 if dx >= dy else 1
 
-    def extent(rect):
-        return rect[3] - rect[1] if across == 3 else rect[2] - rect[0]
 
-    both = [rect for rect in shapes.containing(layer, first) if rect[0] <= second[0] <= rect[2]
-            and rect[1] <= second[1] <= rect[3]]
-    if both:
-        return max(map(extent, both))
-    # The segment crosses from one shape into another: the narrower side holds
-    ends = [shapes.containing(layer, point) for point in (first, second)]
-    if all(ends):
-        return min(max(map(extent, rects)) for rects in ends)
-    return 0
+def samples(rects, axis, first, second):
+    """Places between the shape edges along the segment, each with the segment's line at that place."""
+    other = 1 - axis
+    low, high = sorted((first[axis], second[axis]))
+    edges = sorted({low, high} | {edge for rect in rects for edge in (rect[axis], rect[axis + 2])
+                                  if low < edge < high})
+    places = [(a + b) / 2 for a, b in zip(edges, edges[1:])] or [low]
+    if first[axis] == second[axis]:
+        return [(place, first[other]) for place in places]
+    slope = (second[other] - first[other]) / (second[axis] - first[axis])
+    return [(place, first[other] + (place - first[axis]) * slope) for place in places]
+
+
+def joined_width(rects, axis, first, second):
+    """Narrowest width of the joined wires across the current, in dbu; 0 where they leave a gap."""
+    other = 1 - axis
+    side_low, side_high = sorted((first[other], second[other]))
+    narrowest = None
+    for place, side in samples(rects, axis, first, second):
+        runs = []
+        for start, end in sorted((rect[other], rect[other + 2]) for rect in rects
+                                 if rect[axis] <= place <= rect[axis + 2]):
+            if runs and start <= runs[-1][1]:
+                runs[-1][1] = max(runs[-1][1], end)
+            else:
+                runs.append([start, end])
+        # The nodes can sit off the wire, on the pins beside it
+        meeting = [run for run in runs if run[0] <= side_high and run[1] >= side_low]
+        if not meeting:
+            return 0
+        run = min(meeting, key=lambda run: max(run[0] - side, 0, side - run[1]))
+        narrowest = run[1] - run[0] if narrowest is None else min(narrowest, run[1] - run[0])
+    return narrowest
+
+
+def shape_width(rects, axis, first, second):
+    """Narrowest of the widest single shapes that hold the flow line, in dbu; 0 where none does."""
+    other = 1 - axis
+    narrowest = None
+    for place, side in samples(rects, axis, first, second):
+        # A current that crosses a wire spreads over a square of it at most,
+        # so a strap's length never counts as its width
+        widths = [min(rect[2] - rect[0], rect[3] - rect[1]) for rect in rects
+                  if rect[axis] <= place <= rect[axis + 2] and rect[other] <= side <= rect[other + 2]]
+        if not widths:
+            return 0
+        narrowest = max(widths) if narrowest is None else min(narrowest, max(widths))
+    return narrowest
+
+
+def wire_width(shapes, layer, direction, first, second):
+    """Metal width across the segment's current, in dbu; 0 where no shape holds it."""
+    axis = flow_axis(direction, first, second)
+    rects = list(shapes.around(layer, first, second))
+
+    # Pin fingers that cross a rail widen it only over their own width, so
+    # current along the layer's direction is judged on the wires that run
+    # along it
+    if (direction, axis) in (("HORIZONTAL", 0), ("VERTICAL", 1)):
+        along = [rect for rect in rects if rect[axis + 2] - rect[axis] >= rect[3 - axis] - rect[1 - axis]]
+        width = joined_width(along, axis, first, second)
+        if width:
+            return width
+    return shape_width(rects, axis, first, second)
 
 
 def distance(rect, point):
@@ -199,12 +265,13 @@ def check_net(name, records, shapes, vias, tech, limits, bound, scale, reach):
                 for j in range(int(y0 - reach) // BUCKET, int(y1 + reach) // BUCKET + 1):
                     index.setdefault((i, j), []).append(via)
 
+    directions = {layer.getName(): layer.getDirection() for layer in tech.getLayers()}
     for first, second, current in records:
         if first[0] == second[0]:
             layer = first[0]
             if layer not in limits:
                 raise CheckError(f"no current limit for {layer} in the technology LEF")
-            width = wire_width(shapes, layer, first[1:], second[1:])
+            width = wire_width(shapes, layer, directions[layer], first[1:], second[1:])
             if not width:
                 unmatched.append(f"{layer} ({first[1] / 1000:.3f}, {first[2] / 1000:.3f}) to "
                                  f"({second[1] / 1000:.3f}, {second[2] / 1000:.3f})")
@@ -393,13 +460,25 @@ def damage(fault, args, folder):
     for path in glob.glob(os.path.join(args.run, "ir", "*.current.csv")):
         target = os.path.join(currents, os.path.basename(path))
         if "scale" in fault and os.path.basename(path) == f"{fault['net']}.current.csv":
+            # A segment names one record by its layer and both nodes in um
+            segment = fault.get("segment")
+            if segment:
+                layer, ends = segment[0], [tuple(round(value * 1000) for value in segment[i:i + 2]) for i in (1, 3)]
+            scaled = 0
             with open(path, newline="") as source, open(target, "w", newline="") as copy:
                 reader = csv.reader(source)
                 writer = csv.writer(copy, lineterminator="\n")
                 writer.writerow(next(reader))
                 for row in reader:
-                    row[6] = f"{float(row[6]) * fault['scale']:.3e}"
+                    nodes = [(round(float(row[1]) * 1000), round(float(row[2]) * 1000)),
+                             (round(float(row[4]) * 1000), round(float(row[5]) * 1000))]
+                    if not segment or (row[0] == row[3] == layer and sorted(nodes) == sorted(ends)):
+                        row[6] = f"{float(row[6]) * fault['scale']:.3e}"
+                        scaled += 1
                     writer.writerow(row)
+            if not scaled:
+                raise CheckError(f"no record of {segment} in {path}")
+            log(f"em: {scaled} records of {fault['net']} scaled by {fault['scale']:g}")
         else:
             shutil.copy(path, target)
     limits = args.lef
