@@ -88,7 +88,11 @@ module reset_check_tb;
             $display("ERROR at %0.3f ns: %s", $realtime, message);
     endfunction
 
-    // Every output is known, and the uplink word too while it is valid
+    // Every control output is known, and the uplink word too while it is valid
+    // The scan outputs are left out. In the layout netlists each carries the
+    // last register of its chain, and four chains end on data registers that
+    // have no reset (frame queue and FIFO words), so they stay unknown until
+    // written, as they should. The scan shift simulation checks them.
     function automatic void check_outputs();
         samples++;
         if ($isunknown(ul_valid))
@@ -100,11 +104,9 @@ module reset_check_tb;
         end
         if ($isunknown(tdo))
             report_error("tdo is unknown");
-        if ($isunknown(scan_out))
-            report_error($sformatf("scan_out is %b", scan_out));
     endfunction
 
-    always @(clk or tck or ul_valid or ul_data or tdo or scan_out)
+    always @(clk or tck or ul_valid or ul_data or tdo)
         if (checking)
             check_outputs();
 
