@@ -260,6 +260,13 @@ define run_merge
 	tail -1 $(2)/logs/gds.log
 endef
 
+# The top that the own checks read: release 1.1's by default. CHECK_TOP_NAME
+# names its sign-off configuration, and its layout and run follow the name.
+CHECK_TOP_NAME ?= cns_top
+CHECK_TOP ?= $(BUILD)/$(CHECK_TOP_NAME)
+CHECK_TOP_RUN ?= build/signoff/$(CHECK_TOP_NAME)
+CHECK_PART_RUN ?= build/signoff/cns_part
+
 # Hand-off views of both levels, under the names of the integration notes
 HANDOFF := build/handoff
 HANDOFF_SOURCES := $(PART)/final.gds $(PART)/cns_part.lef $(addprefix $(PART)/cns_part_,slow.lib typ.lib fast.lib) $(PART)/final.v \
@@ -269,7 +276,7 @@ HANDOFF_SOURCES := $(PART)/final.gds $(PART)/cns_part.lef $(addprefix $(PART)/cn
 SPARE_MAPS := $(HANDOFF)/spares/cns_part_spares.csv $(HANDOFF)/spares/cns_top_spares.csv
 
 $(HANDOFF)/spares/%_spares.csv: $(BUILD)/%/final.odb scripts/handoff/spare_map.py
-	@python3 scripts/handoff/spare_map.py --def $(BUILD)/$*/final.def --level $* --out $(HANDOFF)/spares
+	@python3 scripts/handoff/spare_map.py --def $(BUILD)/$*/final.def --lef $(CELL_LEF) --level $* --out $(HANDOFF)/spares
 
 # The layout views. The timing set belongs to the layout that was signed off,
 # so a set left from an earlier layout is removed with the old views.
@@ -281,14 +288,20 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_SOURCES) $(SPARE_MAPS)
 	@cp $(PART)/final.v $(HANDOFF)/cns_part.v
 	@cp $(TOP)/final.v $(HANDOFF)/cns_top.v
 	@cp $(filter %.lef %.lib,$(HANDOFF_SOURCES)) $(HANDOFF)/
-	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
+	@cd $(HANDOFF) && find . -path ./eco1 -prune -o -type f ! -name manifest.txt -print | sort | xargs sha256sum > manifest.txt
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.txt))) files in $(HANDOFF)"
 
 # Timing set of the hand-off: the sign-off run's extraction and, for every mode
-# and corner, constraints that the timer writes with every port delay resolved
-HANDOFF_SIGNOFF ?= build/signoff
+# and corner, constraints that the timer writes with every port delay resolved.
+# CHECK_HANDOFF is the set's folder, and each level's files come from the
+# run and the layout that the own checks read.
+CHECK_HANDOFF ?= $(HANDOFF)
 HANDOFF_LOGS ?= build/handoff_logs
-HANDOFF_LEVELS := cns_part cns_top
+HANDOFF_LEVELS ?= cns_part cns_top
+HANDOFF_RUN_cns_part := $(CHECK_PART_RUN)
+HANDOFF_RUN_cns_top := $(CHECK_TOP_RUN)
+HANDOFF_FLOW_cns_part := $(PART)
+HANDOFF_FLOW_cns_top := $(CHECK_TOP)
 HANDOFF_MODES := func shift bist
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_CORNER_slow := slow_1p08V_125C
@@ -303,29 +316,29 @@ HANDOFF_LIBS_cns_top_slow := $(TOP_LIBS) $(PART)/cns_part_slow.lib
 HANDOFF_LIBS_cns_top_typ := $(TOP_TYP_LIBS)
 HANDOFF_LIBS_cns_top_fast := $(TOP_FAST_LIBS)
 HANDOFF_WRITER := openroad -no_splash -no_init -threads 1 -exit
-HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(CHECK_HANDOFF)/$(level)_$(corner).spef))
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF)/constraints/$(level)_$(mode)_$(corner).sdc)))
+  $(CHECK_HANDOFF)/constraints/$(level)_$(mode)_$(corner).sdc)))
 
 .PHONY: handoff-timing check-handoff-sdc check-handoff-sdc-fault
 
-handoff-timing: $(HANDOFF)/timing.txt
+handoff-timing: $(CHECK_HANDOFF)/timing.txt
 
 # handoff_spef: level, corner
 define handoff_spef
-$(HANDOFF)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF)/$(1)/report.json $(HANDOFF)/manifest.txt scripts/handoff/signoff_run.py
-	@python3 scripts/handoff/signoff_run.py --run $(HANDOFF_SIGNOFF)/$(1)
-	@cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_CORNER_$(2)).spef $$@
+$(CHECK_HANDOFF)/$(1)_$(2).spef: $(HANDOFF_RUN_$(1))/report.json $(CHECK_HANDOFF)/manifest.txt scripts/handoff/signoff_run.py
+	@python3 scripts/handoff/signoff_run.py --run $(HANDOFF_RUN_$(1))
+	@cp $(HANDOFF_RUN_$(1))/parasitics/$(HANDOFF_CORNER_$(2)).spef $$@
 endef
 
 # handoff_sdc: level, mode, corner
 define handoff_sdc
-$(HANDOFF)/constraints/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)_$(3).spef $(BUILD)/$(1)/final.v $(HANDOFF_LIBS_$(1)_$(3)) \
+$(CHECK_HANDOFF)/constraints/$(1)_$(2)_$(3).sdc: $(CHECK_HANDOFF)/$(1)_$(3).spef $(HANDOFF_FLOW_$(1))/final.v $(HANDOFF_LIBS_$(1)_$(3)) \
   constraints/$(1)_$(2).sdc constraints/$(1).sdc scripts/handoff/write_sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/write
 	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=constraints/$(1)_$(2).sdc \
-	HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(3))" HANDOFF_NETLIST=$(BUILD)/$(1)/final.v \
-	HANDOFF_SPEF=$(HANDOFF)/$(1)_$(3).spef HANDOFF_OUT=$$@ \
+	HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(3))" HANDOFF_NETLIST=$(HANDOFF_FLOW_$(1))/final.v \
+	HANDOFF_SPEF=$(CHECK_HANDOFF)/$(1)_$(3).spef HANDOFF_OUT=$$@ \
 	$(HANDOFF_WRITER) scripts/handoff/write_sdc.tcl > $(HANDOFF_LOGS)/write/$(1)_$(2)_$(3).log 2>&1 \
 	  || { rm -f $$@; tail -20 $(HANDOFF_LOGS)/write/$(1)_$(2)_$(3).log; exit 1; }
 	@grep '^handoff sdc: wrote' $(HANDOFF_LOGS)/write/$(1)_$(2)_$(3).log
@@ -335,16 +348,17 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
-$(HANDOFF)/timing.txt: $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
-	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > timing.txt
-	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/timing.txt))) timing files in $(HANDOFF), from the runs in $(HANDOFF_SIGNOFF)"
+$(CHECK_HANDOFF)/timing.txt: $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+	@cd $(CHECK_HANDOFF) && sha256sum $(patsubst $(CHECK_HANDOFF)/%,%,$^) > timing.txt
+	@echo "handoff: $$(($$(wc -l < $(CHECK_HANDOFF)/timing.txt))) timing files in $(CHECK_HANDOFF)," \
+	  "from the runs $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN_$(level)))"
 
 # The hand-off files alone, each mode and corner in a fresh timer session,
 # against the sign-off runs' worst slacks. The partition's timing view at the
 # top is the hand-off's own. The hand-off is no prerequisite, so that the
 # checks read what is there and never rebuild the layout.
-HANDOFF_CHECK := python3 scripts/handoff/check_sdc.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --threads $(THREADS) \
-  $(addprefix --level ,$(HANDOFF_LEVELS)) $(addprefix --mode ,$(HANDOFF_MODES)) \
+HANDOFF_CHECK := python3 scripts/handoff/check_sdc.py --handoff $(CHECK_HANDOFF) --threads $(THREADS) \
+  $(foreach level,$(HANDOFF_LEVELS),--level $(level) --run $(level)=$(HANDOFF_RUN_$(level))) $(addprefix --mode ,$(HANDOFF_MODES)) \
   $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(HANDOFF_CORNER_$(corner))) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
     --libs $(level)/$(corner) "$(patsubst $(PART)/%,$(HANDOFF)/%,$(HANDOFF_LIBS_$(level)_$(corner)))"))
@@ -357,7 +371,7 @@ check-handoff-sdc:
 check-handoff-sdc-fault:
 	@caught=0; \
 	for fault in period line; do \
-	  $(HANDOFF_CHECK) --only cns_part/func/slow --fault $$fault --out $(HANDOFF_LOGS)/fault/$$fault \
+	  $(HANDOFF_CHECK) --only $(firstword $(HANDOFF_LEVELS))/func/slow --fault $$fault --out $(HANDOFF_LOGS)/fault/$$fault \
 	    && echo "check-handoff-sdc-fault: $$fault not caught" || caught=$$((caught + 1)); \
 	done; \
 	echo "check-handoff-sdc-fault: $$( [ $$caught -eq 2 ] && echo PASS || echo FAIL), $$caught of 2 caught"; \
@@ -373,10 +387,10 @@ FLOORPLAN_CHECK := openroad -python -exit -threads $(THREADS) -no_splash scripts
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := bench-part bench-top place-part check-place-part equiv-part early-part \
+CI_STEPS := bench-part bench-top bench-eco1 place-part check-place-part equiv-part early-part \
   check-floorplan-part place-top early-top check-floorplan-top check-fault prove-part prove-top-mutants
 
-.PHONY: ci bench-part bench-top check-place-part equiv-part early-part early-top \
+.PHONY: ci bench-part bench-top bench-eco1 check-place-part equiv-part early-part early-top \
   check-floorplan-part check-floorplan-top check-fault
 
 # run_signoff: configuration, options, output folder
@@ -397,6 +411,9 @@ bench-part:
 
 bench-top:
 	$(call run_signoff,signoff/cns_top.toml,--only $(BENCH_CHECKS),$(CI_OUT)/top-bench)
+
+bench-eco1: eco1-sources
+	$(call run_signoff,signoff/cns_top_eco1.toml,--only $(BENCH_CHECKS),$(CI_OUT)/eco1-bench)
 
 # Placed partition: constraints, placement, macros and supply
 check-place-part: $(PART)/4_place.odb
@@ -424,27 +441,43 @@ early-part: $(PART)/4_place.odb
 early-top: $(TOP)/4_place.odb
 	$(call run_signoff,signoff/cns_top.toml,--early $(TOP)/4_place.def,$(CI_OUT)/top-early)
 
-# Floorplan and scan targets
-$(CI_OUT)/floorplan/%/core.json: $(BUILD)/%/4_place.odb scripts/write_core.tcl
+# Floorplan and scan targets, on the placed layouts. The top's check reads
+# FLOORPLAN_TOP_STAGE of the top that the own checks read, and a changed top,
+# which has no placed stage, is checked on its final layout.
+FLOORPLAN_OUT ?= $(CI_OUT)/floorplan
+FLOORPLAN_FAULTS ?= $(CI_OUT)/faults
+FLOORPLAN_TOP_STAGE ?= 4_place
+FLOORPLAN_TOP_DEF := $(CHECK_TOP)/$(FLOORPLAN_TOP_STAGE).def
+FLOORPLAN_TOP_CORE := $(FLOORPLAN_OUT)/cns_top/core.json
+
+define write_core
 	@mkdir -p $(@D)
 	@CORE_DB=$< CORE_OUT=$@ $(PNR) $(PNR_OPTIONS) scripts/write_core.tcl > $(@D)/core.log 2>&1 \
 	  || { tail -20 $(@D)/core.log; exit 1; }
+endef
+
+$(CI_OUT)/floorplan/%/core.json: $(BUILD)/%/4_place.odb scripts/write_core.tcl
+	$(write_core)
+
+$(FLOORPLAN_TOP_CORE): $(CHECK_TOP)/$(FLOORPLAN_TOP_STAGE).odb scripts/write_core.tcl
+	$(write_core)
 
 check-floorplan-part: $(CI_OUT)/floorplan/cns_part/core.json
 	@set -o pipefail; $(FLOORPLAN_CHECK) flow/cns_part/targets.json $(PART)/4_place.def $< $(PART_LEFS) 2>&1 \
 	  | tee $(CI_OUT)/floorplan/cns_part/check.log | grep -E '^(PASS|FAIL|read|floorplan check)'
 
-check-floorplan-top: $(CI_OUT)/floorplan/cns_top/core.json
-	@set -o pipefail; $(FLOORPLAN_CHECK) flow/cns_top/targets.json $(TOP)/4_place.def $< $(TOP_LEFS) 2>&1 \
-	  | tee $(CI_OUT)/floorplan/cns_top/check.log | grep -E '^(PASS|FAIL|read|floorplan check)'
+check-floorplan-top: $(FLOORPLAN_TOP_CORE)
+	@echo "floorplan check: cns_top from $(FLOORPLAN_TOP_DEF)"
+	@set -o pipefail; $(FLOORPLAN_CHECK) flow/cns_top/targets.json $(FLOORPLAN_TOP_DEF) $< $(TOP_LEFS) 2>&1 \
+	  | tee $(<D)/check.log | grep -E '^(PASS|FAIL|read|floorplan check)'
 
 # The floorplan check on damaged copies, which must fail with the planned message
-check-fault: $(CI_OUT)/floorplan/cns_part/core.json $(CI_OUT)/floorplan/cns_top/core.json
+check-fault: $(CI_OUT)/floorplan/cns_part/core.json $(FLOORPLAN_TOP_CORE)
 	@python3 scripts/plant_faults.py --block cns_part --faults tests/faults --targets flow/cns_part/targets.json \
 	  --def $(PART)/4_place.def --core $(CI_OUT)/floorplan/cns_part/core.json --out $(CI_OUT)/faults \
 	  $(foreach lef,$(PART_LEFS),--lef $(lef)) -- $(FLOORPLAN_CHECK)
 	@python3 scripts/plant_faults.py --block cns_top --faults tests/faults --targets flow/cns_top/targets.json \
-	  --def $(TOP)/4_place.def --core $(CI_OUT)/floorplan/cns_top/core.json --out $(CI_OUT)/faults \
+	  --def $(FLOORPLAN_TOP_DEF) --core $(FLOORPLAN_TOP_CORE) --out $(FLOORPLAN_FAULTS) \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) -- $(FLOORPLAN_CHECK)
 
 # Every step in turn, each to its own log, and a summary of all
@@ -476,14 +509,18 @@ ci:
 
 include tools/sim.mk
 
+# NETSIM_FLOW names the flow folder of both levels, and the top is the one
+# that the own checks read.
 NETSIM := build/netsim
 NETSIM_FLOW ?= $(BUILD)
+NETSIM_PART := $(NETSIM_FLOW)/cns_part
+NETSIM_TOP := $(NETSIM_FLOW)/$(notdir $(CHECK_TOP))
 NETSIM_STAGE ?= 4_place
 NETSIM_PART_STAGE ?= $(NETSIM_STAGE)
 NETSIM_TOP_STAGE ?= $(NETSIM_STAGE)
 NETSIM_PARTITIONS := u_part0 u_part1 u_part2 u_part3
 NETSIM_PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
-NETSIM_TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(NETSIM_FLOW)/cns_part/cns_part.lef
+NETSIM_TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(NETSIM_PART)/cns_part.lef
 NETLIST_WRITER := openroad -threads $(THREADS) -no_splash -no_init -exit
 
 # Kit models of the cells and macros
@@ -496,37 +533,37 @@ SIM_DEFINES := FUNCTIONAL
 
 .PHONY: scan-sim-part scan-sim-top reset-check bist-netlist
 
-# write_layout_netlist: block, stage, LEF files
+# write_layout_netlist: layout folder, stage, LEF files
 define write_layout_netlist
 	@mkdir -p $(@D)
-	@echo "netlist: $(1) from $(NETSIM_FLOW)/$(1)/$(2).def"
-	@NETLIST_LEFS="$(3)" NETLIST_DEF=$(NETSIM_FLOW)/$(1)/$(2).def NETLIST_OUT=$@ \
-	$(NETLIST_WRITER) scripts/sim/write_netlist.tcl > $(@D)/$(1).log 2>&1 \
-	  || { tail -20 $(@D)/$(1).log; exit 1; }
+	@echo "netlist: $(notdir $(basename $@)) from $(1)/$(2).def"
+	@NETLIST_LEFS="$(3)" NETLIST_DEF=$(1)/$(2).def NETLIST_OUT=$@ \
+	$(NETLIST_WRITER) scripts/sim/write_netlist.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
 endef
 
-# layout_signature: block, stage, LEF files
+# layout_signature: layout folder, stage, LEF files
 # The DEF is no prerequisite, so that these targets read what the flow has
 # written and never run the flow themselves.
 define layout_signature
 	@mkdir -p $(@D)
-	@[ -f $(NETSIM_FLOW)/$(1)/$(2).def ] || { echo "netlist: FAIL, no $(NETSIM_FLOW)/$(1)/$(2).def from the flow"; exit 1; }
-	@{ sha256sum $(NETSIM_FLOW)/$(1)/$(2).def $(filter-out FORCE,$^); echo '$(3)'; } | sha256sum > $@.new
+	@[ -f $(1)/$(2).def ] || { echo "netlist: FAIL, no $(1)/$(2).def from the flow"; exit 1; }
+	@{ sha256sum $(1)/$(2).def $(filter-out FORCE,$^); echo '$(3)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
 # Netlists of the layout stage
 $(NETSIM)/netlist/cns_part.sig: scripts/sim/write_netlist.tcl FORCE
-	$(call layout_signature,cns_part,$(NETSIM_PART_STAGE),$(NETSIM_PART_LEFS))
+	$(call layout_signature,$(NETSIM_PART),$(NETSIM_PART_STAGE),$(NETSIM_PART_LEFS))
 
 $(NETSIM)/netlist/cns_part.v: $(NETSIM)/netlist/cns_part.sig
-	$(call write_layout_netlist,cns_part,$(NETSIM_PART_STAGE),$(NETSIM_PART_LEFS))
+	$(call write_layout_netlist,$(NETSIM_PART),$(NETSIM_PART_STAGE),$(NETSIM_PART_LEFS))
 
 $(NETSIM)/netlist/cns_top.sig: scripts/sim/write_netlist.tcl FORCE
-	$(call layout_signature,cns_top,$(NETSIM_TOP_STAGE),$(NETSIM_TOP_LEFS))
+	$(call layout_signature,$(NETSIM_TOP),$(NETSIM_TOP_STAGE),$(NETSIM_TOP_LEFS))
 
 $(NETSIM)/netlist/cns_top.v: $(NETSIM)/netlist/cns_top.sig
-	$(call write_layout_netlist,cns_top,$(NETSIM_TOP_STAGE),$(NETSIM_TOP_LEFS))
+	$(call write_layout_netlist,$(NETSIM_TOP),$(NETSIM_TOP_STAGE),$(NETSIM_TOP_LEFS))
 
 # Scan shift through every chain, on a copy of the netlist. SCAN_FAULT=cut
 # opens one link of the copy and SCAN_FAULT=swap exchanges two of its registers.
@@ -542,36 +579,45 @@ define scan_copy
 	@$(if $(SCAN_FAULT),python3 scripts/sim/break_chain.py --netlist $(1) --chains $(2) --out $(4) $(3),cp $(1) $(4))
 endef
 
-scan-sim-part: $(NETSIM)/netlist/cns_part.v $(NETSIM_FLOW)/cns_part/scan_chains.tsv
+scan-sim-part: $(NETSIM)/netlist/cns_part.v $(NETSIM_PART)/scan_chains.tsv
 	@mkdir -p $(NETSIM)/scan_part
-	@python3 scripts/sim/scan_chains.py --chains $(NETSIM_FLOW)/cns_part/scan_chains.tsv \
+	@python3 scripts/sim/scan_chains.py --chains $(NETSIM_PART)/scan_chains.tsv \
 	  --out $(NETSIM)/scan_part/scan_chains.svh
-	$(call scan_copy,$<,$(NETSIM_FLOW)/cns_part/scan_chains.tsv,$(SCAN_PART_FAULT_$(SCAN_FAULT)),$(NETSIM)/scan_part/cns_part.v)
+	$(call scan_copy,$<,$(NETSIM_PART)/scan_chains.tsv,$(SCAN_PART_FAULT_$(SCAN_FAULT)),$(NETSIM)/scan_part/cns_part.v)
 	@$(call run_sim,scan-sim-part,$(NETSIM)/scan_part/sim.log,scan_shift_tb,$(NETSIM)/scan_part,$(SIM_DEFINES),\
 	  $(SIM_CELLS) $(SIM_MACROS) $(NETSIM)/scan_part/cns_part.v tests/netlist/scan_shift_tb.sv +seed=$(SCAN_SEED))
 
 scan-sim-top: $(NETSIM)/netlist/cns_part.v $(NETSIM)/netlist/cns_top.v \
-  $(NETSIM_FLOW)/cns_part/scan_chains.tsv $(NETSIM_FLOW)/cns_top/scan_chains.tsv
+  $(NETSIM_PART)/scan_chains.tsv $(NETSIM_TOP)/scan_chains.tsv
 	@mkdir -p $(NETSIM)/scan_top
-	@python3 scripts/sim/scan_chains.py --chains $(NETSIM_FLOW)/cns_top/scan_chains.tsv \
-	  --part-chains $(NETSIM_FLOW)/cns_part/scan_chains.tsv --partitions $(NETSIM_PARTITIONS) \
+	@echo "scan-sim-top: chains of $(NETSIM_TOP)"
+	@python3 scripts/sim/scan_chains.py --chains $(NETSIM_TOP)/scan_chains.tsv \
+	  --part-chains $(NETSIM_PART)/scan_chains.tsv --partitions $(NETSIM_PARTITIONS) \
 	  --out $(NETSIM)/scan_top/scan_chains.svh
-	$(call scan_copy,$(NETSIM)/netlist/cns_top.v,$(NETSIM_FLOW)/cns_top/scan_chains.tsv,$(SCAN_TOP_FAULT_$(SCAN_FAULT)),$(NETSIM)/scan_top/cns_top.v)
+	$(call scan_copy,$(NETSIM)/netlist/cns_top.v,$(NETSIM_TOP)/scan_chains.tsv,$(SCAN_TOP_FAULT_$(SCAN_FAULT)),$(NETSIM)/scan_top/cns_top.v)
 	@$(call run_sim,scan-sim-top,$(NETSIM)/scan_top/sim.log,scan_shift_tb,$(NETSIM)/scan_top,$(SIM_DEFINES) SCAN_TOP,\
 	  $(SIM_CELLS) $(SIM_MACROS) $(NETSIM)/netlist/cns_part.v $(NETSIM)/scan_top/cns_top.v tests/netlist/scan_shift_tb.sv \
 	  +seed=$(SCAN_SEED))
 
-# Four-state reset check on the RTL and on the synthesized netlists. With
-# RESET_FAULT=FILE:REGISTER the RTL run takes a copy of rtl/FILE.sv in which
-# that register has lost its reset.
+# Four-state reset check on the top's RTL and on the layout netlists of both
+# levels, which hold the spare cells that synthesis never saw. The netlists
+# are the final layouts' unless NETSIM_STAGE is given. RESET_DESIGN names the
+# design file of the RTL. With RESET_FAULT=FILE:REGISTER the RTL run takes a
+# copy of FILE.sv in which that register has lost its reset.
 RESET_FAULT ?=
-RESET_TOP_NETLIST ?= $(NETSIM_FLOW)/cns_top/synth.v
-RESET_PART_NETLIST ?= $(NETSIM_FLOW)/cns_part/synth.v
-RESET_FAULT_FILE := rtl/$(word 1,$(subst :, ,$(RESET_FAULT))).sv
-RESET_RTL := $(if $(RESET_FAULT),$(patsubst $(RESET_FAULT_FILE),$(NETSIM)/reset/$(notdir $(RESET_FAULT_FILE)),$(TOP_RTL)),$(TOP_RTL))
+RESET_DESIGN ?= $(TOP_DESIGN)
+RESET_SOURCES := $(call json_list,$(RESET_DESIGN),d["files"])
+RESET_TOP_NETLIST ?= $(NETSIM)/netlist/cns_top.v
+RESET_PART_NETLIST ?= $(NETSIM)/netlist/cns_part.v
+RESET_FAULT_FILE := $(filter %/$(word 1,$(subst :, ,$(RESET_FAULT))).sv,$(RESET_SOURCES))
+RESET_RTL := $(if $(RESET_FAULT),$(patsubst $(RESET_FAULT_FILE),$(NETSIM)/reset/$(notdir $(RESET_FAULT_FILE)),$(RESET_SOURCES)),$(RESET_SOURCES))
 
-reset-check: $(TOP_RTL)
+reset-check: NETSIM_STAGE = final
+reset-check: $(RESET_SOURCES) $(RESET_PART_NETLIST) $(RESET_TOP_NETLIST)
 	@mkdir -p $(NETSIM)/reset
+	@$(if $(RESET_SOURCES),echo "reset-check: $(words $(RESET_SOURCES)) RTL files from $(RESET_DESIGN)",\
+	  echo "reset-check: FAIL, no RTL files in $(RESET_DESIGN)"; exit 1)
+	@$(if $(RESET_FAULT),$(if $(RESET_FAULT_FILE),true,echo "reset-check: FAIL, no $(RESET_FAULT) among the RTL files"; exit 1))
 	@for netlist in $(RESET_TOP_NETLIST) $(RESET_PART_NETLIST); do \
 	  [ -f $$netlist ] || { echo "reset-check: FAIL, no netlist $$netlist"; exit 1; }; \
 	  echo "netlist: $$netlist of $$(date -r $$netlist '+%F %T')"; \
@@ -596,9 +642,9 @@ BIST_FAULT_MACRO ?= u_part1/u_coef1
 BIST_FAULT_EXPECT ?=
 BIST_FAULT_EXPECT_MACRO ?= $(BIST_FAULT_MACRO)
 BIST_FAULT_CORE := $(if $(filter u_obuf%,$(BIST_FAULT_MACRO)),$(SIM_TOP_CORE),$(SIM_PART_CORE))
-BIST_HANDOFF ?= $(HANDOFF)/bist
-BIST_PART_DEF := $(NETSIM_FLOW)/cns_part/$(NETSIM_PART_STAGE).def
-BIST_TOP_DEF := $(NETSIM_FLOW)/cns_top/$(NETSIM_TOP_STAGE).def
+BIST_HANDOFF ?= $(CHECK_HANDOFF)/bist
+BIST_PART_DEF := $(NETSIM_PART)/$(NETSIM_PART_STAGE).def
+BIST_TOP_DEF := $(NETSIM_TOP)/$(NETSIM_TOP_STAGE).def
 
 # The hand-off keeps the logs of a passing run only, so that a failed or
 # deliberately damaged run never leaves an old pass there.
@@ -649,7 +695,7 @@ layout-picture-part: $(PART)/final.odb flow/lib/picture.tcl
 FLAT_EM := build/flat_em
 FLAT_FAULT ?=
 FLAT_ARGS ?=
-EM_RUNS ?= build/signoff/cns_part build/signoff/cns_top
+EM_RUNS ?= $(CHECK_PART_RUN) $(CHECK_TOP_RUN)
 EM_FAULT_RUN ?= build/signoff/cns_part
 EM_CHECK := openroad -python -no_splash -exit scripts/em/check_em.py
 
@@ -659,11 +705,13 @@ EM_CHECK := openroad -python -no_splash -exit scripts/em/check_em.py
 # FLAT_FAULT=FILE one damaged session, which must fail. FLAT_ARGS may name
 # other sign-off runs (--top-run, --part-run).
 flat-timing:
-	@python3 scripts/timing/flat_timing.py --out $(FLAT_EM)/flat --threads $(THREADS) $(FLAT_ARGS) \
+	@python3 scripts/timing/flat_timing.py --out $(FLAT_EM)/flat --threads $(THREADS) \
+	  --top-run $(CHECK_TOP_RUN) --part-run $(CHECK_PART_RUN) --top-flow $(CHECK_TOP) --part-flow $(PART) $(FLAT_ARGS) \
 	  $(if $(FLAT_FAULT),--fault $(FLAT_FAULT))
 
 em-check:
 	@status=0; \
+	$(if $(strip $(EM_RUNS)),,echo "em-check: no sign-off run named"; status=1;) \
 	for run in $(EM_RUNS); do \
 	  $(EM_CHECK) --run $$run --out $(FLAT_EM)/em/$$(basename $$run) 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
@@ -687,36 +735,51 @@ check-fault-em:
 
 # Whole build and sign-off
 
-.PHONY: all signoff
+.PHONY: all signoff own-checks
 
 all: handoff layout-picture
 
-# Both levels to GDS, the sign-off command on each, partition first, and the
-# project's own checks on the final layouts. Every step runs even after a
-# failure, and only SIGNOFF PASS at both levels counts as signed off.
-# SIGNOFF_RUN_ARGS passes options to both whole runs, such as --release, or
+# Release 1.1 at both levels to GDS and the change on its top, the sign-off
+# command on each of the three, partition first, and the project's own checks
+# on the final layouts of release 1.1 and again on the changed top. Every step
+# runs even after a failure, and only SIGNOFF PASS on all three with every own
+# check passed counts as signed off.
+# SIGNOFF_RUN_ARGS passes options to every whole run, such as --release, or
 # --record to renew runs/signoff.csv after a change that moves the figures.
-SIGNOFF_LEVELS := cns_part cns_top
+SIGNOFF_LEVELS := cns_part cns_top cns_top_eco1
 SIGNOFF_RUN_ARGS ?=
+SIGNOFF_LOGS ?= build/logs
 OWN_CHECKS := partition-feeds prove-part prove-top-mutants check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top \
   bist-netlist reset-check flat-timing em-check handoff-timing check-handoff-sdc pi-reports decap-report clock-insertion
 
-signoff: handoff
-	@mkdir -p build/logs
-	@rm -f build/logs/signoff-summary.txt
+signoff: handoff eco1
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/signoff-summary.txt
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level, whole run"; \
-	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) 2>&1 | tee build/logs/signoff-$$level.log; \
-	  echo "$$(tail -n 1 build/logs/signoff-$$level.log)" >> build/logs/signoff-summary.txt; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff-$$level.log; \
+	  echo "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff-$$level.log)" >> $(SIGNOFF_LOGS)/signoff-summary.txt; \
 	done
-	@for check in $(OWN_CHECKS); do \
+	@$(MAKE) --no-print-directory own-checks || true
+	@cat $(SIGNOFF_LOGS)/own-checks.txt >> $(SIGNOFF_LOGS)/signoff-summary.txt
+	@echo; echo "signoff: summary"; cat $(SIGNOFF_LOGS)/signoff-summary.txt
+	@! grep -qvE '^(SIGNOFF PASS|PASS )' $(SIGNOFF_LOGS)/signoff-summary.txt
+
+# Every own check on the final layouts, release 1.1's and then the changed
+# top's, each to its own log and a line in the summary
+own-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/own-checks.txt
+	@for check in $(OWN_CHECKS) $(ECO1_CHECK_TARGETS) eco1-masks; do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check NETSIM_STAGE=final > build/logs/$$check.log 2>&1; status=$$?; \
-	  tail -n 3 build/logs/$$check.log; \
-	  echo "$$( [ $$status -eq 0 ] && echo PASS || echo FAIL) $$check" >> build/logs/signoff-summary.txt; \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$check NETSIM_STAGE=final > $(SIGNOFF_LOGS)/$$check.log 2>&1; status=$$?; \
+	  tail -n 3 $(SIGNOFF_LOGS)/$$check.log; \
+	  echo "$$( [ $$status -eq 0 ] && echo PASS || echo FAIL) $$check ($$(( $$(date +%s) - begin )) s)" \
+	    >> $(SIGNOFF_LOGS)/own-checks.txt; \
 	done
-	@echo; echo "signoff: summary"; cat build/logs/signoff-summary.txt
-	@! grep -qvE '^(SIGNOFF PASS|PASS )' build/logs/signoff-summary.txt
+	@cat $(SIGNOFF_LOGS)/own-checks.txt
+	@! grep -qv '^PASS ' $(SIGNOFF_LOGS)/own-checks.txt
 
 
 # Partition feed points from the top grid
@@ -727,27 +790,35 @@ FEEDS_OUT := $(BUILD)/partition_feeds
 .PHONY: partition-feeds
 
 # Rewrite the committed feed points from the top's routed DEF. A changed file
-# fails the target, so that a stale copy shows up with its diff.
+# fails the target, so that a stale copy shows up with its diff. A changed top
+# must keep release 1.1's feed points, so its file is compared and never
+# written back.
 partition-feeds:
 	@mkdir -p $(FEEDS_OUT)
-	@set -o pipefail; openroad -python -no_splash -exit scripts/power/partition_feeds.py --def $(TOP)/final.def \
+	@echo "partition-feeds: from $(CHECK_TOP)/final.def"
+	@set -o pipefail; openroad -python -no_splash -exit scripts/power/partition_feeds.py --def $(CHECK_TOP)/final.def \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) --out $(FEEDS_OUT)/cns_part.feeds.toml 2>&1 \
 	  | grep -v -e '^\[WARNING ORD-0039\]' -e '^\[INFO ODB-'
 	@if cmp -s $(FEEDS_OUT)/cns_part.feeds.toml $(PARTITION_FEEDS); then \
 	  echo "partition-feeds: PASS, $(PARTITION_FEEDS) is current"; \
-	else \
+	elif [ "$(CHECK_TOP)" = "$(TOP)" ]; then \
 	  diff -u $(PARTITION_FEEDS) $(FEEDS_OUT)/cns_part.feeds.toml | head -40; \
 	  cp $(FEEDS_OUT)/cns_part.feeds.toml $(PARTITION_FEEDS); \
 	  echo "partition-feeds: FAIL, $(PARTITION_FEEDS) was stale and is now rewritten"; \
+	  exit 1; \
+	else \
+	  diff -u $(PARTITION_FEEDS) $(FEEDS_OUT)/cns_part.feeds.toml | head -40; \
+	  echo "partition-feeds: FAIL, $(CHECK_TOP) moves the feed points of $(PARTITION_FEEDS)"; \
 	  exit 1; \
 	fi
 
 
 # Power-integrity reports
 
-PI_OUT := build/handoff/power
-PI_PART_RUN ?= build/signoff/cns_part
-PI_TOP_RUN ?= build/signoff/cns_top
+PI_OUT := $(CHECK_HANDOFF)/power
+PI_PART_RUN ?= $(CHECK_PART_RUN)
+PI_TOP_RUN ?= $(CHECK_TOP_RUN)
+PI_LEVELS ?= cns_part:$(PI_PART_RUN) $(CHECK_TOP_NAME):$(PI_TOP_RUN)
 DROP_MAP := $(or $(PYTHON_EXE),python3) scripts/power/drop_map.py
 
 .PHONY: drop-maps pi-reports
@@ -762,10 +833,11 @@ drop-maps:
 	@$(DROP_MAP) --run $(PI_TOP_RUN) --config signoff/cns_top.toml --prefix doc/ir_top --run-name $(RUN_NAME) --commit $(RUN_COMMIT)
 
 # Voltage and current files, figures, maps and electromigration tables of
-# both levels, each from its sign-off run
+# each level in PI_LEVELS (configuration name and run), from its sign-off run
 pi-reports:
 	@status=0; \
-	for level in cns_part:$(PI_PART_RUN) cns_top:$(PI_TOP_RUN); do \
+	$(if $(strip $(PI_LEVELS)),,echo "pi-reports: no level named"; status=1;) \
+	for level in $(PI_LEVELS); do \
 	  name=$${level%%:*}; run=$${level#*:}; out=$(PI_OUT)/$$name; \
 	  echo "pi-reports: $$name from $$run"; \
 	  rm -rf $$out; mkdir -p $$out/ir $$out/em; \
@@ -803,20 +875,23 @@ prove-top-mutants:
 .PHONY: decap-report
 
 decap-report:
-	@python3 scripts/power/decap_report.py --part-def $(PART)/final.def --top-def $(TOP)/final.def \
-	  --part-run $(PI_PART_RUN) --top-run $(PI_TOP_RUN) --out $(PI_OUT)/decap
+	@python3 scripts/power/decap_report.py --part-def $(PART)/final.def --top-def $(CHECK_TOP)/final.def \
+	  --part-run $(PI_PART_RUN) --top-run $(PI_TOP_RUN) --top-config signoff/$(CHECK_TOP_NAME).toml \
+	  --out $(PI_OUT)/decap && echo "decap-report: PASS" || { echo "decap-report: FAIL"; exit 1; }
 
 
 # Insertion delay of the core clock at both levels, at the slow and the fast
 # corner, from the sign-off runs' netlists, extraction and routed layouts.
 # CLOCK_ARGS may name other runs (--top-run, --part-run) or --out.
 
+CLOCK_OUT ?= build/clock_insertion
 CLOCK_ARGS ?=
 
 .PHONY: clock-insertion
 
 clock-insertion:
-	@python3 scripts/timing/clock_insertion.py --timer $(PNR) --layout-tool $(PNR) --threads $(THREADS) $(CLOCK_ARGS)
+	@python3 scripts/timing/clock_insertion.py --timer $(PNR) --layout-tool $(PNR) --threads $(THREADS) \
+	  --top-run $(CHECK_TOP_RUN) --part-run $(CHECK_PART_RUN) --part-lef $(PART)/cns_part.lef --out $(CLOCK_OUT) $(CLOCK_ARGS)
 
 
 # Setup and hold gap between the flow's extraction and sign-off's
@@ -928,3 +1003,61 @@ $(ECO1_TOP)/power_sources.toml: $(TOP)/power_sources.toml
 
 $(ECO1_TOP)/scan_chains.tsv: $(TOP)/scan_chains.tsv
 	@mkdir -p $(@D) && cp $< $@
+
+
+# Release 1.2: the changed top's hand-off and own checks
+
+ECO1_RUN := build/signoff/cns_top_eco1
+ECO1_HANDOFF := $(HANDOFF)/eco1
+ECO1_CHECKS_OUT := $(ECO1)/checks
+ECO1_HANDOFF_SOURCES := $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.v $(ECO1_TOP)/cns_top.lef \
+  $(addprefix $(ECO1_TOP)/cns_top_,slow.lib typ.lib fast.lib)
+
+handoff: $(ECO1_HANDOFF)/manifest.txt
+
+# The spare map marks the spares that the change put to use
+$(ECO1_HANDOFF)/spares/cns_top_spares.csv: $(ECO1_TOP)/final.odb scripts/handoff/spare_map.py
+	@python3 scripts/handoff/spare_map.py --def $(ECO1_TOP)/final.def --lef $(CELL_LEF) --level cns_top --out $(@D)
+
+# The changed top's layout views under release 1.1's names. Its timing set
+# comes from its sign-off run, as release 1.1's does, with handoff-timing-eco1.
+$(ECO1_HANDOFF)/manifest.txt: $(ECO1_HANDOFF_SOURCES) $(ECO1_HANDOFF)/spares/cns_top_spares.csv
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/constraints $(@D)/*.spef $(@D)/timing.txt
+	@cp $(ECO1_TOP)/final.gds $(@D)/cns_top.gds
+	@cp $(ECO1_TOP)/final.v $(@D)/cns_top.v
+	@cp $(filter %.lef %.lib,$^) $(@D)/
+	@cd $(@D) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
+	@echo "handoff: $$(($$(wc -l < $@))) files in $(@D)"
+
+# Own checks on the changed top, as CHECK-eco1: the same target on the changed
+# top's layout and sign-off run, with outputs of its own. The checks of the
+# partition alone and the proofs on the RTL run once, on release 1.1.
+ECO1_CHECKS := partition-feeds check-floorplan-top scan-sim-top bist-netlist reset-check flat-timing em-check \
+  handoff-timing check-handoff-sdc pi-reports decap-report clock-insertion
+ECO1_CHECK_TARGETS := $(addsuffix -eco1,$(ECO1_CHECKS))
+ECO1_FAULT_TARGETS := check-fault-eco1 check-handoff-sdc-fault-eco1
+ECO1_CHECK_VARS = CHECK_TOP_NAME=cns_top_eco1 CHECK_TOP=$(ECO1_TOP) CHECK_TOP_RUN=$(ECO1_RUN) \
+  CHECK_HANDOFF=$(ECO1_HANDOFF) HANDOFF_LEVELS=cns_top EM_RUNS=$(ECO1_RUN) PI_LEVELS=cns_top_eco1:$(ECO1_RUN) \
+  RESET_DESIGN=$(ECO1)/design.json NETSIM_STAGE=final FLOORPLAN_TOP_STAGE=final \
+  NETSIM=$(ECO1_CHECKS_OUT)/netsim FLAT_EM=$(ECO1_CHECKS_OUT)/flat_em FEEDS_OUT=$(ECO1_CHECKS_OUT)/partition_feeds \
+  FLOORPLAN_OUT=$(ECO1_CHECKS_OUT)/floorplan FLOORPLAN_FAULTS=$(ECO1_CHECKS_OUT)/faults \
+  CLOCK_OUT=$(ECO1_CHECKS_OUT)/clock_insertion HANDOFF_LOGS=$(ECO1_CHECKS_OUT)/handoff_logs
+
+.PHONY: $(ECO1_CHECK_TARGETS) $(ECO1_FAULT_TARGETS)
+
+$(ECO1_CHECK_TARGETS) $(ECO1_FAULT_TARGETS): %-eco1: eco1-sources
+	@$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS)
+
+# Masks that the change touched: the wiring of the two GDS files, layer by
+# layer, with the cells' insides left out. Metal5 and above must not change.
+# MASK_PLANT=LAYER adds a square on that layer first, which must then fail.
+ECO1_FROZEN_LAYERS := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+MASK_PLANT ?=
+
+.PHONY: eco1-masks
+
+eco1-masks: $(ECO1_TOP)/final.gds $(TOP)/final.gds scripts/eco/mask_diff.py
+	@$(PYTHON_EXE) scripts/eco/mask_diff.py --before $(TOP)/final.gds --after $(ECO1_TOP)/final.gds --map $(LAYER_MAP) \
+	  --keep 'sg13g2_*' 'RM_IHPSG13_*' cns_part --frozen $(ECO1_FROZEN_LAYERS) $(if $(MASK_PLANT),--plant $(MASK_PLANT)) \
+	  --out $(ECO1_TOP)/reports/eco1_masks$(if $(MASK_PLANT),_$(MASK_PLANT)).json

@@ -76,7 +76,7 @@ def time_case(case, args):
         sdc = plant(sdc, args.fault, out / "fault")
         lines.append(f"note {name}: planted fault '{args.fault}' in {sdc}")
 
-    run = pathlib.Path(args.signoff) / level
+    run = args.runs[level]
     try:
         expected = signoff_slacks(run, mode, full)
     except (OSError, ValueError, KeyError) as error:
@@ -130,7 +130,9 @@ def time_case(case, args):
 def main():
     parser = argparse.ArgumentParser(description="Time the hand-off files and compare with the sign-off runs")
     parser.add_argument("--handoff", default="build/handoff")
-    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--signoff", default="build/signoff", help="folder of the runs, each named by its level")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="a level's sign-off run, where it is not SIGNOFF/LEVEL")
     parser.add_argument("--out", required=True, help="folder for the sessions' logs and reports")
     parser.add_argument("--level", action="append", required=True)
     parser.add_argument("--mode", action="append", required=True)
@@ -146,6 +148,13 @@ def main():
 
     args.corners = dict(item.split("=", 1) for item in args.corner)
     args.libs = {tuple(key.split("/", 1)): files.split() for key, files in args.libs}
+    args.runs = {level: pathlib.Path(args.signoff) / level for level in args.level}
+    for item in args.run:
+        level, _, folder = item.partition("=")
+        if level not in args.runs or not folder:
+            print(f"handoff sdc check: FAIL, --run {item} names no level of --level")
+            return 1
+        args.runs[level] = pathlib.Path(folder)
     cases = [(level, mode, corner) for level in args.level for mode in args.mode for corner in args.corners]
     if args.only:
         cases = [case for case in cases if "/".join(case) in args.only]
@@ -158,7 +167,7 @@ def main():
 
     # Name the sign-off runs and what changed since
     for level in args.level:
-        run = pathlib.Path(args.signoff) / level
+        run = args.runs[level]
         try:
             report, layout, other = changed_inputs(run)
         except (OSError, ValueError, KeyError) as error:

@@ -44,24 +44,22 @@ def log(text):
     print(text, flush=True)
 
 
-def level_files(level, corner, out, signoff):
+def level_files(level, flow, corner, out, signoff, part_lef):
     """Netlist and SPEF of one level, the sign-off run's where it has both."""
     netlist = f"{signoff}/layout/final.v"
     spef = f"{signoff}/parasitics/{CORNERS[corner]['signoff']}.spef"
     if os.path.exists(netlist) and os.path.exists(spef):
-        flow = f"build/flow/{level}/final.def"
-        stale = os.path.exists(flow) and os.path.getmtime(flow) > os.path.getmtime(netlist)
+        definition = f"{flow}/final.def"
+        stale = os.path.exists(definition) and os.path.getmtime(definition) > os.path.getmtime(netlist)
         return netlist, spef, "sign-off" + (", older than the flow's final.def" if stale else "")
-    flow = f"build/flow/{level}"
     spef = f"{flow}/{level}_{corner}.spef"
     if os.path.exists(spef):
         return f"{flow}/final.v", spef, "flow"
-    return f"{flow}/final.v", extract(level, out), "flow, extracted here at nominal RC"
+    return f"{flow}/final.v", extract(level, flow, out, part_lef), "flow, extracted here at nominal RC"
 
 
-def extract(level, out):
+def extract(level, flow, out, part_lef):
     """Extract a level's routed DEF when neither sign-off nor the flow has its SPEF."""
-    flow = f"build/flow/{level}"
     spef = f"{out}/{level}/parasitics/nominal.spef"
     definition = f"{flow}/final.def"
     if not os.path.exists(definition):
@@ -72,7 +70,7 @@ def extract(level, out):
     lefs = [f"{PLATFORM}/lef/sg13g2_tech.lef", f"{PLATFORM}/lef/sg13g2_stdcell.lef"]
     lefs += [f"{SRAM}/lef/{macro}.lef" for macro in MACROS]
     if level == "cns_top":
-        lefs.append("build/flow/cns_part/cns_part.lef")
+        lefs.append(part_lef)
     environment = dict(os.environ, EXTRACT_LEFS=" ".join(lefs), EXTRACT_DEF=definition,
                        EXTRACT_RULES=RULES, EXTRACT_SPEF=spef + ".new")
     log(f"flat: extracting {definition} with {os.path.basename(RULES)}")
@@ -150,6 +148,8 @@ def main():
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--top-run", default="build/signoff/cns_top", help="the top's sign-off run")
     parser.add_argument("--part-run", default="build/signoff/cns_part", help="the partition's sign-off run")
+    parser.add_argument("--top-flow", default="build/flow/cns_top", help="the top's layout folder")
+    parser.add_argument("--part-flow", default="build/flow/cns_part", help="the partition's layout folder")
     parser.add_argument("--fault", help="a damage from tests/faults/flat, which must fail")
     args = parser.parse_args()
     modes = args.modes.split(",")
@@ -168,8 +168,9 @@ def main():
     jobs = []
     for corner in corners:
         try:
-            top = level_files("cns_top", corner, extracted, args.top_run)
-            part = level_files("cns_part", corner, extracted, args.part_run)
+            part_lef = f"{args.part_flow}/cns_part.lef"
+            top = level_files("cns_top", args.top_flow, corner, extracted, args.top_run, part_lef)
+            part = level_files("cns_part", args.part_flow, corner, extracted, args.part_run, part_lef)
         except (OSError, RuntimeError, subprocess.SubprocessError) as error:
             log(f"flat: FAIL, {error}")
             sys.exit(1)
