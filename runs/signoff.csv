@@ -28,3 +28,18 @@ cns_top,setup_slack_ns,1.01564
 cns_top,synth_cells,19663
 cns_top,timed_endpoints,47526
 cns_top,wire_length_um,2.08872e+06
+cns_top_eco1,bench_frame_cycles,64
+cns_top_eco1,bench_latency_cycles,105
+cns_top_eco1,cell_area_um2,628659
+cns_top_eco1,core_area_um2,7.09156e+06
+cns_top_eco1,die_area_um2,7.74754e+06
+cns_top_eco1,excepted_endpoints,6058
+cns_top_eco1,exceptions,15
+cns_top_eco1,hold_slack_ns,0.069371
+cns_top_eco1,max_delays_ns,7
+cns_top_eco1,period_ns,7.518
+cns_top_eco1,power_mw,229.121
+cns_top_eco1,setup_slack_ns,0.883406
+cns_top_eco1,synth_cells,19696
+cns_top_eco1,timed_endpoints,47526
+cns_top_eco1,wire_length_um,2.09389e+06

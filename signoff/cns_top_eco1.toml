@@ -36,7 +36,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the 71 nets that the change names: 31 new, and 40 whose pins change
+# the 71 nets that the change names: 32 new, and 39 whose pins change
 # (counter bits and sums, the drop pulse and the used clusters' tie nets),
 # listed in the ECO stage's touched_nets.txt
 [[goal]]
