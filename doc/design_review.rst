@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan, and rows S1 to S6 from the review of the plan for release 1.1 (spare cells, decoupling, repair that sees sign-off's parasitics, the extra DRC rules on the top and the clock insertion delay). Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
+The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan, and rows S1 to S6 from the review of the plan for release 1.1 (spare cells, decoupling, repair that sees sign-off's parasitics, the extra DRC rules on the top and the clock insertion delay). Rows E1 to E4 come from the review of the plan for release 1.2, engineering change 1 made in metal only on the release 1.1 top. Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -132,4 +132,23 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - moderate
      - The branch starts with a buffer at the port and is repeated every 700 um. The partitions keep their branch on the pin's net, where the register tree's depth, not the branch, sets the latency.
      - ``make clock-insertion`` in run r23, against run r22's figures.
-
+   * - E1
+     - The layout stage removes and reroutes the touched nets with the router's normal layer range, or with a top layer lowered for the change. Either way shapes on Metal5 and above, neighbouring nets or the clock wiring can change, and a frozen table that holds only the cell figures passes such a layout. The top's hold margin is 69 ps.
+     - serious
+     - The stage routes the touched nets alone on a scratch copy in which every other net's wiring is held as special wiring, on Metal2 to Metal4, and splices only their DEF entries into release 1.1's DEF. The frozen table keeps base layers, clock tree, ports, pins, pin order and outline, and holds Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. A goal holds the rerouted nets to the 71 that the change names. Every touched net is routed whole, since the router takes no partial route of a net.
+     - Run r25: sign-off's ``frozen`` (12 items) and ``goals`` on ``cns_top_eco1``; the splice's check that the other 26,453 net entries are byte for byte release 1.1's; ``make eco1-masks`` (Metal1 to Metal4 and Via1 to Via3 changed, nothing from Via4 up, and a square planted on Metal5 fails it); fast-corner hold before and after in ``runs/r25-release-1.2.rst``.
+   * - E2
+     - A direct mapping of each patched counter (a 7-bit sum and a mux on every bit) needs 18 MUX2, and a cluster holds one, so 18 clusters over 3 mm of strip.
+     - serious
+     - Frames dropped gates its increment with "not all ones"; the other two counters OR an overflow term (old bit 5 set and the sum's bit 5 clear, since an increment is at most 4) into bits 0 to 4, and bit 5 becomes the sum's bit 5 OR the old bit 5. 32 gates in five clusters (c13, c14, c15, c28, c30) within 250 um of the counters. The downlink error counter, with the least slack (1.905 ns), takes the cluster among its flip-flops, and buffers of the clusters drive the overflow to the far bits.
+     - Run r25: ``equiv`` against the patched RTL through the unchanged synthesis script, ``rtl``, the saturation tests in ``bench`` and ``gatesim`` on the changed netlist, and the counters' D-path slack (0.882 ns at worst).
+   * - E3
+     - Antenna repair after the change inserts diodes, which are added cells and break the base layers.
+     - moderate
+     - No repair is run. The router's own antenna check finds no violation on the changed nets, so no jumper was needed.
+     - Run r25: ``antenna`` and ``frozen`` (no cell added) on ``cns_top_eco1``.
+   * - E4
+     - A configuration named ``cns_top_eco1`` that includes ``cns_top.limits.toml`` was thought to fail the lock check, which reads each configuration's own limits file.
+     - none
+     - Not a fault. The configuration includes the top's locked limits and a shared file of the top's modes, ports, power and crossings, which ``cns_top.toml`` includes too.
+     - Run r25: ``lock`` on ``cns_top_eco1``, and in CI.

@@ -315,7 +315,7 @@ Data word 2j holds channel j in bits [15:0] and channel 16 + j in bits [31:16]. 
    * - [5:0]
      - downlink errors
 
-The three counters count from the core reset, and the status word carries their values in the cycle it is loaded into the output register. In one cycle the frame counter can gain 1, the memory write counter 0 to 4 (one registered drop pulse from each partition) and the downlink error counter 0 to 2 (an unknown opcode and an unmapped address of the same packet). The releases differ only in what a counter does past 63:
+The three counters count from the core reset, and the status word carries their values in the cycle it is loaded into the output register. The counter logic adds, in one cycle, up to 1 frame, up to 4 memory writes (one registered drop pulse from each partition) and up to 2 downlink errors (an unknown opcode and an unmapped address). From the ports each counter gains at most 1 a cycle, because a memory write goes to one partition and the next packet comes at least 7 cycles later, and the decoder flags an unknown opcode only at a packet's first byte and an unmapped address only at its last. The releases differ only in what a counter does past 63:
 
 .. list-table:: Status counters past 63
    :header-rows: 1

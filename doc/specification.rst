@@ -274,3 +274,24 @@ The RTL was frozen at commit cb3ec13. From then on, an RTL change needs a reason
      - 3,437.76 x 2,253.66 um, less the 600.00 x 517.86 um notch at the southeast corner
      - 7,436,826 um2 (bounding box 7,747,542 um2)
      - 52.9% of the south strip, planned at 54%
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - What it is
+     - Status counters
+   * - 1.0
+     - The frozen RTL through the flow of that release
+     - Wrap modulo 64
+   * - 1.1
+     - The same RTL, with spare cells, decap and the flow's own extraction
+     - Wrap modulo 64
+   * - 1.2
+     - Release 1.1 with engineering change 1, made in metal only on the top
+     - Saturate at 63
+
+Release 1.2 changes only ``config_regs``. The RTL, model and testbench of release 1.1 stay as they are, and the change is kept as patches in ``eco/eco1/`` that ``make`` applies to a copy under ``build/eco1``. The interface document, section Uplink, gives the counters of both releases. In the layout, the partitions, every cell and the clock tree of release 1.1 are kept, and 32 spare gates of the top carry the new logic, wired on Metal1 to Metal4. The integration notes, section Metal-only changes, give the gate-level change and how the next one starts.
