@@ -953,7 +953,7 @@ ECO1_SCRIPTS := eco/eco1/change.tcl eco/eco1/route.tcl scripts/eco/spare_edit.tc
 
 .PHONY: eco1
 
-eco1: $(ECO1_TOP)/final.gds $(ECO1_TOP)/cns_top.lef $(ECO1_TOP)/power_sources.toml $(ECO1_TOP)/scan_chains.tsv
+eco1: $(ECO1)/design.json $(ECO1_TOP)/synth.v $(ECO1_TOP)/final.gds $(ECO1_TOP)/cns_top.lef $(ECO1_TOP)/power_sources.toml $(ECO1_TOP)/scan_chains.tsv
 
 $(ECO1_TOP)/%: export FLOW_NETLIST = $(ECO1_TOP)/synth.v
 $(ECO1_TOP)/%: export FLOW_SDC = $(TOP_SDC)
