@@ -369,3 +369,25 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r23-release-1.1`
+   * - r25
+     - a32b6ca
+     - partition, changed top
+     - whole runs without ``--release`` in the working checkout: SIGNOFF PASS for ``cns_part`` and for ``cns_top_eco1``, which renewed the record
+     - +0.308, +0.883
+     - 0
+     - +0.105, +0.069
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r25-release-1.2`
+   * - r26
+     - a32b6ca
+     - all three
+     - release run in a fresh clone: SIGNOFF PASS for ``cns_part`` and ``cns_top``; ``cns_top_eco1`` failed, no patched sources built
+     - +0.308, +1.016
+     - 0
+     - +0.105, +0.069
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r25-release-1.2`
