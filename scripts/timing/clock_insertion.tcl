@@ -74,7 +74,9 @@ foreach partition $partitions {
 # Check the annotation
 # A SPEF of the wrong level or layout is read with warnings only, and leaves
 # nets without parasitics. A driver without a net, such as a spare buffer,
-# has nothing to annotate and is only counted.
+# has nothing to annotate and is only counted, and so is a driver whose net
+# reaches no other pin and no port, such as a spare tie cell whose inputs a
+# metal-only change has all taken, since such a net has no wire.
 set text [capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $text -> drivers]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
@@ -84,6 +86,7 @@ set first [expr {[string first "unannotated drivers." $text] + [string length "u
 set section [string range $text $first [expr {[string first "Found" $text $first] - 1}]]
 set unannotated {}
 set unconnected 0
+set unloaded {}
 foreach name [split [string trim $section] "\n"] {
   set name [string trim $name]
   set pin [get_pins -quiet $name]
@@ -93,17 +96,22 @@ foreach name [split [string trim $section] "\n"] {
   if {$pin eq ""} {
     fail "unparsed driver '$name' in the annotation report"
   }
-  if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
     incr unconnected
+  } elseif {[llength [get_pins -quiet -of_objects $net]] == 1
+            && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    lappend unloaded $name
   } else {
     lappend unannotated $name
   }
 }
-if {[llength $unannotated] + $unconnected != $drivers} {
-  fail "the annotation report lists [expr {[llength $unannotated] + $unconnected}] of $drivers drivers"
+set listed [expr {[llength $unannotated] + [llength $unloaded] + $unconnected}]
+if {$listed != $drivers} {
+  fail "the annotation report lists $listed of $drivers drivers"
 }
-puts "clock: parasitics on every net but $unconnected drivers without a net, [llength $unannotated] unannotated,\
-  $partial partially annotated"
+puts "clock: parasitics on every net but $unconnected drivers without a net and [llength $unloaded] without a load\
+  ([join $unloaded {, }]), [llength $unannotated] unannotated, $partial partially annotated"
 if {[llength $unannotated] || $partial} {
   fail "[llength $unannotated] unannotated and $partial partially annotated nets, such as [lindex $unannotated 0]"
 }

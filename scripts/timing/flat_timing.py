@@ -120,6 +120,37 @@ def session(mode, corner, out, files, sdc):
     return name, verdict, lines, seconds
 
 
+def damaged_spef(spef, out):
+    """A copy of a SPEF without its first net that is driven by a cell, not a port.
+
+    Returns the copy's path and the dropped net's name."""
+    os.makedirs(out, exist_ok=True)
+    copy = f"{out}/damaged_top.spef"
+    names, dropped, inside, kept = {}, None, False, []
+    with open(spef) as handle:
+        lines = handle.read().split("\n")
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if dropped is None and line.startswith("*D_NET "):
+            end = lines.index("*END", index)
+            if not any(entry.startswith("*P ") for entry in lines[index:end]):
+                dropped = line.split()[1]
+                index = end + 1
+                continue
+        kept.append(line)
+        index += 1
+    if dropped is None:
+        raise ValueError(f"{spef} has no net driven by a cell")
+    for line in lines:
+        if line.startswith(dropped + " "):
+            names[dropped] = line.split()[1]
+            break
+    with open(copy, "w") as handle:
+        handle.write("\n".join(kept))
+    return copy, names.get(dropped, dropped)
+
+
 def damaged_constraints(fault, mode, out):
     """A copy of the mode's constraints with the fault's text replaced."""
     folder = f"{out}/constraints"
@@ -176,6 +207,9 @@ def main():
             sys.exit(1)
         if fault and fault.get("top_spef") == "partition":
             top = (top[0], part[1], "the partition's SPEF")
+        if fault and fault.get("top_spef") == "without a net":
+            copy, dropped = damaged_spef(top[1], args.out)
+            top = (top[0], copy, f"the top's SPEF without the net {dropped}")
         log(f"flat: {corner} top {top[0]}, {top[1]} ({top[2]})")
         log(f"flat: {corner} partition {part[0]}, {part[1]} ({part[2]})")
         files = {"top": top, "part": part}

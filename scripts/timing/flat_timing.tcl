@@ -88,7 +88,10 @@ foreach clock [all_clocks] {
 
 # Check the annotation
 # A driver whose output has no net, such as a spare buffer, has nothing to
-# annotate and is only counted.
+# annotate and is only counted. So is a driver whose net reaches no other pin
+# and no port, such as a spare tie cell whose inputs a metal-only change has
+# all taken: such a net has no wire, so the extraction leaves it out, and no
+# path starts on it. Its name is printed.
 set text [capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $text -> drivers]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
@@ -97,6 +100,7 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> drivers]
 }
 set unannotated {}
 set unconnected 0
+set unloaded {}
 set first [expr {[string first "unannotated drivers." $text] + [string length "unannotated drivers."]}]
 set section [string range $text $first [expr {[string first "Found" $text $first] - 1}]]
 foreach name [split [string trim $section] "\n"] {
@@ -109,17 +113,26 @@ foreach name [split [string trim $section] "\n"] {
     puts "flat: FAIL, unparsed driver '$name' in the annotation report"
     exit 1
   }
-  if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
     incr unconnected
+  } elseif {[llength [get_pins -quiet -of_objects $net]] == 1
+            && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    lappend unloaded $name
   } else {
     lappend unannotated $name
   }
 }
-if {[llength $unannotated] + $unconnected != $drivers} {
-  puts "flat: FAIL, the annotation report lists [expr {[llength $unannotated] + $unconnected}] of $drivers drivers"
+set listed [expr {[llength $unannotated] + [llength $unloaded] + $unconnected}]
+if {$listed != $drivers} {
+  puts "flat: FAIL, the annotation report lists $listed of $drivers drivers"
   exit 1
 }
-puts "flat: annotation [llength $unannotated] unannotated nets, $partial partially annotated, $unconnected drivers without a net"
+puts "flat: annotation [llength $unannotated] unannotated nets, $partial partially annotated, $unconnected drivers without a net,\
+  [llength $unloaded] drivers without a load"
+foreach name $unloaded {
+  puts "flat: without a load $name"
+}
 foreach name [lrange $unannotated 0 9] {
   puts "flat: unannotated $name"
 }
