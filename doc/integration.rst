@@ -28,6 +28,8 @@ Views
    * - Constraints
      - ``constraints/cns_top_MODE_CORNER.sdc`` for the modes ``func``, ``shift`` and ``bist`` at the corners ``slow``, ``typ`` and ``fast``, and the same for ``cns_part``
 
+Release 1.2 changes only the top, so ``make handoff`` collects its top apart in ``build/handoff/eco1/``: ``cns_top.gds``, ``cns_top.lef``, the three Liberty views, ``cns_top.v`` and the spare map, with its own ``manifest.txt``, and ``make handoff-timing-eco1`` adds the changed top's SPEF files and resolved constraints from its own sign-off run. The partition's views in ``build/handoff/`` serve both releases. Its abstract holds the same lines as release 1.1's, with the supply pins listed first, since the change keeps the outline, the pins and every layer from Via4 up.
+
 Each Liberty view is written in a session with only its corner loaded, on that corner's extraction (the nominal one with sign-off's capacitance scale), from the flow's own constraints without their input drivers, so that no arc carries a driving cell's delay. Those constraints leave ``scan_en`` free, and in the partition ``bist_en`` too, so that the views keep every boundary arc. The timing model leaves out exceptions given with ``-to`` or ``-through``, such as the false path to the scan outputs in ``func`` and ``bist``, so it can be tighter than the block in those modes. The top's views time the partitions through the partitions' own views.
 
 The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's final slack is sign-off's within a few picoseconds (run r23). Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.

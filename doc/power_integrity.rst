@@ -3,7 +3,7 @@ Power integrity
 
 Rodriguesa-CNS is hardened in two levels that share one supply path. The chip grid feeds the top ``cns_top`` on TopMetal2 at five taps per rail. The top's grid carries the current along the L to the south strip and to the four partitions ``u_part0`` to ``u_part3`` in the row along the north edge, and each partition ``cns_part`` spreads it from its TopMetal1 supply pins over its own grid down to the cells and the four two-port SRAMs. Static drop adds along this path, so the specification shares its limit between the levels. This page gives the power at the peak workload, the decoupling capacitance, the static drop of each rail at each level, the maps of that drop, the electromigration bound and the worst wires and vias, and what these figures leave out.
 
-Every figure here comes from run r23, a whole run of ``make signoff`` at commit ee6f7ec with the kit's extra DRC rules at both levels, which holds the decap and spare cells that release 1.1 adds to both levels. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
+Every figure here comes from run r23, a whole run of ``make signoff`` at commit ee6f7ec with the kit's extra DRC rules at both levels, which holds the decap and spare cells that release 1.1 adds to both levels. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run. The electromigration figures come from run r27, a whole run of ``make signoff`` at commit 81aa908, with the check as corrected in release 1.2; r27 gave the same power and drop figures as r23 on the same layouts, and also ran the changed top of release 1.2, whose figures the section on electromigration gives as well.
 
 Supply taps and limits
 ----------------------
@@ -327,23 +327,23 @@ The bound is 70% of the derated limit, 0.3498 of the LEF's value. The check mult
      - 4.997
      - 3.498
 
-In r23 none of the partition's 639,343 segments and vias, nor the top's 871,513, exceeds the bound. The worst ratios are 0.513 in the partition, on a Metal1 segment of VDD, and 0.763 in the top, on a Metal1 segment of VSS. The partition's worst lie in the rows just north of the middle macros near y = 1047 to 1066 um and at the large clock buffer near (425, 189) um. The top's worst are all VSS pin segments in the logic rows of the strip, and three of the four worst places are on the rail at y = 291.1 um. The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the place in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
+In r27 none of the partition's 639,343 segments and vias, nor the 871,513 of either release's top, exceeds the bound. The worst ratios are 0.413 in the partition, on the joined Metal1 VSS rail in the row of the macros' clock buffers near y = 1047 um, and 0.764 in the top, on a 0.16 um Metal1 finger of a cell's VSS pin near (1887.5, 396.5) um. Release 1.2's change moves no supply wire, and its top's figures differ from release 1.1's only in the fourth digit of a few currents, from the 4 uW of power that its gates add. Below the worst piece, every wire of the top stays under 0.47 of the bound. The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the midpoint of the piece in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell. The ten worst vias of the changed top are release 1.1's, current for current.
 
-.. csv-table:: Ten worst supply wires of the partition, r23 (estimate)
+.. csv-table:: Ten worst supply wires of the partition, r27 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VDD, Metal1, 0.260, 0.0466, 0.0910, 0.513, "188.4, 1066.3"
-   2, VDD, Metal1, 0.260, 0.0460, 0.0910, 0.506, "425.1, 189.0"
-   3, VDD, Metal1, 0.260, 0.0453, 0.0910, 0.498, "184.9, 1066.1"
-   4, VDD, Metal1, 0.260, 0.0453, 0.0910, 0.498, "185.1, 1065.8"
-   5, VSS, Metal1, 0.260, 0.0448, 0.0910, 0.492, "399.6, 1046.9"
-   6, VDD, Metal1, 0.260, 0.0428, 0.0910, 0.470, "602.8, 460.9"
-   7, VSS, Metal1, 0.260, 0.0401, 0.0910, 0.441, "332.4, 1046.8"
-   8, VDD, Metal1, 0.260, 0.0377, 0.0910, 0.415, "605.5, 1194.1"
-   9, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "451.0, 1047.1"
-   10, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "454.6, 1047.1"
+   1, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "450.4, 1047.1"
+   2, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "451.0, 1047.1"
+   3, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "454.2, 1046.9"
+   4, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "454.6, 1047.1"
+   5, VSS, Metal1, 0.440, 0.0634, 0.1539, 0.412, "446.1, 1046.9"
+   6, VSS, Metal1, 0.440, 0.0634, 0.1539, 0.412, "447.8, 1047.1"
+   7, VSS, Metal1, 0.440, 0.0631, 0.1539, 0.410, "442.7, 1046.9"
+   8, VSS, Metal1, 0.440, 0.0631, 0.1539, 0.410, "443.0, 1047.1"
+   9, VDD, Metal1, 0.440, 0.0571, 0.1539, 0.371, "544.8, 408.2"
+   10, VDD, Metal1, 0.440, 0.0571, 0.1539, 0.371, "545.5, 408.2"
 
-.. csv-table:: Ten worst supply vias of the partition, r23 (estimate)
+.. csv-table:: Ten worst supply vias of the partition, r27 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
    1, VSS, TopVia1, 20, 0.7771, 9.7948, 0.079, "396.4, 963.6"
@@ -357,21 +357,21 @@ In r23 none of the partition's 639,343 segments and vias, nor the top's 871,513,
    9, VSS, TopVia1, 20, 0.5052, 9.7948, 0.052, "740.8, 963.6"
    10, VDD, TopVia1, 20, 0.4955, 9.7948, 0.051, "747.8, 949.6"
 
-.. csv-table:: Ten worst supply wires of the top, r23 (estimate)
+.. csv-table:: Ten worst supply wires of the top, release 1.1, r27 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Metal1, 0.260, 0.0694, 0.0910, 0.763, "435.5, 291.0"
-   2, VSS, Metal1, 0.260, 0.0694, 0.0910, 0.763, "435.6, 290.9"
-   3, VSS, Metal1, 0.260, 0.0575, 0.0910, 0.633, "2576.3, 230.4"
-   4, VSS, Metal1, 0.260, 0.0549, 0.0910, 0.603, "351.0, 291.0"
-   5, VSS, Metal1, 0.260, 0.0549, 0.0910, 0.603, "351.1, 290.8"
-   6, VSS, Metal1, 0.260, 0.0547, 0.0910, 0.601, "939.9, 291.1"
-   7, VSS, Metal1, 0.260, 0.0539, 0.0910, 0.592, "1851.2, 397.2"
-   8, VSS, Metal1, 0.260, 0.0538, 0.0910, 0.592, "1844.9, 396.8"
-   9, VSS, Metal1, 0.260, 0.0534, 0.0910, 0.587, "2308.0, 419.7"
-   10, VSS, Metal1, 0.260, 0.0534, 0.0910, 0.587, "2308.1, 419.8"
+   1, VSS, Metal1, 0.160, 0.0428, 0.0560, 0.764, "1887.5, 396.5"
+   2, VSS, Metal1, 0.235, 0.0384, 0.0822, 0.467, "2606.8, 207.8"
+   3, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "417.7, 290.9"
+   4, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "418.1, 291.1"
+   5, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "419.7, 291.1"
+   6, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "420.1, 291.1"
+   7, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "435.5, 291.0"
+   8, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "435.6, 290.9"
+   9, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "436.0, 291.1"
+   10, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "436.6, 291.2"
 
-.. csv-table:: Ten worst supply vias of the top, r23 (estimate)
+.. csv-table:: Ten worst supply vias of the top, both releases, r27 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
    1, VSS, Via4, 1, 0.0342, 0.1399, 0.245, "1536.3, 260.8"
@@ -385,7 +385,21 @@ In r23 none of the partition's 639,343 segments and vias, nor the top's 871,513,
    9, VSS, Via4, 1, 0.0328, 0.1399, 0.234, "1376.3, 260.8"
    10, VSS, Via3, 1, 0.0328, 0.1399, 0.234, "1376.3, 260.8"
 
-The top's worst ratio rose from 0.580 in r21 to 0.763 in r23, and the files do not show a physical cause. The worst segment is a 0.26 um piece of a cell's VSS pin on the rail at y = 291.1 um, in the west of the strip at an XOR cell, less than 1 um from a ``sg13g2_decap_4``. Before the factor of 1.25 the current file gives it 0.0555 mA. The cells on that rail between the two nearest via stacks, at x = 416.3 and 496.3 um, draw 0.032 mA in all, and those stacks take 0.017 and 0.019 mA, so the file does not balance at this piece. The piece's current is also about twice that of the busiest via stack of the whole top. The decap is not the evident cause either, because 60% of the top's 200 worst pin pieces have a decap cell within 1 um, against 90% of all VSS pin pieces in the strip. The ratios of the short pin pieces look pessimistic rather than like a local load, but the cause was not found. The check passes with them as they are.
+.. csv-table:: Ten worst supply wires of the changed top, release 1.2, r27 (estimate)
+   :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
+
+   1, VSS, Metal1, 0.160, 0.0428, 0.0560, 0.764, "1887.5, 396.5"
+   2, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "417.7, 290.9"
+   3, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "418.1, 291.1"
+   4, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "419.7, 291.1"
+   5, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "420.1, 291.1"
+   6, VSS, Metal1, 0.235, 0.0383, 0.0822, 0.465, "2606.8, 207.8"
+   7, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "435.5, 291.0"
+   8, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "435.6, 290.9"
+   9, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "436.0, 291.1"
+   10, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "436.6, 291.2"
+
+The top's worst ratio rose from 0.580 in r21 to 0.763 in r23 on short Metal1 VSS pin pieces where the current file does not balance. The cause is in how the solver models a cell's supply pin. It joins every box of the pin to one node through 1 mOhm links, and the current file leaves those links out. A cell whose pin has several boxes thus shorts the rail across its own width, and part of the grid's current along the rail runs through the short rail and pin pieces left between such cells, which is current that no cell draws there. The decap cells, with four or six VSS boxes each, raised the share of the top's row length that such shorts cover from 45% to 78% in release 1.1, which is why the ratio rose with them. The check also judged current along a rail on the 0.26 um pin finger that it crossed; it now reads such a piece as the joined 0.44 um rail, and a damaged current file with one rail piece at ten times its current is caught (``make check-fault-em``). With that correction the partition's worst falls from 0.513 to 0.413 and the top's stays at 0.764, on another pin finger of the same kind. A solve in a scratch folder with one box a supply pin gave 0.436 at the top. The 0.764 is therefore the solver's short, not a current of the layout, and a real figure needs the sign-off solve to merge each pin's boxes. Both figures pass the bound.
 
 What the figures leave out
 --------------------------
