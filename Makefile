@@ -1061,3 +1061,15 @@ eco1-masks: $(ECO1_TOP)/final.gds $(TOP)/final.gds scripts/eco/mask_diff.py
 	@$(PYTHON_EXE) scripts/eco/mask_diff.py --before $(TOP)/final.gds --after $(ECO1_TOP)/final.gds --map $(LAYER_MAP) \
 	  --keep 'sg13g2_*' 'RM_IHPSG13_*' cns_part --frozen $(ECO1_FROZEN_LAYERS) $(if $(MASK_PLANT),--plant $(MASK_PLANT)) \
 	  --out $(ECO1_TOP)/reports/eco1_masks$(if $(MASK_PLANT),_$(MASK_PLANT)).json
+
+# Picture of the change for the documents: the changed top's final layout
+# round the touched nets, with only their wiring drawn
+.PHONY: eco1-picture
+
+eco1-picture: export PICTURE_FILE = doc/eco1_nets.png
+eco1-picture: export PICTURE_WIDTH = 960
+eco1-picture: export PICTURE_DEF = $(ECO1_TOP)/final.def
+eco1-picture: export PICTURE_NETS = $(ECO1_TOP)/route/touched_nets.txt
+eco1-picture: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
+eco1-picture: $(ECO1_TOP)/final.def eco/eco1/picture.tcl
+	$(call run_viewer,final,cns_top_eco1,eco/eco1/picture.tcl)

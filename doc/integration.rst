@@ -195,6 +195,14 @@ The change uses 32 spare gates in five clusters beside ``config_regs``. The gate
 
 The change names 71 nets: 32 new and 39 whose pins changed (the counters' bits and sums, the frame drop pulse and the used clusters' tie nets). Only they were routed again, on Metal2 to Metal4 with the cells' Metal1 pins, and every other net's DEF entry is release 1.1's byte for byte.
 
+Two of the tie nets, those of ``spare_c14_tie_2`` and ``spare_c15_tie_2``, lost every load, so they keep only their driver, have no wire and no parasitics, and a timer that reports unannotated nets lists them.
+
+.. image:: eco1_nets.png
+   :width: 640
+   :alt: The 69 wired nets of engineering change 1 on the changed top, between the five spare clusters and the counters
+
+The picture (``make eco1-picture``) shows the changed top round the change, with the cell outlines and only the wiring of the 69 touched nets that have wires, on Metal2 to Metal4. The supply, the fill and every other net's wiring are left out. The bundle along the south rows, near y = 200 um, joins the clusters ``spare_c13`` to ``spare_c15`` to the counters' flip-flops among which they stand. The runs to the north reach ``spare_c28`` beside bit 0 of the downlink errors in the west, ``spare_c30`` and bits 0 and 1 of the writes dropped near y = 470 um, and the frame drop pulse.
+
 To make the next change, start from release 1.2 (``build/flow/cns_top_eco1/final.def``), not from release 1.1, so that the first change stays in. Copy ``eco/eco1`` to a new folder, write the new gates in its ``change.tcl`` with the procedures of ``scripts/eco/spare_edit.tcl``, and take the spares from the map of release 1.2, whose column ``used`` shows what is taken. The clusters ``spare_c13``, ``spare_c14`` and ``spare_c15`` have at most four gates left. The first change taught the following:
 
 * The router moves the wires of nets that a change does not touch, and fixed wires do not stop it. Route on a scratch copy in which every other net's wiring is held as special wiring, and take only the touched nets' entries into the frozen DEF, as ``eco/eco1/route.tcl`` and ``scripts/eco/splice_def.py`` do. The held wiring cannot be written back as special wiring, because the router's patches are narrower than a special wire may be, so drop it before writing the scratch DEF.
