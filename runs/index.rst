@@ -391,3 +391,25 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r25-release-1.2`
+   * - r27
+     - 81aa908
+     - all three
+     - whole runs with the extra DRC rules in the working checkout: SIGNOFF PASS for ``cns_part``, ``cns_top`` and ``cns_top_eco1``, record renewed unchanged; two own checks of the changed top failed on loadless tie nets, passed after f9ea670
+     - +0.308, +1.016, +0.883
+     - 0
+     - +0.105, +0.069, +0.069
+     - 
+     - 0
+     - 1.319, 7.75, 7.75
+     - :doc:`r25-release-1.2`
+   * - r28
+     - fb07231
+     - all three
+     - release run of release 1.2 in a fresh clone with an empty build: SIGNOFF PASS for ``cns_part``, ``cns_top`` and ``cns_top_eco1``, all 29 own checks pass, DEFs equal to r27's
+     - +0.308, +1.016, +0.883
+     - 0
+     - +0.105, +0.069, +0.069
+     - 
+     - 0
+     - 1.319, 7.75, 7.75
+     - :doc:`r25-release-1.2`

@@ -1,4 +1,4 @@
-Runs r25 to r27: release 1.2, engineering change 1
+Runs r25 to r28: release 1.2, engineering change 1
 ==================================================
 
 Release 1.2 is release 1.1 with the status counters saturating at 63, made in metal only on the top. The RTL change is ``eco/eco1/rtl.patch``, and the model and testbench changes are ``eco/eco1/model.patch`` and ``eco/eco1/tb.patch``. ``make eco1`` applies them to a copy under ``build/eco1``, synthesizes the patched RTL with the unchanged script as the reference, and runs the layout stage ``eco/eco1/route.tcl`` on release 1.1's final top DEF.
@@ -62,16 +62,46 @@ Runs
 
 r25, in the working checkout at commit a32b6ca: the partition's whole run gave SIGNOFF PASS (30 checks), and ``signoff run signoff/cns_top_eco1.toml --record`` gave SIGNOFF PASS (31 checks, frozen 12 of 12, goals, lock, drc and lvs with the extra rules, bench with the saturation tests, gatesim on the changed netlist, mutants 28 of 30 and 19 of 20) in 25 minutes, and wrote its figures to ``runs/signoff.csv``. Release 1.1's top had its whole runs in r23 and r24 on the same layout.
 
-r26, ``make signoff SIGNOFF_RUN_ARGS=--release`` in a fresh clone of a32b6ca: SIGNOFF PASS for ``cns_part`` and ``cns_top`` with the release bars, and all 16 own checks on release 1.1 passed. The whole run of ``cns_top_eco1`` failed at once, because ``make signoff`` had built the change's layout but not its patched sources (``there is no file build/eco1/design.json``), and the seven own checks that read its run failed with it. The eco1 target now builds them (commit 4cc9777). r27 is the release run of that commit.
+r26, ``make signoff SIGNOFF_RUN_ARGS=--release`` in a fresh clone of a32b6ca: SIGNOFF PASS for ``cns_part`` and ``cns_top`` with the release bars, and all 16 own checks on release 1.1 passed. The whole run of ``cns_top_eco1`` failed at once, because ``make signoff`` had built the change's layout but not its patched sources (``there is no file build/eco1/design.json``), and the seven own checks that read its run failed with it. The eco1 target now builds them (commit 4cc9777). The release run of 4cc9777, started in a fresh clone under the name r27, gave SIGNOFF PASS for ``cns_part`` and was cut off by the end of the working session during the top's run, so it decided nothing, and the name r27 went to the next run.
+
+r27, ``make signoff SIGNOFF_RUN_ARGS=--record RUN_NAME=r27`` in the working checkout at commit 81aa908, with the layouts of r25 and r26: SIGNOFF PASS for ``cns_part`` (29 checks, 11 minutes), ``cns_top`` (30 checks, 29 minutes) and ``cns_top_eco1`` (31 checks, 28 minutes, of which drc with the kit's extra rules 1,701 s). Each whole run wrote its figures to ``runs/signoff.csv``, and none changed. 37 of the 39 own checks passed. ``flat-timing-eco1`` (0 of 6 sessions) and ``clock-insertion-eco1`` (both corners) failed on the same two nets, which the SPEF does not annotate:
+
+.. code-block:: text
+
+   flat: unannotated spare_c14_tie_2/L_LO
+   flat: unannotated spare_c15_tie_2/L_LO
+   clock insertion: slow done in 4 s: FAIL, 2 unannotated and 0 partially annotated nets, such as spare_c14_tie_2/L_LO
+
+The change took every input that these two spare tie cells held low, so their output nets reach no other pin, have no wire, and are left out of the extraction; no path starts on them. Both checks counted only a driver without any net as having nothing to annotate, a case that release 1.1, with every tie net still loaded, never met. Commit f9ea670 counts and names a driver whose net reaches no other pin and no port, and a net with a load that the SPEF lacks still fails: the new damage ``tests/faults/flat/top_spef_without_a_net.json``, which drops the first cell-driven net of the top's SPEF, is caught with ``1 unannotated and 0 partially annotated nets``, and the clock insertion check failed on the same damage by hand. On r27's files, ``flat-timing-eco1`` then passed 6 of 6 sessions (func and bist setup +0.308 ns and shift +2.458 ns at the slow corner, hold +0.069 ns at the fast corner in every mode, two drivers without a load), and ``clock-insertion-eco1``, ``clock-insertion`` and ``flat-timing`` passed again with the changed scripts. ``make own-checks`` in the working checkout at commit fb07231 then passed all 29 own checks on r27's files.
+
+By hand on the hand-off GDS of both tops, with the partitions and macros merged in, the kit's antenna deck in the stricter copy that gives no credit for a driver joined only on a higher metal found no violation on either, in 19 minutes each at two threads. That copy is not part of the project.
+
+r28, ``make signoff SIGNOFF_RUN_ARGS=--release RUN_NAME=r28`` in a fresh clone of commit fb07231 beside the working checkout, with an empty ``build/``: the flow rebuilt release 1.1 at both levels and the change in 8 minutes, with ``final.def`` of the partition, of release 1.1's top and of the changed top byte for byte equal to r27's. The three whole runs gave SIGNOFF PASS with the release bars, the lock and the record compared, in 31 minutes, and all 29 own checks passed in 35 minutes; 75 minutes in all. ``signoff/pending`` does not exist, and the clone's checkout was unchanged after the run.
+
+.. code-block:: text
+
+   SIGNOFF PASS cns_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cns_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS cns_top_eco1: 32 passed; not applicable: rebuilt, faults
+   PASS  frozen       12 of 12 items passed, 137 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   PASS flat-timing-eco1 (236 s)
+   PASS clock-insertion-eco1 (39 s)
+   PASS eco1-masks (180 s)
+
+A release run leaves out the kit's extra DRC rules (``the kit's extra rules were not run: this is a release of over 10,000 cells``); r27 ran them on the same layouts.
 
 The saturation tests failed on release 1.1's RTL with the patched bench, as they must: the backpressure run (``frame 4: status drop count 22, expected 63 to 63``), the downlink run (``frame 41: status shows 15 downlink errors, expected 63 to 63 (held at 63)``) and the writes run (``frame 61: status shows 12 dropped memory writes, expected 63``). No counter can gain two or more in one cycle from the ports, so a carry past 63 by more than one is left to the equivalence check.
 
 Electromigration
 ----------------
 
-The top's worst ratio of 0.763 in release 1.1 sat on short Metal1 VSS pieces where the current file does not balance. The solver joins every box of a cell's supply pin to one node through 1 mOhm links that the current file leaves out, so each cell with a pin of several boxes shorts the rail across its width, and part of the grid's sideways current runs through the short rail pieces left between such cells. The decap cells, each with four or six VSS boxes, raised the shorted share of the top's rows from 45% to 78%, which is why the ratio rose in release 1.1. The check also judged current along a rail on the 0.26 um pin finger that it crossed, and now reads the joined 0.44 um rail. On r24's files the worst ratios move from 0.513 to 0.413 (partition) and from 0.763 to 0.764 (top, another piece of the same kind). A solve with one box a supply pin, in a scratch folder, gave 0.436 at the top.
+The top's worst ratio of 0.763 in release 1.1 sat on short Metal1 VSS pieces where the current file does not balance. The solver joins every box of a cell's supply pin to one node through 1 mOhm links that the current file leaves out, so each cell with a pin of several boxes shorts the rail across its width, and part of the grid's sideways current runs through the short rail pieces left between such cells. The decap cells, each with four or six VSS boxes, raised the shorted share of the top's rows from 45% to 78%, which is why the ratio rose in release 1.1. The check also judged current along a rail on the 0.26 um pin finger that it crossed, and now reads the joined 0.44 um rail. On r24's files the worst ratios move from 0.513 to 0.413 (partition) and from 0.763 to 0.764 (top, another piece of the same kind). A solve with one box a supply pin, in a scratch folder, gave 0.436 at the top. r27 gave 0.413 for the partition and 0.764 for both tops, on a 0.16 um Metal1 finger of a cell's VSS pin near (1887.5, 396.5) um; below it no wire of either top exceeds 0.467, and the changed top's ten worst vias are release 1.1's.
 
 Unchecked
 ---------
 
 Every touched net was routed whole, since the router takes no partial route. The layout stage's gates were derived by hand from the patch, and the equivalence check proves them against the patched RTL.
+
+The whole runs with the kit's extra DRC rules (r27) and the own checks with the fixed scripts (after r27, and in r28) ran at different commits; the fix changed only the two check scripts, and r28 ran every check at one commit.
