@@ -288,7 +288,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_SOURCES) $(SPARE_MAPS)
 	@cp $(PART)/final.v $(HANDOFF)/cns_part.v
 	@cp $(TOP)/final.v $(HANDOFF)/cns_top.v
 	@cp $(filter %.lef %.lib,$(HANDOFF_SOURCES)) $(HANDOFF)/
-	@cd $(HANDOFF) && find . -path ./eco1 -prune -o -type f ! -name manifest.txt -print | sort | xargs sha256sum > manifest.txt
+	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.txt))) files in $(HANDOFF)"
 
 # Timing set of the hand-off: the sign-off run's extraction and, for every mode
@@ -387,10 +387,10 @@ FLOORPLAN_CHECK := openroad -python -exit -threads $(THREADS) -no_splash scripts
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := bench-part bench-top bench-eco1 place-part check-place-part equiv-part early-part \
+CI_STEPS := bench-part bench-top place-part check-place-part equiv-part early-part \
   check-floorplan-part place-top early-top check-floorplan-top check-fault prove-part prove-top-mutants
 
-.PHONY: ci bench-part bench-top bench-eco1 check-place-part equiv-part early-part early-top \
+.PHONY: ci bench-part bench-top check-place-part equiv-part early-part early-top \
   check-floorplan-part check-floorplan-top check-fault
 
 # run_signoff: configuration, options, output folder
@@ -411,9 +411,6 @@ bench-part:
 
 bench-top:
 	$(call run_signoff,signoff/cns_top.toml,--only $(BENCH_CHECKS),$(CI_OUT)/top-bench)
-
-bench-eco1: eco1-sources
-	$(call run_signoff,signoff/cns_top_eco1.toml,--only $(BENCH_CHECKS),$(CI_OUT)/eco1-bench)
 
 # Placed partition: constraints, placement, macros and supply
 check-place-part: $(PART)/4_place.odb
@@ -746,13 +743,13 @@ all: handoff layout-picture
 # check passed counts as signed off.
 # SIGNOFF_RUN_ARGS passes options to every whole run, such as --release, or
 # --record to renew runs/signoff.csv after a change that moves the figures.
-SIGNOFF_LEVELS := cns_part cns_top cns_top_eco1
+SIGNOFF_LEVELS := cns_part cns_top
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_LOGS ?= build/logs
 OWN_CHECKS := partition-feeds prove-part prove-top-mutants check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top \
   bist-netlist reset-check flat-timing em-check handoff-timing check-handoff-sdc pi-reports decap-report clock-insertion
 
-signoff: handoff eco1
+signoff: handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/signoff-summary.txt
 	@for level in $(SIGNOFF_LEVELS); do \
@@ -770,7 +767,7 @@ signoff: handoff eco1
 own-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/own-checks.txt
-	@for check in $(OWN_CHECKS) $(ECO1_CHECK_TARGETS) eco1-masks; do \
+	@for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  begin=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$check NETSIM_STAGE=final > $(SIGNOFF_LOGS)/$$check.log 2>&1; status=$$?; \
@@ -905,171 +902,3 @@ SLACK_GAP_OUT ?= build/slack_gap
 slack-gap:
 	@python3 scripts/timing/slack_gap.py --flow $(SLACK_GAP_FLOW) --signoff $(SLACK_GAP_SIGNOFF) --out $(SLACK_GAP_OUT) \
 	  --pnr "$(PNR) -threads 1 -no_splash -no_init -exit" --threads $(THREADS)
-
-
-# Engineering change 1: saturating status counters, made in metal on release
-# 1.1's top. The frozen sources stay as they are; the patches in eco/eco1 are
-# applied to a copy under build/eco1, which the change's design file names.
-
-ECO1 := build/eco1
-ECO1_TOP := $(BUILD)/cns_top_eco1
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_COPIED := rtl tb model tests/cases
-ECO1_SOURCES := $(shell find $(ECO1_COPIED) -type f 2>/dev/null | sort)
-ECO1_RTL = $(call json_list,$(ECO1)/design.json,d["files"])
-
-.PHONY: eco1-sources synth-eco1
-
-eco1-sources: $(ECO1)/design.json
-synth-eco1: $(ECO1_TOP)/synth.v
-
-$(ECO1)/sources.sig: $(ECO1_PATCHES) $(ECO1_SOURCES) design.json scripts/eco/patched_design.py FORCE
-	$(call signature,patch -p1)
-
-# Copy the frozen sources afresh and patch them
-$(ECO1)/design.json: $(ECO1)/sources.sig
-	@rm -rf $(addprefix $(ECO1)/,$(ECO1_COPIED))
-	@mkdir -p $(ECO1)/tests
-	@cp -r rtl tb model $(ECO1)/ && cp -r tests/cases $(ECO1)/tests/
-	@for patch in $(ECO1_PATCHES); do \
-	  echo "eco1: applying $$patch"; \
-	  patch -s -p1 -d $(ECO1) < $$patch || exit 1; \
-	done
-	@python3 scripts/eco/patched_design.py --design design.json --copy $(ECO1) --out $@ $(ECO1_PATCHES)
-
-# The patched RTL through the unchanged synthesis script, as the reference
-# of the changed top's equivalence check
-$(ECO1_TOP)/synth.sig: $(ECO1)/sources.sig $(ECO1)/design.json $(TOP_SDC) $(SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call signature,$(SYNTH_VERSION) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(TECH_LEF) $(TOP_LIBS))
-
-$(ECO1_TOP)/synth.v: $(ECO1_TOP)/synth.sig
-	$(call run_synth,cns_top,$(ECO1_TOP),$(ECO1_RTL),$(TOP_SDC),cns_part,$(TOP_LIBS))
-
-# The change in metal on release 1.1's final top. The scratch session makes
-# the gate-level change and routes the touched nets alone, and their entries
-# then replace the old ones in a copy of release 1.1's DEF.
-ECO1_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
-ECO1_SCRIPTS := eco/eco1/change.tcl eco/eco1/route.tcl scripts/eco/spare_edit.tcl scripts/eco/splice_def.py
-
-.PHONY: eco1
-
-eco1: $(ECO1)/design.json $(ECO1_TOP)/synth.v $(ECO1_TOP)/final.gds $(ECO1_TOP)/cns_top.lef $(ECO1_TOP)/power_sources.toml $(ECO1_TOP)/scan_chains.tsv
-
-$(ECO1_TOP)/%: export FLOW_NETLIST = $(ECO1_TOP)/synth.v
-$(ECO1_TOP)/%: export FLOW_SDC = $(TOP_SDC)
-$(ECO1_TOP)/%: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
-$(ECO1_TOP)/%: export SLOW_LIBS = $(TOP_LIBS) $(PART)/cns_part_slow.lib
-$(ECO1_TOP)/%: export FAST_LIBS = $(TOP_FAST_LIBS)
-$(ECO1_TOP)/%: export TYP_LIBS = $(TOP_TYP_LIBS)
-
-$(ECO1_TOP)/layout.sig: $(TOP)/final.def $(PART)/cns_part.lef $(ECO1_SCRIPTS) FORCE
-	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS) $(ECO1_LAYERS))
-
-$(ECO1_TOP)/final.def: $(ECO1_TOP)/layout.sig
-	$(call run_route_stage,eco1_route,cns_top_eco1,eco/eco1/route.tcl,\
-	  ECO_OUT=$(ECO1_TOP)/route ECO_START_DEF=$(TOP)/final.def ECO_CHANGE=eco/eco1/change.tcl,eco1_route)
-	@grep -E '^eco: [0-9]+ nets|violations|Total wire length =' $(ECO1_TOP)/logs/eco1_route.log
-	@python3 scripts/eco/splice_def.py --start $(TOP)/final.def --routed $(ECO1_TOP)/route/routed_scratch.def \
-	  --touched $(ECO1_TOP)/route/touched_nets.txt --layers $(ECO1_LAYERS) --out $@ --report $(ECO1_TOP)/reports/eco1_wiring.json
-
-# Database, netlist, checks and timing of the changed top, and the same
-# timing on release 1.1's top for comparison
-$(ECO1_TOP)/final.sig: $(ECO1_TOP)/final.def $(TOP)/final.def eco/eco1/final.tcl $(TOP_SDC) $(SDC_SOURCES) $(ROUTE_SOURCES) FORCE
-	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
-
-$(ECO1_TOP)/final.odb: $(ECO1_TOP)/final.sig
-	$(call run_route_stage,final,cns_top_eco1/before,eco/eco1/final.tcl,ECO_TAG=before ECO_DEF=$(TOP)/final.def,eco1_before)
-	$(call run_route_stage,final,cns_top_eco1,eco/eco1/final.tcl,ECO_TAG=eco1 ECO_DEF=$(ECO1_TOP)/final.def,eco1_final)
-
-$(ECO1_TOP)/final.v $(ECO1_TOP)/final.sdc: $(ECO1_TOP)/final.odb
-
-$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.odb $(PART)/final.gds scripts/gds/merge.py
-	$(call run_merge,cns_top,$(ECO1_TOP),$(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef,$(CELL_GDS) $(SRAM)/gds/$(TOP_MACRO).gds $(PART)/final.gds)
-
-# Views of the changed top, one session a corner
-$(ECO1_TOP)/views.sig: $(ECO1_TOP)/final.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/views.tcl flow/lib/extract.tcl $(FLOW_LIB) FORCE
-	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
-
-$(ECO1_TOP)/cns_top.lef: $(ECO1_TOP)/views.sig
-	$(call run_route_stage,views,cns_top_eco1,flow/cns_top/views.tcl,FLOW_CORNER=slow,views_slow)
-	$(call run_route_stage,views,cns_top_eco1,flow/cns_top/views.tcl,FLOW_CORNER=typ,views_typ)
-	$(call run_route_stage,views,cns_top_eco1,flow/cns_top/views.tcl,FLOW_CORNER=fast,views_fast)
-
-$(addprefix $(ECO1_TOP)/cns_top_,slow.lib typ.lib fast.lib slow.spef typ.spef fast.spef): $(ECO1_TOP)/cns_top.lef
-
-# Supply taps and scan chains are release 1.1's
-$(ECO1_TOP)/power_sources.toml: $(TOP)/power_sources.toml
-	@mkdir -p $(@D) && cp $< $@
-
-$(ECO1_TOP)/scan_chains.tsv: $(TOP)/scan_chains.tsv
-	@mkdir -p $(@D) && cp $< $@
-
-
-# Release 1.2: the changed top's hand-off and own checks
-
-ECO1_RUN := build/signoff/cns_top_eco1
-ECO1_HANDOFF := $(HANDOFF)/eco1
-ECO1_CHECKS_OUT := $(ECO1)/checks
-ECO1_HANDOFF_SOURCES := $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.v $(ECO1_TOP)/cns_top.lef \
-  $(addprefix $(ECO1_TOP)/cns_top_,slow.lib typ.lib fast.lib)
-
-handoff: $(ECO1_HANDOFF)/manifest.txt
-
-# The spare map marks the spares that the change put to use
-$(ECO1_HANDOFF)/spares/cns_top_spares.csv: $(ECO1_TOP)/final.odb scripts/handoff/spare_map.py
-	@python3 scripts/handoff/spare_map.py --def $(ECO1_TOP)/final.def --lef $(CELL_LEF) --level cns_top --out $(@D)
-
-# The changed top's layout views under release 1.1's names. Its timing set
-# comes from its sign-off run, as release 1.1's does, with handoff-timing-eco1.
-$(ECO1_HANDOFF)/manifest.txt: $(ECO1_HANDOFF_SOURCES) $(ECO1_HANDOFF)/spares/cns_top_spares.csv
-	@mkdir -p $(@D)
-	@rm -rf $(@D)/constraints $(@D)/*.spef $(@D)/timing.txt
-	@cp $(ECO1_TOP)/final.gds $(@D)/cns_top.gds
-	@cp $(ECO1_TOP)/final.v $(@D)/cns_top.v
-	@cp $(filter %.lef %.lib,$^) $(@D)/
-	@cd $(@D) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
-	@echo "handoff: $$(($$(wc -l < $@))) files in $(@D)"
-
-# Own checks on the changed top, as CHECK-eco1: the same target on the changed
-# top's layout and sign-off run, with outputs of its own. The checks of the
-# partition alone and the proofs on the RTL run once, on release 1.1.
-ECO1_CHECKS := partition-feeds check-floorplan-top scan-sim-top bist-netlist reset-check flat-timing em-check \
-  handoff-timing check-handoff-sdc pi-reports decap-report clock-insertion
-ECO1_CHECK_TARGETS := $(addsuffix -eco1,$(ECO1_CHECKS))
-ECO1_FAULT_TARGETS := check-fault-eco1 check-handoff-sdc-fault-eco1
-ECO1_CHECK_VARS = CHECK_TOP_NAME=cns_top_eco1 CHECK_TOP=$(ECO1_TOP) CHECK_TOP_RUN=$(ECO1_RUN) \
-  CHECK_HANDOFF=$(ECO1_HANDOFF) HANDOFF_LEVELS=cns_top EM_RUNS=$(ECO1_RUN) PI_LEVELS=cns_top_eco1:$(ECO1_RUN) \
-  RESET_DESIGN=$(ECO1)/design.json NETSIM_STAGE=final FLOORPLAN_TOP_STAGE=final \
-  NETSIM=$(ECO1_CHECKS_OUT)/netsim FLAT_EM=$(ECO1_CHECKS_OUT)/flat_em FEEDS_OUT=$(ECO1_CHECKS_OUT)/partition_feeds \
-  FLOORPLAN_OUT=$(ECO1_CHECKS_OUT)/floorplan FLOORPLAN_FAULTS=$(ECO1_CHECKS_OUT)/faults \
-  CLOCK_OUT=$(ECO1_CHECKS_OUT)/clock_insertion HANDOFF_LOGS=$(ECO1_CHECKS_OUT)/handoff_logs
-
-.PHONY: $(ECO1_CHECK_TARGETS) $(ECO1_FAULT_TARGETS)
-
-$(ECO1_CHECK_TARGETS) $(ECO1_FAULT_TARGETS): %-eco1: eco1-sources
-	@$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS)
-
-# Masks that the change touched: the wiring of the two GDS files, layer by
-# layer, with the cells' insides left out. Metal5 and above must not change.
-# MASK_PLANT=LAYER adds a square on that layer first, which must then fail.
-ECO1_FROZEN_LAYERS := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
-MASK_PLANT ?=
-
-.PHONY: eco1-masks
-
-eco1-masks: $(ECO1_TOP)/final.gds $(TOP)/final.gds scripts/eco/mask_diff.py
-	@$(PYTHON_EXE) scripts/eco/mask_diff.py --before $(TOP)/final.gds --after $(ECO1_TOP)/final.gds --map $(LAYER_MAP) \
-	  --keep 'sg13g2_*' 'RM_IHPSG13_*' cns_part --frozen $(ECO1_FROZEN_LAYERS) $(if $(MASK_PLANT),--plant $(MASK_PLANT)) \
-	  --out $(ECO1_TOP)/reports/eco1_masks$(if $(MASK_PLANT),_$(MASK_PLANT)).json
-
-# Picture of the change for the documents: the changed top's final layout
-# round the touched nets, with only their wiring drawn
-.PHONY: eco1-picture
-
-eco1-picture: export PICTURE_FILE = doc/eco1_nets.png
-eco1-picture: export PICTURE_WIDTH = 960
-eco1-picture: export PICTURE_DEF = $(ECO1_TOP)/final.def
-eco1-picture: export PICTURE_NETS = $(ECO1_TOP)/route/touched_nets.txt
-eco1-picture: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
-eco1-picture: $(ECO1_TOP)/final.def eco/eco1/picture.tcl
-	$(call run_viewer,final,cns_top_eco1,eco/eco1/picture.tcl)

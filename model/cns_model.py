@@ -23,6 +23,7 @@ MEDIAN_BITS = 13
 MEDIAN_OFFSET = 1 << (MEDIAN_BITS - 1)
 SET_BASE = (0, 128)
 HEADER_TAG = 0xA
+COUNTER_MAX = 63
 
 # Register addresses
 CTRL = 0x0000
@@ -420,13 +421,14 @@ class CnsModel:
             | number
         )
 
+    # The counters hold at 63 until reset
     def status(self):
         return (
             to_unsigned(self.median, 13) << 19
             | int(self.bist_fault) << 18
-            | (self.frame_drops & 0x3F) << 12
-            | (self.write_drops & 0x3F) << 6
-            | (self.downlink_errors & 0x3F)
+            | min(self.frame_drops, COUNTER_MAX) << 12
+            | min(self.write_drops, COUNTER_MAX) << 6
+            | min(self.downlink_errors, COUNTER_MAX)
         )
 
     def process_frame(self, codes, absent_ports=0, output_dropped=False):

@@ -63,6 +63,13 @@ package cns_tb_pkg;
         endcase
     endfunction
 
+    // Status counters hold at 63 once they reach it
+    localparam int COUNTER_MAX = 63;
+
+    function automatic int saturated(int count);
+        return (count > COUNTER_MAX) ? COUNTER_MAX : count;
+    endfunction
+
     function automatic logic [31:0] register_reset(int address);
         if (address >= REG_PEDESTAL && address < REG_PEDESTAL + 64)
             return 32'd2048;
