@@ -33,8 +33,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 7.518,
-   "target_ns": 7.518
+   "period_ns": 6.666,
+   "target_ns": 6.666
   },
   {
    "port": "adc0_clk",
@@ -105,6 +105,9 @@
   "data": [
    "tests/cases"
   ],
+  "defines": {
+   "CASE_FOLDER": "\"tests/cases\""
+  },
   "seconds": 40,
   "plusargs": [
    "+test=workload",

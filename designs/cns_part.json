@@ -16,8 +16,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 7.518,
-   "target_ns": 7.518
+   "period_ns": 6.666,
+   "target_ns": 6.666
   }
  ],
  "reset": {
@@ -53,6 +53,9 @@
   "data": [
    "tests/cases"
   ],
+  "defines": {
+   "CASE_FOLDER": "\"tests/cases\""
+  },
   "seconds": 40,
   "instance": "dut.u_part0",
   "plusargs": [

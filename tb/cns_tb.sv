@@ -86,19 +86,30 @@ module cns_tb;
     string test_name = "workload";
     int seed = 1;
 
+    // Case folder, from the design file's bench defines
+`ifdef CASE_FOLDER
+    localparam string CASE_FOLDER_PATH = `CASE_FOLDER;
+`else
+    localparam string CASE_FOLDER_PATH = "";
+`endif
+
+    // ADC frame timing and the latency bound
+    localparam real ADC_PERIOD_NS = 15.625;
+    localparam real FRAME_NS = 32.0 * ADC_PERIOD_NS;
+    localparam int LATENCY_BOUND = 120;
+
     // Core clock
-    real clk_period = 7.518;
+    real clk_period = 6.666;
     longint cycle = 0;
+    realtime clk_edge = 2.0;
 
     initial begin : core_clock
-        realtime edge_time;
-        edge_time = 2.0;
         forever begin
-            #(edge_time - $realtime);
+            #(clk_edge - $realtime);
             clk = 1'b1;
             #(clk_period / 2.0);
             clk = 1'b0;
-            edge_time += clk_period;
+            clk_edge += clk_period;
         end
     end
 
@@ -117,7 +128,7 @@ module cns_tb;
     end
 
     // ADC clocks and drivers
-    real adc_period [4] = '{15.625, 15.625, 15.625, 15.625};
+    real adc_period [4] = '{default: ADC_PERIOD_NS};
     real adc_phase [4] = '{0.0, 3.3, 7.1, 11.9};
     bit  adc_stopped [4] = '{0, 0, 0, 0};
 
@@ -204,7 +215,7 @@ module cns_tb;
                     sent_last_time[p][index] = $realtime;
                     sent_last_cycle[p][index] = cycle + 1;
                     sent_whole[p][index] = !adc_broken[p]
-                        && ($realtime - sent_sync_time[p][index] < 30.0 * 15.625 * 1.02);
+                        && ($realtime - sent_sync_time[p][index] < 30.0 * ADC_PERIOD_NS * 1.02);
                     adc_completed[p] = adc_on_seq[p];
                 end
             end
@@ -479,7 +490,7 @@ module cns_tb;
     bit estimate_unknown;
 
     // A coefficient word written in flight may first be read by the frame after the one that
-    // writes it back, so its window opens about a frame before the set's window.
+    // writes it back, so its window opens a frame period and a few cycles before the set's.
     function automatic estimate_list_t estimates(int port, int slot, int number, realtime last_time);
         realtime from_time;
         realtime word_from;
@@ -494,7 +505,7 @@ module cns_tb;
         bit nonzero;
         bit seen;
         from_time = last_time - 6.0 * clk_period;
-        word_from = last_time - 70.0 * clk_period;
+        word_from = last_time - FRAME_NS - 3.5 * clk_period;
         to_time = last_time + 250.0 * clk_period;
         estimate_unknown = 1'b0;
         sets = possible(REG_COEF_SET, from_time, to_time);
@@ -979,7 +990,8 @@ module cns_tb;
             high = 0;
             foreach (missing_numbers[j]) begin
                 if (missing_numbers[j] < frames[i].number
-                    || sent_last_time[0][missing_numbers[j] % SEQ_SLOTS] + 150.0 * clk_period < frames[i].done_time)
+                    || sent_last_time[0][missing_numbers[j] % SEQ_SLOTS] + real'(LATENCY_BOUND + 30) * clk_period
+                       < frames[i].done_time)
                     low++;
                 if (sent_last_time[0][missing_numbers[j] % SEQ_SLOTS] < frames[i].status_time)
                     high++;
@@ -1032,33 +1044,44 @@ module cns_tb;
             fail(message);
     endfunction
 
-    always @(posedge clk) begin : uplink_monitor
-        if (!rst_n) begin
-            if (ul_valid !== 1'b0)
+    // Sample the link and rst_n as they stood just before each edge
+    // A core reset that falls on a clk edge would otherwise be seen low together with the
+    // ul_valid of the cycle before it, and the new epoch could start before the word of that
+    // edge was recorded. The monitor therefore reads only these samples and starts the epoch
+    // itself, after the edge's word.
+    clocking uplink_cb @(posedge clk);
+        input #1step rst_n, ul_valid, ul_data, ul_ready, cycle;
+    endclocking
+
+    bit reset_pending = 1'b0;
+
+    always @(uplink_cb) begin : uplink_monitor
+        if (!uplink_cb.rst_n) begin
+            if (uplink_cb.ul_valid !== 1'b0)
                 protocol_fail("ul_valid is not low during rst_n");
             hold_pending = 1'b0;
         end else begin
-            if ($isunknown(ul_valid))
+            if ($isunknown(uplink_cb.ul_valid))
                 protocol_fail("ul_valid is unknown");
-            if (hold_pending && (ul_valid !== 1'b1 || ul_data !== hold_data))
+            if (hold_pending && !reset_pending && (uplink_cb.ul_valid !== 1'b1 || uplink_cb.ul_data !== hold_data))
                 protocol_fail("uplink word withdrawn or changed before its transfer");
-            if (ul_valid === 1'b1 && ul_ready) begin
+            if (uplink_cb.ul_valid === 1'b1 && uplink_cb.ul_ready) begin
                 if (word_index == 0) begin
                     receiving = new();
-                    receiving.number = int'(ul_data[15:0]);
+                    receiving.number = int'(uplink_cb.ul_data[15:0]);
                     receiving.epoch = epoch;
                 end
-                receiving.word[word_index] = ul_data;
+                receiving.word[word_index] = uplink_cb.ul_data;
                 if (word_index == 1) begin
-                    receiving.first_cycle = cycle + 1;
+                    receiving.first_cycle = uplink_cb.cycle + 1;
                     data_frame = receiving.number;
                 end
                 if (word_index == 32) begin
-                    receiving.last_cycle = cycle + 1;
+                    receiving.last_cycle = uplink_cb.cycle + 1;
                     receiving.done_time = $realtime;
                 end
-                if (word_index == 0 && ul_data[31:28] != 4'hA)
-                    fail($sformatf("first word of a frame is %08h, without the header marker", ul_data));
+                if (word_index == 0 && uplink_cb.ul_data[31:28] != 4'hA)
+                    fail($sformatf("first word of a frame is %08h, without the header marker", uplink_cb.ul_data));
                 if (word_index == 33) begin
                     receiving.status_time = $realtime;
                     word_index = 0;
@@ -1069,17 +1092,23 @@ module cns_tb;
                 end
                 hold_pending = 1'b0;
             end else begin
-                hold_pending = (ul_valid === 1'b1);
-                hold_data = ul_data;
+                hold_pending = (uplink_cb.ul_valid === 1'b1);
+                hold_data = uplink_cb.ul_data;
             end
+        end
+        if (reset_pending) begin
+            reset_pending = 1'b0;
+            start_epoch();
         end
     end
 
     // Start a new epoch on every core reset
+    // The monitor calls this at the first edge that follows the fall of rst_n.
     realtime core_reset_time = 0.0;
 
-    always @(negedge rst_n) begin
+    function automatic void start_epoch();
         word_index = 0;
+        hold_pending = 1'b0;
         epoch++;
         epoch_start_index = frames.size();
         expected_number = 0;
@@ -1089,6 +1118,10 @@ module cns_tb;
         mem_drop_count = 0;
         missing_numbers.delete();
         missing_frames = 0;
+    endfunction
+
+    always @(negedge rst_n) begin
+        reset_pending = 1'b1;
         core_reset_time = $realtime;
         forbid_from.push_back($realtime);
         forbid_to.push_back(1.0e12);
@@ -1175,7 +1208,7 @@ module cns_tb;
     // Case files
     task automatic load_case(string name);
         string folder;
-        folder = {"tests/cases/", name, "/"};
+        folder = {CASE_FOLDER_PATH, "/", name, "/"};
         case_meta[0] = 'x;
         $readmemh({folder, "meta.hex"}, case_meta);
         if ($isunknown(case_meta[0])) begin
@@ -1340,6 +1373,42 @@ module cns_tb;
         return count;
     endfunction
 
+    // Fewest drops of a burst of writes to one partition in traffic
+    // Port B writes back 64 words in every frame and is free for the rest of the frame period.
+    // The model grants one more buffer entry and one more free cycle a frame than that, to allow
+    // for the registers around the buffer, and takes the fewest drops over every frame phase.
+    function automatic int fewest_drops(int spacing, int count);
+        real frame_cycles;
+        real position;
+        int result;
+        int held;
+        int drops;
+        int arrived;
+        frame_cycles = FRAME_NS / clk_period;
+        result = count;
+        for (int phase = 0; phase < int'(10.0 * frame_cycles); phase++) begin
+            held = 0;
+            drops = 0;
+            arrived = 0;
+            for (int c = 0; arrived < count || held > 0; c++) begin
+                if (arrived < count && c == arrived * spacing) begin
+                    if (held < 5)
+                        held++;
+                    else
+                        drops++;
+                    arrived++;
+                end
+                position = real'(c) + real'(phase) / 10.0;
+                position -= frame_cycles * $floor(position / frame_cycles);
+                if (position >= 63.0 && held > 0)
+                    held--;
+            end
+            if (drops < result)
+                result = drops;
+        end
+        return result;
+    endfunction
+
     // Configuration run
     int landed [16];
 
@@ -1347,6 +1416,8 @@ module cns_tb;
         realtime switch_time;
         int drops_before;
         int drops;
+        int least;
+        int fir_before;
         int count;
         int observed;
         int estimate;
@@ -1383,6 +1454,8 @@ module cns_tb;
         wait_frames(4, 5000.0);
 
         // Back-to-back fallback load to one partition
+        // One coefficient packet every 15 cycles can find enough free port B cycles at either
+        // clock, so this load need not drop. The load held by the memory clear below must.
         $display("[%s] back-to-back fallback load to partition 3", test_name);
         drops_before = int'(frames[frames.size() - 1].word[33][11:6]);
         mem_drops_allowed = 1'b1;
@@ -1392,9 +1465,11 @@ module cns_tb;
         wait_downlink();
         wait_frames(6, 8000.0);
         drops = int'(frames[frames.size() - 1].word[33][11:6]) - drops_before;
-        $display("[%s] %0d of 16 fallback writes dropped", test_name, drops);
-        if (drops <= 0)
-            fail("sixteen back-to-back writes to one partition dropped none, though the buffer holds four");
+        least = fewest_drops(15, 16);
+        $display("[%s] %0d of 16 fallback writes dropped, at least %0d required", test_name, drops, least);
+        if (drops < least)
+            fail($sformatf("only %0d of 16 back-to-back writes to one partition dropped, though port B leaves room for %0d",
+                           drops, 16 - least));
         if (drops > 12)
             fail($sformatf("%0d of 16 back-to-back writes dropped, though the buffer holds four", drops));
 
@@ -1452,6 +1527,33 @@ module cns_tb;
         send_register(REG_COEF_SET, 0);
         wait_downlink();
         wait_frames(8, 8000.0);
+
+        // Back-to-back fallback load held by the memory clear
+        // The buffer is not drained until the 256-cycle clear after a core reset has ended, so it
+        // keeps the first four of twelve writes and drops the other eight, at any clock.
+        $display("[%s] twelve back-to-back fallback writes to partition 2 during the memory clear", test_name);
+        mem_drops_allowed = 1'b0;
+        @(negedge clk);
+        core_reset(100.0);
+        for (int s = 0; s < 12; s++) begin
+            if (s < 4)
+                send_coefficient(2, 128 + 4 * s, tap_word(0, (s + 1) << 19), 1'b1);
+            else
+                queue_coefficient(2, 128 + 4 * s, tap_word(0, (s + 1) << 19));
+        end
+        mem_drop_count = 8;
+        wait_downlink();
+        wait_frames(4, 8000.0);
+        send_register(REG_COEF_SET, 1);
+        wait_downlink();
+        wait_frames(8, 8000.0);
+        $display("[%s] status shows %0d dropped writes after the clear", test_name, frames[frames.size() - 1].word[33][11:6]);
+        if (check_counter(epoch_start_index, WRITES_DROPPED_BIT, 8, "writes dropped during the clear") < 8)
+            fail("fewer than eight status words after the load during the clear");
+        fir_before = fir_channels_checked;
+        wait_frames(4, 8000.0);
+        if (fir_channels_checked == fir_before)
+            fail("no channel of partition 2 depended on the fallback words kept through the clear");
     endtask
 
     // Downlink run
@@ -1533,7 +1635,7 @@ module cns_tb;
         forbid_to.push_back(1.0e12);
         #(6000);
         forbid_to[forbid_to.size() - 1] = $realtime - 5.0 * clk_period;
-        if (frames_after(stop_time + 200.0 * clk_period) != 0)
+        if (frames_after(stop_time + real'(LATENCY_BOUND + 80) * clk_period) != 0)
             fail("frames kept arriving with CTRL.RUN off");
         send_register(REG_CTRL, 32'hFFFF_FFFF);
         wait_downlink();
@@ -1595,21 +1697,28 @@ module cns_tb;
     endfunction
 
     // Write NOTCH while the partitions are inside one frame, so that it applies from the next
-    // The write goes out as soon as a frame's first data word is on the uplink, which the
-    // partitions have then computed. The next frame cannot have started in them before every
-    // port has delivered that frame's last word, which the bench checks once the write is in.
+    // Every port is held after its current input frame. The write goes out once that frame's
+    // first data word is on the uplink, so the partitions have begun the frame, and the ports
+    // resume only when the write is in. The next frame then starts after the write at either
+    // clock and at any latency.
     task automatic change_notch(logic [31:0] value);
         int number;
-        number = data_frame;
-        wait (data_frame != number);
-        number = data_frame;
+        wait_port_slot(0, 1);
+        number = adc_on_seq[0];
+        for (int port = 0; port < 4; port++)
+            adc_hold[port] = 1'b1;
+        wait (data_frame == number);
         send_register(REG_NOTCH, value);
         wait_downlink();
-        wait_cycles(2);
-        for (int port = 0; port < 4; port++)
-            if (adc_completed[port] > number)
-                fail($sformatf("NOTCH write during frame %0d arrived after port %0d delivered frame %0d",
+        if (receiving.number != number || word_index > 32)
+            fail($sformatf("NOTCH write during frame %0d came in after the frame's last data word", number));
+        wait_cycles(20);
+        for (int port = 0; port < 4; port++) begin
+            if (adc_completed[port] != number)
+                fail($sformatf("NOTCH write during frame %0d: port %0d delivered input frame %0d before it",
                                number, port, adc_completed[port]));
+            adc_hold[port] = 1'b0;
+        end
         notch_from.push_back(number + 1);
         notch_values.push_back(value);
         $display("[%s] NOTCH %05h written during frame %0d, expected from frame %0d", test_name, value, number, number + 1);
@@ -1623,6 +1732,7 @@ module cns_tb;
         int a2;
         int drops_before;
         int drops;
+        int least;
         check_mode = MODE_EXACT;
         ready_mode = 0;
         power_on();
@@ -1673,8 +1783,8 @@ module cns_tb;
         wait_frames(4, 5000.0);
 
         // Unused notch words of partition 0 back to back
-        // Port B of the notch memory writes back 64 words in every frame of about 66.5 cycles,
-        // so few of these writes find it free and the four-entry buffer must overflow.
+        // Port B of the notch memory writes back 64 words in every frame, so a packet every
+        // seven cycles overflows the four-entry buffer, by as much as the idle cycles allow.
         $display("[%s] 24 unused notch words of partition 0 back to back", test_name);
         drops_before = int'(frames[frames.size() - 1].word[33][11:6]);
         mem_drops_allowed = 1'b1;
@@ -1684,9 +1794,11 @@ module cns_tb;
         wait_downlink();
         wait_frames(6, 8000.0);
         drops = int'(frames[frames.size() - 1].word[33][11:6]) - drops_before;
-        $display("[%s] %0d of 24 back-to-back notch writes dropped", test_name, drops);
-        if (drops < 6)
-            fail($sformatf("only %0d of 24 back-to-back notch writes dropped, though port B is busy with write-backs", drops));
+        least = fewest_drops(7, 24);
+        $display("[%s] %0d of 24 back-to-back notch writes dropped, at least %0d required", test_name, drops, least);
+        if (drops < least)
+            fail($sformatf("only %0d of 24 back-to-back notch writes dropped, though port B's write-backs leave room for %0d",
+                           drops, 24 - least));
         if (drops > 20)
             fail($sformatf("%0d of 24 back-to-back notch writes dropped, though the buffer holds four", drops));
 
@@ -1704,6 +1816,10 @@ module cns_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
         $display("[%s] start, clk period %0.3f ns, seed %0d", test_name, clk_period, seed);
+        if (CASE_FOLDER_PATH == "") begin
+            fail("no case folder: build the bench with CASE_FOLDER defined as the design file's bench data folder");
+            finish_run();
+        end
         case (test_name)
             "workload":     test_workload();
             "backpressure": test_backpressure();
@@ -1809,17 +1925,42 @@ module cns_tb;
         live_setup();
     endtask
 
+    // Core reset that falls exactly on a clk edge while a frame is on the uplink
+    // The wait from the falling edge repeats the clock's own, so both resume at the same time.
+    task automatic core_reset_on_edge(realtime length);
+        realtime edge_at;
+        do
+            @(negedge clk);
+        while (ul_valid !== 1'b1 || word_index < 4);
+        edge_at = clk_edge;
+        #(clk_edge - $realtime);
+        rst_n = 1'b0;
+        $display("[%s] rst_n falls at %0.3f ns, clk edge at %0.3f ns, word %0d of frame %0d on the uplink",
+                 test_name, $realtime, edge_at, word_index, receiving.number);
+        if ($realtime > edge_at + 0.0005 || $realtime < edge_at - 0.0005)
+            fail("rst_n missed the clk edge it was meant to fall on");
+        #(length);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_cycles(3);
+        live_setup();
+    endtask
+
     // Recovery after a core reset, with frame 0 soon and all ports present
+    // The first frame after the memory clear has its sync within a frame period, and one more
+    // frame may go to realignment, so the bound is the clear, the latency and three frame periods.
     task automatic check_core_recovery(string what);
         int first;
         realtime release_time;
+        realtime bound;
         release_time = $realtime;
+        bound = real'(256 + LATENCY_BOUND + 30) * clk_period + 3.0 * FRAME_NS;
         first = frames.size();
         wait_frames(5, 10000.0);
         if (frames.size() > first) begin
-            if (frames[first].done_time > release_time + 1200.0 * clk_period)
-                fail($sformatf("%s: first frame only %0.0f cycles after the reset", what,
-                               (frames[first].done_time - release_time) / clk_period));
+            if (frames[first].done_time > release_time + bound)
+                fail($sformatf("%s: first frame only %0.0f cycles after the reset, more than %0.0f", what,
+                               (frames[first].done_time - release_time) / clk_period, bound / clk_period));
             for (int i = first; i < frames.size(); i++)
                 if (frames[i].absent != 0)
                     fail($sformatf("%s: frame %0d has absent ports %b after a core reset", what,
@@ -1894,9 +2035,14 @@ module cns_tb;
 
         // Core reset alone
         $display("[%s] rst_n in mid-traffic, a downlink byte right after it", test_name);
-        wait_cycles($urandom_range(67));
+        wait_cycles($urandom_range(int'(FRAME_NS / clk_period)));
         core_reset_with_byte(100.0);
         check_core_recovery("rst_n alone");
+
+        // Core reset on a clk edge, with a word on the uplink at that edge
+        $display("[%s] rst_n falling exactly on a clk edge in mid-frame", test_name);
+        core_reset_on_edge(100.0);
+        check_core_recovery("rst_n on a clk edge");
 
         // Each port reset alone, a sync word right after it
         for (int p = 0; p < 4; p++) begin
@@ -2042,10 +2188,10 @@ module cns_tb;
         // Clock 100 ppm fast
         $display("[%s] adc3_clk 100 ppm fast", test_name);
         first = frames.size();
-        adc_period[3] = 15.625 * (1.0 - 100.0e-6);
+        adc_period[3] = ADC_PERIOD_NS * (1.0 - 100.0e-6);
         wait_frames(16, 12000.0);
         check_steady(4'hF, first, "adc3_clk 100 ppm fast");
-        adc_period[3] = 15.625;
+        adc_period[3] = ADC_PERIOD_NS;
 
         // Late sync within the window
         $display("[%s] adc1 sync 30 ADC cycles late", test_name);
@@ -2079,9 +2225,9 @@ module cns_tb;
         $display("[%s] adc3_clk 8 percent fast", test_name);
         realign_ports();
         first = frames.size();
-        adc_period[3] = 14.375;
+        adc_period[3] = ADC_PERIOD_NS * 0.92;
         wait_frames(44, 30000.0);
-        adc_period[3] = 15.625;
+        adc_period[3] = ADC_PERIOD_NS;
         skips = 0;
         for (int i = first + 1; i < frames.size(); i++)
             if (frames[i].seq[3] >= 0 && frames[i - 1].seq[3] >= 0 && frames[i].seq[3] > frames[i - 1].seq[3] + 1)
@@ -2393,26 +2539,28 @@ module cns_tb;
         longint estimate;
         int expected;
         int first;
+        realtime paced_from;
         live_start();
         u_tap.go_idle_from_reset();
         wait_cycles(300);
         start_ports(2, 1'b1);
         wait_frames(6, 10000.0);
 
-        // Unused notch words at the sustained rate
-        $display("[%s] unused notch words of every partition, one a partition every 80 cycles", test_name);
+        // Unused notch words at the sustained rate, one a partition in every frame period
+        $display("[%s] unused notch words of every partition, one a partition every %0.0f ns", test_name, FRAME_NS);
         drops_before = int'(frames[frames.size() - 1].word[33][11:6]);
         for (int i = 0; i < 16; i++) begin
+            paced_from = $realtime;
             for (int p = 0; p < 4; p++)
                 send_notch(p, 64 + 12 * i + 3 * p, 32'h5A00_0000 | (i << 8) | p);
-            wait_cycles(80);
+            #(paced_from + FRAME_NS - $realtime);
         end
         wait_downlink();
         wait_frames(4, 5000.0);
         drops = int'(frames[frames.size() - 1].word[33][11:6]) - drops_before;
         $display("[%s] %0d of 64 unused notch writes dropped", test_name, drops);
         if (drops != 0)
-            fail($sformatf("%0d of 64 notch writes dropped at one word a partition every 80 cycles, within the sustained rate",
+            fail($sformatf("%0d of 64 notch writes dropped at one word a partition a frame, the sustained rate",
                            drops));
 
         // Writes held through a BIST run
