@@ -730,6 +730,29 @@ check-fault-em:
 	exit $$status
 
 
+# Frame assembly across random port phases at both core clocks: steady
+# traffic, then one port's receiver reset, in which no other port may be
+# absent or skip an input frame. FRAME_RTL may name other assembly files.
+FRAME_TRIALS ?= 400
+FRAME_SEED ?= 1
+FRAME_PERIODS ?= 6.666 7.518
+FRAME_RTL ?= rtl/adc_fifo.sv rtl/frame_assembler.sv rtl/frame_path.sv
+FRAME_SOURCES = $(SIM_CELLS) rtl/cns_part_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
+  rtl/median_unit.sv rtl/dispatch.sv $(FRAME_RTL) tests/unit/frame_phases_tb.sv
+
+.PHONY: frame-phases
+
+frame-phases:
+	@echo "simulator: $(SIM_VERSION)"
+	@status=0; \
+	for period in $(FRAME_PERIODS); do \
+	  $(call run_sim,frame phases at $$period ns,build/frame_phases/$$period.log,frame_phases_tb,,$(SIM_DEFINES),\
+	    $(FRAME_SOURCES) +period_ns=$$period +trials=$(FRAME_TRIALS) +seed=$(FRAME_SEED)) || status=1; \
+	done; \
+	echo "frame-phases: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+
 # Whole build and sign-off
 
 .PHONY: all signoff own-checks

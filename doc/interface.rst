@@ -13,7 +13,7 @@ Clocks and resets
      - Period
      - Logic
    * - ``clk``
-     - 7.518 ns (133 MHz)
+     - 6.666 ns (150 MHz), or 7.518 ns (133 MHz) in a 133 MHz system
      - engine, partitions, FIFO read sides, BIST sequencer
    * - ``adc0_clk`` to ``adc3_clk``
      - 15.625 ns (64 MHz)
@@ -78,14 +78,19 @@ A frame is one sample of each of the 64 channels. The engine starts a frame when
 
 A port is absent from a frame, and its 16 channels are marked absent, when:
 
-* its sync word has not been read 67 cycles after the frame's first sync word,
-* its sixteenth word has not been read 67 cycles after its own sync word,
+* its sync word has not been read by the cycle in which another port of the frame has received the word after its sixteenth, counting the words still in that port's FIFO (that port's next frame has begun),
+* its sync word has not been read 127 cycles after the frame started,
+* it has read its sync word, and its next word is not at its FIFO head within 12 cycles of the word before (its ADC clock or its words stopped),
 * a sync word arrives before its sixteenth word, or
 * its FIFO is reset while the frame is open.
 
+The first rule counts ADC time, so the window for a late sync word is the same at any core clock. A port's sixteenth word comes 468.75 ns after its sync word, and every port is present whose sync word comes less than one frame period (500 ns) after the earliest sync word of the frame, less the FIFO crossing. The second rule only ends a frame in which no port whose frame is complete is still running.
+
 An absent port's words of that frame are discarded up to its next sync word. Words after the sixteenth that are not sync words are discarded. A frame in which all four ports are absent is discarded and gets no frame number. Otherwise the frame is complete when every port is either done or absent, and gets the next frame number, counting from 0 after reset.
 
-A port whose FIFO holds 17 or more words while the engine waits to start a frame drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. This keeps a port whose clock runs fast, or which arrived a frame early, aligned with the others.
+A port whose FIFO holds 17 or more words, a whole frame and the first word of the next, is a frame behind the others, and it drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. The count is taken while the engine waits to start a frame, and if the engine then waits for a free frame register half, as it does for a few cycles a frame, the count from the cycle in which the last frame was complete stands, because every port gains words during that wait. A port that drops a frame as a frame starts still takes its next sync word into that frame, since that word is already in its FIFO. This keeps a port whose clock runs fast aligned with the others. A port whose clock runs fast can instead form a frame on its own now and then, in which the other ports are absent, and which of the two happens depends on the ports' phases. In both cases no other port loses an input frame.
+
+A reset of one port's receiver makes only that port absent. When it delivers again, its first sync word either joins the open frame, if it comes before any port's next frame has begun, or waits at its FIFO head for the next frame. No other port is absent or drops a frame because of it, at either clock and at any phase of the ports (section Frame phases of the specification).
 
 The engine drops all input (reads and discards every word) while ``CTRL.RUN`` is 0, while any partition is clearing its memories, and from a BIST request until the engine is released after the run.
 
@@ -249,8 +254,8 @@ Coefficient and notch writes
 A memory write reaches its partition two cycles after the packet's last byte and enters a four-entry write buffer. The buffer writes its entries in order through port B of the memory.
 
 * A word of the active coefficient set (or notch words 0 to 63) is written in place of that word's next LMS or notch write-back, and the word's update is skipped for that frame. If no frame is in the partition, the word is written directly. Every frame that reads the word after that write uses the configured value (with its own update applied). Whether the first such frame is the next one or the one after depends on whether the word's write-back in the frame in progress had already passed, so the order is free within that frame.
-* Any other word is written in a cycle in which port B is not busy. Port B is free for at least two cycles in every frame and in every cycle between frames.
-* A write that finds the buffer full is dropped and counted in the status word. The sustained rate that is never dropped is one memory word per partition per frame. Back-to-back coefficient packets to one partition (one every 15 cycles) fill the buffer within a frame, and later writes are dropped until it drains.
+* Any other word is written in a cycle in which port B is not busy. Port B writes back 64 words in every frame, so it is free for the rest of the frame period, on average 11 cycles a frame at 6.666 ns and 2.5 at 7.518 ns, and in every cycle between frames.
+* A write that finds the buffer full is dropped and counted in the status word. The sustained rate that is never dropped is one memory word per partition per frame. Back-to-back coefficient packets to one partition come one every 15 cycles. Port B writes back a frame's 64 words over the 64 cycles of its slots, and four or five such packets arrive in that time, so writes that wait for a free port B cycle can fill the buffer at either clock. At 7.518 ns the 2.5 free cycles of a frame drain less than the 4.4 packets of a frame period, so the buffer stays full and later writes are dropped until the burst ends. At 6.666 ns the 11 free cycles drain it in every frame, and at most the fifth write that arrives during one frame's write-backs is dropped.
 
 A ``COEF_SET`` change takes effect at the start of the next frame in each partition. LMS then adapts the new active set, and the old set becomes the fallback set.
 
@@ -421,4 +426,4 @@ Requests that meet
    * - ``rst_n`` during a BIST run
      - The run stops with every enable low. Done stays 0. The reset drops BIST_EN together with the enables, which the macros' idle-cycle rule can't allow for, and the memory clear after the reset rewrites every word.
    * - Two ADC ports delivering frames a fraction of a frame apart
-     - The frame waits up to 67 cycles for the later sync word.
+     - The frame waits for the later sync word until another port of the frame has received the word after its sixteenth, at most 127 cycles.

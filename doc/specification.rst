@@ -1,7 +1,7 @@
 Specification
 =============
 
-Rodriguesa-CNS removes coherent noise from the 64 wire channels of a TPC readout board. Every 500 ns each channel delivers one 12-bit sample. The top subtracts pedestals and forms a protected median of the 64 channels. Four identical partitions then subtract from each channel its own FIR estimate of the coupled median noise, adapted by sign-sign LMS, and pass the result through two adaptive IIR notches. The cleaned frame leaves on a 32-bit valid/ready uplink. The design is built in IHP SG13G2 at 133 MHz and hardened in two levels, the partition and the top.
+Rodriguesa-CNS removes coherent noise from the 64 wire channels of a TPC readout board. Every 500 ns each channel delivers one 12-bit sample. The top subtracts pedestals and forms a protected median of the 64 channels. Four identical partitions then subtract from each channel its own FIR estimate of the coupled median noise, adapted by sign-sign LMS, and pass the result through two adaptive IIR notches. The cleaned frame leaves on a 32-bit valid/ready uplink. The design is built in IHP SG13G2 for a 150 MHz core clock, and runs in a 133 MHz system too, and it is hardened in two levels, the partition and the top.
 
 The ports, registers, packet formats and numerics are given in the interface document. This document gives the architecture, the schedule, the clocking and test structure, and the floorplan and power grid.
 
@@ -38,7 +38,7 @@ The first estimate was 18,000 cells a partition and 16,000 of the top's own, abo
      - ``shift``
    * - ``clk``
      - engine and partitions
-     - 7.518 ns
+     - 6.666 ns
      - 50 ns
    * - ``adc0_clk`` to ``adc3_clk``
      - ADC receivers and FIFO write sides
@@ -64,7 +64,7 @@ All clocks are asynchronous to each other. Setup uncertainty is 0.225 ns and hol
      - scan shift at 20 MHz
      - ``test_mode`` 1, ``scan_en`` 1
    * - ``bist``
-     - memory BIST at 133 MHz
+     - memory BIST at 150 MHz
      - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
 
 Each reset is asserted asynchronously and released through a ``reset_sync`` in its own domain. The top synchronizes ``rst_n`` once and drives every partition's ``rst_n`` from one register of that synchronized reset, so all partitions leave reset in the same cycle. Inside a partition ``rst_n`` is a timed input, not a crossing. In ``test_mode`` every ``reset_sync`` and the partition reset register pass their raw reset input straight through, so that no shifted value resets a domain.
@@ -72,7 +72,7 @@ Each reset is asserted asynchronously and released through a ``reset_sync`` in i
 Schedule
 --------
 
-One frame is one sample of all 64 channels, 66.5 core cycles apart on average (133 MHz / 2 MS/s). The engine needs 64 cycles for a frame, so it has 2.5 idle cycles a frame on average.
+One frame is one sample of all 64 channels, 500 ns apart (2 MS/s), which is 75.0 core cycles at 150 MHz and 66.5 at 133 MHz. The engine needs 64 cycles for a frame, so it has 11 idle cycles a frame at 150 MHz and 2.5 on average at 133 MHz. Release 2.0 is built for 150 MHz, and a part of this grade must also run in a 133 MHz system, so every rule below holds at both clocks.
 
 1. Each ADC receiver writes its words into an asynchronous FIFO of 32 words of 13 bits (sync flag and data), with Gray-coded 6-bit pointers and two-flop synchronizers.
 2. The frame assembler reads the four FIFOs, one word a cycle from each, subtracts the pedestal and writes the 13-bit result into one half of a double-buffered 64 x 13-bit frame register, with an absent flag per port. It applies the frame rules of the interface document.
@@ -81,7 +81,7 @@ One frame is one sample of all 64 channels, 66.5 core cycles apart on average (1
 5. Each partition reads a channel's four coefficient words in its four-cycle slot, applies the pending update, multiplies with the median history four taps a cycle, writes the words back through port B, subtracts the estimate and runs the two notch sections, whose states are read from and written back to the notch memory.
 6. The top collects the four partitions' cleaned samples of each slot, packs them into one 64-bit entry of the output buffer, and the uplink framer sends header, data and status.
 
-The frame register half that holds frame n is free once its last channel has been dispatched. The next frame but one waits in the FIFOs until then, for about 13 cycles, which the 32-word FIFOs hold.
+The frame register half that holds frame n is free once its last channel has been dispatched. The next frame but one waits in the FIFOs until then. In steady traffic that wait is at most 2 cycles at 150 MHz and 11 cycles at 133 MHz, and in the frames after a port's reset at most 32 and 37 cycles (``make frame-phases``, 400 trials at each clock), which the 32-word FIFOs hold.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -110,7 +110,89 @@ Latency budget
    * - Total to the last cleaned sample on the uplink
      - 105
 
-The requirement is 120 cycles. The 15-cycle margin is not spent on pipelining the median loop.
+The requirement is 120 cycles, 800 ns at 150 MHz and 902 ns at 133 MHz. The 15-cycle margin is not spent on pipelining the median loop.
+
+Frame phases
+~~~~~~~~~~~~
+
+The four ADC ports run at the same nominal rate with any phase between them, and each delivers a word every 31.25 ns, so a port's sixteenth word comes 468.75 ns after its sync word. The frame rules of the interface document are built from that ADC time and not from core cycles. A frame takes a port's sync word until another port of the frame has received the word after its sixteenth, so the sync words of one frame lie within one frame period (500 ns) of the frame's earliest, whatever the core clock. The frame is complete when the last port's sixteenth word has been read, and the next one starts in the same cycle or after the wait for a frame register half.
+
+A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Words that arrive while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. Judged at the start instead, such a port would drop a frame, and the late port whose sync word had set the frame's timing would then make the other ports drop one frame each in turn after any reset. A port that drops a frame already holds its next sync word, so the frame waits for it while it discards the old words.
+
+The word counts come from the FIFO's synchronized write pointer less its read pointer, which the core side sees two or three cycles after the ADC side writes a word. That delay is the same for every port to within one core cycle, so it moves the decision between two ports whose words arrive within about one cycle of each other. Such a port joins the frame or waits for the next one, and in both cases no port loses a frame.
+
+The test bench ``tests/unit/frame_phases_tb.sv`` (``make frame-phases``) drives the frame path with four ports at random phases, at 6.666 ns and at 7.518 ns. In each trial it checks steady traffic for absent ports and skipped input frames, then resets one port's receiver for a random time in mid-frame and checks that no other port is absent or skips an input frame and that the reset port is back. Release 1.2's frame assembly fails it at both clocks, and the present one passes 400 trials at each.
+
+Core-cycle rules
+~~~~~~~~~~~~~~~~
+
+Every rule of the design that counts core cycles for a time is listed here with its time at both clocks. Rules that count ADC words or ``tck`` cycles do not move with the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Cycles
+     - At 6.666 ns
+     - At 7.518 ns
+     - Bound it must meet
+   * - Next word of a port within a frame
+     - 12
+     - 80.0 ns
+     - 90.2 ns
+     - above a word period and the crossing, 31.25 ns plus one cycle
+   * - Sync word of a port after the frame starts, at the latest
+     - 127
+     - 847 ns
+     - 955 ns
+     - above a frame period and the crossing, 500 ns plus three cycles
+   * - Frame behind, in FIFO words
+     - 17 words
+     - 531 ns
+     - 531 ns
+     - ADC time, the same at both clocks
+   * - Engine cycles a frame
+     - 64
+     - 427 ns
+     - 481 ns
+     - below the frame period, 500 ns
+   * - Idle cycles a frame, and free port B cycles for the write buffer
+     - 11 and 2.5
+     - 73 ns
+     - 19 ns
+     - at least one memory write a frame per partition
+   * - Latency bound
+     - 120
+     - 800 ns
+     - 902 ns
+     - the requirement
+   * - Memory clear after ``rst_n`` and after a BIST run
+     - 256
+     - 1.71 us
+     - 1.92 us
+     - none; input is dropped until it ends
+   * - Minimum reset length of ``rst_n`` and ``adcN_rst_n``
+     - 64 ns
+     - 9.6 cycles
+     - 8.5 cycles
+     - three core cycles and four ADC cycles of synchronizers
+   * - Downlink packet spacing for memory writes
+     - 15
+     - 100 ns
+     - 113 ns
+     - none; writes faster than one a frame per partition can be dropped
+   * - BIST idle cycles around a change of BIST_EN
+     - 1
+     - 6.7 ns
+     - 7.5 ns
+     - the macro's rule, one cycle
+   * - BIST run
+     - about 10,300
+     - 69 us
+     - 77 us
+     - none
+
+The window for a late sync word was 67 cycles in release 1.2, 504 ns at 133 MHz. At 150 MHz it is 447 ns, shorter than the 468.75 ns from a port's sync word to its sixteenth word, so every port would be absent in every frame. Counted in core cycles, no window fits both clocks: one long enough at 150 MHz (at least 73 cycles) exceeds a frame period at 133 MHz, and lets a late port hold the frame open until another port's FIFO holds a frame too many.
 
 Top units
 ---------
@@ -204,7 +286,7 @@ Memories
      - top
      - output buffer, 64 bits wide, read and write cycles alternate
 
-Every macro sits behind a wrapper (``sram_2p_256x32``, ``sram_sp_256x32``) that ties A_DLY and B_DLY to 1, ties the bit masks to all ones, clocks every port and BIST port from ``clk``, and brings out the BIST ports. The macros' clock-to-output is 5.32 ns at the slow corner against a 7.518 ns period, so every DOUT bit goes straight into a register at the macro's pin edge, and every address, data and enable pin is driven from a register. The slow-corner Liberty asks for up to 1.02 ns of hold on data and mask pins and 0.85 ns on addresses and enables, more than a register's clock-to-output. The macros' clock pins are therefore clocked about 0.8 ns ahead of their pin registers by a clock structure built after the tree, which also gives the DOUT paths that much more time. Hold is repaired at both corners, and if the skew can't be built, two delay cells a pin are budgeted at the pin edge.
+Every macro sits behind a wrapper (``sram_2p_256x32``, ``sram_sp_256x32``) that ties A_DLY and B_DLY to 1, ties the bit masks to all ones, clocks every port and BIST port from ``clk``, and brings out the BIST ports. The macros' clock-to-output is 5.32 ns at the slow corner against a 6.666 ns period, so every DOUT bit goes straight into a register at the macro's pin edge, and every address, data and enable pin is driven from a register. The slow-corner Liberty asks for up to 1.02 ns of hold on data and mask pins and 0.85 ns on addresses and enables, more than a register's clock-to-output. The macros' clock pins are therefore clocked about 0.8 ns ahead of their pin registers by a clock structure built after the tree, which also gives the DOUT paths that much more time. Hold is repaired at both corners, and if the skew can't be built, two delay cells a pin are budgeted at the pin edge.
 
 The macro datasheet forbids any access in the cycle before and after BIST_EN changes, and neither the Liberty nor the macro model checks this. Each wrapper holds an assertion for it, which every simulation of the RTL runs.
 
@@ -285,7 +367,7 @@ Releases
      - What it is
      - Status counters
    * - 1.0
-     - The frozen RTL through the flow of that release
+     - The frozen RTL through the flow of that release, at 133 MHz
      - Wrap modulo 64
    * - 1.1
      - The same RTL, with spare cells, decap and the flow's own extraction
@@ -293,5 +375,8 @@ Releases
    * - 1.2
      - Release 1.1 with engineering change 1, made in metal only on the top
      - Saturate at 63
+   * - 2.0
+     - The whole design built again for 150 MHz, with release 1.2's function and the frame rules above, in progress
+     - Saturate at 63
 
-Release 1.2 changes only ``config_regs``. The RTL, model and testbench of release 1.1 stay as they are, and the change is kept as patches in ``eco/eco1/`` that ``make`` applies to a copy under ``build/eco1``. The interface document, section Uplink, gives the counters of both releases. In the layout, the partitions, every cell and the clock tree of release 1.1 are kept, and 32 spare gates of the top carry the new logic, wired on Metal1 to Metal4. The integration notes, section Metal-only changes, give the gate-level change and how the next one starts.
+Release 2.0 folds engineering change 1 into the RTL, the model and the testbench. Releases 1.0 to 1.2 are built from their own commits, which the README gives. The frame rules of release 2.0 replace the 67-cycle window, because that window does not fit a 150 MHz clock, and they change what a receiver sees only when ports are a large part of a frame apart or one of them is reset.

@@ -16,7 +16,7 @@ module adc_fifo (
     output logic        head_valid,
     output logic        head_sync,
     output logic [11:0] head_data,
-    output logic        backlog,
+    output logic [5:0]  level,
     output logic        port_reset
 );
 
@@ -117,7 +117,7 @@ module adc_fifo (
     logic [5:0]  write_pointer_synced;
     logic [5:0]  read_pointer;
     logic [5:0]  read_pointer_next;
-    logic [5:0]  level;
+    logic [5:0]  words;
 
     sync_2ff #(
         .WIDTH       (1),
@@ -157,22 +157,15 @@ module adc_fifo (
     assign head_valid = port_running && (read_gray != write_gray_synced);
     assign {head_sync, head_data} = storage[read_pointer[4:0]];
 
-    // Flag a backlog of 17 words or more, a cycle late
+    // Count the words held
     always_comb begin
         for (int b = 0; b < 6; b++) begin
             write_pointer_synced[b] = ^(write_gray_synced >> b);
         end
     end
 
-    assign level = write_pointer_synced - read_pointer;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            backlog <= 1'b0;
-        end else begin
-            backlog <= port_running && (level >= 6'd17);
-        end
-    end
+    assign words = write_pointer_synced - read_pointer;
+    assign level = port_running ? words : 6'd0;
 
     assign port_reset = !port_running;
 

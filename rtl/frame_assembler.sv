@@ -15,7 +15,7 @@ module frame_assembler (
     input  logic [3:0]              head_valid,
     input  logic [3:0]              head_sync,
     input  logic [3:0][11:0]        head_data,
-    input  logic [3:0]              backlog,
+    input  logic [3:0][5:0]         level,
     input  logic [3:0]              port_reset,
     output logic [3:0]              pop,
 
@@ -37,7 +37,12 @@ module frame_assembler (
         ABSENT
     } port_state_t;
 
-    localparam logic [6:0] TIMEOUT = 7'd67;
+    // Frame window limits, in core cycles. A waiting port is normally closed
+    // out by ADC time (a done port's next sync word); OPEN_LIMIT only ends a
+    // frame in which no done port is running. GAP_LIMIT is longer than a word
+    // period plus the FIFO crossing at any core clock from 133 to 150 MHz.
+    localparam logic [6:0] OPEN_LIMIT = 7'd127;
+    localparam logic [6:0] GAP_LIMIT  = 7'd12;
 
     // Pedestals, one clock gate a channel
     // Keep the gates open during reset too, so that a simulation that starts in
@@ -77,6 +82,10 @@ module frame_assembler (
     logic [1:0]        full;
 
     logic              drop;
+    logic [3:0]        backlog;
+    logic [3:0]        behind;
+    logic [3:0]        ahead;
+    logic              aged;
     logic              settled;
     logic              all_absent;
     logic              start;
@@ -91,11 +100,42 @@ module frame_assembler (
 
     assign drop = !run || !parts_ready || hold;
 
-    // Find a settled frame
+    // A port holds a whole frame and the next one's first word
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            backlog[p] = level[p] >= 6'd17;
+        end
+    end
+
+    // Judge a port's backlog as it was when the last frame settled, not after
+    // the wait for a frame register half, since every port gains words during
+    // that wait and none of them is then a frame behind the others.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            behind <= 4'd0;
+        end else if (frame_open || !full[fill_half]) begin
+            behind <= backlog;
+        end
+    end
+
+    // A port of the frame has received the first word after its sixteenth,
+    // counting the words still in its FIFO
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            ahead[p] = (state[p] == ACTIVE && ({2'b00, count[p]} + level[p] >= 6'd17))
+                    || (state[p] == DONE && level[p] != 6'd0);
+        end
+    end
+
+    // Find a settled frame, and a port whose next frame has begun
     always_comb begin
         settled = frame_open;
         all_absent = 1'b1;
+        aged = 1'b0;
         for (int p = 0; p < 4; p++) begin
+            if (ahead[p]) begin
+                aged = 1'b1;
+            end
             if (state[p] != DONE && state[p] != ABSENT) begin
                 settled = 1'b0;
             end
@@ -110,7 +150,7 @@ module frame_assembler (
         start = 1'b0;
         if (!frame_open && !drop && !full[fill_half]) begin
             for (int p = 0; p < 4; p++) begin
-                if (head_valid[p] && head_sync[p] && !purge[p] && !backlog[p]) begin
+                if (head_valid[p] && head_sync[p] && !purge[p] && !behind[p]) begin
                     start = 1'b1;
                 end
             end
@@ -121,15 +161,17 @@ module frame_assembler (
     always_comb begin
         for (int p = 0; p < 4; p++) begin
             logic timed_out;
+            logic stalled;
 
             state_next[p] = state[p];
             count_next[p] = count[p];
-            age_next[p] = (age[p] == TIMEOUT) ? age[p] : age[p] + 7'd1;
+            age_next[p] = (age[p] == OPEN_LIMIT) ? age[p] : age[p] + 7'd1;
             purge_next[p] = purge[p];
             purge_first_next[p] = purge_first[p];
             take[p] = 1'b0;
             discard[p] = 1'b0;
-            timed_out = age[p] == TIMEOUT;
+            timed_out = age[p] == OPEN_LIMIT;
+            stalled = age[p] == GAP_LIMIT;
 
             if (drop) begin
                 discard[p] = head_valid[p];
@@ -144,7 +186,7 @@ module frame_assembler (
                     purge_next[p] = 1'b0;
                 end
             end else if (!frame_open) begin
-                if (head_valid[p] && backlog[p]) begin
+                if (head_valid[p] && behind[p]) begin
                     purge_next[p] = 1'b1;
                     purge_first_next[p] = 1'b1;
                 end else if (head_valid[p] && !head_sync[p]) begin
@@ -158,23 +200,23 @@ module frame_assembler (
 
             if (frame_open) begin
                 case (state[p])
+                    // A port that drops its oldest frame already holds the
+                    // next sync word, so the window stays open until it
+                    // reaches that word and takes it.
                     WAIT: begin
-                        if (port_reset[p] || timed_out) begin
+                        if (port_reset[p] || timed_out || (aged && !purge[p])) begin
                             state_next[p] = ABSENT;
+                        end else if (!drop && head_valid[p] && head_sync[p] && !(purge[p] && purge_first[p])) begin
+                            take[p] = 1'b1;
+                            state_next[p] = ACTIVE;
+                            count_next[p] = 4'd1;
                         end else if (!drop && !purge[p] && head_valid[p]) begin
-                            if (head_sync[p]) begin
-                                take[p] = 1'b1;
-                                state_next[p] = ACTIVE;
-                                count_next[p] = 4'd1;
-                                age_next[p] = 7'd1;
-                            end else begin
-                                discard[p] = 1'b1;
-                            end
+                            discard[p] = 1'b1;
                         end
                     end
 
                     ACTIVE: begin
-                        if (port_reset[p] || timed_out) begin
+                        if (port_reset[p] || stalled) begin
                             state_next[p] = ABSENT;
                         end else if (!drop && head_valid[p]) begin
                             if (head_sync[p]) begin
@@ -212,8 +254,10 @@ module frame_assembler (
             if (state_next[p] == WAIT || state_next[p] == ABSENT) begin
                 count_next[p] = 4'd0;
             end
-            if (start) begin
-                age_next[p] = 7'd1;
+
+            // Count from the frame's start, then from each word taken
+            if (start || take[p]) begin
+                age_next[p] = 7'd0;
             end
         end
     end

@@ -41,7 +41,7 @@ module frame_path (
     logic [3:0]              head_valid;
     logic [3:0]              head_sync;
     logic [3:0][11:0]        head_data;
-    logic [3:0]              backlog;
+    logic [3:0][5:0]         level;
     logic [3:0]              port_reset;
     logic [3:0]              pop;
 
@@ -81,7 +81,7 @@ module frame_path (
             .head_valid (head_valid[n]),
             .head_sync  (head_sync[n]),
             .head_data  (head_data[n]),
-            .backlog    (backlog[n]),
+            .level      (level[n]),
             .port_reset (port_reset[n])
         );
     end
@@ -99,7 +99,7 @@ module frame_path (
         .head_valid          (head_valid),
         .head_sync           (head_sync),
         .head_data           (head_data),
-        .backlog             (backlog),
+        .level               (level),
         .port_reset          (port_reset),
         .pop                 (pop),
         .frame_values        (frame_values),
