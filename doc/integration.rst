@@ -3,6 +3,8 @@ Integration notes
 
 These notes are for you if you place Rodriguesa-CNS on a readout chip. The engine is delivered as the hardened top ``cns_top``, which contains four copies of the hardened partition ``cns_part`` and two output buffer macros. The interface document gives the behaviour at the ports, and the specification gives the architecture. This guide gives what the engine needs from your chip: supply, fill, clocks and resets, the timing at its ports, and access to scan and memory BIST.
 
+Release 2.0, the 150 MHz grade, is being built. Its layouts have not yet been routed or signed off, so the figures below (power, drop, clock insertion, port timing) are release 1.2's at 133 MHz, each with the run that made it, and they will be measured again on the 150 MHz layouts.
+
 Views
 -----
 
@@ -27,8 +29,6 @@ Views
      - ``cns_top_slow.spef``, ``cns_top_typ.spef``, ``cns_top_fast.spef``, and the same for ``cns_part``
    * - Constraints
      - ``constraints/cns_top_MODE_CORNER.sdc`` for the modes ``func``, ``shift`` and ``bist`` at the corners ``slow``, ``typ`` and ``fast``, and the same for ``cns_part``
-
-Release 1.2 changes only the top, so ``make handoff`` collects its top apart in ``build/handoff/eco1/``: ``cns_top.gds``, ``cns_top.lef``, the three Liberty views, ``cns_top.v`` and the spare map, with its own ``manifest.txt``, and ``make handoff-timing-eco1`` adds the changed top's SPEF files and resolved constraints from its own sign-off run. The partition's views in ``build/handoff/`` serve both releases. Its abstract holds the same lines as release 1.1's, with the supply pins listed first, since the change keeps the outline, the pins and every layer from Via4 up.
 
 Each Liberty view is written in a session with only its corner loaded, on that corner's extraction (the nominal one with sign-off's capacitance scale), from the flow's own constraints without their input drivers, so that no arc carries a driving cell's delay. Those constraints leave ``scan_en`` free, and in the partition ``bist_en`` too, so that the views keep every boundary arc. The timing model leaves out exceptions given with ``-to`` or ``-through``, such as the false path to the scan outputs in ``func`` and ``bist``, so it can be tighter than the block in those modes. The top's views time the partitions through the partitions' own views.
 
@@ -148,68 +148,20 @@ The pitch puts a cluster within about one pitch of Manhattan wire of any cell. E
 
 ``make handoff`` writes the map of each level to ``build/handoff/spares/``: ``LEVEL_spares.csv`` gives each spare's instance, cell, cluster, position of its lower left corner in um and orientation, and ``LEVEL_spare_counts.txt`` the count by cell. To use a spare gate, take the nearest cluster from the map, move the gate's inputs from their tie net onto the signals, connect its output, and route the change in metal. To use the flip-flop, move its D input from the tie and connect its Q output where it is needed, keeping Q's connection to the next register's scan input so that the chain stays whole, and move its reset pin onto the nearest branch of the core reset if the register must be reset. Its clock needs no change. Then rerun the scan simulation, whose chain order does not change.
 
-The map also has a column ``used``, which is ``yes`` for a gate whose output drives a net, a flip-flop whose Q reaches more than the next scan input, and a tie cell that drives a used spare. On release 1.1 no spare is used. On release 1.2 the top uses 32 gates and 6 tie cells, and its map is ``build/handoff/eco1/spares/cns_top_spares.csv``.
+The map also has a column ``used``, which is ``yes`` for a gate whose output drives a net, a flip-flop whose Q reaches more than the next scan input, and a tie cell that drives a used spare. No spare is used in release 2.0. In release 1.2 the top used 32 gates and 6 tie cells for engineering change 1.
 
 Neither level has metal fill on any layer. The engine's sign-off runs the kit's DRC deck without its density rules, and it checks the SRAM macros only as the kit's black boxes. You must therefore add the metal fill over the engine and check density on the chip. Fill near the engine's wiring adds capacitance that the handed-off extraction does not hold.
 
 Metal-only changes
 ------------------
 
-Release 1.2 is release 1.1 with engineering change 1, the saturating status counters, made in metal only on the top. The partitions, every cell of the top and the clock tree are release 1.1's. Only these masks changed, and ``make eco1-masks`` compares the two GDS files layer by layer, with the cells' own layouts left out:
+Release 1.2 was release 1.1 with engineering change 1, the saturating status counters, made in metal only on the top: 32 spare gates in five clusters beside ``config_regs``, 71 nets routed again on Metal2 to Metal4, and every cell, the clock tree and every layer from Via4 up kept. Release 2.0 has that logic in its RTL, so its layout holds no change made in metal. The scripts of that change (``eco/eco1`` and ``scripts/eco``, with the gate-level change, the scratch routing, the DEF splice and the mask comparison) are in release 1.2's commit, and a change on release 2.0 starts from a copy of them. That change taught the following:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Masks
-     - Release 1.2 against release 1.1
-   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
-     - Changed, at the five clusters and along the counters' nets
-   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
-     - Unchanged
-   * - Every base layer (wells, Activ, GatPoly, implants, Cont)
-     - Unchanged, since no cell was added, removed, moved or resized
-
-The change uses 32 spare gates in five clusters beside ``config_regs``. The gate-level change is written out in ``eco/eco1/change.tcl``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Gates used
-     - Logic
-   * - ``spare_c13``
-     - 2 NAND2, OAI21, NOR2, 2 inverters, AOI21, MUX2
-     - Frames dropped: the increment gated with "not all ones"; bit 1 of downlink errors
-   * - ``spare_c14``
-     - 2 inverters, 2 NOR2, buffer, OAI21, AOI21, 2 NAND2, MUX2
-     - Downlink errors: the overflow and bits 2 to 5
-   * - ``spare_c15``
-     - The same ten gates as ``spare_c14``
-     - Writes dropped: the overflow and bits 2 to 5
-   * - ``spare_c28``
-     - MUX2
-     - Downlink errors: bit 0, beside its flip-flop
-   * - ``spare_c30``
-     - MUX2, NOR2, inverter
-     - Writes dropped: bits 0 and 1
-
-The change names 71 nets: 32 new and 39 whose pins changed (the counters' bits and sums, the frame drop pulse and the used clusters' tie nets). Only they were routed again, on Metal2 to Metal4 with the cells' Metal1 pins, and every other net's DEF entry is release 1.1's byte for byte.
-
-Two of the tie nets, those of ``spare_c14_tie_2`` and ``spare_c15_tie_2``, lost every load, so they keep only their driver, have no wire and no parasitics, and a timer that reports unannotated nets lists them.
-
-.. image:: eco1_nets.png
-   :width: 640
-   :alt: The 69 wired nets of engineering change 1 on the changed top, between the five spare clusters and the counters
-
-The picture (``make eco1-picture``) shows the changed top round the change, with the cell outlines and only the wiring of the 69 touched nets that have wires, on Metal2 to Metal4. The supply, the fill and every other net's wiring are left out. The bundle along the south rows, near y = 200 um, joins the clusters ``spare_c13`` to ``spare_c15`` to the counters' flip-flops among which they stand. The runs to the north reach ``spare_c28`` beside bit 0 of the downlink errors in the west, ``spare_c30`` and bits 0 and 1 of the writes dropped near y = 470 um, and the frame drop pulse.
-
-To make the next change, start from release 1.2 (``build/flow/cns_top_eco1/final.def``), not from release 1.1, so that the first change stays in. Copy ``eco/eco1`` to a new folder, write the new gates in its ``change.tcl`` with the procedures of ``scripts/eco/spare_edit.tcl``, and take the spares from the map of release 1.2, whose column ``used`` shows what is taken. The clusters ``spare_c13``, ``spare_c14`` and ``spare_c15`` have at most four gates left. The first change taught the following:
-
-* The router moves the wires of nets that a change does not touch, and fixed wires do not stop it. Route on a scratch copy in which every other net's wiring is held as special wiring, and take only the touched nets' entries into the frozen DEF, as ``eco/eco1/route.tcl`` and ``scripts/eco/splice_def.py`` do. The held wiring cannot be written back as special wiring, because the router's patches are narrower than a special wire may be, so drop it before writing the scratch DEF.
-* Read the D-path slack before you choose clusters. With the downlink error counter's gates in a cluster 130 um from its flip-flops, a sum driven by a weak ``sg13g2_xnor2_1`` over 316 um took its slack from 1.905 to 0.474 ns. Among its flip-flops, with a buffer driving the overflow to the far bits, it kept 0.882 ns.
-* The router takes no partial route of a net, so a net that only gains a load is routed whole. Check the old wiring of each touched net first: the stage stops if any uses a layer above Metal4.
-* A tie net that loses all its loads keeps only its driver. Sign-off's ``structure`` check passes this.
-* The change's own sign-off configuration ``signoff/cns_top_eco1.toml`` names the start layout in its ``[frozen]`` table and bounds the rerouted nets with a goal. Give the next one its own name and the new count.
+* The router moves the wires of nets that a change does not touch, and fixed wires do not stop it. Route on a scratch copy in which every other net's wiring is held as special wiring, and take only the touched nets' entries into the frozen DEF. The held wiring cannot be written back as special wiring, because the router's patches are narrower than a special wire may be, so drop it before writing the scratch DEF.
+* Read the D-path slack before you choose clusters. With the downlink error counter's gates in a cluster 130 um from its flip-flops, a sum driven by a weak ``sg13g2_xnor2_1`` over 316 um took its slack from 1.905 to 0.474 ns at 133 MHz. Among its flip-flops, with a buffer driving the overflow to the far bits, it kept 0.882 ns.
+* The router takes no partial route of a net, so a net that only gains a load is routed whole. Check the old wiring of each touched net first.
+* A tie net that loses all its loads keeps only its driver, has no wire and no parasitics, and a timer that reports unannotated nets lists it. Sign-off's ``structure`` check passes this.
+* The change gets its own sign-off configuration, which names the start layout in its ``[frozen]`` table and bounds the rerouted nets with a goal.
 
 Clocks and resets
 -----------------
@@ -221,7 +173,7 @@ Clocks and resets
      - ``func`` and ``bist``
      - ``shift``
    * - ``clk``
-     - 7.518 ns (133 MHz)
+     - 6.666 ns (150 MHz), or 7.518 ns (133 MHz) in a 133 MHz system
      - 50 ns
    * - ``adc0_clk`` to ``adc3_clk``
      - 15.625 ns (64 MHz)
