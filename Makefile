@@ -387,7 +387,7 @@ FLOORPLAN_CHECK := openroad -python -exit -threads $(THREADS) -no_splash scripts
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := bench-part bench-top place-part check-place-part equiv-part early-part \
+CI_STEPS := bench-part bench-top frame-phases place-part check-place-part equiv-part early-part \
   check-floorplan-part place-top early-top check-floorplan-top check-fault prove-part prove-top-mutants
 
 .PHONY: ci bench-part bench-top check-place-part equiv-part early-part early-top \
@@ -727,6 +727,29 @@ check-fault-em:
 	done; \
 	[ $$total -gt 0 ] || status=1; \
 	echo "check-fault-em: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL), $$caught of $$total caught"; \
+	exit $$status
+
+
+# Frame assembly across random port phases at both core clocks: steady
+# traffic, then one port's receiver reset, in which no other port may be
+# absent or skip an input frame. FRAME_RTL may name other assembly files.
+FRAME_TRIALS ?= 400
+FRAME_SEED ?= 1
+FRAME_PERIODS ?= 6.666 7.518
+FRAME_RTL ?= rtl/adc_fifo.sv rtl/frame_assembler.sv rtl/frame_path.sv
+FRAME_SOURCES = $(SIM_CELLS) rtl/cns_part_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
+  rtl/median_unit.sv rtl/dispatch.sv $(FRAME_RTL) tests/unit/frame_phases_tb.sv
+
+.PHONY: frame-phases
+
+frame-phases:
+	@echo "simulator: $(SIM_VERSION)"
+	@status=0; \
+	for period in $(FRAME_PERIODS); do \
+	  $(call run_sim,frame phases at $$period ns,build/frame_phases/$$period.log,frame_phases_tb,,$(SIM_DEFINES),\
+	    $(FRAME_SOURCES) +period_ns=$$period +trials=$(FRAME_TRIALS) +seed=$(FRAME_SEED)) || status=1; \
+	done; \
+	echo "frame-phases: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 
