@@ -1867,9 +1867,10 @@ module cns_tb;
 
 
     // Frame-range checks
-    // The 67-cycle window is longer than the frame period, so a port that missed a sync can
-    // bring its next frame into the open one. The other ports then drop one frame by the 17-word
-    // rule to realign, which is allowed once per port where realign is set.
+    // After a core reset or an ADC fault, a port that missed a sync can bring its next frame into
+    // the open one when the ports' words arrive within a cycle of each other. The other ports then
+    // drop one frame by the 17-word rule to realign, which is allowed once per port where realign
+    // is set. A port reset makes no other port drop a frame.
     function automatic void check_steady(int port_mask, int from_index, string what, bit realign = 1'b0);
         int drops [4];
         drops = '{0, 0, 0, 0};
@@ -1899,6 +1900,16 @@ module cns_tb;
             if (frames[i].absent[port])
                 count++;
         return count;
+    endfunction
+
+    // Absent ports and input frames of every frame from an index on, for a failure message
+    function automatic string frame_pattern(int from_index);
+        string text;
+        text = "";
+        for (int i = from_index; i < frames.size(); i++)
+            text = {text, $sformatf(" %0d:%b:%0d/%0d/%0d/%0d", frames[i].number, frames[i].absent[3:0],
+                                    frames[i].seq[0], frames[i].seq[1], frames[i].seq[2], frames[i].seq[3])};
+        return text;
     endfunction
 
     function automatic bit present_at_end(int port, int count);
@@ -1946,6 +1957,20 @@ module cns_tb;
         live_setup();
     endtask
 
+    // Every present port of a frame carries the same input frame
+    function automatic bit aligned(frame_record record_in);
+        int seq;
+        seq = -1;
+        for (int p = 0; p < 4; p++) begin
+            if (record_in.seq[p] < 0)
+                continue;
+            if (seq >= 0 && record_in.seq[p] != seq)
+                return 1'b0;
+            seq = record_in.seq[p];
+        end
+        return 1'b1;
+    endfunction
+
     // Recovery after a core reset, with frame 0 soon and all ports present
     // The first frame after the memory clear has its sync within a frame period, and one more
     // frame may go to realignment, so the bound is the clear, the latency and three frame periods.
@@ -1963,20 +1988,28 @@ module cns_tb;
                                (frames[first].done_time - release_time) / clk_period, bound / clk_period));
             for (int i = first; i < frames.size(); i++)
                 if (frames[i].absent != 0)
-                    fail($sformatf("%s: frame %0d has absent ports %b after a core reset", what,
-                                   frames[i].number, frames[i].absent[3:0]));
+                    fail($sformatf("%s: frame %0d has absent ports %b after a core reset (frame:absent:input frames%s)",
+                                   what, frames[i].number, frames[i].absent[3:0], frame_pattern(first)));
             check_steady(4'hF, first, what, 1'b1);
+            for (int i = frames.size() - 2; i < frames.size(); i++)
+                if (i > first && !aligned(frames[i]))
+                    fail($sformatf("%s: frame %0d carries input frames %0d/%0d/%0d/%0d, not one input frame of every port",
+                                   what, frames[i].number, frames[i].seq[0], frames[i].seq[1], frames[i].seq[2],
+                                   frames[i].seq[3]));
         end
     endtask
 
     // Recovery after a port reset, with the port back and the others going on
+    // A port whose first sync word after its reset joins the open frame is absent again in the
+    // frame after it, so the port is steadily back from the third frame after the reset.
     task automatic check_port_recovery(int port, int first, string what);
-        wait_frames(6, 10000.0);
+        wait_frames(7, 10000.0);
         if (count_absent(port, first) > 3)
             fail($sformatf("%s: port %0d absent in %0d frames", what, port, count_absent(port, first)));
         if (!present_at_end(port, 3))
-            fail($sformatf("%s: port %0d not back after its reset", what, port));
-        check_steady(4'hF & ~(1 << port), first, what, 1'b1);
+            fail($sformatf("%s: port %0d not back after its reset (frame:absent:input frames%s)", what, port,
+                           frame_pattern(first)));
+        check_steady(4'hF & ~(1 << port), first, what);
     endtask
 
     // Port reset released just before the edge that samples a sync word
@@ -2149,6 +2182,30 @@ module cns_tb;
         return (sent_sync_time[port][last.seq[port] % SEQ_SLOTS] - earliest) / clk_period;
     endfunction
 
+    // Port 1's sync word a number of ADC cycles late
+    // A frame takes a late sync word until another port's next frame begins, a frame period
+    // after that port's sync word, so the window is the same in ADC time at either clock.
+    task automatic late_sync(int edges, bit beyond);
+        int first;
+        string what;
+        what = $sformatf("sync %0d ADC cycles (%0.1f core cycles) late", edges, real'(edges) * ADC_PERIOD_NS / clk_period);
+        $display("[%s] adc1 %s", test_name, what);
+        realign_ports();
+        first = frames.size();
+        wait_port_slot(1, 15);
+        adc_pause[1] = edges;
+        wait_frames(3, 4000.0);
+        $display("[%s] adc1 sync %0.1f cycles after the frame's first", test_name, sync_lateness(1));
+        wait_frames(5, 6000.0);
+        if (!beyond && count_absent(1, first) != 0)
+            fail($sformatf("port 1 absent in %0d frames with its %s", count_absent(1, first), what));
+        if (beyond && (count_absent(1, first) < 1 || count_absent(1, first) > 2))
+            fail($sformatf("port 1 absent in %0d frames with its %s, expected 1", count_absent(1, first), what));
+        if (!present_at_end(1, 3))
+            fail($sformatf("port 1 not back after its %s", what));
+        check_steady(beyond ? 4'b1101 : 4'hF, first, what, 1'b1);
+    endtask
+
     // ADC faults run
     task automatic test_adc_faults();
         int first;
@@ -2183,7 +2240,7 @@ module cns_tb;
             fail($sformatf("port 1 absent in only %0d frames while held in reset for six frame times", count_absent(1, first)));
         if (!present_at_end(1, 3))
             fail("port 1 not back after its reset");
-        check_steady(4'b1101, first, "adc1_rst_n held", 1'b1);
+        check_steady(4'b1101, first, "adc1_rst_n held");
 
         // Clock 100 ppm fast
         $display("[%s] adc3_clk 100 ppm fast", test_name);
@@ -2193,33 +2250,10 @@ module cns_tb;
         check_steady(4'hF, first, "adc3_clk 100 ppm fast");
         adc_period[3] = ADC_PERIOD_NS;
 
-        // Late sync within the window
-        $display("[%s] adc1 sync 30 ADC cycles late", test_name);
-        realign_ports();
-        first = frames.size();
-        wait_port_slot(1, 15);
-        adc_pause[1] = 30;
-        wait_frames(3, 4000.0);
-        $display("[%s] adc1 sync %0.1f cycles after the frame's first", test_name, sync_lateness(1));
-        wait_frames(5, 6000.0);
-        if (count_absent(1, first) != 0)
-            fail($sformatf("port 1 absent in %0d frames with its sync about 63 cycles late", count_absent(1, first)));
-        check_steady(4'hF, first, "sync about 63 cycles late", 1'b1);
-
-        // Late sync beyond the window
-        // The window runs from the engine's read of the first sync, which waits up to about 13
-        // cycles for a frame register half, so the port is made about 85 cycles late at its pins.
-        $display("[%s] adc1 sync 41 ADC cycles late", test_name);
-        realign_ports();
-        first = frames.size();
-        wait_port_slot(1, 15);
-        adc_pause[1] = 41;
-        wait_frames(8, 10000.0);
-        if (count_absent(1, first) < 1 || count_absent(1, first) > 2)
-            fail($sformatf("port 1 absent in %0d frames with its sync about 85 cycles late, expected 1", count_absent(1, first)));
-        if (!present_at_end(1, 3))
-            fail("port 1 not back after its late sync");
-        check_steady(4'b1101, first, "sync about 85 cycles late", 1'b1);
+        // Late syncs a word inside the frame period, a word beyond it, and further beyond
+        late_sync(30, 1'b0);
+        late_sync(34, 1'b1);
+        late_sync(41, 1'b1);
 
         // Clock 8 percent fast, so that the 17-word rule drops its surplus frames
         $display("[%s] adc3_clk 8 percent fast", test_name);
