@@ -387,10 +387,11 @@ FLOORPLAN_CHECK := openroad -python -exit -threads $(THREADS) -no_splash scripts
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := bench-part bench-top frame-phases place-part check-place-part equiv-part early-part \
+BENCH_133_CHECKS := design,bench
+CI_STEPS := bench-part bench-top bench-133 frame-phases place-part check-place-part equiv-part early-part \
   check-floorplan-part place-top early-top check-floorplan-top check-fault prove-part prove-top-mutants
 
-.PHONY: ci bench-part bench-top check-place-part equiv-part early-part early-top \
+.PHONY: ci bench-part bench-top bench-133 check-place-part equiv-part early-part early-top \
   check-floorplan-part check-floorplan-top check-fault
 
 # run_signoff: configuration, options, output folder
@@ -411,6 +412,11 @@ bench-part:
 
 bench-top:
 	$(call run_signoff,signoff/cns_top.toml,--only $(BENCH_CHECKS),$(CI_OUT)/top-bench)
+
+# The runs whose checks follow the core period, at 7.518 ns
+bench-133:
+	@python3 scripts/sim/same_design.py design.json designs/cns_top_133.json
+	$(call run_signoff,signoff/cns_top_133.toml,--only $(BENCH_133_CHECKS),$(CI_OUT)/top-bench-133)
 
 # Placed partition: constraints, placement, macros and supply
 check-place-part: $(PART)/4_place.odb
@@ -752,6 +758,49 @@ frame-phases:
 	echo "frame-phases: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
+
+# Bench on RTL copies under build/bench_copies. With the partitions' outputs
+# ten cycles late, every run must pass at both core clocks. Each copy with a
+# fault that a bench check guards must fail the runs named for it.
+BENCH_COPIES := build/bench_copies
+BENCH_PERIODS ?= 6.666 7.518
+
+# bench_copy: kind, core periods, runs that must fail (empty: every run must pass)
+define bench_copy
+	@python3 scripts/sim/bench_copy.py $(1) --out $(BENCH_COPIES)/$(1) --periods $(2)
+	@status=0; \
+	for period in $(2); do \
+	  name=$(1)_$$(printf '%.3f' $$period | tr . p); out=$(BENCH_COPIES)/$(1)/so-$$period; \
+	  echo "bench copy $(1) at $$period ns: signoff, log $$out.log"; \
+	  $(SIGNOFF) run $(BENCH_COPIES)/$(1)/$$name.toml --only design,bench --out $$out > $$out.log 2>&1; \
+	  runs=$$(ls $$out/bench/run.*.log 2>/dev/null | wc -l); \
+	  [ $$runs -eq 12 ] || { echo "bench copy $(1) at $$period ns: $$runs runs, expected 12"; status=1; }; \
+	  for log in $$out/bench/run.*.log; do \
+	    run=$$(basename $$log .log); run=$${run#run.test=}; \
+	    verdict=$$(grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && echo PASS || echo FAIL); \
+	    if echo " $(3) " | grep -q " $$run "; then want=FAIL; else want=PASS; fi; \
+	    [ -z "$(3)" ] || [ $$want = FAIL ] || continue; \
+	    echo "  $$run: $$verdict, $$want required"; \
+	    [ $$verdict = $$want ] || status=1; \
+	  done; \
+	  [ -n "$(3)" ] || grep -qE '^PASS +bench ' $$out.log || { echo "  bench check not passed"; status=1; }; \
+	done; \
+	echo "bench copy $(1): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+endef
+
+.PHONY: bench-delay bench-fails
+
+bench-delay:
+	$(call bench_copy,delay,$(BENCH_PERIODS),)
+
+# Release 1.2's 67-cycle window leaves every port absent at 6.666 ns. With a
+# 76-cycle window a port's first frame after its reset joins the open frame,
+# and the others drop one each. A write buffer that never fills drops nothing.
+bench-fails:
+	$(call bench_copy,window67,6.666,workload resets adc_faults config)
+	$(call bench_copy,window76,6.666,resets)
+	$(call bench_copy,no_fill,6.666 7.518,config settings writes)
 
 # Whole build and sign-off
 
