@@ -4,6 +4,8 @@
 
 module frame_assembler_tb;
 
+    localparam int CHECKS = 41;
+
     logic                    clk;
     logic                    rst_n;
     logic                    run;
@@ -15,7 +17,7 @@ module frame_assembler_tb;
     logic [3:0]              head_valid;
     logic [3:0]              head_sync;
     logic [3:0][11:0]        head_data;
-    logic [3:0]              backlog;
+    logic [3:0][5:0]         level;
     logic [3:0]              port_reset;
     logic [3:0]              pop;
     logic [1:0][63:0][12:0]  frame_values;
@@ -41,7 +43,7 @@ module frame_assembler_tb;
         .head_valid          (head_valid),
         .head_sync           (head_sync),
         .head_data           (head_data),
-        .backlog             (backlog),
+        .level               (level),
         .port_reset          (port_reset),
         .pop                 (pop),
         .frame_values        (frame_values),
@@ -71,12 +73,13 @@ module frame_assembler_tb;
     int    cycle;
     int    errors;
     int    checks;
+    int    most_held;
     logic [63:0][11:0] pedestal;
 
     function automatic int arrived(input logic [1:0] p);
         int count;
         count = 0;
-        foreach (fifo[p][i]) begin
+        for (int i = 0; i < fifo[p].size(); i++) begin
             if (fifo[p][i].arrival <= cycle) begin
                 count++;
             end
@@ -113,18 +116,26 @@ module frame_assembler_tb;
                 head_valid[p] = !port_reset[p] && fifo[p].size() > 0 && fifo[p][0].arrival <= cycle;
                 head_sync[p] = head_valid[p] && fifo[p][0].sync;
                 head_data[p] = head_valid[p] ? fifo[p][0].data : 12'd0;
-                backlog[p] = arrived(2'(p)) >= 17;
+                level[p] = 6'(arrived(2'(p)));
+                if (arrived(2'(p)) > most_held) begin
+                    most_held = arrived(2'(p));
+                end
             end
         end
     end
 
     // Queue one frame of a port, a word every few cycles from a given cycle on
-    task automatic send(input int p, input int first, input int spacing, input int words, input int seed, input int last = -1);
+    // A late word and every word after it come late_by cycles later.
+    task automatic send(input int p, input int first, input int spacing, input int words, input int seed, input int last = -1,
+                        input int late_word = -1, input int late_by = 0);
         for (int k = 0; k < words; k++) begin
             word_t word;
             word.sync = k == 0;
             word.data = 12'((seed * 37 + k * 101 + p * 613) % 4096);
             word.arrival = (last >= 0 && k == words - 1) ? last : first + k * spacing;
+            if (late_word >= 0 && k >= late_word) begin
+                word.arrival += late_by;
+            end
             fifo[p].push_back(word);
         end
     endtask
@@ -193,6 +204,19 @@ module frame_assembler_tb;
         $display("frame_assembler_tb: %s, no frame", name);
     endtask
 
+    // Fill both frame register halves and leave them held
+    task automatic fill_halves(input int seed);
+        int first;
+        first = cycle + 2;
+        for (int p = 0; p < 4; p++) send(p, first, 1, 16, seed + p);
+        for (int p = 0; p < 4; p++) send(p, first + 30, 1, 16, seed + 4 + p);
+        repeat (80) @(negedge clk);
+        if (frame_ready != 2'b11) begin
+            $display("ERROR: both halves should hold a frame");
+            errors++;
+        end
+    endtask
+
     task automatic settle_idle();
         repeat (5) @(negedge clk);
         for (int p = 0; p < 4; p++) begin
@@ -207,6 +231,7 @@ module frame_assembler_tb;
 
         rst_n = 1'b0;
         cycle = 0;
+        most_held = 0;
         errors = 0;
         checks = 0;
         take_half = 0;
@@ -275,28 +300,89 @@ module frame_assembler_tb;
         send(3, base, 2, 16, seeds[3]);
         expect_frame("sync at 66 cycles", 4'b0000, seeds, 200);
 
-        // At 67 cycles the port is absent, and its sync word opens the next frame
+        // A sync word read 127 cycles after the frame started is in time while the other ports are stopped
         settle_idle();
         base = cycle + 2;
         seeds = '{17, 18, 19, 20};
         send(0, base, 2, 16, seeds[0]);
         send(1, base, 2, 16, seeds[1]);
-        send(2, base + 67, 2, 16, seeds[2]);
+        send(2, base + 127, 2, 16, seeds[2]);
         send(3, base, 2, 16, seeds[3]);
-        expect_frame("sync at 67 cycles", 4'b0100, seeds, 200);
-        expect_frame("late sync opens the next frame", 4'b1011, seeds, 200);
+        expect_frame("sync at 127 cycles", 4'b0000, seeds, 300);
 
-        // The sixteenth word read 66 cycles after its sync word is in time
+        // At 128 cycles the port is absent, and its sync word opens the next frame
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{110, 111, 112, 113};
+        send(0, base, 2, 16, seeds[0]);
+        send(1, base, 2, 16, seeds[1]);
+        send(2, base + 128, 2, 16, seeds[2]);
+        send(3, base, 2, 16, seeds[3]);
+        expect_frame("sync at 128 cycles", 4'b0100, seeds, 300);
+        expect_frame("late sync opens the next frame", 4'b1011, seeds, 300);
+
+        // A sync word read before another port has received its seventeenth word is in time
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{114, 115, 116, 117};
+        for (int p = 0; p < 4; p++) begin
+            if (p != 2) begin
+                send(p, base, 2, 16, seeds[p]);
+                send(p, base + 32, 2, 16, seeds[p] + 10);
+            end
+        end
+        send(2, base + 31, 2, 16, seeds[2]);
+        send(2, base + 63, 2, 16, seeds[2] + 10);
+        expect_frame("sync a cycle before the next frame begins", 4'b0000, seeds, 200);
+        seeds = '{124, 125, 126, 127};
+        expect_frame("frame after an in-time sync", 4'b0000, seeds, 200);
+
+        // A cycle after that word the window is closed, and the sync word waits for the next frame
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{130, 131, 132, 133};
+        for (int p = 0; p < 4; p++) begin
+            if (p != 2) begin
+                send(p, base, 2, 16, seeds[p]);
+                send(p, base + 32, 2, 16, seeds[p] + 10);
+            end
+        end
+        send(2, base + 33, 2, 16, seeds[2]);
+        expect_frame("sync a cycle after the next frame begins", 4'b0100, seeds, 200);
+        seeds = '{140, 141, 132, 143};
+        expect_frame("late sync joins the next frame", 4'b0000, seeds, 200);
+
+        // The next word 12 cycles after the word before is in time
         settle_idle();
         base = cycle + 2;
         seeds = '{21, 22, 23, 24};
         send(0, base, 2, 16, seeds[0]);
-        send(1, base, 2, 16, seeds[1], base + 66);
+        send(1, base, 2, 16, seeds[1], -1, 15, 10);
         send(2, base, 2, 16, seeds[2]);
         send(3, base, 2, 16, seeds[3]);
-        expect_frame("sixteenth word at 66 cycles", 4'b0000, seeds, 200);
+        expect_frame("sixteenth word after a 12-cycle gap", 4'b0000, seeds, 200);
 
-        // At 67 cycles the port is absent and the late word is discarded
+        // After 13 cycles the port is absent
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{150, 151, 152, 153};
+        send(0, base, 2, 16, seeds[0]);
+        send(1, base, 2, 16, seeds[1], -1, 15, 11);
+        send(2, base, 2, 16, seeds[2]);
+        send(3, base, 2, 16, seeds[3]);
+        expect_frame("sixteenth word after a 13-cycle gap", 4'b0010, seeds, 200);
+
+        // A stall right after the sync word counts too
+        settle_idle();
+        base = cycle + 2;
+        seeds = '{154, 155, 156, 157};
+        send(0, base, 2, 16, seeds[0]);
+        send(1, base, 2, 16, seeds[1]);
+        send(2, base, 2, 16, seeds[2], -1, 1, 11);
+        send(3, base, 2, 16, seeds[3]);
+        expect_frame("second word after a 13-cycle gap", 4'b0100, seeds, 200);
+
+        // The sixteenth word 67 cycles after its sync word is late, and it is discarded
         settle_idle();
         base = cycle + 2;
         seeds = '{25, 26, 27, 28};
@@ -352,27 +438,82 @@ module frame_assembler_tb;
         for (int p = 0; p < 4; p++) send(p, base, 4, 16, seeds[p]);
         expect_frame("frame after a discarded one", 4'b0000, seeds, 200);
 
-        // A port holding 17 words while both halves are held drops its oldest frame
+        // Words gained while waiting for a frame register half do not make a port a frame behind
         settle_idle();
-        base = cycle + 2;
-        for (int p = 0; p < 4; p++) send(p, base, 1, 16, 70 + p);
-        for (int p = 0; p < 4; p++) send(p, base + 30, 1, 16, 74 + p);
-        repeat (80) @(negedge clk);
-        if (frame_ready != 2'b11) begin
-            $display("ERROR: both halves should hold a frame");
-            errors++;
-        end
+        fill_halves(70);
         base = cycle + 2;
         for (int p = 0; p < 4; p++) send(p, base, 1, 16, 80 + p);
-        send(1, base + 20, 1, 1, 90);
-        send(1, base + 21, 1, 16, 84);
-        repeat (60) @(negedge clk);
+        send(1, base + 16, 1, 16, 84);
+        repeat (40) @(negedge clk);
         seeds = '{70, 71, 72, 73};
         expect_frame("first held frame", 4'b0000, seeds, 10);
         seeds = '{74, 75, 76, 77};
         expect_frame("second held frame", 4'b0000, seeds, 10);
-        seeds = '{80, 84, 82, 83};
-        expect_frame("port 1 dropped its oldest frame", 4'b0000, seeds, 100);
+        seeds = '{80, 81, 82, 83};
+        expect_frame("32 words after the wait, no frame dropped", 4'b0000, seeds, 100);
+        base = cycle + 5;
+        for (int p = 0; p < 4; p++) begin
+            if (p != 1) send(p, base, 2, 16, 85 + p);
+        end
+        seeds = '{85, 84, 87, 88};
+        expect_frame("the others join the fast port's next frame", 4'b0000, seeds, 200);
+
+        // The window counts the words still in a FIFO
+        settle_idle();
+        fill_halves(160);
+        base = cycle + 2;
+        for (int p = 0; p < 4; p++) begin
+            if (p != 2) begin
+                send(p, base, 1, 16, 170 + p);
+                send(p, base + 16, 1, 16, 180 + p);
+            end
+        end
+        repeat (40) @(negedge clk);
+        send(2, cycle + 24, 1, 16, 172);
+        seeds = '{160, 161, 162, 163};
+        expect_frame("first held frame", 4'b0000, seeds, 10);
+        seeds = '{164, 165, 166, 167};
+        expect_frame("second held frame", 4'b0000, seeds, 10);
+        seeds = '{170, 171, 172, 173};
+        expect_frame("sync after the others hold their next frame", 4'b0100, seeds, 100);
+        seeds = '{180, 181, 172, 183};
+        expect_frame("that sync joins the next frame", 4'b0000, seeds, 200);
+
+        // 17 words at the frame's end drop the oldest frame, and the next sync word still joins
+        settle_idle();
+        base = cycle + 2;
+        send(1, base, 1, 16, 190);
+        send(1, base + 16, 1, 16, 191);
+        send(1, base + 33, 4, 16, 192);
+        for (int p = 0; p < 4; p++) begin
+            if (p != 1) begin
+                send(p, base + 4, 2, 16, 194 + p);
+                send(p, base + 40, 2, 16, 200 + p);
+            end
+        end
+        seeds = '{194, 190, 196, 197};
+        expect_frame("17 words at the end", 4'b0000, seeds, 200);
+        seeds = '{200, 192, 202, 203};
+        expect_frame("port 1 dropped its oldest frame", 4'b0000, seeds, 200);
+
+        // 16 words at the frame's end are no frame behind, and the fast port forms a frame alone
+        settle_idle();
+        base = cycle + 2;
+        send(1, base, 1, 16, 190);
+        send(1, base + 16, 1, 16, 191);
+        send(1, base + 40, 4, 16, 192);
+        for (int p = 0; p < 4; p++) begin
+            if (p != 1) begin
+                send(p, base + 4, 2, 16, 194 + p);
+                send(p, base + 42, 2, 16, 200 + p);
+            end
+        end
+        seeds = '{194, 190, 196, 197};
+        expect_frame("16 words at the end", 4'b0000, seeds, 200);
+        seeds = '{0, 191, 0, 0};
+        expect_frame("the fast port's frame alone", 4'b1101, seeds, 200);
+        seeds = '{200, 192, 202, 203};
+        expect_frame("frame after the fast port's", 4'b0000, seeds, 200);
 
         // Cleared run abandons the open frame
         settle_idle();
@@ -413,19 +554,25 @@ module frame_assembler_tb;
         end
         hold = 1'b0;
 
-        $display("frame_assembler_tb: %0d checks, %0d errors", checks, errors);
-        if (errors == 0 && checks == 24) begin
-            $display("PASS");
+        // Check that no port was given more words than a FIFO holds
+        if (most_held > 32) begin
+            $display("ERROR: the bench held %0d words in a FIFO of 32", most_held);
+            errors++;
+        end
+
+        $display("frame_assembler_tb: %0d checks, %0d errors, at most %0d words held", checks, errors, most_held);
+        if (errors == 0 && checks == CHECKS) begin
+            $display("frame assembler: PASS, %0d checks", checks);
         end else begin
-            $display("FAIL");
+            $display("frame assembler: FAIL, %0d checks of %0d, %0d errors", checks, CHECKS, errors);
         end
         $finish;
     end
 
     // Stop a hung run
     initial begin
-        #100us;
-        $display("FAIL: watchdog");
+        #200us;
+        $display("frame assembler: FAIL, watchdog");
         $finish;
     end
 
