@@ -18,14 +18,18 @@ module adc_fifo_tb;
     logic        head_valid;
     logic        head_sync;
     logic [11:0] head_data;
-    logic        backlog;
+    logic [5:0]  level;
     logic        port_reset;
 
     int errors;
     int popped;
     int accepted;
-    int backlog_checks;
-    int backlog_seen;
+    int level_checks;
+    int accepted_base;
+    int popped_base;
+    bit resetting;
+    int level_lag;
+    int level_samples;
     int full_checks;
     int resets_seen;
 
@@ -48,7 +52,7 @@ module adc_fifo_tb;
         .head_valid (head_valid),
         .head_sync  (head_sync),
         .head_data  (head_data),
-        .backlog    (backlog),
+        .level      (level),
         .port_reset (port_reset)
     );
 
@@ -114,6 +118,7 @@ module adc_fifo_tb;
         gap_allowed = 1'b0;
         forever begin
             @(negedge clk);
+            check_level();
             if (port_reset) begin
                 expect_sync = 1'b1;
                 have_last = 1'b0;
@@ -149,31 +154,64 @@ module adc_fifo_tb;
         end
     end
 
-    // Check the backlog flag once the pointers have settled
-    task automatic check_settled(input string phase);
+    // Words written since the last reset and not yet read
+    function automatic int words_held();
+        return (accepted - accepted_base) - (popped - popped_base);
+    endfunction
+
+    // Check the level in every cycle, before the cycle's pop
+    // A word is counted as accepted at the edge that writes it, and the read
+    // side sees it two or three cycles later, so the level may lag by a word.
+    task automatic check_level();
+        if (!rst_n || port_reset) begin
+            accepted_base = accepted;
+            popped_base = popped;
+            if (level != 6'd0) begin
+                $display("ERROR: level %0d during a reset", level);
+                errors++;
+            end
+        end else if (!resetting) begin
+            int held;
+            held = words_held();
+            if (int'(level) > held || int'(level) < held - 1) begin
+                $display("ERROR: level %0d with %0d words held", level, held);
+                errors++;
+            end
+            if (held - int'(level) > level_lag) begin
+                level_lag = held - int'(level);
+            end
+            level_samples++;
+        end
+    endtask
+
+    // Check the level once the pointers have settled
+    task automatic check_settled(input string phase, input int want = -1);
         int held;
         offer_pause = 1'b1;
         repeat (12) @(negedge clk);
-        held = accepted - popped;
-        if (backlog != (held >= 17)) begin
-            $display("ERROR %s: backlog %0d with %0d words held", phase, backlog, held);
+        held = words_held();
+        if (int'(level) != held || (want >= 0 && held != want)) begin
+            $display("ERROR %s: level %0d with %0d words held, expected %0d", phase, level, held, want);
             errors++;
         end
-        $display("adc_fifo_tb: %s, %0d words held, backlog %0d", phase, held, backlog);
-        backlog_checks++;
-        backlog_seen += int'(backlog);
+        $display("adc_fifo_tb: %s, %0d words held, level %0d", phase, held, level);
+        level_checks++;
         offer_pause = 1'b0;
     endtask
 
     initial begin
         errors = 0;
         popped = 0;
-        backlog_checks = 0;
-        backlog_seen = 0;
+        level_checks = 0;
+        level_lag = 0;
+        level_samples = 0;
+        accepted_base = 0;
+        popped_base = 0;
         full_checks = 0;
         resets_seen = 0;
         pop_mode = 1;
         pops_left = 0;
+        resetting = 1'b1;
         rst_n = 1'b0;
         rst_n_raw = 1'b0;
         adc_rst_n = 1'b1;
@@ -181,6 +219,7 @@ module adc_fifo_tb;
         rst_n_raw = 1'b1;
         @(negedge clk);
         rst_n = 1'b1;
+        resetting = 1'b0;
 
         // Stream with fast and random reads
         pop_mode = 0;
@@ -189,7 +228,7 @@ module adc_fifo_tb;
         repeat (800) @(negedge clk);
         $display("adc_fifo_tb: streaming done, %0d words read", popped);
 
-        // Fill the FIFO step by step and check the backlog flag
+        // Fill the FIFO step by step and check the level
         for (int step = 0; step < 8; step++) begin
             pop_mode = 2;
             repeat (step * 6) @(negedge clk);
@@ -198,7 +237,7 @@ module adc_fifo_tb;
 
         // Let it run full, so that words are dropped
         repeat (400) @(negedge clk);
-        check_settled("full");
+        check_settled("full", 32);
         if (accepted - popped != 32) begin
             $display("ERROR: a full FIFO holds %0d words", accepted - popped);
             errors++;
@@ -206,16 +245,16 @@ module adc_fifo_tb;
         full_checks++;
         gap_allowed = 1'b1;
 
-        // Step across the backlog threshold
+        // Step across a frame and the next frame's first word
         offer_pause = 1'b1;
         pops_left = 15;
         pop_mode = 3;
         repeat (30) @(negedge clk);
-        check_settled("17 held");
+        check_settled("17 held", 17);
         offer_pause = 1'b1;
         pops_left = 1;
         repeat (10) @(negedge clk);
-        check_settled("16 held");
+        check_settled("16 held", 16);
         pop_mode = 0;
         repeat (100) @(negedge clk);
         $display("adc_fifo_tb: full FIFO drained, %0d words read", popped);
@@ -248,12 +287,13 @@ module adc_fifo_tb;
             @(negedge clk);
         end
 
-        $display("adc_fifo_tb: %0d words read, %0d accepted, %0d backlog checks, %0d errors",
-                 popped, accepted, backlog_checks, errors);
-        if (errors == 0 && popped >= WORDS && backlog_checks == 11 && backlog_seen > 0 && backlog_seen < 11 && full_checks == 1 && resets_seen == 4) begin
-            $display("PASS");
+        $display("adc_fifo_tb: %0d words read, %0d accepted, %0d level checks, %0d errors",
+                 popped, accepted, level_checks, errors);
+        $display("adc_fifo_tb: level checked in %0d cycles, at most %0d word behind", level_samples, level_lag);
+        if (errors == 0 && popped >= WORDS && level_checks == 11 && level_samples > 5000 && full_checks == 1 && resets_seen == 4) begin
+            $display("adc fifo: PASS");
         end else begin
-            $display("FAIL");
+            $display("adc fifo: FAIL");
         end
         $finish;
     end
@@ -261,7 +301,7 @@ module adc_fifo_tb;
     // Stop a hung run
     initial begin
         #(WORDS * 40ns + 200us);
-        $display("FAIL: watchdog");
+        $display("adc fifo: FAIL, watchdog");
         $finish;
     end
 
