@@ -43,7 +43,6 @@ module cns_part_tb;
     cns_part u_dut (
         .clk           (clk),
         .rst_n         (rst_n),
-        .test_mode     (1'b0),
         .smp_valid     (smp_valid),
         .smp_chan      (smp_chan),
         .smp_absent    (smp_absent),
@@ -804,10 +803,10 @@ module cns_part_tb;
 
         $display("cns_part_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
-            $display("FAIL");
+            $display("cns part: FAIL");
             $fatal(1, "%0d checks failed", failed);
         end
-        $display("PASS");
+        $display("cns part: PASS");
         $finish;
     end
 
@@ -815,7 +814,7 @@ module cns_part_tb;
     initial begin
         repeat (WATCHDOG_CYCLES) @(posedge clk);
         $display("cns_part_tb: watchdog expired after %0d cycles", WATCHDOG_CYCLES);
-        $display("FAIL");
+        $display("cns part: FAIL");
         $fatal(1, "watchdog");
     end
 

@@ -264,9 +264,9 @@ module dispatch_tb;
         $display("dispatch_tb: %0d frames sent, %0d dispatched, %0d and %0d releases, %0d errors",
                  sent_frames, slot_cycles.size(), releases[0], releases[1], errors);
         if (errors == 0 && slot_cycles.size() == FRAMES && releases[0] + releases[1] == FRAMES && !busy) begin
-            $display("PASS");
+            $display("dispatch: PASS");
         end else begin
-            $display("FAIL");
+            $display("dispatch: FAIL");
         end
         $finish;
     end
@@ -274,7 +274,7 @@ module dispatch_tb;
     // Stop a hung run
     initial begin
         #(FRAMES * 100 * 8ns + 10us);
-        $display("FAIL: watchdog");
+        $display("dispatch: FAIL, watchdog");
         $finish;
     end
 

@@ -635,9 +635,9 @@ module frame_path_tb;
 
         $display("frame_path_tb: %0d frames in all, %0d errors", frames_total, errors);
         if (errors == 0) begin
-            $display("PASS");
+            $display("frame path: PASS");
         end else begin
-            $display("FAIL");
+            $display("frame path: FAIL");
         end
         $finish;
     end
@@ -645,7 +645,7 @@ module frame_path_tb;
     // Stop a hung run
     initial begin
         #400us;
-        $display("FAIL: watchdog after %0d frames", frames_total);
+        $display("frame path: FAIL, watchdog after %0d frames", frames_total);
         $finish;
     end
 

@@ -203,7 +203,7 @@ module median_unit_tb;
                 @(negedge clk);
                 latency++;
                 if (latency > 40) begin
-                    $display("FAIL: frame %0d gave no result", n);
+                    $display("median unit: FAIL, frame %0d gave no result", n);
                     $finish;
                 end
             end
@@ -233,9 +233,9 @@ module median_unit_tb;
 
         $display("median_unit_tb: %0d frames, %0d with fallback, %0d without candidates", checked, fallbacks, empties);
         if (errors == 0 && checked == FRAMES && fallbacks > 0 && empties > 0) begin
-            $display("PASS");
+            $display("median unit: PASS");
         end else begin
-            $display("FAIL: %0d errors", errors);
+            $display("median unit: FAIL, %0d errors", errors);
         end
         $finish;
     end
@@ -243,7 +243,7 @@ module median_unit_tb;
     // Stop a hung run
     initial begin
         #(FRAMES * 40 * 8ns);
-        $display("FAIL: watchdog");
+        $display("median unit: FAIL, watchdog");
         $finish;
     end
 

@@ -295,7 +295,7 @@ module top_bist_tb;
 
     initial begin
         #1000000;
-        $display("FAIL: watchdog");
+        $display("top bist: FAIL, watchdog");
         $finish;
     end
 
@@ -413,9 +413,9 @@ module top_bist_tb;
         check("no operation of the cut run", op_count, 0);
 
         if (errors == 0) begin
-            $display("PASS top_bist_tb");
+            $display("top bist: PASS");
         end else begin
-            $display("FAIL top_bist_tb: %0d errors", errors);
+            $display("top bist: FAIL, %0d errors", errors);
         end
         $finish;
     end

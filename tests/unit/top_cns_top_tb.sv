@@ -331,7 +331,7 @@ module top_cns_top_tb;
 
     initial begin
         #400000000;
-        $display("FAIL: watchdog");
+        $display("top cns top: FAIL, watchdog");
         $finish;
     end
 
@@ -399,9 +399,9 @@ module top_cns_top_tb;
             errors++;
         end
         if (errors == 0) begin
-            $display("PASS top_cns_top_tb");
+            $display("top cns top: PASS");
         end else begin
-            $display("FAIL top_cns_top_tb: %0d errors", errors);
+            $display("top cns top: FAIL, %0d errors", errors);
         end
         $finish;
     end

@@ -161,7 +161,7 @@ module top_downlink_tb;
 
     initial begin
         #200000;
-        $display("FAIL: watchdog");
+        $display("top downlink: FAIL, watchdog");
         $finish;
     end
 
@@ -300,19 +300,50 @@ module top_downlink_tb;
         check("valid write among errors", med_min, 3);
         check("valid threshold among errors", med_thr, 13'h100);
 
-        $display("status counters wrap");
-        for (int i = 0; i < 70; i++) begin
+        $display("status counters saturate");
+        for (int i = 0; i < 15; i++) begin
             frame_drop <= 1'b1;
             write_drop <= 4'b1111;
             @(posedge clk);
         end
         frame_drop <= 1'b0;
-        write_drop <= 4'b0101;
+        write_drop <= 4'b0000;
+        idle_cycles(2);
+        check("frames dropped below 63", frames_dropped, 15);
+        check("writes dropped below 63", writes_dropped, 60);
+
+        // Carry the write count past 63 with four drops in one cycle
+        write_drop <= 4'b1111;
         @(posedge clk);
         write_drop <= 4'b0000;
         idle_cycles(2);
-        check("frames dropped", frames_dropped, 70 % 64);
-        check("writes dropped", writes_dropped, (70 * 4 + 2) % 64);
+        check("writes dropped carried past 63", writes_dropped, 63);
+
+        // Step the frame count to 62, then past 63
+        for (int i = 0; i < 47; i++) begin
+            frame_drop <= 1'b1;
+            write_drop <= 4'b0101;
+            @(posedge clk);
+        end
+        frame_drop <= 1'b0;
+        write_drop <= 4'b0000;
+        idle_cycles(2);
+        check("frames dropped at 62", frames_dropped, 62);
+        check("writes dropped held at 63", writes_dropped, 63);
+        for (int i = 0; i < 8; i++) begin
+            frame_drop <= 1'b1;
+            @(posedge clk);
+        end
+        frame_drop <= 1'b0;
+        idle_cycles(2);
+        check("frames dropped held at 63", frames_dropped, 63);
+
+        // Take the error count past 63 with unknown opcodes
+        for (int i = 0; i < 60; i++) begin
+            send_byte(8'hFF);
+        end
+        idle_cycles(3);
+        check("downlink errors held at 63", downlink_errors, 63);
 
         $display("reset in a packet, then an opcode first");
         send_byte(8'h01);
@@ -329,9 +360,9 @@ module top_downlink_tb;
         check("no error after reset", downlink_errors, 0);
 
         if (errors == 0) begin
-            $display("PASS top_downlink_tb");
+            $display("top downlink: PASS");
         end else begin
-            $display("FAIL top_downlink_tb: %0d errors", errors);
+            $display("top downlink: FAIL, %0d errors", errors);
         end
         $finish;
     end

@@ -142,7 +142,7 @@ module top_tap_tb;
 
     initial begin
         #1000000;
-        $display("FAIL: watchdog");
+        $display("top tap: FAIL, watchdog");
         $finish;
     end
 
@@ -225,9 +225,9 @@ module top_tap_tb;
         check("fail bits recaptured after TRST", dr_out[35:2], 34'h1_0000_0001);
 
         if (errors == 0) begin
-            $display("PASS top_tap_tb");
+            $display("top tap: PASS");
         end else begin
-            $display("FAIL top_tap_tb: %0d errors", errors);
+            $display("top tap: FAIL, %0d errors", errors);
         end
         $finish;
     end

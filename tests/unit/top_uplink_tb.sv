@@ -349,7 +349,7 @@ module top_uplink_tb;
 
     initial begin
         #2000000;
-        $display("FAIL: watchdog");
+        $display("top uplink: FAIL, watchdog");
         $finish;
     end
 
@@ -388,9 +388,9 @@ module top_uplink_tb;
             errors++;
         end
         if (errors == 0) begin
-            $display("PASS top_uplink_tb");
+            $display("top uplink: PASS");
         end else begin
-            $display("FAIL top_uplink_tb: %0d errors", errors);
+            $display("top uplink: FAIL, %0d errors", errors);
         end
         $finish;
     end
