@@ -753,6 +753,29 @@ frame-phases:
 	exit $$status
 
 
+# Every bench in tests/unit on the RTL with the kit's cell and memory models,
+# and the frame phases bench at both core clocks. UNIT_BENCHES may name fewer.
+UNIT_BENCHES ?= $(filter-out frame_phases_tb,$(basename $(notdir $(wildcard tests/unit/*_tb.sv))))
+UNIT_SOURCES = $(SIM_CELLS) $(SIM_MACROS) $(TOP_RTL)
+
+.PHONY: unit-benches
+
+unit-benches:
+	@echo "simulator: $(SIM_VERSION)"
+	@start=$$(date +%s); passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  if $(call run_sim,$$bench,build/unit/$$bench.log,$$bench,,$(SIM_DEFINES),$(UNIT_SOURCES) tests/unit/$$bench.sv); \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for period in $(FRAME_PERIODS); do \
+	  if $(call run_sim,frame_phases_tb at $$period ns,build/unit/frame_phases_tb_$$period.log,frame_phases_tb,,$(SIM_DEFINES),\
+	    $(FRAME_SOURCES) +period_ns=$$period +trials=$(FRAME_TRIALS) +seed=$(FRAME_SEED)); \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit-benches: $$(( $$(date +%s) - start )) s in all"; \
+	echo "unit-benches: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # Whole build and sign-off
 
 .PHONY: all signoff own-checks
