@@ -27,7 +27,6 @@ module adc_fifo_tb;
     int level_checks;
     int accepted_base;
     int popped_base;
-    bit resetting;
     int level_lag;
     int level_samples;
     int full_checks;
@@ -170,7 +169,7 @@ module adc_fifo_tb;
                 $display("ERROR: level %0d during a reset", level);
                 errors++;
             end
-        end else if (!resetting) begin
+        end else begin
             int held;
             held = words_held();
             if (int'(level) > held || int'(level) < held - 1) begin
@@ -211,7 +210,6 @@ module adc_fifo_tb;
         resets_seen = 0;
         pop_mode = 1;
         pops_left = 0;
-        resetting = 1'b1;
         rst_n = 1'b0;
         rst_n_raw = 1'b0;
         adc_rst_n = 1'b1;
@@ -219,7 +217,6 @@ module adc_fifo_tb;
         rst_n_raw = 1'b1;
         @(negedge clk);
         rst_n = 1'b1;
-        resetting = 1'b0;
 
         // Stream with fast and random reads
         pop_mode = 0;
