@@ -387,7 +387,7 @@ FLOORPLAN_CHECK := openroad -python -exit -threads $(THREADS) -no_splash scripts
 PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := bench-part bench-top frame-phases place-part check-place-part equiv-part early-part \
+CI_STEPS := bench-part bench-top unit-benches place-part check-place-part equiv-part early-part \
   check-floorplan-part place-top early-top check-floorplan-top check-fault prove-part prove-top-mutants
 
 .PHONY: ci bench-part bench-top check-place-part equiv-part early-part early-top \

@@ -78,8 +78,8 @@ A frame is one sample of each of the 64 channels. The engine starts a frame when
 
 A port is absent from a frame, and its 16 channels are marked absent, when:
 
-* its sync word has not been read by the cycle in which another port of the frame has received the word after its sixteenth, counting the words still in that port's FIFO (that port's next frame has begun),
-* its sync word has not been read 127 cycles after the frame started,
+* its sync word has not been read before the cycle in which another port of the frame has received the word after its sixteenth, counting the words still in that port's FIFO (that port's next frame has begun),
+* its sync word has not been read in the 127 cycles after the cycle in which the frame started,
 * it has read its sync word, and its next word is not at its FIFO head within 12 cycles of the word before (its ADC clock or its words stopped),
 * a sync word arrives before its sixteenth word, or
 * its FIFO is reset while the frame is open.
@@ -88,7 +88,7 @@ The first rule counts ADC time, so the window for a late sync word is the same a
 
 An absent port's words of that frame are discarded up to its next sync word. Words after the sixteenth that are not sync words are discarded. A frame in which all four ports are absent is discarded and gets no frame number. Otherwise the frame is complete when every port is either done or absent, and gets the next frame number, counting from 0 after reset.
 
-A port whose FIFO holds 17 or more words, a whole frame and the first word of the next, is a frame behind the others, and it drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. The count is taken while the engine waits to start a frame, and if the engine then waits for a free frame register half, as it does for a few cycles a frame, the count from the cycle in which the last frame was complete stands, because every port gains words during that wait. A port that drops a frame as a frame starts still takes its next sync word into that frame, since that word is already in its FIFO. This keeps a port whose clock runs fast aligned with the others. A port whose clock runs fast can instead form a frame on its own now and then, in which the other ports are absent, and which of the two happens depends on the ports' phases. In both cases no other port loses an input frame.
+A port whose FIFO holds 17 or more words, a whole frame and the first word of the next, is a frame behind the others, and it drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. The count is taken while the engine waits to start a frame, and if the engine then waits for a free frame register half, as it does for a few cycles a frame, the count from the cycle in which the last frame was complete stands, because every port gains words during that wait. A port that drops a frame as a frame starts still takes its next sync word into that frame, even if another port's next frame has begun by then, since that word was already in its FIFO. This keeps a port whose clock runs fast aligned with the others. A port whose clock runs fast can instead form a frame on its own now and then, in which the other ports are absent, and which of the two happens depends on the ports' phases. In both cases no other port loses an input frame.
 
 A reset of one port's receiver makes only that port absent. When it delivers again, its first sync word either joins the open frame, if it comes before any port's next frame has begun, or waits at its FIFO head for the next frame. No other port is absent or drops a frame because of it, at either clock and at any phase of the ports (section Frame phases of the specification).
 
