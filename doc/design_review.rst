@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan, and rows S1 to S6 from the review of the plan for release 1.1 (spare cells, decoupling, repair that sees sign-off's parasitics, the extra DRC rules on the top and the clock insertion delay). Rows E1 to E4 come from the review of the plan for release 1.2, engineering change 1 made in metal only on the release 1.1 top. Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
+The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan, and rows S1 to S6 from the review of the plan for release 1.1 (spare cells, decoupling, repair that sees sign-off's parasitics, the extra DRC rules on the top and the clock insertion delay). Rows E1 to E4 come from the review of the plan for release 1.2, engineering change 1 made in metal only on the release 1.1 top. Rows G1 to G5 come from the review of the plan for release 2.0, the 150 MHz grade, after a trial of release 1.2's RTL and testbench at 6.666 ns; a row whose run comes with the timing closure of that release says so. Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,28 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - none
      - Not a fault. The configuration includes the top's locked limits and a shared file of the top's modes, ports, power and crossings, which ``cns_top.toml`` includes too.
      - Run r25: ``lock`` on ``cns_top_eco1``, and in CI.
+   * - G1
+     - The frame window is 67 core cycles (504 ns at 133 MHz). At 6.666 ns a port's sixteenth word comes 468.75 ns (70.3 cycles) after its sync word, so every port is absent in every frame.
+     - serious
+     - The window counts ADC time: a port's sync word is taken until another port of the frame has received the word after its sixteenth, with 127 cycles as a last limit, and a port that has started is absent only after 12 cycles without a word. The specification lists every rule that counts core cycles with its time at both clocks.
+     - The bench at 6.666 ns in sign-off, and its workload, resets, ADC fault and configuration runs at 7.518 ns (``make bench-133``); release 1.2's assembly fails ``make frame-phases`` at both clocks and the bench at 6.666 ns.
+   * - G2
+     - With a 76-cycle window the resets run fails at 6.666 ns only: after ``adc1_rst_n`` alone port 3 skips input frame 28, and after ``adc2_rst_n`` port 0 skips one. Release 1.2's assembly also drops frames this way at 7.518 ns when the ports are far apart in phase.
+     - serious
+     - A late port can hold a frame open only until another port's next frame has begun, and the 17-word frame-behind rule is judged when a frame ends, not after the wait for a frame register half. A port that drops its oldest frame still takes its next sync word into the frame. The specification works the phases and the FIFO crossing through (section Frame phases).
+     - ``make frame-phases``: 400 random phase sets at each clock with one port's receiver reset in each; bench:resets at both clocks.
+   * - G3
+     - Sixteen back-to-back fallback writes to one partition drop none at 6.666 ns, since port B has 11 idle cycles a frame instead of 2.5, and the configuration run fails on its "at least one dropped" check. The design is right and the bench's expectation is tied to 133 MHz.
+     - serious
+     - The bench's expected drop counts come from the clock and the write buffer's drain, or its stimulus fills the buffer at both clocks.
+     - bench:config and bench:settings at both clocks; each changed check seen to fail once on a buffer that never fills (run record of release 2.0, step 1).
+   * - G4
+     - The settings run sends a NOTCH write when a frame's first data word is on the uplink and fails if any port has delivered the next frame. At 7.518 ns that leaves about 7 cycles for added latency, so pipeline stages within the 120-cycle bound would fail it at 133 MHz only, after the bench is held.
+     - serious
+     - The bench's timing checks are timed from the ADC side or from the specified bound.
+     - The whole bench at both clocks on a scratch copy of the RTL with 10 cycles added on the partition outputs (run record of release 2.0, step 1); bench:settings at both clocks.
+   * - G5
+     - The crossings' ``set_max_delay`` of 7.0 ns between ``clk`` and the ADC clocks and ``tck`` exceeds the 6.666 ns period, so two successive Gray codes can be in flight at once and a full or empty flag can be wrong. The locked limits set no bound, so sign-off passes it.
+     - moderate
+     - The bound is derived from the core period constant in the constraints, with its margin and reason beside it.
+     - ``sdc``, ``constrained`` and ``exceptions`` in the early runs of both levels at 150 MHz in CI; ``crossings`` and the whole runs at 150 MHz come with the timing closure of release 2.0.
