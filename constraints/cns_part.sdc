@@ -8,10 +8,11 @@ if {![info exists mode] || $mode ni {func shift bist flow}} {
 }
 
 # Clock
+source constraints/core_clock.sdc
 if {$mode eq "shift"} {
     create_clock -name clk -period 50.0 [get_ports clk]
 } else {
-    create_clock -name clk -period 7.518 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
 }
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -59,15 +60,30 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # Boundary budgets
-# Both sides of the boundary are registered. The top's share of a period (4.0 ns) covers its
-# register and up to 1.5 mm of repeated wire; the partition keeps 3.3 ns for its own side.
+# Both sides of the boundary are registered. Each budget is the top's share of the
+# period at the partition pins, from the mean clock arrival at the partition's
+# registers, which the top keeps in ns when the period shrinks. The specification
+# gives the split and the margin of each side.
 set outside [at_mean_arrival clk]
-set boundary_inputs [get_ports {rst_n smp_* med_* cfg_* bist_en bist_men bist_wen bist_port bist_addr* bist_inv bist_chk bist_clr}]
-set boundary_outputs [get_ports {out_* stat_* bist_fail*}]
-set_input_delay {*}$outside -max 4.0 $boundary_inputs
-set_input_delay {*}$outside -min 0.0 $boundary_inputs
-set_output_delay {*}$outside -max 4.0 $boundary_outputs
-set_output_delay {*}$outside -min 0.0 $boundary_outputs
+foreach {ports budget} {
+    rst_n 3.35
+    smp_* 3.9
+    med_* 4.85
+    cfg_data* 4.35
+    {cfg_addr* cfg_target* cfg_valid} 4.45
+    {bist_en bist_men bist_wen bist_port bist_addr* bist_inv bist_chk bist_clr} 4.97
+} {
+    set_input_delay {*}$outside -max $budget [get_ports $ports]
+    set_input_delay {*}$outside -min 0.0 [get_ports $ports]
+}
+foreach {ports budget} {
+    out_* 3.0
+    stat_* 3.5
+    bist_fail* 3.1
+} {
+    set_output_delay {*}$outside -max $budget [get_ports $ports]
+    set_output_delay {*}$outside -min 0.0 [get_ports $ports]
+}
 
 # Scan ports
 # Outside shift mode scan_in is timed like the other boundary inputs. In func and bist
@@ -76,7 +92,7 @@ set_output_delay {*}$outside -min 0.0 $boundary_outputs
 if {$mode eq "shift"} {
     set scan_budget 10.0
 } else {
-    set scan_budget 4.0
+    set scan_budget 4.8
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]

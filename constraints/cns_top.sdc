@@ -10,11 +10,12 @@ if {![info exists mode] || $mode ni {func shift bist flow}} {
 set adc_ports {0 1 2 3}
 
 # Clocks
+source constraints/core_clock.sdc
+set crossing_period $core_period
 if {$mode eq "shift"} {
     set core_period 50.0
     set adc_period 50.0
 } else {
-    set core_period 7.518
     set adc_period 15.625
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -62,16 +63,21 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # Clock crossings
-# Gray pointers, level synchronizers and the TAP handshake only need a bounded skew of one
-# core period; hold across unrelated clocks has no meaning.
+# Gray pointers, level synchronizers and the TAP handshake need a bounded skew between
+# their bits, shorter than the functional core period, so that two successive Gray codes
+# launched one core period apart are never in flight at once. The bound stays at the
+# functional period in shift mode too. Its 0.666 ns margin covers the spread of the
+# launching registers' clocks (the tree is built to 0.2 ns of skew), the capture
+# register's setup and 5% derate on the path. Hold across unrelated clocks has no meaning.
+set crossing_bound [expr {$crossing_period - 0.666}]
 foreach n $adc_ports {
-    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks adc${n}_clk] -to [get_clocks clk]
-    set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks adc${n}_clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks adc${n}_clk] -to [get_clocks clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks adc${n}_clk]
     set_false_path -hold -from [get_clocks adc${n}_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks adc${n}_clk]
 }
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
