@@ -29,7 +29,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # the kit's functional core with a read fault that the bench can plant
 model = ["tb/sram_1p_fault_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
-# boundary budgets: the top's register and wire take 4.0 ns of the period
+# boundary budgets: the top's share of the period at the pins, kept in ns from release 1.2
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_2"
@@ -37,32 +37,39 @@ load_ff = 15
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 3.35]
 
 [[timing.port]]
 name = "smp_*"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = "med_*"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.85]
+
+[[timing.port]]
+name = "cfg_data*"
+input_ns = [0.0, 4.35]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.45]
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 3.1]
 
 [[timing.port]]
 name = "bist_*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 4.97]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "stat_*"
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 3.5]
 
 # scan ports: 10 ns of the 50 ns shift period outside
 [[timing.port]]
@@ -73,11 +80,16 @@ input_ns = [0.0, 10.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "bist"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 10.0]
+
+# release 2.0 runs the core clock at 150 MHz, inside the locked limit of 7.518 ns
+[[goal]]
+figure = "period_ns"
+max = 6.666
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -16,3 +16,8 @@ patience = 3
 synth = "build/flow/cns_top/synth.v"
 def = "build/flow/cns_top/final.def"
 gds = "build/flow/cns_top/final.gds"
+
+# release 2.0 runs the core clock at 150 MHz, inside the locked limit of 7.518 ns
+[[goal]]
+figure = "period_ns"
+max = 6.666
