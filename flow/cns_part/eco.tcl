@@ -39,6 +39,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach file $state suffix {.odb .def _drc.rpt} {
       set target [expr {$suffix eq "_drc.rpt" ? "$out/reports/6_eco_drc.rpt" : "$out/6_eco$suffix"}]
       file copy -force $file $target
+      # A copy keeps its source's date, which left the kept state older than
+      # the stage's signature, so make ran the stage again every time. Date
+      # it now.
+      file mtime $target [clock seconds]
     }
   }
   set timing_met [expr {$setup >= 0.15 && $hold >= 0.03}]
