@@ -47,7 +47,8 @@ endef
 
 FLOW_LIB := flow/lib/stage.tcl
 
-.PHONY: synth-part floorplan-part pdn-part place-part clock-part synth-top floorplan-top pdn-top place-top clock-top ci-flow FORCE
+.PHONY: synth-part floorplan-part pdn-part place-part clock-part grt-part synth-top floorplan-top pdn-top place-top clock-top \
+  grt-top ci-flow FORCE
 
 synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/2_floorplan.odb $(PART)/2_floorplan.png
@@ -60,6 +61,12 @@ place-top: $(TOP)/4_place.odb $(TOP)/4_place.png
 ci-flow: $(PART)/4_place.odb
 clock-part: $(PART)/5_clock.odb $(PART)/5_clock.png
 clock-top: $(TOP)/5_clock.odb $(TOP)/5_clock.png
+
+# Through global routing only: the route stage's global routing and repair,
+# saved as 6_grt. The top then reads the partition's views from the stage
+# that PART_VIEW_STAGE names (make grt-top PART_VIEW_STAGE=6_grt).
+grt-part: $(PART)/6_grt.odb $(PART)/6_grt.png
+grt-top: $(TOP)/6_grt.odb $(TOP)/6_grt.png
 
 # Partition synthesis
 $(PART)/synth.sig: $(PART_RTL) $(PART_SDC) $(SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
@@ -97,6 +104,13 @@ $(PART)/clock.sig: $(PART)/4_place.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/
 
 $(PART)/5_clock.odb: $(PART)/clock.sig
 	$(call run_pnr,clock,cns_part,flow/cns_part/clock.tcl)
+
+$(PART)/grt.sig: $(PART)/5_clock.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/setup.tcl flow/cns_part/route.tcl \
+  flow/lib/route.tcl flow/lib/clock.tcl $(FLOW_LIB) FORCE
+	$(call signature,$(PNR_VERSION) $(PNR_OPTIONS))
+
+$(PART)/6_grt.odb: $(PART)/grt.sig
+	$(call run_pnr,grt,cns_part,flow/cns_part/route.tcl)
 
 $(PART)/%.png: $(PART)/%.odb flow/lib/picture.tcl
 	$(call run_viewer,$*,cns_part,flow/lib/picture.tcl)
@@ -137,6 +151,13 @@ $(TOP)/clock.sig: $(TOP)/4_place.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setu
 
 $(TOP)/5_clock.odb: $(TOP)/clock.sig
 	$(call run_pnr,clock,cns_top,flow/cns_top/clock.tcl)
+
+$(TOP)/grt.sig: $(TOP)/5_clock.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setup.tcl flow/cns_top/route.tcl \
+  flow/lib/route.tcl flow/lib/clock.tcl $(FLOW_LIB) FORCE
+	$(call signature,$(PNR_VERSION) $(PNR_OPTIONS))
+
+$(TOP)/6_grt.odb: $(TOP)/grt.sig
+	$(call run_pnr,grt,cns_top,flow/cns_top/route.tcl)
 
 $(TOP)/%.png: $(TOP)/%.odb flow/lib/picture.tcl
 	$(call run_viewer,$*,cns_top,flow/lib/picture.tcl)
@@ -201,14 +222,18 @@ $(PART)/final.def $(PART)/final.v $(PART)/final.sdc: $(PART)/final.odb
 $(PART)/final.gds: $(PART)/final.odb scripts/gds/merge.py
 	$(call run_merge,cns_part,$(PART),$(SRAM)/lef/$(PART_MACRO).lef,$(CELL_GDS) $(SRAM)/gds/$(PART_MACRO).gds)
 
-# Partition views, one session a corner
-$(PART)/views.sig: $(PART)/final.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/views.tcl flow/lib/extract.tcl $(FLOW_LIB) FORCE
-	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+# Partition views, one session a corner, from the final layout or from the
+# stage that PART_VIEW_STAGE names
+PART_VIEW_STAGE ?= final
+PART_VIEW_ENV := FLOW_VIEW_STAGE=$(PART_VIEW_STAGE)
+
+$(PART)/views.sig: $(PART)/$(PART_VIEW_STAGE).odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/views.tcl flow/lib/extract.tcl $(FLOW_LIB) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS) $(PART_VIEW_STAGE))
 
 $(PART)/cns_part.lef: $(PART)/views.sig
-	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=slow,views_slow)
-	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=typ,views_typ)
-	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=fast,views_fast)
+	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=slow $(PART_VIEW_ENV),views_slow)
+	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=typ $(PART_VIEW_ENV),views_typ)
+	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=fast $(PART_VIEW_ENV),views_fast)
 
 $(filter-out $(PART)/cns_part.lef,$(PART_VIEWS)): $(PART)/cns_part.lef
 

@@ -37,5 +37,6 @@ check_placement -verbose
 estimate_parasitics -placement
 check_stage 4_place
 report_stage_timing 4_place
+report_endpoints 4_place
 report_stage_area 4_place
 save_stage 4_place

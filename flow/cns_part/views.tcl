@@ -27,19 +27,31 @@ proc copy_without_drivers {sdc folder} {
   return $copy
 }
 
-# Load the final layout at one corner
+# Load the final layout, or an earlier stage, at one corner
 set corner $::env(FLOW_CORNER)
+set stage final
+if {[info exists ::env(FLOW_VIEW_STAGE)]} {
+  set stage $::env(FLOW_VIEW_STAGE)
+}
 set folder $::env(FLOW_OUT)/views
 file mkdir $folder
 read_libraries
-read_db $::env(FLOW_OUT)/final.odb
+read_db $::env(FLOW_OUT)/$stage.odb
 set ::clock_tree_built 1
 read_sdc [copy_without_drivers $::env(FLOW_SDC) $folder]
 source $::env(RC_SCRIPT)
 
 # Parasitics and timing model of the corner
-extract_corners
-file copy -force $::env(FLOW_OUT)/parasitics/views_$corner.spef $::env(FLOW_OUT)/cns_part_$corner.spef
+# A stage before detailed routing has no wires to extract, so its views are
+# timed on placement estimates and come without parasitics.
+if {$stage eq "final"} {
+  extract_corners
+  file copy -force $::env(FLOW_OUT)/parasitics/views_$corner.spef $::env(FLOW_OUT)/cns_part_$corner.spef
+} else {
+  estimate_parasitics -placement
+  file delete $::env(FLOW_OUT)/cns_part_$corner.spef
+  puts "views: $stage, corner $corner on placement estimates"
+}
 report_stage_timing views_$corner
 write_timing_model -library_name cns_part_$corner -cell_name cns_part $::env(FLOW_OUT)/cns_part_$corner.lib
 

@@ -42,5 +42,6 @@ check_placement -verbose
 estimate_parasitics -placement
 check_stage 4_place
 report_stage_timing 4_place
+report_endpoints 4_place
 report_stage_area 4_place [strip_region]
 save_stage 4_place

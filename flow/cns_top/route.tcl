@@ -26,6 +26,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing 6_repair
 
+# The global-route stage ends here
+if {$::env(FLOW_STAGE) eq "grt"} {
+  source $::env(FLOW_ROOT)/flow/lib/clock.tcl
+  report_endpoints 6_grt
+  report_macro_skew $buffer_master 6_grt
+  report_stage_area 6_grt [strip_region]
+  save_stage 6_grt
+  exit
+}
+
 # Antenna diodes
 repair_antennas sg13g2_antennanp -ratio_margin 20
 check_placement -verbose

@@ -20,13 +20,15 @@ proc detach_macro_clocks {master} {
   return $pins
 }
 
-# Mean clock arrival at the registers that talk to a macro, in ns
-proc macro_register_latency {inst_name} {
+# Mean clock arrival at the registers that talk to a macro, in ns, or with
+# dout set, at the registers that its read data reaches
+proc macro_register_latency {inst_name {dout 0}} {
   set name [regsub -all {\\(.)} $inst_name {\1}]
   set cell [get_cells $name]
-  set registers [concat \
-    [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells] \
-    [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells]]
+  set registers [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells]
+  if {!$dout} {
+    lappend registers {*}[get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells]
+  }
   set sum 0.0
   set count 0
   foreach register $registers {
@@ -163,16 +165,18 @@ proc build_macro_clock_branch {clock_port pins skew buffer delay_cell {repeat 0}
   }
 }
 
-# Write each macro's clock arrival against its registers'
-proc report_macro_skew {master} {
-  set file $::env(FLOW_OUT)/reports/macro_clock_skew.txt
+# Write each macro's late clock arrival against its registers' and against
+# its read data registers'
+proc report_macro_skew {master {stage ""}} {
+  set file $::env(FLOW_OUT)/reports/macro_clock_skew[expr {$stage eq "" ? "" : "_$stage"}].txt
   set handle [open $file w]
   foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
     set name [get_full_name $cell]
     set macro [get_property [lindex [get_pins $name/*CLK] 0] arrival_max_rise]
     set registers [macro_register_latency $name]
-    set line [format "%s: macro clock %.3f ns, its registers %.3f ns, lead %.3f ns" \
-      $name $macro $registers [expr {$registers - $macro}]]
+    set dout [macro_register_latency $name 1]
+    set line [format "%s: macro clock %.3f ns, its registers %.3f ns, lead %.3f ns, read data registers %.3f ns, lead %.3f ns" \
+      $name $macro $registers [expr {$registers - $macro}] $dout [expr {$dout - $macro}]]
     puts $line
     puts $handle $line
   }

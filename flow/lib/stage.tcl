@@ -1,6 +1,6 @@
 # Stage helpers
 
-set flow_previous_stage {pdn 2_floorplan place 3_pdn clock 4_place route 5_clock eco 6_route final 6_eco}
+set flow_previous_stage {pdn 2_floorplan place 3_pdn clock 4_place grt 5_clock route 5_clock eco 6_route final 6_eco}
 
 # Timing corners of a stage: the slow one up to placement, the slow and the
 # fast one from the clock tree on, and a single corner given by FLOW_CORNER
@@ -8,7 +8,7 @@ proc stage_corners {} {
   if {[info exists ::env(FLOW_CORNER)]} {
     return $::env(FLOW_CORNER)
   }
-  if {$::env(FLOW_STAGE) in {clock route eco final}} {
+  if {$::env(FLOW_STAGE) in {clock grt route eco final}} {
     return {slow fast}
   }
   return slow
@@ -148,6 +148,32 @@ proc report_stage_timing {stage} {
     puts $handle $line
   }
   close $handle
+}
+
+# Write every endpoint within 1 ns of missing setup at each corner, and
+# within 0.3 ns of missing hold at the fast one, with its startpoint
+proc report_endpoints {stage} {
+  set file $::env(FLOW_OUT)/reports/${stage}_endpoints.txt
+  set handle [open $file w]
+  set sides {max setup}
+  if {"fast" in [stage_corners]} {
+    lappend sides min hold
+  }
+  foreach {side check} $sides {
+    foreach corner [stage_corners] {
+      if {$check eq "hold" && $corner ne "fast"} {
+        continue
+      }
+      set within [expr {$check eq "setup" ? 1.0 : 0.3}]
+      foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
+          -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $within] {
+        puts $handle [format "%s\t%s\t%.4f\t%s\t%s" $check $corner [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+      }
+    }
+  }
+  close $handle
+  puts "$stage: endpoints near or past a miss in $file"
 }
 
 # Write cell count, areas and utilization of the core, or of a region given
