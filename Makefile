@@ -916,6 +916,39 @@ clock-insertion:
 	  --top-run $(CHECK_TOP_RUN) --part-run $(CHECK_PART_RUN) --part-lef $(PART)/cns_part.lef --out $(CLOCK_OUT) $(CLOCK_ARGS)
 
 
+# Slack of each unit at placement and global route, from the endpoints that
+# the flow writes at both levels
+
+UNITS_OUT ?= build/timing_units
+
+.PHONY: timing-units
+
+timing-units:
+	@python3 scripts/timing/unit_table.py --level cns_part=$(PART) --level cns_top=$(TOP) --out $(UNITS_OUT)/units.rst
+
+
+# Partition boundary split from flat timing of a sign-off run pair, at the
+# slow corner in func mode. BUDGET_PERIOD is the period that the split is
+# for; BUDGET_RUNS names the folder that holds both levels' runs.
+
+BUDGET_RUNS ?= build/signoff
+BUDGET_PERIOD ?= 6.666
+BUDGET_OUT ?= build/budget
+
+.PHONY: boundary-budget
+
+boundary-budget:
+	@mkdir -p $(BUDGET_OUT)
+	@BUDGET_MODE=func BUDGET_PARTITIONS="$(NETSIM_PARTITIONS)" BUDGET_PERIOD=$(BUDGET_PERIOD) BUDGET_UNCERTAINTY=0.225 \
+	BUDGET_OUT=$(BUDGET_OUT)/func_slow.tsv BUDGET_SDC=constraints/cns_top_func.sdc \
+	BUDGET_LIBS="$(CELL_SLOW_LIB) $(SRAM)/lib/$(PART_MACRO)_slow_1p08V_125C.lib $(SRAM)/lib/$(TOP_MACRO)_slow_1p08V_125C.lib" \
+	BUDGET_TOP_NETLIST=$(BUDGET_RUNS)/cns_top/layout/final.v BUDGET_PART_NETLIST=$(BUDGET_RUNS)/cns_part/layout/final.v \
+	BUDGET_TOP_SPEF=$(BUDGET_RUNS)/cns_top/parasitics/slow_1p08V_125C.spef \
+	BUDGET_PART_SPEF=$(BUDGET_RUNS)/cns_part/parasitics/slow_1p08V_125C.spef \
+	sta -threads 1 -no_splash -no_init -exit scripts/timing/boundary_budget.tcl 2>&1 | tee $(BUDGET_OUT)/func_slow.log \
+	  | grep '^budget:'; [ $${PIPESTATUS[0]} -eq 0 ]
+
+
 # Setup and hold gap between the flow's extraction and sign-off's
 
 SLACK_GAP_FLOW ?= $(BUILD)
