@@ -30,6 +30,8 @@ report_stage_timing 6_repair
 if {$::env(FLOW_STAGE) eq "grt"} {
   source $::env(FLOW_ROOT)/flow/lib/clock.tcl
   report_endpoints 6_grt
+  file mkdir $::env(FLOW_OUT)/parasitics
+  estimate_parasitics -global_routing -spef_file $::env(FLOW_OUT)/parasitics/6_grt.spef
   report_macro_skew $buffer_master 6_grt
   report_stage_area 6_grt [strip_region]
   save_stage 6_grt
