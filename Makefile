@@ -949,6 +949,40 @@ UNITS_OUT ?= build/timing_units
 timing-units:
 	@python3 scripts/timing/unit_table.py --level cns_part=$(PART) --level cns_top=$(TOP) --out $(UNITS_OUT)/units.rst
 
+# The global-routed stage of both levels in each sign-off mode, one session
+# a level and mode, on the stage's own parasitics. It reads the stages that
+# are there and never runs the flow.
+GRT_MODES := func bist shift
+
+.PHONY: grt-modes
+
+grt-modes:
+	@for mode in $(GRT_MODES); do \
+	  $(MAKE) --no-print-directory grt-mode-part GRT_MODE=$$mode && $(MAKE) --no-print-directory grt-mode-top GRT_MODE=$$mode || exit 1; \
+	done
+
+.PHONY: grt-mode-part grt-mode-top
+
+grt-mode-part: export FLOW_SDC = constraints/cns_part_$(GRT_MODE).sdc
+grt-mode-part: export MACRO_LEFS = $(SRAM)/lef/$(PART_MACRO).lef
+grt-mode-part: export SLOW_LIBS = $(PART_LIBS)
+grt-mode-part: export FAST_LIBS = $(PART_FAST_LIBS)
+grt-mode-part: export GRT_MODE := $(GRT_MODE)
+grt-mode-part: export GRT_STAGE := 6_grt
+grt-mode-part:
+	$(call run_pnr,grt_$(GRT_MODE),cns_part,scripts/timing/grt_modes.tcl)
+	@grep -h '^6_grt $(GRT_MODE):' $(PART)/logs/grt_$(GRT_MODE).log
+
+grt-mode-top: export FLOW_SDC = constraints/cns_top_$(GRT_MODE).sdc
+grt-mode-top: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
+grt-mode-top: export SLOW_LIBS = $(TOP_LIBS) $(PART)/cns_part_slow.lib
+grt-mode-top: export FAST_LIBS = $(TOP_FAST_LIBS)
+grt-mode-top: export GRT_MODE := $(GRT_MODE)
+grt-mode-top: export GRT_STAGE := 6_grt
+grt-mode-top:
+	$(call run_pnr,grt_$(GRT_MODE),cns_top,scripts/timing/grt_modes.tcl)
+	@grep -h '^6_grt $(GRT_MODE):' $(TOP)/logs/grt_$(GRT_MODE).log
+
 
 # Partition boundary split from flat timing of a sign-off run pair, at the
 # slow corner in func mode. BUDGET_PERIOD is the period that the split is
