@@ -385,7 +385,7 @@ The port budgets count from the mean clock arrival at the engine's port register
      - as above
      - as above
 
-The functional ports keep their budgets in the ``shift`` mode. The resets are asynchronous and reach every register within 7.0 ns, with no hold check. ``test_mode`` and ``scan_en`` are static in each mode. Inside the top, each partition keeps 3.3 ns of the core period for its own side of the boundary and leaves 4.0 ns to the top, which matters to you only if you time both levels flat.
+The functional ports keep their budgets in the ``shift`` mode. The resets are asynchronous and reach every register within 7.0 ns, with no hold check. ``test_mode`` and ``scan_en`` are static in each mode. Inside the top, each partition leaves the top 3.0 to 4.97 ns of the core period at its pins, by port group, as the specification gives in section Boundary budgets. This matters to you only if you time both levels flat.
 
 The second table gives the mean clock arrival at the top's registers of each clock, from the clock port, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 6.096 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 3.096 ns), and must hold until 2.802 ns after that edge. Release 1.0 needed 3.474 ns of arrival for ``clk`` at the slow corner, and the section Clock insertion delay above gives where the difference comes from.
 

@@ -69,6 +69,96 @@ All clocks are asynchronous to each other. Setup uncertainty is 0.225 ns and hol
 
 Each reset is asserted asynchronously and released through a ``reset_sync`` in its own domain. The top synchronizes ``rst_n`` once and drives every partition's ``rst_n`` from one register of that synchronized reset, so all partitions leave reset in the same cycle. Inside a partition ``rst_n`` is a timed input, not a crossing. In ``test_mode`` every ``reset_sync`` and the partition reset register pass their raw reset input straight through, so that no shifted value resets a domain.
 
+The core period of 6.666 ns is one constant that the constraints of both levels read, in ``func`` and ``bist`` and in the flow. The crossings between ``clk`` and each ADC clock and ``tck`` are bounded by a maximum delay of the core period less 0.666 ns (6.0 ns), without clock latency. Two successive Gray codes are launched at least one core period apart, so the bound keeps at most one code in flight, and the margin covers the spread of the launching registers' clocks, the capture register's setup and the derate.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides. Each budget below is the top's share of the core period at the partition's pins, counted from the mean clock arrival at the partition's registers. The partition's constraints use it as input or output delay, and the partition keeps the rest of the period less the setup uncertainty. The top's share is release 1.2's in ns, since the top's paths to and from the pins do not change with the period, so the partition's side takes the whole cut of 0.852 ns. The shares and sides below were measured in flat timing of release 1.2's sign-off layouts (run r27) at the slow corner in ``func`` (``make boundary-budget``), with the partition's side taken at 6.666 ns. A margin is the budget less the largest top share, or the smallest partition side less the budget, over all four partitions.
+
+.. list-table:: Partition boundary budgets at 6.666 ns (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget
+     - Top's share, largest
+     - Partition's side, smallest
+     - Top margin
+     - Partition margin
+   * - ``rst_n``
+     - in
+     - 3.35
+     - 2.834
+     - 3.855
+     - 0.516
+     - 0.505
+   * - ``smp_*``
+     - in
+     - 3.9
+     - 2.999
+     - 4.867
+     - 0.901
+     - 0.967
+   * - ``med_*``
+     - in
+     - 4.85
+     - 4.701
+     - 5.049
+     - 0.149
+     - 0.199
+   * - ``cfg_data``
+     - in
+     - 4.35
+     - 4.677
+     - 4.077
+     - -0.327
+     - -0.273
+   * - ``cfg_addr``, ``cfg_target``, ``cfg_valid``
+     - in
+     - 4.45
+     - 3.814
+     - 5.101
+     - 0.636
+     - 0.651
+   * - ``bist_`` inputs
+     - in
+     - 4.97
+     - 4.921
+     - 5.027
+     - 0.049
+     - 0.057
+   * - ``scan_in`` in ``func`` and ``bist``
+     - in
+     - 4.8
+     - 4.491
+     - 5.141
+     - 0.309
+     - 0.341
+   * - ``out_*``
+     - out
+     - 3.0
+     - 2.437
+     - 3.601
+     - 0.563
+     - 0.601
+   * - ``stat_*``
+     - out
+     - 3.5
+     - 2.656
+     - 4.335
+     - 0.844
+     - 0.835
+   * - ``bist_fail``
+     - out
+     - 3.1
+     - 1.199
+     - 5.048
+     - 1.901
+     - 1.948
+
+No single budget for ``cfg_data`` leaves both sides a margin on release 1.2's layouts. Four bits into ``u_part0`` take up to 4.677 ns of the top, and 28 bits need more of the partition than 4.35 ns leaves, so each side must gain about 0.3 ns on those bits. Every ``cfg_data`` path still has 0.495 ns of flat slack at 6.666 ns. ``scan_in`` keeps 10 ns of the 50 ns period in ``shift``, and in the flow ``scan_en`` has 4.0 ns and the scan outputs 4.0 ns.
+
 Schedule
 --------
 

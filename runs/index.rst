@@ -413,3 +413,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75, 7.75
      - :doc:`r25-release-1.2`
+   * - r29
+     - 2dd8505
+     - both
+     - global route at 6.666 ns, with the frame assembly of 159252a and the partition's views from its global-routed stage
+     - +0.085, +0.341
+     - 0
+     - +0.101, +0.100
+     - 1,128 and 10
+     - 
+     - 1.319, 7.75
+     - :doc:`r29-150mhz-global-route`
