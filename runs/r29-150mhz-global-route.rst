@@ -1,5 +1,5 @@
 Run r29: both levels at 150 MHz through global routing
-=====================================================
+======================================================
 
 Release 2.0 runs the core clock at 6.666 ns in ``func`` and ``bist``. Run r29 builds both levels again at that period, with the frame assembly of commit 159252a, through synthesis, floorplan, power grid, placement, the clock trees and global routing with its repair, and stops before detailed routing. Scan flip-flops, clock gates, OCV and the clock uncertainty are in, and the macros' clock branch is built as the clock stage builds it. Nothing of the flow was tuned for the new period.
 
