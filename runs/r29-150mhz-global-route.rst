@@ -240,6 +240,8 @@ No unit misses setup or hold at global route, so no pipeline stage is needed by 
 
 At most 2 of the 15 spare cycles would be spent, against the 10 that may be.
 
+The sign-off command's slack check on that routed partition (``signoff run signoff/cns_part.toml --only slack,goals``) passed all 63 items at 6.666 ns, with setup +0.114 ns and hold +0.104 ns, and the goal ``period_ns`` at most 6.666 was met. Its die area goal measured nothing in a partial run.
+
 Continuous integration steps
 ----------------------------
 
@@ -284,7 +286,7 @@ On 8 threads, ``make grt-top THREADS=8 PART_VIEW_STAGE=6_grt`` took 64 s from th
 Not checked
 -----------
 
-- No level was routed in detail for this record, and no whole sign-off, flat timing or own check ran at 6.666 ns. ``signoff/pending`` lists the record check, whose period and slack figures are release 1.2's, for both levels.
+- The top was not routed in detail, the partition only on the way of the continuous integration steps, and no whole sign-off, flat timing or own check ran at 6.666 ns. ``signoff/pending`` lists the record check, whose period and slack figures are release 1.2's, for both levels.
 - The top's partition views are timed on placement estimates of the partition's global-routed stage, without parasitics, so the top's boundary slack is an estimate.
 - The partition's global route overflow rose from 176 to 1,128 tracks with the repair that the new period asks for. The by-product route of the partition ended with no router markers.
 - ``design.json`` and the partition's design file still give 7.518 ns, which the bench uses.
