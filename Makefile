@@ -47,7 +47,8 @@ endef
 
 FLOW_LIB := flow/lib/stage.tcl
 
-.PHONY: synth-part floorplan-part pdn-part place-part clock-part synth-top floorplan-top pdn-top place-top clock-top ci-flow FORCE
+.PHONY: synth-part floorplan-part pdn-part place-part clock-part grt-part synth-top floorplan-top pdn-top place-top clock-top \
+  grt-top ci-flow FORCE
 
 synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/2_floorplan.odb $(PART)/2_floorplan.png
@@ -60,6 +61,12 @@ place-top: $(TOP)/4_place.odb $(TOP)/4_place.png
 ci-flow: $(PART)/4_place.odb
 clock-part: $(PART)/5_clock.odb $(PART)/5_clock.png
 clock-top: $(TOP)/5_clock.odb $(TOP)/5_clock.png
+
+# Through global routing only: the route stage's global routing and repair,
+# saved as 6_grt. The top then reads the partition's views from the stage
+# that PART_VIEW_STAGE names (make grt-top PART_VIEW_STAGE=6_grt).
+grt-part: $(PART)/6_grt.odb $(PART)/6_grt.png
+grt-top: $(TOP)/6_grt.odb $(TOP)/6_grt.png
 
 # Partition synthesis
 $(PART)/synth.sig: $(PART_RTL) $(PART_SDC) $(SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
@@ -97,6 +104,13 @@ $(PART)/clock.sig: $(PART)/4_place.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/
 
 $(PART)/5_clock.odb: $(PART)/clock.sig
 	$(call run_pnr,clock,cns_part,flow/cns_part/clock.tcl)
+
+$(PART)/grt.sig: $(PART)/5_clock.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/setup.tcl flow/cns_part/route.tcl \
+  flow/lib/route.tcl flow/lib/clock.tcl $(FLOW_LIB) FORCE
+	$(call signature,$(PNR_VERSION) $(PNR_OPTIONS))
+
+$(PART)/6_grt.odb: $(PART)/grt.sig
+	$(call run_pnr,grt,cns_part,flow/cns_part/route.tcl)
 
 $(PART)/%.png: $(PART)/%.odb flow/lib/picture.tcl
 	$(call run_viewer,$*,cns_part,flow/lib/picture.tcl)
@@ -137,6 +151,13 @@ $(TOP)/clock.sig: $(TOP)/4_place.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setu
 
 $(TOP)/5_clock.odb: $(TOP)/clock.sig
 	$(call run_pnr,clock,cns_top,flow/cns_top/clock.tcl)
+
+$(TOP)/grt.sig: $(TOP)/5_clock.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setup.tcl flow/cns_top/route.tcl \
+  flow/lib/route.tcl flow/lib/clock.tcl $(FLOW_LIB) FORCE
+	$(call signature,$(PNR_VERSION) $(PNR_OPTIONS))
+
+$(TOP)/6_grt.odb: $(TOP)/grt.sig
+	$(call run_pnr,grt,cns_top,flow/cns_top/route.tcl)
 
 $(TOP)/%.png: $(TOP)/%.odb flow/lib/picture.tcl
 	$(call run_viewer,$*,cns_top,flow/lib/picture.tcl)
@@ -201,14 +222,18 @@ $(PART)/final.def $(PART)/final.v $(PART)/final.sdc: $(PART)/final.odb
 $(PART)/final.gds: $(PART)/final.odb scripts/gds/merge.py
 	$(call run_merge,cns_part,$(PART),$(SRAM)/lef/$(PART_MACRO).lef,$(CELL_GDS) $(SRAM)/gds/$(PART_MACRO).gds)
 
-# Partition views, one session a corner
-$(PART)/views.sig: $(PART)/final.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/views.tcl flow/lib/extract.tcl $(FLOW_LIB) FORCE
-	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
+# Partition views, one session a corner, from the final layout or from the
+# stage that PART_VIEW_STAGE names
+PART_VIEW_STAGE ?= final
+PART_VIEW_ENV := FLOW_VIEW_STAGE=$(PART_VIEW_STAGE)
+
+$(PART)/views.sig: $(PART)/$(PART_VIEW_STAGE).odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/views.tcl flow/lib/extract.tcl $(FLOW_LIB) FORCE
+	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS) $(PART_VIEW_STAGE))
 
 $(PART)/cns_part.lef: $(PART)/views.sig
-	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=slow,views_slow)
-	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=typ,views_typ)
-	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=fast,views_fast)
+	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=slow $(PART_VIEW_ENV),views_slow)
+	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=typ $(PART_VIEW_ENV),views_typ)
+	$(call run_route_stage,views,cns_part,flow/cns_part/views.tcl,FLOW_CORNER=fast $(PART_VIEW_ENV),views_fast)
 
 $(filter-out $(PART)/cns_part.lef,$(PART_VIEWS)): $(PART)/cns_part.lef
 
@@ -935,6 +960,73 @@ CLOCK_ARGS ?=
 clock-insertion:
 	@python3 scripts/timing/clock_insertion.py --timer $(PNR) --layout-tool $(PNR) --threads $(THREADS) \
 	  --top-run $(CHECK_TOP_RUN) --part-run $(CHECK_PART_RUN) --part-lef $(PART)/cns_part.lef --out $(CLOCK_OUT) $(CLOCK_ARGS)
+
+
+# Slack of each unit at placement and global route, from the endpoints that
+# the flow writes at both levels
+
+UNITS_OUT ?= build/timing_units
+
+.PHONY: timing-units
+
+timing-units:
+	@python3 scripts/timing/unit_table.py --level cns_part=$(PART) --level cns_top=$(TOP) --out $(UNITS_OUT)/units.rst
+
+# The global-routed stage of both levels in each sign-off mode, one session
+# a level and mode, on the stage's own parasitics. It reads the stages that
+# are there and never runs the flow.
+GRT_MODES := func bist shift
+
+.PHONY: grt-modes
+
+grt-modes:
+	@for mode in $(GRT_MODES); do \
+	  $(MAKE) --no-print-directory grt-mode-part GRT_MODE=$$mode && $(MAKE) --no-print-directory grt-mode-top GRT_MODE=$$mode || exit 1; \
+	done
+
+.PHONY: grt-mode-part grt-mode-top
+
+grt-mode-part: export FLOW_SDC = constraints/cns_part_$(GRT_MODE).sdc
+grt-mode-part: export MACRO_LEFS = $(SRAM)/lef/$(PART_MACRO).lef
+grt-mode-part: export SLOW_LIBS = $(PART_LIBS)
+grt-mode-part: export FAST_LIBS = $(PART_FAST_LIBS)
+grt-mode-part: export GRT_MODE := $(GRT_MODE)
+grt-mode-part: export GRT_STAGE := 6_grt
+grt-mode-part:
+	$(call run_pnr,grt_$(GRT_MODE),cns_part,scripts/timing/grt_modes.tcl)
+	@grep -h '^6_grt $(GRT_MODE):' $(PART)/logs/grt_$(GRT_MODE).log
+
+grt-mode-top: export FLOW_SDC = constraints/cns_top_$(GRT_MODE).sdc
+grt-mode-top: export MACRO_LEFS = $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
+grt-mode-top: export SLOW_LIBS = $(TOP_LIBS) $(PART)/cns_part_slow.lib
+grt-mode-top: export FAST_LIBS = $(TOP_FAST_LIBS)
+grt-mode-top: export GRT_MODE := $(GRT_MODE)
+grt-mode-top: export GRT_STAGE := 6_grt
+grt-mode-top:
+	$(call run_pnr,grt_$(GRT_MODE),cns_top,scripts/timing/grt_modes.tcl)
+	@grep -h '^6_grt $(GRT_MODE):' $(TOP)/logs/grt_$(GRT_MODE).log
+
+
+# Partition boundary split from flat timing of a sign-off run pair, at the
+# slow corner in func mode. BUDGET_PERIOD is the period that the split is
+# for; BUDGET_RUNS names the folder that holds both levels' runs.
+
+BUDGET_RUNS ?= build/signoff
+BUDGET_PERIOD ?= 6.666
+BUDGET_OUT ?= build/budget
+
+.PHONY: boundary-budget
+
+boundary-budget:
+	@mkdir -p $(BUDGET_OUT)
+	@BUDGET_MODE=func BUDGET_PARTITIONS="$(NETSIM_PARTITIONS)" BUDGET_PERIOD=$(BUDGET_PERIOD) BUDGET_UNCERTAINTY=0.225 \
+	BUDGET_OUT=$(BUDGET_OUT)/func_slow.tsv BUDGET_SDC=constraints/cns_top_func.sdc \
+	BUDGET_LIBS="$(CELL_SLOW_LIB) $(SRAM)/lib/$(PART_MACRO)_slow_1p08V_125C.lib $(SRAM)/lib/$(TOP_MACRO)_slow_1p08V_125C.lib" \
+	BUDGET_TOP_NETLIST=$(BUDGET_RUNS)/cns_top/layout/final.v BUDGET_PART_NETLIST=$(BUDGET_RUNS)/cns_part/layout/final.v \
+	BUDGET_TOP_SPEF=$(BUDGET_RUNS)/cns_top/parasitics/slow_1p08V_125C.spef \
+	BUDGET_PART_SPEF=$(BUDGET_RUNS)/cns_part/parasitics/slow_1p08V_125C.spef \
+	sta -threads 1 -no_splash -no_init -exit scripts/timing/boundary_budget.tcl 2>&1 | tee $(BUDGET_OUT)/func_slow.log \
+	  | grep '^budget:'; [ $${PIPESTATUS[0]} -eq 0 ]
 
 
 # Setup and hold gap between the flow's extraction and sign-off's
