@@ -2103,6 +2103,17 @@ module cns_tb;
             check_core_recovery($sformatf("64 ns rst_n at cycle %0d of the crossing", k));
         end
 
+        // Minimum-length core reset during the median search of a frame
+        // The search starts a few cycles after the frame's last word and takes 15 cycles, longer
+        // than the 64 ns reset, so the search is cut at every step of this sweep.
+        for (int k = 0; k < 3; k++) begin
+            $display("[%s] 64 ns rst_n %0d cycles after a frame's last word", test_name, 4 + 4 * k);
+            wait_port_slot(3, 15);
+            wait_cycles(4 + 4 * k);
+            core_reset(64.0);
+            check_core_recovery($sformatf("64 ns rst_n %0d cycles after a frame's last word", 4 + 4 * k));
+        end
+
         // Minimum-length port reset swept over an ADC word's crossing
         for (int k = 0; k < 7; k++) begin
             $display("[%s] 64 ns adc1_rst_n, %0d cycles after a word was sampled", test_name, k);
