@@ -78,19 +78,21 @@ A frame is one sample of each of the 64 channels. The engine starts a frame when
 
 A port is absent from a frame, and its 16 channels are marked absent, when:
 
-* its sync word has not been read before the cycle in which another port of the frame has received the word after its sixteenth, counting the words still in that port's FIFO (that port's next frame has begun),
+* its sync word has not been read before the cycle in which another port of the frame has received its fifteenth word, counting the words still in that port's FIFO (437.5 ns after that port's sync word),
 * its sync word has not been read in the 127 cycles after the cycle in which the frame started,
 * it has read its sync word, and its next word is not at its FIFO head within 12 cycles of the word before (its ADC clock or its words stopped),
 * a sync word arrives before its sixteenth word, or
 * its FIFO is reset while the frame is open.
 
-The first rule counts ADC time, so the window for a late sync word is the same at any core clock. A port's sixteenth word comes 468.75 ns after its sync word, and every port is present whose sync word comes less than one frame period (500 ns) after the earliest sync word of the frame, less the FIFO crossing. The second rule only ends a frame in which no port whose frame is complete is still running.
+The first rule counts ADC time, so the window for a late sync word is the same at any core clock: a port is present whose sync word comes less than 14 word periods (437.5 ns) after the earliest sync word of the frame, to within the FIFO crossing. Four ports at any phases can always be cut into frames whose sync words lie within 375 ns, and the window keeps out a sync word of the next sample period, which ports less than 62.5 ns apart would bring 438 ns or more after the frame's first. The second rule only ends a frame in which no other port is still running. A port's sixteenth word comes 468.75 ns after its sync word, and the third rule watches each word, so a port that has started is not absent while its words keep coming.
 
 An absent port's words of that frame are discarded up to its next sync word. Words after the sixteenth that are not sync words are discarded. A frame in which all four ports are absent is discarded and gets no frame number. Otherwise the frame is complete when every port is either done or absent, and gets the next frame number, counting from 0 after reset.
 
 A port whose FIFO holds 17 or more words, a whole frame and the first word of the next, is a frame behind the others, and it drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. The count is taken while the engine waits to start a frame, and if the engine then waits for a free frame register half, as it does for a few cycles a frame, the count from the cycle in which the last frame was complete stands, because every port gains words during that wait. A port that drops a frame as a frame starts still takes its next sync word into that frame, even if another port's next frame has begun by then, since that word was already in its FIFO. This keeps a port whose clock runs fast aligned with the others. A port whose clock runs fast can instead form a frame on its own now and then, in which the other ports are absent, and which of the two happens depends on the ports' phases. In both cases no other port loses an input frame.
 
-A reset of one port's receiver makes only that port absent. When it delivers again, its first sync word either joins the open frame, if it comes before any port's next frame has begun, or waits at its FIFO head for the next frame. No other port is absent or drops a frame because of it, at either clock and at any phase of the ports (section Frame phases of the specification).
+A reset of one port's receiver makes only that port absent. When it delivers again, its first sync word either joins the open frame, if it comes inside the window, or waits at its FIFO head for the next frame. No other port loses an input frame because of it, at either clock and at any phase of the ports (section Frame phases of the specification).
+
+Where the ports' phases put the span of a frame's sync words within about one word of the window, the engine can cut the frames afresh once, at start-up, after a port's reset or later in steady traffic: one port is then absent from one frame, whose input frame it delivers in the frame before or after, and no input frame is lost. After a core reset, or once input is taken again after ``CTRL.RUN`` was 0, a BIST run or a memory clear, the first frame opens on the first sync word that arrives after that. A port whose sync word of that input frame arrived before is absent from the first frame and delivers its next input frame in the second, together with the other ports.
 
 The engine drops all input (reads and discards every word) while ``CTRL.RUN`` is 0, while any partition is clearing its memories, and from a BIST request until the engine is released after the run.
 
@@ -426,4 +428,4 @@ Requests that meet
    * - ``rst_n`` during a BIST run
      - The run stops with every enable low. Done stays 0. The reset drops BIST_EN together with the enables, which the macros' idle-cycle rule can't allow for, and the memory clear after the reset rewrites every word.
    * - Two ADC ports delivering frames a fraction of a frame apart
-     - The frame waits for the later sync word until another port of the frame has received the word after its sixteenth, at most 127 cycles.
+     - The frame waits for the later sync word until another port of the frame has received its fifteenth word, at most 127 cycles.

@@ -171,7 +171,7 @@ One frame is one sample of all 64 channels, 500 ns apart (2 MS/s), which is 75.0
 5. Each partition reads a channel's four coefficient words in its four-cycle slot, applies the pending update, multiplies with the median history four taps a cycle, writes the words back through port B, subtracts the estimate and runs the two notch sections, whose states are read from and written back to the notch memory.
 6. The top collects the four partitions' cleaned samples of each slot, packs them into one 64-bit entry of the output buffer, and the uplink framer sends header, data and status.
 
-The frame register half that holds frame n is free once its last channel has been dispatched. The next frame but one waits in the FIFOs until then. In steady traffic that wait is at most 2 cycles at 150 MHz and 11 cycles at 133 MHz, and in the frames after a port's reset at most 32 and 37 cycles (``make frame-phases``, 400 trials at each clock), which the 32-word FIFOs hold.
+The frame register half that holds frame n is free once its last channel has been dispatched. The next frame but one waits in the FIFOs until then. In steady traffic that wait is at most 2 cycles at 150 MHz and 11 cycles at 133 MHz, and in the frames after a port's reset at most 47 and 49 cycles (``make frame-phases``, 400 trials at each clock), which the 32-word FIFOs hold.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -205,13 +205,15 @@ The requirement is 120 cycles, 800 ns at 150 MHz and 902 ns at 133 MHz. The 15-c
 Frame phases
 ~~~~~~~~~~~~
 
-The four ADC ports run at the same nominal rate with any phase between them, and each delivers a word every 31.25 ns, so a port's sixteenth word comes 468.75 ns after its sync word. The frame rules of the interface document are built from that ADC time and not from core cycles. A frame takes a port's sync word until another port of the frame has received the word after its sixteenth, so the sync words of one frame lie within one frame period (500 ns) of the frame's earliest, whatever the core clock. The frame is complete when the last port's sixteenth word has been read, and the next one starts in the same cycle or after the wait for a frame register half.
+The four ADC ports run at the same nominal rate with any phase between them, and each delivers a word every 31.25 ns, so a port's sixteenth word comes 468.75 ns after its sync word. The frame rules of the interface document are built from that ADC time and not from core cycles. A frame takes a port's sync word until another port of the frame has received its fifteenth word, so the sync words of one frame lie within 437.5 ns of the frame's earliest, whatever the core clock. The frame is complete when the last port's sixteenth word has been read, and the next one starts in the same cycle or after the wait for a frame register half.
 
-A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Words that arrive while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. Judged at the start instead, such a port would drop a frame, and the late port whose sync word had set the frame's timing would then make the other ports drop one frame each in turn after any reset. A port that drops a frame already holds its next sync word, so the frame waits for it while it discards the old words.
+The window is set between two bounds. Four ports at any phases leave a gap of at least 125 ns somewhere in the 500 ns frame period, so cutting the frames at the largest gap keeps every frame's sync words within 375 ns, and that cut always fits the window with more than a word to spare. A frame that holds samples of two sample periods, which a memory clear ending between the ports' sync words would otherwise start, spans 500 ns less the ports' spread, and the window keeps it out for ports less than 62.5 ns apart. Release 1.2's window, about one frame period from the frame's first sync word, let such a frame stand for good.
 
-The word counts come from the FIFO's synchronized write pointer less its read pointer, which the core side sees two or three cycles after the ADC side writes a word. That delay is the same for every port to within one core cycle, so it moves the decision between two ports whose words arrive within about one cycle of each other. Such a port joins the frame or waits for the next one, and in both cases no port loses a frame.
+The engine does not search for the best cut. Any cut whose span fits the window is kept, and a cut whose span lies within about a word of the window can flip once as the ADC and core clocks drift past each other, so that one port is absent from one frame, which costs no input frame. A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Since the window holds a frame's span under 14 words, no port's FIFO reaches 17 words when a frame ends unless its clock runs fast. Words that arrive while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. A port that drops a frame already holds its next sync word, so the frame waits for it while it discards the old words.
 
-The test bench ``tests/unit/frame_phases_tb.sv`` (``make frame-phases``) drives the frame path with four ports at random phases, at 6.666 ns and at 7.518 ns. In each trial it checks steady traffic for absent ports and skipped input frames, then resets one port's receiver for a random time in mid-frame and checks that no other port is absent or skips an input frame and that the reset port is back. Release 1.2's frame assembly fails it at both clocks, and the present one passes 400 trials at each.
+The word counts come from the FIFO's synchronized write pointer less its read pointer, which the core side sees two or three cycles after the ADC side writes a word. That delay is the same for every port to within one core cycle, so it moves the decision only for sync words that lie within about one cycle of the window's end.
+
+The test bench ``tests/unit/frame_phases_tb.sv`` (``make frame-phases``) drives the frame path with four ports at random phases, at 6.666 ns and at 7.518 ns. In each trial it runs 16 frames to settle, checks 12 frames of steady traffic, then resets one port's receiver for a random time in mid-frame and checks 20 more frames. No port may skip an input frame, the reset port must be back in the last four frames, and a port may be absent from at most one frame in each part, which the bench counts as a cut made afresh. In 400 trials at each clock (seed 1) it found no fault; release 1.2's frame assembly fails it at both clocks.
 
 Core-cycle rules
 ~~~~~~~~~~~~~~~~
@@ -236,6 +238,11 @@ Every rule of the design that counts core cycles for a time is listed here with 
      - 847 ns
      - 955 ns
      - above a frame period and the crossing, 500 ns plus three cycles
+   * - Window for a late sync word, in words of another port of the frame
+     - 15 words
+     - 437.5 ns
+     - 437.5 ns
+     - ADC time, above the 375 ns of the best cut and under 500 ns less the ports' spread
    * - Frame behind, in FIFO words
      - 17 words
      - 531 ns

@@ -38,11 +38,18 @@ module frame_assembler (
     } port_state_t;
 
     // Frame window limits, in core cycles. A waiting port is normally closed
-    // out by ADC time (a done port's next sync word); OPEN_LIMIT only ends a
-    // frame in which no done port is running. GAP_LIMIT is longer than a word
-    // period plus the FIFO crossing at any core clock from 133 to 150 MHz.
+    // out by ADC time (WINDOW_WORDS below); OPEN_LIMIT only ends a frame in
+    // which no other port is running. GAP_LIMIT is longer than a word period
+    // plus the FIFO crossing at any core clock from 133 to 150 MHz.
     localparam logic [6:0] OPEN_LIMIT = 7'd127;
     localparam logic [6:0] GAP_LIMIT  = 7'd12;
+
+    // A sync word joins the frame until another port of the frame has
+    // received its fifteenth word, 437.5 ns after its sync word. Four ports
+    // at any phases can always be cut into frames of at most 375 ns, and a
+    // frame with samples of two sample periods spans more than 437.5 ns
+    // unless the ports lie over 62.5 ns apart.
+    localparam logic [5:0] WINDOW_WORDS = 6'd15;
 
     // Pedestals, one clock gate a channel
     // Keep the gates open during reset too, so that a simulation that starts in
@@ -118,12 +125,11 @@ module frame_assembler (
         end
     end
 
-    // A port of the frame has received the first word after its sixteenth,
-    // counting the words still in its FIFO
+    // A port of the frame has received its fifteenth word, counting the
+    // words still in its FIFO
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            ahead[p] = (state[p] == ACTIVE && ({2'b00, count[p]} + level[p] >= 6'd17))
-                    || (state[p] == DONE && level[p] != 6'd0);
+            ahead[p] = (state[p] == ACTIVE && ({2'b00, count[p]} + level[p] >= WINDOW_WORDS)) || state[p] == DONE;
         end
     end
 
