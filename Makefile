@@ -413,7 +413,8 @@ PART_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(PART_MACRO).lef
 TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM)/lef/$(TOP_MACRO).lef $(PART)/cns_part.lef
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 BENCH_133_CHECKS := design,bench
-CI_STEPS := bench-part bench-top bench-133 unit-benches place-part check-place-part equiv-part early-part \
+CI_BACKGROUND := bench-133
+CI_STEPS := bench-part bench-top unit-benches place-part check-place-part equiv-part early-part \
   check-floorplan-part place-top early-top check-floorplan-top check-fault prove-part prove-top-mutants
 
 .PHONY: ci bench-part bench-top bench-133 check-place-part equiv-part early-part early-top \
@@ -508,15 +509,21 @@ check-fault: $(CI_OUT)/floorplan/cns_part/core.json $(FLOORPLAN_TOP_CORE)
 	  --def $(FLOORPLAN_TOP_DEF) --core $(FLOORPLAN_TOP_CORE) --out $(FLOORPLAN_FAULTS) \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) -- $(FLOORPLAN_CHECK)
 
-# Every step in turn, each to its own log, and a summary of all
+# Every step in turn, each to its own log, and a summary of all. The steps
+# of CI_BACKGROUND run beside them, since they use other resources.
 ci:
 	@mkdir -p $(CI_OUT)/logs
-	@rm -f $(CI_OUT)/summary.txt
+	@rm -f $(CI_OUT)/summary.txt $(CI_OUT)/logs/*.status
 	@echo "ci: synthesis $(or $(SYNTH_VERSION),missing)"
 	@echo "ci: place and route $(or $(PNR_VERSION),missing)"
 	@echo "ci: equivalence $(or $(EQUIV_VERSION),missing)"
 	@echo "ci: sign-off $(or $(shell $(SIGNOFF) --version 2>/dev/null | head -1),missing)"
 	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(CI_BACKGROUND); do \
+	  echo "ci: $$step, in the background"; \
+	  ( begin=$$(date +%s); $(MAKE) --no-print-directory $$step > $(CI_OUT)/logs/$$step.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - begin ))" > $(CI_OUT)/logs/$$step.status ) & \
+	done; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  begin=$$(date +%s); \
@@ -528,6 +535,16 @@ ci:
 	    failed=$$((failed + 1)); echo "FAIL $$step ($$seconds s)" >> $(CI_OUT)/summary.txt; \
 	  fi; \
 	  echo "ci: $$step $$( [ $$status -eq 0 ] && echo passed || echo failed) in $$seconds s"; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	  cat $(CI_OUT)/logs/$$step.log; \
+	  read status seconds < $(CI_OUT)/logs/$$step.status || { status=1; seconds=0; }; \
+	  if [ "$$status" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$seconds s, in the background)" >> $(CI_OUT)/summary.txt; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$seconds s, in the background)" >> $(CI_OUT)/summary.txt; \
+	  fi; \
 	done; \
 	echo; echo "ci: summary after $$(( $$(date +%s) - start )) s"; cat $(CI_OUT)/summary.txt; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -762,8 +779,8 @@ check-fault-em:
 
 
 # Frame assembly across random port phases at both core clocks: steady
-# traffic, then one port's receiver reset, in which no other port may be
-# absent or skip an input frame. FRAME_RTL may name other assembly files.
+# traffic, then one port's receiver reset, in which no other port may skip an
+# input frame. FRAME_RTL may name other assembly files.
 FRAME_TRIALS ?= 400
 FRAME_SEED ?= 1
 FRAME_PERIODS ?= 6.666 7.518
@@ -856,11 +873,10 @@ bench-fails:
 
 all: handoff layout-picture
 
-# Release 1.1 at both levels to GDS and the change on its top, the sign-off
-# command on each of the three, partition first, and the project's own checks
-# on the final layouts of release 1.1 and again on the changed top. Every step
-# runs even after a failure, and only SIGNOFF PASS on all three with every own
-# check passed counts as signed off.
+# Both levels to GDS, the sign-off command on each, partition first, and the
+# project's own checks on the final layouts. Every step runs even after a
+# failure, and only SIGNOFF PASS on both with every own check passed counts
+# as signed off.
 # SIGNOFF_RUN_ARGS passes options to every whole run, such as --release, or
 # --record to renew runs/signoff.csv after a change that moves the figures.
 SIGNOFF_LEVELS := cns_part cns_top
@@ -882,8 +898,8 @@ signoff: handoff
 	@echo; echo "signoff: summary"; cat $(SIGNOFF_LOGS)/signoff-summary.txt
 	@! grep -qvE '^(SIGNOFF PASS|PASS )' $(SIGNOFF_LOGS)/signoff-summary.txt
 
-# Every own check on the final layouts, release 1.1's and then the changed
-# top's, each to its own log and a line in the summary
+# Every own check on the final layouts, each to its own log and a line in the
+# summary
 own-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/own-checks.txt
