@@ -4,7 +4,7 @@
 
 module frame_assembler_tb;
 
-    localparam int CHECKS = 41;
+    localparam int CHECKS = 45;
 
     logic                    clk;
     logic                    rst_n;
@@ -290,7 +290,7 @@ module frame_assembler_tb;
         end
         expect_frame("words before the sync", 4'b0000, seeds, 100);
 
-        // A sync word read 66 cycles after the first one is in time
+        // A sync word 66 cycles after the others' is late, and it opens the next frame
         settle_idle();
         base = cycle + 2;
         seeds = '{13, 14, 15, 16};
@@ -298,30 +298,33 @@ module frame_assembler_tb;
         send(1, base, 2, 16, seeds[1]);
         send(2, base + 66, 2, 16, seeds[2]);
         send(3, base, 2, 16, seeds[3]);
-        expect_frame("sync at 66 cycles", 4'b0000, seeds, 200);
+        expect_frame("sync at 66 cycles, the others done", 4'b0100, seeds, 200);
+        expect_frame("sync after the others are done opens the next frame", 4'b1011, seeds, 200);
 
-        // A sync word read 127 cycles after the frame started is in time while the other ports are stopped
+        // Slow ports keep the window open, so the 127-cycle limit decides
+        // Words every 10 cycles put the others' fifteenth word at 140 cycles.
         settle_idle();
         base = cycle + 2;
         seeds = '{17, 18, 19, 20};
-        send(0, base, 2, 16, seeds[0]);
-        send(1, base, 2, 16, seeds[1]);
+        send(0, base, 10, 16, seeds[0]);
+        send(1, base, 10, 16, seeds[1]);
         send(2, base + 127, 2, 16, seeds[2]);
-        send(3, base, 2, 16, seeds[3]);
+        send(3, base, 10, 16, seeds[3]);
         expect_frame("sync at 127 cycles", 4'b0000, seeds, 300);
 
         // At 128 cycles the port is absent, and its sync word opens the next frame
         settle_idle();
         base = cycle + 2;
         seeds = '{110, 111, 112, 113};
-        send(0, base, 2, 16, seeds[0]);
-        send(1, base, 2, 16, seeds[1]);
+        send(0, base, 10, 16, seeds[0]);
+        send(1, base, 10, 16, seeds[1]);
         send(2, base + 128, 2, 16, seeds[2]);
-        send(3, base, 2, 16, seeds[3]);
+        send(3, base, 10, 16, seeds[3]);
         expect_frame("sync at 128 cycles", 4'b0100, seeds, 300);
         expect_frame("late sync opens the next frame", 4'b1011, seeds, 300);
 
-        // A sync word read before another port has received its seventeenth word is in time
+        // A sync word read the cycle before another port receives its fifteenth word is in time
+        // Words every 2 cycles from base put the fifteenth at base + 28.
         settle_idle();
         base = cycle + 2;
         seeds = '{114, 115, 116, 117};
@@ -331,26 +334,28 @@ module frame_assembler_tb;
                 send(p, base + 32, 2, 16, seeds[p] + 10);
             end
         end
-        send(2, base + 31, 2, 16, seeds[2]);
-        send(2, base + 63, 2, 16, seeds[2] + 10);
-        expect_frame("sync a cycle before the next frame begins", 4'b0000, seeds, 200);
+        send(2, base + 27, 2, 16, seeds[2]);
+        send(2, base + 59, 2, 16, seeds[2] + 10);
+        expect_frame("sync a cycle before the fifteenth word", 4'b0000, seeds, 200);
         seeds = '{124, 125, 126, 127};
         expect_frame("frame after an in-time sync", 4'b0000, seeds, 200);
 
-        // A cycle after that word the window is closed, and the sync word waits for the next frame
-        settle_idle();
-        base = cycle + 2;
-        seeds = '{130, 131, 132, 133};
-        for (int p = 0; p < 4; p++) begin
-            if (p != 2) begin
-                send(p, base, 2, 16, seeds[p]);
-                send(p, base + 32, 2, 16, seeds[p] + 10);
+        // From the cycle of the fifteenth word on, the sync word waits for the next frame
+        for (int after = 0; after < 2; after++) begin
+            settle_idle();
+            base = cycle + 2;
+            seeds = '{130 + after, 134 + after, 138 + after, 142 + after};
+            for (int p = 0; p < 4; p++) begin
+                if (p != 2) begin
+                    send(p, base, 2, 16, seeds[p]);
+                    send(p, base + 32, 2, 16, seeds[p] + 10);
+                end
             end
+            send(2, base + 28 + after, 2, 16, seeds[2]);
+            expect_frame(after == 0 ? "sync in the cycle of the fifteenth word" : "sync a cycle after the fifteenth word", 4'b0100, seeds, 200);
+            seeds = '{140 + after, 144 + after, 138 + after, 152 + after};
+            expect_frame(after == 0 ? "sync in that cycle joins the next frame" : "sync a cycle later joins the next frame", 4'b0000, seeds, 200);
         end
-        send(2, base + 33, 2, 16, seeds[2]);
-        expect_frame("sync a cycle after the next frame begins", 4'b0100, seeds, 200);
-        seeds = '{140, 141, 132, 143};
-        expect_frame("late sync joins the next frame", 4'b0000, seeds, 200);
 
         // The next word 12 cycles after the word before is in time
         settle_idle();
@@ -455,8 +460,10 @@ module frame_assembler_tb;
         for (int p = 0; p < 4; p++) begin
             if (p != 1) send(p, base, 2, 16, 85 + p);
         end
-        seeds = '{85, 84, 87, 88};
-        expect_frame("the others join the fast port's next frame", 4'b0000, seeds, 200);
+        seeds = '{0, 84, 0, 0};
+        expect_frame("the fast port's next frame alone", 4'b1101, seeds, 200);
+        seeds = '{85, 0, 87, 88};
+        expect_frame("the others' frame without the fast port", 4'b0010, seeds, 200);
 
         // The window counts the words still in a FIFO
         settle_idle();
