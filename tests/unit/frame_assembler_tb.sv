@@ -298,8 +298,8 @@ module frame_assembler_tb;
         send(1, base, 2, 16, seeds[1]);
         send(2, base + 66, 2, 16, seeds[2]);
         send(3, base, 2, 16, seeds[3]);
-        expect_frame("sync at 66 cycles, the others done", 4'b0100, seeds, 200);
-        expect_frame("sync after the others are done opens the next frame", 4'b1011, seeds, 200);
+        expect_frame("sync at 66 cycles", 4'b0100, seeds, 200);
+        expect_frame("sync at 66 cycles opens the next frame", 4'b1011, seeds, 200);
 
         // Slow ports keep the window open, so the 127-cycle limit decides
         // Words every 10 cycles put the others' fifteenth word at 140 cycles.
