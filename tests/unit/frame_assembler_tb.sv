@@ -291,6 +291,8 @@ module frame_assembler_tb;
         expect_frame("words before the sync", 4'b0000, seeds, 100);
 
         // A sync word 66 cycles after the others' is late, and it opens the next frame
+        // A done port also closes the window, but every done port has already
+        // closed it at its fifteenth word, so no check can see that rule alone.
         settle_idle();
         base = cycle + 2;
         seeds = '{13, 14, 15, 16};
