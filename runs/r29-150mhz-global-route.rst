@@ -278,6 +278,41 @@ The flow steps of ``make ci`` passed at 6.666 ns at commit 2dd8505 (``make ci TH
      - PASS, 44 of 44 items
      - 12
 
+The top again with the final frame assembly
+-------------------------------------------
+
+The frame window changed once more after this run (commit c6264f5, run record r30), which touches only the top's frame assembler. ``make grt-top THREADS=8 PART_VIEW_STAGE=6_grt``, ``make grt-modes`` and ``make timing-units`` ran again at commit d88cd0a. The partition's stages were not rebuilt, since its inputs did not change, and its figures above stand.
+
+.. list-table:: ``cns_top`` at global route, r29 (commit 2dd8505) and again (commit d88cd0a)
+   :header-rows: 1
+
+   * - Figure
+     - r29
+     - Again
+   * - Setup, slow, after repair, ``func`` and ``bist`` (ns)
+     - +0.341
+     - +0.398
+   * - Hold, fast (ns)
+     - +0.100
+     - +0.101
+   * - Median loop, worst setup endpoint (ns)
+     - +0.341
+     - +0.398, ``u_frame_path/u_median/remaining[2]``
+   * - Partition boundary, worst setup endpoint (ns)
+     - +0.529
+     - +0.484
+   * - Top boundary, worst setup endpoint (ns)
+     - +0.590
+     - +0.842
+   * - Global route overflow, last pass
+     - 10 tracks on 10 edges
+     - 8 tracks on 7 edges
+   * - Read data registers' lead over the macro clock at global route (ns)
+     - 1.698 to 1.714
+     - 1.614 to 1.617
+
+No unit fails, and the proposals above stand.
+
 Run times
 ---------
 
@@ -289,4 +324,4 @@ Not checked
 - The top was not routed in detail, the partition only on the way of the continuous integration steps, and no whole sign-off, flat timing or own check ran at 6.666 ns. ``signoff/pending`` lists the record check, whose period and slack figures are release 1.2's, for both levels.
 - The top's partition views are timed on placement estimates of the partition's global-routed stage, without parasitics, so the top's boundary slack is an estimate.
 - The partition's global route overflow rose from 176 to 1,128 tracks with the repair that the new period asks for. The by-product route of the partition ended with no router markers.
-- ``design.json`` and the partition's design file still give 7.518 ns, which the bench uses.
+- ``design.json`` and the partition's design file gave 7.518 ns in this run; the bench moved to 6.666 ns afterwards (run record r30).
