@@ -155,12 +155,12 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - G1
      - The frame window is 67 core cycles (504 ns at 133 MHz). At 6.666 ns a port's sixteenth word comes 468.75 ns (70.3 cycles) after its sync word, so every port is absent in every frame.
      - serious
-     - The window counts ADC time: a port's sync word is taken until another port of the frame has received the word after its sixteenth, with 127 cycles as a last limit, and a port that has started is absent only after 12 cycles without a word. The specification lists every rule that counts core cycles with its time at both clocks.
+     - The window counts ADC time: a port's sync word is taken until another port of the frame has received its fifteenth word (437.5 ns after that port's sync word), with 127 cycles as a last limit, and a port that has started is absent only after 12 cycles without a word. The specification lists every rule that counts core cycles with its time at both clocks.
      - The bench at 6.666 ns in sign-off, and its workload, resets, ADC fault and configuration runs at 7.518 ns (``make bench-133``); release 1.2's assembly fails ``make frame-phases`` at both clocks and the bench at 6.666 ns.
    * - G2
      - With a 76-cycle window the resets run fails at 6.666 ns only: after ``adc1_rst_n`` alone port 3 skips input frame 28, and after ``adc2_rst_n`` port 0 skips one. Release 1.2's assembly also drops frames this way at 7.518 ns when the ports are far apart in phase.
      - serious
-     - A late port can hold a frame open only until another port's next frame has begun, and the 17-word frame-behind rule is judged when a frame ends, not after the wait for a frame register half. A port that drops its oldest frame still takes its next sync word into the frame. The specification works the phases and the FIFO crossing through (section Frame phases).
+     - A late port can hold a frame open only until another port of it has received its fifteenth word, which keeps out a sync word of the next sample period, and the 17-word frame-behind rule is judged when a frame ends, not after the wait for a frame register half. A port that drops its oldest frame still takes its next sync word into the frame. The specification works the phases and the FIFO crossing through (section Frame phases).
      - ``make frame-phases``: 400 random phase sets at each clock with one port's receiver reset in each; bench:resets at both clocks.
    * - G3
      - Sixteen back-to-back fallback writes to one partition drop none at 6.666 ns, since port B has 11 idle cycles a frame instead of 2.5, and the configuration run fails on its "at least one dropped" check. The design is right and the bench's expectation is tied to 133 MHz.
