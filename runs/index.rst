@@ -424,3 +424,36 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 
      - 1.319, 7.75
      - :doc:`r29-150mhz-global-route`
+   * - r30
+     - c6264f5
+     - both
+     - function only: the frame phases bench at 6.666 and 7.518 ns, the testbench at both clocks and on its scratch copies; no flow run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r30-150mhz-function`
+   * - r31
+     - 3501037
+     - both
+     - whole sign-off of the 150 MHz layouts: every physical check passes; bench and netlist bench fail on the testbench of that commit, coverage, mutants and record open; own checks did not finish
+     - +0.114, +0.617
+     - 0
+     - +0.104, +0.074
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r32-150mhz-whole-signoff`
+   * - r32
+     - 3e6dffe
+     - both
+     - the same whole sign-off from an empty ``build/``: the same verdicts and figures, and all 16 own checks pass
+     - +0.114, +0.617
+     - 0
+     - +0.104, +0.074
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r32-150mhz-whole-signoff`
