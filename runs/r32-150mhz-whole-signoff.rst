@@ -1,7 +1,7 @@
 Run r32: whole sign-off of the 150 MHz layouts
 ==============================================
 
-Run r29 took both levels through global routing at 6.666 ns. This run built both levels to GDS from an empty ``build/`` with the folded RTL and the 150 MHz constraints (``make handoff THREADS=8``, 13 minutes), then ran ``make signoff THREADS=8 RUN_NAME=r32`` at commit 3e6dffe: the sign-off command whole on the partition and on the top, and every own check on the final layouts. It answers whether the unchanged RTL already meets 150 MHz once routed, before any pipeline stage of the second step.
+Run r29 took both levels through global routing at 6.666 ns. This run built both levels to GDS from an empty ``build/`` with the folded RTL and the 150 MHz constraints (``make handoff THREADS=8``, 9 minutes), then ran ``make signoff THREADS=8 RUN_NAME=r32`` at commit 3e6dffe: the sign-off command whole on the partition and on the top, and every own check on the final layouts, in 43 minutes. It answers whether the unchanged RTL already meets 150 MHz once routed, before any pipeline stage of the second step.
 
 Run r31 was the same run at commit 3501037 in an earlier session. It gave the same verdicts and the same slack, power and drop figures, read from its reports at the time. Its build folder was lost before excerpts were taken, and its own checks did not finish, so this record gives r32's lines.
 
