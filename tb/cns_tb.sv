@@ -145,6 +145,7 @@ module cns_tb;
     bit  adc_broken [4] = '{0, 0, 0, 0};
     int  adc_completed [4] = '{-1, -1, -1, -1};
     int  adc_sampled_slot [4] = '{-1, -1, -1, -1};
+    realtime adc_last_sync [4] = '{default: 0.0};
 
     realtime sent_sync_time [4][SEQ_SLOTS];
     realtime sent_last_time [4][SEQ_SLOTS];
@@ -206,6 +207,7 @@ module cns_tb;
                 index = adc_on_seq[p] % SEQ_SLOTS;
                 if (adc_on_slot[p] == 0) begin
                     sent_sync_time[p][index] = $realtime;
+                    adc_last_sync[p] = $realtime;
                     sent_whole[p][index] = 1'b0;
                     adc_broken[p] = 1'b0;
                 end
@@ -1127,8 +1129,12 @@ module cns_tb;
         forbid_to.push_back(1.0e12);
     end
 
-    always @(posedge rst_n)
+    realtime core_release_time = 0.0;
+
+    always @(posedge rst_n) begin
+        core_release_time = $realtime;
         forbid_to[forbid_to.size() - 1] = $realtime + 250.0 * clk_period;
+    end
 
     // Rest the memory models' BIST_EN rule while rst_n is low
     always @(rst_n)
@@ -1971,32 +1977,69 @@ module cns_tb;
         return 1'b1;
     endfunction
 
-    // Recovery after a core reset, with frame 0 soon and all ports present
-    // The first frame after the memory clear has its sync within a frame period, and one more
-    // frame may go to realignment, so the bound is the clear, the latency and three frame periods.
+    // Recovery after a core reset
+    // The first frame opens on the first sync word that reaches the engine after the memory clear,
+    // which ends at the latest three cycles of the reset synchronizer and 256 cycles of clearing
+    // after rst_n rises. A port may be absent from that frame only if its sync word of the frame's
+    // input frame came before the clear ended and before the sync word that opened the frame. The
+    // ADC edge that samples the word is compared, so the FIFO crossing, two or three cycles and the
+    // same for every port to within one, is the tolerance. From the second frame on every port
+    // carries one and the same input frame, with no frame skipped.
+    localparam int CLEAR_END_CYCLES = 3 + 256;
+
     task automatic check_core_recovery(string what);
         int first;
+        int seq;
         realtime release_time;
         realtime bound;
+        realtime clear_end;
+        realtime opening;
+        realtime sync_time;
         release_time = $realtime;
+        clear_end = core_release_time + real'(CLEAR_END_CYCLES) * clk_period;
         bound = real'(256 + LATENCY_BOUND + 30) * clk_period + 3.0 * FRAME_NS;
         first = frames.size();
         wait_frames(5, 10000.0);
-        if (frames.size() > first) begin
-            if (frames[first].done_time > release_time + bound)
-                fail($sformatf("%s: first frame only %0.0f cycles after the reset, more than %0.0f", what,
-                               (frames[first].done_time - release_time) / clk_period, bound / clk_period));
-            for (int i = first; i < frames.size(); i++)
-                if (frames[i].absent != 0)
-                    fail($sformatf("%s: frame %0d has absent ports %b after a core reset (frame:absent:input frames%s)",
-                                   what, frames[i].number, frames[i].absent[3:0], frame_pattern(first)));
-            check_steady(4'hF, first, what, 1'b1);
-            for (int i = frames.size() - 2; i < frames.size(); i++)
-                if (i > first && !aligned(frames[i]))
-                    fail($sformatf("%s: frame %0d carries input frames %0d/%0d/%0d/%0d, not one input frame of every port",
-                                   what, frames[i].number, frames[i].seq[0], frames[i].seq[1], frames[i].seq[2],
-                                   frames[i].seq[3]));
+        if (frames.size() <= first)
+            return;
+        if (frames[first].done_time > release_time + bound)
+            fail($sformatf("%s: first frame only %0.0f cycles after the reset, more than %0.0f", what,
+                           (frames[first].done_time - release_time) / clk_period, bound / clk_period));
+
+        // Absent ports of the first frame
+        seq = -1;
+        opening = 1.0e12;
+        for (int p = 0; p < 4; p++) begin
+            if (frames[first].seq[p] < 0)
+                continue;
+            seq = frames[first].seq[p];
+            sync_time = sent_sync_time[p][seq % SEQ_SLOTS];
+            if (sync_time < opening)
+                opening = sync_time;
         end
+        for (int p = 0; p < 4; p++) begin
+            if (!frames[first].absent[p] || seq < 0 || !aligned(frames[first]))
+                continue;
+            sync_time = sent_sync_time[p][seq % SEQ_SLOTS];
+            $display("[%s] %s: port %0d absent from the first frame, its sync word of input frame %0d %0.1f cycles after rst_n rose and %0.1f after the opening one",
+                     test_name, what, p, seq, (sync_time - core_release_time) / clk_period, (sync_time - opening) / clk_period);
+            if (adc_seq[p] <= seq)
+                fail($sformatf("%s: port %0d absent from the first frame, and it has not sent input frame %0d", what, p, seq));
+            else if (sync_time > clear_end || sync_time > opening + clk_period)
+                fail($sformatf("%s: port %0d absent from the first frame, but its sync word of input frame %0d came %0.1f cycles after rst_n rose (the clear ends by %0d) and %0.1f cycles after the frame's opening one (frame:absent:input frames%s)",
+                               what, p, seq, (sync_time - core_release_time) / clk_period, CLEAR_END_CYCLES,
+                               (sync_time - opening) / clk_period, frame_pattern(first)));
+        end
+
+        // Every port from the second frame on, one input frame in each
+        check_steady(4'hF, first, what);
+        for (int i = first; i < frames.size(); i++)
+            if (!aligned(frames[i])) begin
+                fail($sformatf("%s: frame %0d carries input frames %0d/%0d/%0d/%0d, not one input frame of every port (frame:absent:input frames%s)",
+                               what, frames[i].number, frames[i].seq[0], frames[i].seq[1], frames[i].seq[2],
+                               frames[i].seq[3], frame_pattern(first)));
+                break;
+            end
     endtask
 
     // Recovery after a port reset, with the port back and the others going on
@@ -2179,42 +2222,51 @@ module cns_tb;
         wait_frames(2, 4000.0);
     endtask
 
-    // Lateness of a port's sync behind the earliest sync of the same frame, in core cycles
-    function automatic real sync_lateness(int port);
-        frame_record last;
-        realtime earliest;
-        last = frames[frames.size() - 1];
-        earliest = 1.0e12;
-        for (int p = 0; p < 4; p++)
-            if (last.seq[p] >= 0 && sent_sync_time[p][last.seq[p] % SEQ_SLOTS] < earliest)
-                earliest = sent_sync_time[p][last.seq[p] % SEQ_SLOTS];
-        if (last.seq[port] < 0)
-            return -1.0;
-        return (sent_sync_time[port][last.seq[port] % SEQ_SLOTS] - earliest) / clk_period;
-    endfunction
-
     // Port 1's sync word a number of ADC cycles late
-    // A frame takes a late sync word until another port's next frame begins, a frame period
-    // after that port's sync word, so the window is the same in ADC time at either clock.
+    // A frame takes a late sync word until another port of it has received its fifteenth word,
+    // 14 word periods after that port's sync word, in ADC time at either clock. Each case must clear
+    // that window by more than a word period, where a frame can be cut afresh, and by more than the
+    // FIFO crossing of three cycles. The realigned ports' syncs lie within a word of each other, and
+    // port 1's lateness is its pause and its place behind the earliest of them.
+    localparam real WORD_NS = 2.0 * ADC_PERIOD_NS;
+    localparam real WINDOW_NS = 14.0 * WORD_NS;
+
     task automatic late_sync(int edges, bit beyond);
         int first;
         string what;
-        what = $sformatf("sync %0d ADC cycles (%0.1f core cycles) late", edges, real'(edges) * ADC_PERIOD_NS / clk_period);
-        $display("[%s] adc1 %s", test_name, what);
+        realtime earliest;
+        realtime lateness;
+        realtime margin;
         realign_ports();
         first = frames.size();
         wait_port_slot(1, 15);
         adc_pause[1] = edges;
-        wait_frames(3, 4000.0);
-        $display("[%s] adc1 sync %0.1f cycles after the frame's first", test_name, sync_lateness(1));
-        wait_frames(5, 6000.0);
+
+        // Place the case against the window
+        earliest = adc_last_sync[0];
+        for (int p = 1; p < 4; p++)
+            if (adc_last_sync[p] < earliest)
+                earliest = adc_last_sync[p];
+        lateness = real'(edges) * ADC_PERIOD_NS + adc_last_sync[1] - earliest;
+        margin = (3.0 * clk_period > WORD_NS) ? 3.0 * clk_period : WORD_NS;
+        what = $sformatf("sync %0d ADC cycles late (%0.1f ns after the frame's first, %0.1f core cycles)", edges,
+                         lateness, lateness / clk_period);
+        $display("[%s] adc1 %s, window %0.1f ns", test_name, what, WINDOW_NS);
+        if (!beyond && lateness > WINDOW_NS - margin)
+            fail($sformatf("%s is not clear inside the window by %0.1f ns", what, margin));
+        if (beyond && lateness < WINDOW_NS + margin)
+            fail($sformatf("%s is not clear beyond the window by %0.1f ns", what, margin));
+
+        wait_frames(8, 8000.0);
+        $display("[%s] port 1 absent in %0d of %0d frames (frame:absent:input frames%s)", test_name,
+                 count_absent(1, first), frames.size() - first, frame_pattern(first));
         if (!beyond && count_absent(1, first) != 0)
             fail($sformatf("port 1 absent in %0d frames with its %s", count_absent(1, first), what));
-        if (beyond && (count_absent(1, first) < 1 || count_absent(1, first) > 2))
+        if (beyond && count_absent(1, first) != 1)
             fail($sformatf("port 1 absent in %0d frames with its %s, expected 1", count_absent(1, first), what));
         if (!present_at_end(1, 3))
             fail($sformatf("port 1 not back after its %s", what));
-        check_steady(beyond ? 4'b1101 : 4'hF, first, what, 1'b1);
+        check_steady(beyond ? 4'b1101 : 4'hF, first, what);
     endtask
 
     // ADC faults run
@@ -2261,8 +2313,9 @@ module cns_tb;
         check_steady(4'hF, first, "adc3_clk 100 ppm fast");
         adc_period[3] = ADC_PERIOD_NS;
 
-        // Late syncs a word inside the frame period, a word beyond it, and further beyond
-        late_sync(30, 1'b0);
+        // Late syncs two words inside the window, a word beyond it, and further beyond
+        late_sync(24, 1'b0);
+        late_sync(30, 1'b1);
         late_sync(34, 1'b1);
         late_sync(41, 1'b1);
 
