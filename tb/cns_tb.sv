@@ -1873,13 +1873,9 @@ module cns_tb;
 
 
     // Frame-range checks
-    // After a core reset or an ADC fault, a port that missed a sync can bring its next frame into
-    // the open one when the ports' words arrive within a cycle of each other. The other ports then
-    // drop one frame by the 17-word rule to realign, which is allowed once per port where realign
-    // is set. A port reset makes no other port drop a frame.
-    function automatic void check_steady(int port_mask, int from_index, string what, bit realign = 1'b0);
-        int drops [4];
-        drops = '{0, 0, 0, 0};
+    // The window keeps out a sync word of the next sample period, so no fault of one port lets it
+    // bring its next input frame into an open frame, and no port of the mask may skip one.
+    function automatic void check_steady(int port_mask, int from_index, string what);
         for (int i = from_index + 1; i < frames.size(); i++) begin
             if (frames[i].epoch != frames[i - 1].epoch)
                 continue;
@@ -1888,9 +1884,6 @@ module cns_tb;
                     continue;
                 if (frames[i].absent[p])
                     fail($sformatf("%s: port %0d absent in frame %0d", what, p, frames[i].number));
-                else if (realign && frames[i - 1].seq[p] >= 0 && frames[i].seq[p] == frames[i - 1].seq[p] + 2
-                         && drops[p] == 0)
-                    drops[p]++;
                 else if (frames[i - 1].seq[p] >= 0 && frames[i].seq[p] >= 0
                          && frames[i].seq[p] != frames[i - 1].seq[p] + 1)
                     fail($sformatf("%s: port %0d goes from input frame %0d to %0d in frame %0d", what, p,
@@ -2290,7 +2283,7 @@ module cns_tb;
             fail($sformatf("port 2 absent in only %0d frames while its clock stood for four frame times", count_absent(2, first)));
         if (!present_at_end(2, 3))
             fail("port 2 not back after its clock restarted");
-        check_steady(4'b1011, first, "stopped adc2_clk", 1'b1);
+        check_steady(4'b1011, first, "stopped adc2_clk");
 
         // Port held in reset
         $display("[%s] adc1_rst_n held for 3 us", test_name);
