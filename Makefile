@@ -813,7 +813,8 @@ unit-benches:
 BENCH_COPIES := build/bench_copies
 BENCH_PERIODS ?= 6.666 7.518
 
-# bench_copy: kind, core periods, runs that must fail (empty: every run must pass)
+# bench_copy: kind, core periods, runs that must fail (empty: every run must pass), and the
+# text that an ERROR line of each of those runs must hold (empty: any failure)
 define bench_copy
 	@python3 scripts/sim/bench_copy.py $(1) --out $(BENCH_COPIES)/$(1) --periods $(2)
 	@status=0; \
@@ -830,6 +831,9 @@ define bench_copy
 	    [ -z "$(3)" ] || [ $$want = FAIL ] || continue; \
 	    echo "  $$run: $$verdict, $$want required"; \
 	    [ $$verdict = $$want ] || status=1; \
+	    if [ -n "$(4)" ] && [ $$want = FAIL ] && ! grep -qE '^ERROR.*$(4)' $$log; then \
+	      echo "  $$run: no ERROR line with '$(4)'"; status=1; \
+	    fi; \
 	  done; \
 	  [ -n "$(3)" ] || grep -qE '^PASS +bench ' $$out.log || { echo "  bench check not passed"; status=1; }; \
 	done; \
@@ -845,9 +849,16 @@ bench-delay:
 # Release 1.2's 67-cycle window leaves every port absent at 6.666 ns. With a
 # 76-cycle window a port's first frame after its reset joins the open frame,
 # and the others drop one each. A write buffer that never fills drops nothing.
+# At 7.518 ns release 1.2 lets a core reset leave a frame with two input
+# frames. A window of about a frame period takes a sync word 30 ADC cycles
+# late. A first frame closed at its opening sync word leaves out ports whose
+# sync words came after the memory clear.
 bench-fails:
 	$(call bench_copy,window67,6.666,workload resets adc_faults config)
+	$(call bench_copy,window67,7.518,resets,not one input frame of every port)
 	$(call bench_copy,window76,6.666,resets)
+	$(call bench_copy,window_next,6.666 7.518,adc_faults,absent in 0 frames with its sync 30 ADC cycles late)
+	$(call bench_copy,first_absent,6.666 7.518,resets,absent from the first frame)
 	$(call bench_copy,no_fill,6.666 7.518,config settings writes)
 
 # Whole build and sign-off

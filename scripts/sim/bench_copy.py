@@ -14,6 +14,24 @@ DELAY_STAGES = 10
 RELEASE_1_2 = "fb07231"
 ASSEMBLY_FILES = ["rtl/adc_fifo.sv", "rtl/frame_assembler.sv", "rtl/frame_path.sv"]
 
+# A window that closes when another port's next frame has begun, about one frame period
+WINDOW_WORDS = "({2'b00, count[p]} + level[p] >= WINDOW_WORDS)) || state[p] == DONE;"
+WINDOW_NEXT = "({2'b00, count[p]} + level[p] >= 6'd17)) || (state[p] == DONE && level[p] != 6'd0);"
+
+# The first frame after a core reset, closed to every port whose sync word is not at its FIFO head
+# as the frame opens
+FIRST_FRAME = """
+    logic first_frame;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_frame <= 1'b1;
+        end else if (settled) begin
+            first_frame <= 1'b0;
+        end
+    end
+"""
+
 WRAPPER = """
 // Partition with its outputs delayed
 
@@ -118,7 +136,7 @@ def change(text, old, new, what):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["delay", "window67", "window76", "no_fill"])
+    parser.add_argument("kind", choices=["delay", "window67", "window76", "window_next", "first_absent", "no_fill"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--periods", nargs="+", type=float, required=True)
     args = parser.parse_args()
@@ -144,6 +162,17 @@ def main():
             assembler.write_text(change(assembler.read_text(), "TIMEOUT = 7'd67;", "TIMEOUT = 7'd76;",
                                         "frame_assembler.sv"))
         print(f"bench_copy: frame assembly of {RELEASE_1_2}, window {args.kind[-2:]} cycles")
+    elif args.kind == "window_next":
+        assembler = rtl / "frame_assembler.sv"
+        assembler.write_text(change(assembler.read_text(), WINDOW_WORDS, WINDOW_NEXT, "frame_assembler.sv"))
+        print("bench_copy: the window closes when another port's next frame has begun")
+    elif args.kind == "first_absent":
+        assembler = rtl / "frame_assembler.sv"
+        text = change(assembler.read_text(), "    assign drop = !run || !parts_ready || hold;\n",
+                      "    assign drop = !run || !parts_ready || hold;\n" + FIRST_FRAME, "frame_assembler.sv")
+        text = change(text, "        aged = 1'b0;\n", "        aged = first_frame && frame_open;\n", "frame_assembler.sv")
+        assembler.write_text(text)
+        print("bench_copy: the first frame after a core reset takes no sync word after its opening one")
     else:
         buffer = rtl / "write_buffer.sv"
         buffer.write_text(change(buffer.read_text(), "assign full = count[2];", "assign full = 1'b0;",
