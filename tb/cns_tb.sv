@@ -771,6 +771,13 @@ module cns_tb;
     int exact_frames_checked = 0;
     int exact_mismatches = 0;
 
+    // A NOTCH value written in flight may apply from any frame of this range, and must from its end
+    int notch_either_from = 0;
+    int notch_either_to = 0;
+    logic [31:0] notch_either_value;
+    int notch_either_new = 0;
+    int notch_either_old = 0;
+
     function automatic logic [31:0] notch_setting(int number);
         logic [31:0] value;
         value = register_reset(REG_NOTCH);
@@ -778,6 +785,30 @@ module cns_tb;
             if (notch_from[i] <= number)
                 value = notch_values[i];
         return value;
+    endfunction
+
+    // Both notch sections of every channel for one setting, from the states kept
+    function automatic int notch_frame(frame_record record_in, const ref int values [64], logic [31:0] setting,
+                                       output int states [64][8], output int outputs [64]);
+        int state [8];
+        int a1;
+        int a2;
+        int out1;
+        int bad;
+        bad = 0;
+        for (int c = 0; c < 64; c++) begin
+            state = notch_state[c];
+            a1 = state[6];
+            a2 = state[7];
+            out1 = notch_section(values[c], state[0], state[1], state[2], state[3], a1,
+                                 int'(setting[3:0]) + 1, setting[16], setting[18], int'(setting[11:8]));
+            outputs[c] = notch_section(out1, state[2], state[3], state[4], state[5], a2,
+                                       int'(setting[7:4]) + 1, setting[17], setting[18], int'(setting[11:8]));
+            states[c] = '{values[c], state[0], out1, state[2], outputs[c], state[4], a1, a2};
+            if (channel_value(record_in, c) != outputs[c])
+                bad++;
+        end
+        return bad;
     endfunction
 
     function automatic void check_exact(frame_record record_in);
@@ -788,13 +819,13 @@ module cns_tb;
         bit fallback;
         int candidates;
         logic [31:0] setting;
-        int state [8];
-        int a1;
-        int a2;
-        int out1;
-        int out2;
+        int states [64][8];
+        int states_new [64][8];
+        int outputs [64];
+        int outputs_new [64];
         int observed;
         int bad;
+        int bad_new;
         int number;
         number = record_in.number;
 
@@ -835,24 +866,36 @@ module cns_tb;
             medians_checked++;
 
         // Notch sections of every channel
+        // A frame of a NOTCH write's range uses the old or the new value in every channel, and once
+        // one frame has used the new value, every later frame must.
         setting = notch_setting(number);
-        bad = 0;
+        bad = notch_frame(record_in, values, setting, states, outputs);
+        if (number >= notch_either_from && number < notch_either_to) begin
+            bad_new = notch_frame(record_in, values, notch_either_value, states_new, outputs_new);
+            if (bad_new == 0 && bad != 0) begin
+                notch_from.push_back(number);
+                notch_values.push_back(notch_either_value);
+                notch_either_to = number;
+                notch_either_new++;
+                setting = notch_either_value;
+                bad = 0;
+                states = states_new;
+                outputs = outputs_new;
+            end else if (bad != 0) begin
+                fail($sformatf("frame %0d: NOTCH %05h was written in flight, and the frame uses neither it (%0d channels differ) nor the old value %05h (%0d differ) in every channel",
+                               number, notch_either_value, bad_new, setting, bad));
+            end else begin
+                notch_either_old++;
+            end
+        end
+        notch_state = states;
         for (int c = 0; c < 64; c++) begin
-            state = notch_state[c];
-            a1 = state[6];
-            a2 = state[7];
-            out1 = notch_section(values[c], state[0], state[1], state[2], state[3], a1,
-                                 int'(setting[3:0]) + 1, setting[16], setting[18], int'(setting[11:8]));
-            out2 = notch_section(out1, state[2], state[3], state[4], state[5], a2,
-                                 int'(setting[7:4]) + 1, setting[17], setting[18], int'(setting[11:8]));
-            notch_state[c] = '{values[c], state[0], out1, state[2], out2, state[4], a1, a2};
             observed = channel_value(record_in, c);
-            if (observed != out2) begin
-                bad++;
+            if (observed != outputs[c]) begin
                 exact_mismatches++;
                 if (exact_mismatches <= 6)
                     fail($sformatf("frame %0d: channel %0d reads %0d, expected %0d (code %0d, NOTCH %05h)",
-                                   number, c, observed, out2, values[c], setting));
+                                   number, c, observed, outputs[c], values[c], setting));
             end
         end
         if (bad == 0)
@@ -1420,6 +1463,7 @@ module cns_tb;
 
     task automatic test_config();
         realtime switch_time;
+        real fast_period;
         int drops_before;
         int drops;
         int least;
@@ -1457,6 +1501,28 @@ module cns_tb;
             wait_downlink();
             wait_frames(2, 5000.0);
         end
+        wait_frames(4, 5000.0);
+
+        // Active words of slot 0 written at random moments, with frames at most 69 cycles apart
+        // A write that finds no free port B cycle before the next frame is still waiting while
+        // slot 0 of that frame reads its set. It must neither go in under that read nor before
+        // the slot's write-back, which would put the old word back.
+        fast_period = 69.0 * clk_period / 32.0;
+        if (fast_period > ADC_PERIOD_NS)
+            fast_period = ADC_PERIOD_NS;
+        $display("[%s] active words of slot 0 written at random moments, ADC period %0.3f ns", test_name, fast_period);
+        for (int port = 0; port < 4; port++)
+            adc_period[port] = fast_period;
+        wait_frames(3, 5000.0);
+        for (int i = 0; i < 16; i++) begin
+            wait_port_slot(0, 0);
+            wait_cycles($urandom_range(int'(32.0 * fast_period / clk_period)));
+            send_coefficient(i % 4, i / 4, tap_word(3 - i / 4, (i % 3 == 1) ? -((i + 2) << 19) : (i + 2) << 19), 1'b1);
+            wait_downlink();
+            wait_frames(2, 5000.0);
+        end
+        for (int port = 0; port < 4; port++)
+            adc_period[port] = ADC_PERIOD_NS;
         wait_frames(4, 5000.0);
 
         // Back-to-back fallback load to one partition
@@ -1731,6 +1797,28 @@ module cns_tb;
         wait_frames(3, 5000.0);
     endtask
 
+    // Write NOTCH at a random moment of steady traffic
+    // Frames whose first data word went out before the write used the old value, and frames whose
+    // every sync word comes after it must use the new one. Each frame between uses one of the two.
+    task automatic change_notch_in_flight(logic [31:0] value);
+        int from_number;
+        wait_cycles($urandom_range(int'(FRAME_NS / clk_period)));
+        from_number = data_frame + 1;
+        send_register(REG_NOTCH, value);
+        wait_downlink();
+        notch_either_from = from_number;
+        notch_either_to = 0;
+        for (int port = 0; port < 4; port++)
+            if (adc_seq[port] + 1 > notch_either_to)
+                notch_either_to = adc_seq[port] + 1;
+        notch_either_value = value;
+        notch_from.push_back(notch_either_to);
+        notch_values.push_back(value);
+        $display("[%s] NOTCH %05h written in flight, either value in frames %0d to %0d", test_name, value,
+                 notch_either_from, notch_either_to - 1);
+        wait_frames(4, 5000.0);
+    endtask
+
     task automatic test_settings();
         logic [31:0] value;
         logic [95:0] word;
@@ -1739,6 +1827,7 @@ module cns_tb;
         int drops_before;
         int drops;
         int least;
+        real fast_period;
         check_mode = MODE_EXACT;
         ready_mode = 0;
         power_on();
@@ -1773,6 +1862,29 @@ module cns_tb;
         change_notch(notch_value(1, 9, 5, 1'b1, 1'b1, 1'b1));
         change_notch(notch_value(1, 9, 5, 1'b0, 1'b0, 1'b1));
         change_notch(notch_value(4, 3, 6, 1'b1, 1'b1, 1'b1));
+
+        // NOTCH changes in flight with frames at most 69 cycles apart
+        // Slot 0 of a frame then enters the partitions while the last slot of the one before is
+        // still in the notch sections, and a setting taken for a whole frame must not change under
+        // that slot. At 6.666 ns every port runs 8 percent fast for it. At 7.518 ns the frames are
+        // 66.5 cycles apart already, and faster ports would outrun the engine's 64 cycles.
+        fast_period = 69.0 * clk_period / 32.0;
+        if (fast_period > ADC_PERIOD_NS)
+            fast_period = ADC_PERIOD_NS;
+        $display("[%s] NOTCH changes in flight, ADC period %0.3f ns", test_name, fast_period);
+        for (int port = 0; port < 4; port++)
+            adc_period[port] = fast_period;
+        wait_frames(4, 5000.0);
+        change_notch_in_flight(notch_value(2, 6, 3, 1'b1, 1'b0, 1'b1));
+        change_notch_in_flight(notch_value(5, 3, 8, 1'b0, 1'b1, 1'b1));
+        change_notch_in_flight(notch_value(3, 7, 5, 1'b1, 1'b1, 1'b1));
+        change_notch_in_flight(notch_value(7, 2, 6, 1'b0, 1'b0, 1'b1));
+        change_notch_in_flight(notch_value(4, 4, 4, 1'b1, 1'b1, 1'b1));
+        $display("[%s] in-flight NOTCH writes: the new value first used in the range %0d times, the old value kept in %0d frames of a range",
+                 test_name, notch_either_new, notch_either_old);
+        for (int port = 0; port < 4; port++)
+            adc_period[port] = ADC_PERIOD_NS;
+        wait_frames(4, 5000.0);
 
         // Unused coefficient words of partition 0, paced within the sustained rate
         $display("[%s] unused coefficient words of partition 0 written during traffic", test_name);
@@ -1861,7 +1973,7 @@ module cns_tb;
         if (frames_checked == 0)
             fail("no frame was checked");
         if (memory_fault_pkg::rule_errors != 0)
-            fail($sformatf("%0d accesses at the macros broke the idle cycles around BIST_EN",
+            fail($sformatf("%0d accesses at the macros broke the macro's rules, the idle cycles around BIST_EN or one word read and written in one cycle",
                            memory_fault_pkg::rule_errors));
         if (errors == 0) begin
             $display("BENCH PASS");

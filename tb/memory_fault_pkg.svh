@@ -99,4 +99,36 @@ module bist_en_rule (
 
 endmodule
 
+// One word read on one port in the cycle the other port writes it
+// The read data of such a cycle is not defined, and the partitions never
+// make one: port B writes a word back after port A's read of it, and the
+// write buffer holds off a direct write while port A reads its set.
+module same_word_rule (
+    input wire       clk,
+    input wire       bist_en,
+    input wire       a_men,
+    input wire       a_wen,
+    input wire       a_ren,
+    input wire [7:0] a_addr,
+    input wire       b_men,
+    input wire       b_wen,
+    input wire       b_ren,
+    input wire [7:0] b_addr
+);
+
+    wire a_reads = a_men === 1'b1 && a_ren === 1'b1 && a_wen !== 1'b1;
+    wire b_reads = b_men === 1'b1 && b_ren === 1'b1 && b_wen !== 1'b1;
+    wire a_writes = a_men === 1'b1 && a_wen === 1'b1;
+    wire b_writes = b_men === 1'b1 && b_wen === 1'b1;
+
+    always @(posedge clk) begin
+        if (!memory_fault_pkg::core_reset && bist_en === 1'b0 && a_addr === b_addr
+            && ((a_reads && b_writes) || (b_reads && a_writes)))
+            memory_fault_pkg::rule_fail($sformatf("%m"),
+                $sformatf("word %0d read on port %s in the cycle port %s writes it", a_addr,
+                          a_reads ? "A" : "B", a_reads ? "B" : "A"));
+    end
+
+endmodule
+
 `endif

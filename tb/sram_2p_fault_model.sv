@@ -114,4 +114,17 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         .access  (access)
     );
 
+    same_word_rule u_rule_word (
+        .clk     (A_CLK),
+        .bist_en (A_BIST_EN),
+        .a_men   (A_MEN),
+        .a_wen   (A_WEN),
+        .a_ren   (A_REN),
+        .a_addr  (A_ADDR),
+        .b_men   (B_MEN),
+        .b_wen   (B_WEN),
+        .b_ren   (B_REN),
+        .b_addr  (B_ADDR)
+    );
+
 endmodule
