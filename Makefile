@@ -869,7 +869,14 @@ bench-delay:
 # At 7.518 ns release 1.2 lets a core reset leave a frame with two input
 # frames. A window of about a frame period takes a sync word 30 ADC cycles
 # late. A first frame closed at its opening sync word leaves out ports whose
-# sync words came after the memory clear.
+# sync words came after the memory clear. NOTCH taken one frame late, input
+# taken 300 cycles after CTRL.RUN is cleared, and an uplink that leaves
+# ul_valid high until the next clk edge after rst_n falls each break what a
+# check derived from the ADC side, the latency bound or the reset samples
+# guards. A changed word in the case folder that the design file names fails
+# the runs that stream that case. Notch settings that follow NOTCH in every
+# cycle change under a frame's last slot when frames come 69 cycles apart, and
+# a direct write guarded against the wrong set meets port A's read of its word.
 bench-fails:
 	$(call bench_copy,window67,6.666,workload resets adc_faults config)
 	$(call bench_copy,window67,7.518,resets,not one input frame of every port)
@@ -877,6 +884,12 @@ bench-fails:
 	$(call bench_copy,window_next,6.666 7.518,adc_faults,absent in 0 frames with its sync 30 ADC cycles late)
 	$(call bench_copy,first_absent,6.666 7.518,resets,absent from the first frame)
 	$(call bench_copy,no_fill,6.666 7.518,config settings writes)
+	$(call bench_copy,notch_late,6.666 7.518,settings,matched the exact reference)
+	$(call bench_copy,run_late,6.666 7.518,downlink,frames kept arriving with CTRL.RUN off)
+	$(call bench_copy,uplink_sync_reset,6.666,resets,ul_valid is not low during rst_n)
+	$(call bench_copy,cases,6.666,workload backpressure,frame 1 word 5 is)
+	$(call bench_copy,notch_every_cycle,6.666,settings,in every channel)
+	$(call bench_copy,guard_other_set,6.666,config,in the cycle port B writes it)
 
 # Whole build and sign-off
 

@@ -32,6 +32,49 @@ FIRST_FRAME = """
     end
 """
 
+# NOTCH taken into the sections one frame late
+NOTCH_DECLARED = "    logic [14:0] work_notch;\n"
+NOTCH_RESET = "            work_notch <= {3'b000, 4'd4, 4'd5, 4'd5};\n"
+NOTCH_TAKEN = "            work_notch <= notch_register;\n"
+
+# CTRL.RUN cleared, with input still taken for 300 cycles
+RUN_LATE = """
+    logic [8:0] run_wait;
+    logic       run_late;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_wait <= '0;
+            run_late <= 1'b1;
+        end else if (run) begin
+            run_wait <= '0;
+            run_late <= 1'b1;
+        end else if (run_wait != 9'd300) begin
+            run_wait <= run_wait + 9'd1;
+        end else begin
+            run_late <= 1'b0;
+        end
+    end
+
+    assign drop = !run_late || !parts_ready || hold;
+"""
+
+# The uplink's output register reset at a clock edge instead of at once
+OUTPUT_REGISTER = "    // Output register\n    always_ff @(posedge clk or negedge rst_n) begin\n"
+OUTPUT_REGISTER_SYNC = "    // Output register\n    always_ff @(posedge clk) begin\n"
+
+# The notch settings loaded in every cycle instead of as slot 0 reaches the section step
+SETTINGS_STEP = "            if (slot_phase[10] && final_chan == 4'd0) begin\n                adapt_step"
+SETTINGS_EVERY_CYCLE = "            if (1'b1) begin\n                adapt_step"
+
+# A direct write held off while port A reads the other coefficient set
+GUARD = "coef_busy_sets[head_addr[7]];"
+GUARD_OTHER = "coef_busy_sets[~head_addr[7]];"
+
+# A case's expected word that the case folder of the copy changes
+CASE_NAME = "workload"
+CASE_LINE = 40
+
 WRAPPER = """
 // Partition with its outputs delayed
 
@@ -136,7 +179,9 @@ def change(text, old, new, what):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["delay", "window67", "window76", "window_next", "first_absent", "no_fill"])
+    parser.add_argument("kind", choices=["delay", "window67", "window76", "window_next", "first_absent", "no_fill",
+                                           "notch_late", "run_late", "uplink_sync_reset", "cases",
+                                           "notch_every_cycle", "guard_other_set"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--periods", nargs="+", type=float, required=True)
     args = parser.parse_args()
@@ -173,6 +218,43 @@ def main():
         text = change(text, "        aged = 1'b0;\n", "        aged = first_frame && frame_open;\n", "frame_assembler.sv")
         assembler.write_text(text)
         print("bench_copy: the first frame after a core reset takes no sync word after its opening one")
+    elif args.kind == "notch_late":
+        sequencer = rtl / "part_sequencer.sv"
+        text = change(sequencer.read_text(), NOTCH_DECLARED, NOTCH_DECLARED + "    logic [14:0] notch_late;\n",
+                      "part_sequencer.sv")
+        text = change(text, NOTCH_RESET, NOTCH_RESET + NOTCH_RESET.replace("work_notch", "notch_late"),
+                      "part_sequencer.sv")
+        text = change(text, NOTCH_TAKEN, "            work_notch <= notch_late;\n"
+                      + NOTCH_TAKEN.replace("work_notch", "notch_late"), "part_sequencer.sv")
+        sequencer.write_text(text)
+        print("bench_copy: NOTCH reaches the notch sections one frame late")
+    elif args.kind == "run_late":
+        assembler = rtl / "frame_assembler.sv"
+        assembler.write_text(change(assembler.read_text(), "    assign drop = !run || !parts_ready || hold;\n",
+                                    RUN_LATE, "frame_assembler.sv"))
+        print("bench_copy: input is taken for 300 cycles after CTRL.RUN is cleared")
+    elif args.kind == "uplink_sync_reset":
+        framer = rtl / "uplink_framer.sv"
+        framer.write_text(change(framer.read_text(), OUTPUT_REGISTER, OUTPUT_REGISTER_SYNC, "uplink_framer.sv"))
+        print("bench_copy: the uplink's output register is reset at the next clk edge")
+    elif args.kind == "notch_every_cycle":
+        sequencer = rtl / "part_sequencer.sv"
+        sequencer.write_text(change(sequencer.read_text(), SETTINGS_STEP, SETTINGS_EVERY_CYCLE, "part_sequencer.sv"))
+        print("bench_copy: the notch settings follow NOTCH in every cycle")
+    elif args.kind == "guard_other_set":
+        buffer = rtl / "write_buffer.sv"
+        buffer.write_text(change(buffer.read_text(), GUARD, GUARD_OTHER, "write_buffer.sv"))
+        print("bench_copy: a direct coefficient write is held off while port A reads the other set")
+    elif args.kind == "cases":
+        cases = out / "cases"
+        if cases.exists():
+            shutil.rmtree(cases)
+        shutil.copytree("tests/cases", cases)
+        expect = cases / CASE_NAME / "expect.hex"
+        lines = expect.read_text().split("\n")
+        lines[CASE_LINE] = f"{int(lines[CASE_LINE], 16) ^ 1:08x}"
+        expect.write_text("\n".join(lines))
+        print(f"bench_copy: {expect} line {CASE_LINE + 1} changed in its lowest bit")
     else:
         buffer = rtl / "write_buffer.sv"
         buffer.write_text(change(buffer.read_text(), "assign full = count[2];", "assign full = 1'b0;",
@@ -182,6 +264,9 @@ def main():
     # Design file and sign-off configuration for each core period
     design = json.loads(Path("design.json").read_text())
     design["files"] = [str(out / path) if path.startswith("rtl/") else path for path in design["files"]]
+    if args.kind == "cases":
+        design["bench"]["data"] = [str(out / "cases")]
+        design["bench"]["defines"]["CASE_FOLDER"] = f'"{out / "cases"}"'
     for period in args.periods:
         for clock in design["clocks"]:
             if clock["port"] == "clk":
