@@ -229,5 +229,5 @@ The sign-off build of the bench takes about 3 minutes of each bench target, and 
 
 On the RTL, the ports absent from the first frame after a core reset had their sync words 255.3 to 256.5 cycles after ``rst_n`` rose and 0.4 to 1.6 cycles before the opening one, in 29 cases of the ``resets``, ``downlink``, ``writes``, ``config``, ``backpressure`` and ``bist`` runs at both clocks over seeds 1 to 5, all of which passed.
 
-Not run in this step: the bench on the synthesized and routed netlists (the sign-off gatesim check), the other runs of the bench at 7.518 ns in sign-off, which only ``make bench-delay`` covers on its copy, and ``make prove-top-mutants``, whose proofs of mutants 20, 23 and 102 were last run on release 1.2's RTL. Mutant 27 rests on the argument above. ``signoff/pending`` holds no bench, coverage or mutant row.
+Not run in this step: the bench on the synthesized and routed netlists (the sign-off gatesim check), and the other eight runs of the bench at 7.518 ns in sign-off, which only ``make bench-delay`` covers on its copy. Mutant 27 rests on the argument above. ``make prove-top-mutants`` was run at commit 775de62 and passed in 59 s with 6 threads: mutants 20, 23 and 102 proved equal in 5, 1 and 1 s, and each damaged copy failed from reset as it must. ``signoff/pending`` holds no bench, coverage or mutant row.
 
