@@ -830,7 +830,8 @@ unit-benches:
 BENCH_COPIES := build/bench_copies
 BENCH_PERIODS ?= 6.666 7.518
 
-# bench_copy: kind, core periods, runs that must fail (empty: every run must pass)
+# bench_copy: kind, core periods, runs that must fail (empty: every run must pass), and the
+# text that an ERROR line of each of those runs must hold (empty: any failure)
 define bench_copy
 	@python3 scripts/sim/bench_copy.py $(1) --out $(BENCH_COPIES)/$(1) --periods $(2)
 	@status=0; \
@@ -847,6 +848,9 @@ define bench_copy
 	    [ -z "$(3)" ] || [ $$want = FAIL ] || continue; \
 	    echo "  $$run: $$verdict, $$want required"; \
 	    [ $$verdict = $$want ] || status=1; \
+	    if [ -n "$(4)" ] && [ $$want = FAIL ] && ! grep -qE '^ERROR.*$(4)' $$log; then \
+	      echo "  $$run: no ERROR line with '$(4)'"; status=1; \
+	    fi; \
 	  done; \
 	  [ -n "$(3)" ] || grep -qE '^PASS +bench ' $$out.log || { echo "  bench check not passed"; status=1; }; \
 	done; \
@@ -862,10 +866,30 @@ bench-delay:
 # Release 1.2's 67-cycle window leaves every port absent at 6.666 ns. With a
 # 76-cycle window a port's first frame after its reset joins the open frame,
 # and the others drop one each. A write buffer that never fills drops nothing.
+# At 7.518 ns release 1.2 lets a core reset leave a frame with two input
+# frames. A window of about a frame period takes a sync word 30 ADC cycles
+# late. A first frame closed at its opening sync word leaves out ports whose
+# sync words came after the memory clear. NOTCH taken one frame late, input
+# taken 300 cycles after CTRL.RUN is cleared, and an uplink that leaves
+# ul_valid high until the next clk edge after rst_n falls each break what a
+# check derived from the ADC side, the latency bound or the reset samples
+# guards. A changed word in the case folder that the design file names fails
+# the runs that stream that case. Notch settings that follow NOTCH in every
+# cycle change under a frame's last slot when frames come 69 cycles apart, and
+# a direct write guarded against the wrong set meets port A's read of its word.
 bench-fails:
 	$(call bench_copy,window67,6.666,workload resets adc_faults config)
+	$(call bench_copy,window67,7.518,resets,not one input frame of every port)
 	$(call bench_copy,window76,6.666,resets)
+	$(call bench_copy,window_next,6.666 7.518,adc_faults,absent in 0 frames with its sync 30 ADC cycles late)
+	$(call bench_copy,first_absent,6.666 7.518,resets,absent from the first frame)
 	$(call bench_copy,no_fill,6.666 7.518,config settings writes)
+	$(call bench_copy,notch_late,6.666 7.518,settings,matched the exact reference)
+	$(call bench_copy,run_late,6.666 7.518,downlink,frames kept arriving with CTRL.RUN off)
+	$(call bench_copy,uplink_sync_reset,6.666,resets,ul_valid is not low during rst_n)
+	$(call bench_copy,cases,6.666,workload backpressure,frame 1 word 5 is)
+	$(call bench_copy,notch_every_cycle,6.666,settings,in every channel)
+	$(call bench_copy,guard_other_set,6.666,config,in the cycle port B writes it)
 
 # Whole build and sign-off
 

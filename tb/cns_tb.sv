@@ -145,6 +145,7 @@ module cns_tb;
     bit  adc_broken [4] = '{0, 0, 0, 0};
     int  adc_completed [4] = '{-1, -1, -1, -1};
     int  adc_sampled_slot [4] = '{-1, -1, -1, -1};
+    realtime adc_last_sync [4] = '{default: 0.0};
 
     realtime sent_sync_time [4][SEQ_SLOTS];
     realtime sent_last_time [4][SEQ_SLOTS];
@@ -206,6 +207,7 @@ module cns_tb;
                 index = adc_on_seq[p] % SEQ_SLOTS;
                 if (adc_on_slot[p] == 0) begin
                     sent_sync_time[p][index] = $realtime;
+                    adc_last_sync[p] = $realtime;
                     sent_whole[p][index] = 1'b0;
                     adc_broken[p] = 1'b0;
                 end
@@ -769,6 +771,13 @@ module cns_tb;
     int exact_frames_checked = 0;
     int exact_mismatches = 0;
 
+    // A NOTCH value written in flight may apply from any frame of this range, and must from its end
+    int notch_either_from = 0;
+    int notch_either_to = 0;
+    logic [31:0] notch_either_value;
+    int notch_either_new = 0;
+    int notch_either_old = 0;
+
     function automatic logic [31:0] notch_setting(int number);
         logic [31:0] value;
         value = register_reset(REG_NOTCH);
@@ -776,6 +785,30 @@ module cns_tb;
             if (notch_from[i] <= number)
                 value = notch_values[i];
         return value;
+    endfunction
+
+    // Both notch sections of every channel for one setting, from the states kept
+    function automatic int notch_frame(frame_record record_in, const ref int values [64], logic [31:0] setting,
+                                       output int states [64][8], output int outputs [64]);
+        int state [8];
+        int a1;
+        int a2;
+        int out1;
+        int bad;
+        bad = 0;
+        for (int c = 0; c < 64; c++) begin
+            state = notch_state[c];
+            a1 = state[6];
+            a2 = state[7];
+            out1 = notch_section(values[c], state[0], state[1], state[2], state[3], a1,
+                                 int'(setting[3:0]) + 1, setting[16], setting[18], int'(setting[11:8]));
+            outputs[c] = notch_section(out1, state[2], state[3], state[4], state[5], a2,
+                                       int'(setting[7:4]) + 1, setting[17], setting[18], int'(setting[11:8]));
+            states[c] = '{values[c], state[0], out1, state[2], outputs[c], state[4], a1, a2};
+            if (channel_value(record_in, c) != outputs[c])
+                bad++;
+        end
+        return bad;
     endfunction
 
     function automatic void check_exact(frame_record record_in);
@@ -786,13 +819,13 @@ module cns_tb;
         bit fallback;
         int candidates;
         logic [31:0] setting;
-        int state [8];
-        int a1;
-        int a2;
-        int out1;
-        int out2;
+        int states [64][8];
+        int states_new [64][8];
+        int outputs [64];
+        int outputs_new [64];
         int observed;
         int bad;
+        int bad_new;
         int number;
         number = record_in.number;
 
@@ -833,24 +866,36 @@ module cns_tb;
             medians_checked++;
 
         // Notch sections of every channel
+        // A frame of a NOTCH write's range uses the old or the new value in every channel, and once
+        // one frame has used the new value, every later frame must.
         setting = notch_setting(number);
-        bad = 0;
+        bad = notch_frame(record_in, values, setting, states, outputs);
+        if (number >= notch_either_from && number < notch_either_to) begin
+            bad_new = notch_frame(record_in, values, notch_either_value, states_new, outputs_new);
+            if (bad_new == 0 && bad != 0) begin
+                notch_from.push_back(number);
+                notch_values.push_back(notch_either_value);
+                notch_either_to = number;
+                notch_either_new++;
+                setting = notch_either_value;
+                bad = 0;
+                states = states_new;
+                outputs = outputs_new;
+            end else if (bad != 0) begin
+                fail($sformatf("frame %0d: NOTCH %05h was written in flight, and the frame uses neither it (%0d channels differ) nor the old value %05h (%0d differ) in every channel",
+                               number, notch_either_value, bad_new, setting, bad));
+            end else begin
+                notch_either_old++;
+            end
+        end
+        notch_state = states;
         for (int c = 0; c < 64; c++) begin
-            state = notch_state[c];
-            a1 = state[6];
-            a2 = state[7];
-            out1 = notch_section(values[c], state[0], state[1], state[2], state[3], a1,
-                                 int'(setting[3:0]) + 1, setting[16], setting[18], int'(setting[11:8]));
-            out2 = notch_section(out1, state[2], state[3], state[4], state[5], a2,
-                                 int'(setting[7:4]) + 1, setting[17], setting[18], int'(setting[11:8]));
-            notch_state[c] = '{values[c], state[0], out1, state[2], out2, state[4], a1, a2};
             observed = channel_value(record_in, c);
-            if (observed != out2) begin
-                bad++;
+            if (observed != outputs[c]) begin
                 exact_mismatches++;
                 if (exact_mismatches <= 6)
                     fail($sformatf("frame %0d: channel %0d reads %0d, expected %0d (code %0d, NOTCH %05h)",
-                                   number, c, observed, out2, values[c], setting));
+                                   number, c, observed, outputs[c], values[c], setting));
             end
         end
         if (bad == 0)
@@ -1127,8 +1172,12 @@ module cns_tb;
         forbid_to.push_back(1.0e12);
     end
 
-    always @(posedge rst_n)
+    realtime core_release_time = 0.0;
+
+    always @(posedge rst_n) begin
+        core_release_time = $realtime;
         forbid_to[forbid_to.size() - 1] = $realtime + 250.0 * clk_period;
+    end
 
     // Rest the memory models' BIST_EN rule while rst_n is low
     always @(rst_n)
@@ -1414,6 +1463,7 @@ module cns_tb;
 
     task automatic test_config();
         realtime switch_time;
+        real fast_period;
         int drops_before;
         int drops;
         int least;
@@ -1451,6 +1501,28 @@ module cns_tb;
             wait_downlink();
             wait_frames(2, 5000.0);
         end
+        wait_frames(4, 5000.0);
+
+        // Active words of slot 0 written at random moments, with frames at most 69 cycles apart
+        // A write that finds no free port B cycle before the next frame is still waiting while
+        // slot 0 of that frame reads its set. It must neither go in under that read nor before
+        // the slot's write-back, which would put the old word back.
+        fast_period = 69.0 * clk_period / 32.0;
+        if (fast_period > ADC_PERIOD_NS)
+            fast_period = ADC_PERIOD_NS;
+        $display("[%s] active words of slot 0 written at random moments, ADC period %0.3f ns", test_name, fast_period);
+        for (int port = 0; port < 4; port++)
+            adc_period[port] = fast_period;
+        wait_frames(3, 5000.0);
+        for (int i = 0; i < 16; i++) begin
+            wait_port_slot(0, 0);
+            wait_cycles($urandom_range(int'(32.0 * fast_period / clk_period)));
+            send_coefficient(i % 4, i / 4, tap_word(3 - i / 4, (i % 3 == 1) ? -((i + 2) << 19) : (i + 2) << 19), 1'b1);
+            wait_downlink();
+            wait_frames(2, 5000.0);
+        end
+        for (int port = 0; port < 4; port++)
+            adc_period[port] = ADC_PERIOD_NS;
         wait_frames(4, 5000.0);
 
         // Back-to-back fallback load to one partition
@@ -1725,6 +1797,28 @@ module cns_tb;
         wait_frames(3, 5000.0);
     endtask
 
+    // Write NOTCH at a random moment of steady traffic
+    // Frames whose first data word went out before the write used the old value, and frames whose
+    // every sync word comes after it must use the new one. Each frame between uses one of the two.
+    task automatic change_notch_in_flight(logic [31:0] value);
+        int from_number;
+        wait_cycles($urandom_range(int'(FRAME_NS / clk_period)));
+        from_number = data_frame + 1;
+        send_register(REG_NOTCH, value);
+        wait_downlink();
+        notch_either_from = from_number;
+        notch_either_to = 0;
+        for (int port = 0; port < 4; port++)
+            if (adc_seq[port] + 1 > notch_either_to)
+                notch_either_to = adc_seq[port] + 1;
+        notch_either_value = value;
+        notch_from.push_back(notch_either_to);
+        notch_values.push_back(value);
+        $display("[%s] NOTCH %05h written in flight, either value in frames %0d to %0d", test_name, value,
+                 notch_either_from, notch_either_to - 1);
+        wait_frames(4, 5000.0);
+    endtask
+
     task automatic test_settings();
         logic [31:0] value;
         logic [95:0] word;
@@ -1733,6 +1827,7 @@ module cns_tb;
         int drops_before;
         int drops;
         int least;
+        real fast_period;
         check_mode = MODE_EXACT;
         ready_mode = 0;
         power_on();
@@ -1767,6 +1862,29 @@ module cns_tb;
         change_notch(notch_value(1, 9, 5, 1'b1, 1'b1, 1'b1));
         change_notch(notch_value(1, 9, 5, 1'b0, 1'b0, 1'b1));
         change_notch(notch_value(4, 3, 6, 1'b1, 1'b1, 1'b1));
+
+        // NOTCH changes in flight with frames at most 69 cycles apart
+        // Slot 0 of a frame then enters the partitions while the last slot of the one before is
+        // still in the notch sections, and a setting taken for a whole frame must not change under
+        // that slot. At 6.666 ns every port runs 8 percent fast for it. At 7.518 ns the frames are
+        // 66.5 cycles apart already, and faster ports would outrun the engine's 64 cycles.
+        fast_period = 69.0 * clk_period / 32.0;
+        if (fast_period > ADC_PERIOD_NS)
+            fast_period = ADC_PERIOD_NS;
+        $display("[%s] NOTCH changes in flight, ADC period %0.3f ns", test_name, fast_period);
+        for (int port = 0; port < 4; port++)
+            adc_period[port] = fast_period;
+        wait_frames(4, 5000.0);
+        change_notch_in_flight(notch_value(2, 6, 3, 1'b1, 1'b0, 1'b1));
+        change_notch_in_flight(notch_value(5, 3, 8, 1'b0, 1'b1, 1'b1));
+        change_notch_in_flight(notch_value(3, 7, 5, 1'b1, 1'b1, 1'b1));
+        change_notch_in_flight(notch_value(7, 2, 6, 1'b0, 1'b0, 1'b1));
+        change_notch_in_flight(notch_value(4, 4, 4, 1'b1, 1'b1, 1'b1));
+        $display("[%s] in-flight NOTCH writes: the new value first used in the range %0d times, the old value kept in %0d frames of a range",
+                 test_name, notch_either_new, notch_either_old);
+        for (int port = 0; port < 4; port++)
+            adc_period[port] = ADC_PERIOD_NS;
+        wait_frames(4, 5000.0);
 
         // Unused coefficient words of partition 0, paced within the sustained rate
         $display("[%s] unused coefficient words of partition 0 written during traffic", test_name);
@@ -1855,7 +1973,7 @@ module cns_tb;
         if (frames_checked == 0)
             fail("no frame was checked");
         if (memory_fault_pkg::rule_errors != 0)
-            fail($sformatf("%0d accesses at the macros broke the idle cycles around BIST_EN",
+            fail($sformatf("%0d accesses at the macros broke the macro's rules, the idle cycles around BIST_EN or one word read and written in one cycle",
                            memory_fault_pkg::rule_errors));
         if (errors == 0) begin
             $display("BENCH PASS");
@@ -1867,13 +1985,9 @@ module cns_tb;
 
 
     // Frame-range checks
-    // After a core reset or an ADC fault, a port that missed a sync can bring its next frame into
-    // the open one when the ports' words arrive within a cycle of each other. The other ports then
-    // drop one frame by the 17-word rule to realign, which is allowed once per port where realign
-    // is set. A port reset makes no other port drop a frame.
-    function automatic void check_steady(int port_mask, int from_index, string what, bit realign = 1'b0);
-        int drops [4];
-        drops = '{0, 0, 0, 0};
+    // The window keeps out a sync word of the next sample period, so no fault of one port lets it
+    // bring its next input frame into an open frame, and no port of the mask may skip one.
+    function automatic void check_steady(int port_mask, int from_index, string what);
         for (int i = from_index + 1; i < frames.size(); i++) begin
             if (frames[i].epoch != frames[i - 1].epoch)
                 continue;
@@ -1882,9 +1996,6 @@ module cns_tb;
                     continue;
                 if (frames[i].absent[p])
                     fail($sformatf("%s: port %0d absent in frame %0d", what, p, frames[i].number));
-                else if (realign && frames[i - 1].seq[p] >= 0 && frames[i].seq[p] == frames[i - 1].seq[p] + 2
-                         && drops[p] == 0)
-                    drops[p]++;
                 else if (frames[i - 1].seq[p] >= 0 && frames[i].seq[p] >= 0
                          && frames[i].seq[p] != frames[i - 1].seq[p] + 1)
                     fail($sformatf("%s: port %0d goes from input frame %0d to %0d in frame %0d", what, p,
@@ -1971,32 +2082,69 @@ module cns_tb;
         return 1'b1;
     endfunction
 
-    // Recovery after a core reset, with frame 0 soon and all ports present
-    // The first frame after the memory clear has its sync within a frame period, and one more
-    // frame may go to realignment, so the bound is the clear, the latency and three frame periods.
+    // Recovery after a core reset
+    // The first frame opens on the first sync word that reaches the engine after the memory clear,
+    // which ends at the latest three cycles of the reset synchronizer and 256 cycles of clearing
+    // after rst_n rises. A port may be absent from that frame only if its sync word of the frame's
+    // input frame came before the clear ended and before the sync word that opened the frame. The
+    // ADC edge that samples the word is compared, so the FIFO crossing, two or three cycles and the
+    // same for every port to within one, is the tolerance. From the second frame on every port
+    // carries one and the same input frame, with no frame skipped.
+    localparam int CLEAR_END_CYCLES = 3 + 256;
+
     task automatic check_core_recovery(string what);
         int first;
+        int seq;
         realtime release_time;
         realtime bound;
+        realtime clear_end;
+        realtime opening;
+        realtime sync_time;
         release_time = $realtime;
+        clear_end = core_release_time + real'(CLEAR_END_CYCLES) * clk_period;
         bound = real'(256 + LATENCY_BOUND + 30) * clk_period + 3.0 * FRAME_NS;
         first = frames.size();
         wait_frames(5, 10000.0);
-        if (frames.size() > first) begin
-            if (frames[first].done_time > release_time + bound)
-                fail($sformatf("%s: first frame only %0.0f cycles after the reset, more than %0.0f", what,
-                               (frames[first].done_time - release_time) / clk_period, bound / clk_period));
-            for (int i = first; i < frames.size(); i++)
-                if (frames[i].absent != 0)
-                    fail($sformatf("%s: frame %0d has absent ports %b after a core reset (frame:absent:input frames%s)",
-                                   what, frames[i].number, frames[i].absent[3:0], frame_pattern(first)));
-            check_steady(4'hF, first, what, 1'b1);
-            for (int i = frames.size() - 2; i < frames.size(); i++)
-                if (i > first && !aligned(frames[i]))
-                    fail($sformatf("%s: frame %0d carries input frames %0d/%0d/%0d/%0d, not one input frame of every port",
-                                   what, frames[i].number, frames[i].seq[0], frames[i].seq[1], frames[i].seq[2],
-                                   frames[i].seq[3]));
+        if (frames.size() <= first)
+            return;
+        if (frames[first].done_time > release_time + bound)
+            fail($sformatf("%s: first frame only %0.0f cycles after the reset, more than %0.0f", what,
+                           (frames[first].done_time - release_time) / clk_period, bound / clk_period));
+
+        // Absent ports of the first frame
+        seq = -1;
+        opening = 1.0e12;
+        for (int p = 0; p < 4; p++) begin
+            if (frames[first].seq[p] < 0)
+                continue;
+            seq = frames[first].seq[p];
+            sync_time = sent_sync_time[p][seq % SEQ_SLOTS];
+            if (sync_time < opening)
+                opening = sync_time;
         end
+        for (int p = 0; p < 4; p++) begin
+            if (!frames[first].absent[p] || seq < 0 || !aligned(frames[first]))
+                continue;
+            sync_time = sent_sync_time[p][seq % SEQ_SLOTS];
+            $display("[%s] %s: port %0d absent from the first frame, its sync word of input frame %0d %0.1f cycles after rst_n rose and %0.1f after the opening one",
+                     test_name, what, p, seq, (sync_time - core_release_time) / clk_period, (sync_time - opening) / clk_period);
+            if (adc_seq[p] <= seq)
+                fail($sformatf("%s: port %0d absent from the first frame, and it has not sent input frame %0d", what, p, seq));
+            else if (sync_time > clear_end || sync_time > opening + clk_period)
+                fail($sformatf("%s: port %0d absent from the first frame, but its sync word of input frame %0d came %0.1f cycles after rst_n rose (the clear ends by %0d) and %0.1f cycles after the frame's opening one (frame:absent:input frames%s)",
+                               what, p, seq, (sync_time - core_release_time) / clk_period, CLEAR_END_CYCLES,
+                               (sync_time - opening) / clk_period, frame_pattern(first)));
+        end
+
+        // Every port from the second frame on, one input frame in each
+        check_steady(4'hF, first, what);
+        for (int i = first; i < frames.size(); i++)
+            if (!aligned(frames[i])) begin
+                fail($sformatf("%s: frame %0d carries input frames %0d/%0d/%0d/%0d, not one input frame of every port (frame:absent:input frames%s)",
+                               what, frames[i].number, frames[i].seq[0], frames[i].seq[1], frames[i].seq[2],
+                               frames[i].seq[3], frame_pattern(first)));
+                break;
+            end
     endtask
 
     // Recovery after a port reset, with the port back and the others going on
@@ -2179,42 +2327,51 @@ module cns_tb;
         wait_frames(2, 4000.0);
     endtask
 
-    // Lateness of a port's sync behind the earliest sync of the same frame, in core cycles
-    function automatic real sync_lateness(int port);
-        frame_record last;
-        realtime earliest;
-        last = frames[frames.size() - 1];
-        earliest = 1.0e12;
-        for (int p = 0; p < 4; p++)
-            if (last.seq[p] >= 0 && sent_sync_time[p][last.seq[p] % SEQ_SLOTS] < earliest)
-                earliest = sent_sync_time[p][last.seq[p] % SEQ_SLOTS];
-        if (last.seq[port] < 0)
-            return -1.0;
-        return (sent_sync_time[port][last.seq[port] % SEQ_SLOTS] - earliest) / clk_period;
-    endfunction
-
     // Port 1's sync word a number of ADC cycles late
-    // A frame takes a late sync word until another port's next frame begins, a frame period
-    // after that port's sync word, so the window is the same in ADC time at either clock.
+    // A frame takes a late sync word until another port of it has received its fifteenth word,
+    // 14 word periods after that port's sync word, in ADC time at either clock. Each case must clear
+    // that window by more than a word period, where a frame can be cut afresh, and by more than the
+    // FIFO crossing of three cycles. The realigned ports' syncs lie within a word of each other, and
+    // port 1's lateness is its pause and its place behind the earliest of them.
+    localparam real WORD_NS = 2.0 * ADC_PERIOD_NS;
+    localparam real WINDOW_NS = 14.0 * WORD_NS;
+
     task automatic late_sync(int edges, bit beyond);
         int first;
         string what;
-        what = $sformatf("sync %0d ADC cycles (%0.1f core cycles) late", edges, real'(edges) * ADC_PERIOD_NS / clk_period);
-        $display("[%s] adc1 %s", test_name, what);
+        realtime earliest;
+        realtime lateness;
+        realtime margin;
         realign_ports();
         first = frames.size();
         wait_port_slot(1, 15);
         adc_pause[1] = edges;
-        wait_frames(3, 4000.0);
-        $display("[%s] adc1 sync %0.1f cycles after the frame's first", test_name, sync_lateness(1));
-        wait_frames(5, 6000.0);
+
+        // Place the case against the window
+        earliest = adc_last_sync[0];
+        for (int p = 1; p < 4; p++)
+            if (adc_last_sync[p] < earliest)
+                earliest = adc_last_sync[p];
+        lateness = real'(edges) * ADC_PERIOD_NS + adc_last_sync[1] - earliest;
+        margin = (3.0 * clk_period > WORD_NS) ? 3.0 * clk_period : WORD_NS;
+        what = $sformatf("sync %0d ADC cycles late (%0.1f ns after the frame's first, %0.1f core cycles)", edges,
+                         lateness, lateness / clk_period);
+        $display("[%s] adc1 %s, window %0.1f ns", test_name, what, WINDOW_NS);
+        if (!beyond && lateness > WINDOW_NS - margin)
+            fail($sformatf("%s is not clear inside the window by %0.1f ns", what, margin));
+        if (beyond && lateness < WINDOW_NS + margin)
+            fail($sformatf("%s is not clear beyond the window by %0.1f ns", what, margin));
+
+        wait_frames(8, 8000.0);
+        $display("[%s] port 1 absent in %0d of %0d frames (frame:absent:input frames%s)", test_name,
+                 count_absent(1, first), frames.size() - first, frame_pattern(first));
         if (!beyond && count_absent(1, first) != 0)
             fail($sformatf("port 1 absent in %0d frames with its %s", count_absent(1, first), what));
-        if (beyond && (count_absent(1, first) < 1 || count_absent(1, first) > 2))
+        if (beyond && count_absent(1, first) != 1)
             fail($sformatf("port 1 absent in %0d frames with its %s, expected 1", count_absent(1, first), what));
         if (!present_at_end(1, 3))
             fail($sformatf("port 1 not back after its %s", what));
-        check_steady(beyond ? 4'b1101 : 4'hF, first, what, 1'b1);
+        check_steady(beyond ? 4'b1101 : 4'hF, first, what);
     endtask
 
     // ADC faults run
@@ -2238,7 +2395,7 @@ module cns_tb;
             fail($sformatf("port 2 absent in only %0d frames while its clock stood for four frame times", count_absent(2, first)));
         if (!present_at_end(2, 3))
             fail("port 2 not back after its clock restarted");
-        check_steady(4'b1011, first, "stopped adc2_clk", 1'b1);
+        check_steady(4'b1011, first, "stopped adc2_clk");
 
         // Port held in reset
         $display("[%s] adc1_rst_n held for 3 us", test_name);
@@ -2261,8 +2418,9 @@ module cns_tb;
         check_steady(4'hF, first, "adc3_clk 100 ppm fast");
         adc_period[3] = ADC_PERIOD_NS;
 
-        // Late syncs a word inside the frame period, a word beyond it, and further beyond
-        late_sync(30, 1'b0);
+        // Late syncs two words inside the window, a word beyond it, and further beyond
+        late_sync(24, 1'b0);
+        late_sync(30, 1'b1);
         late_sync(34, 1'b1);
         late_sync(41, 1'b1);
 
