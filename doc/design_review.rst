@@ -166,14 +166,14 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - Sixteen back-to-back fallback writes to one partition drop none at 6.666 ns, since port B has 11 idle cycles a frame instead of 2.5, and the configuration run fails on its "at least one dropped" check. The design is right and the bench's expectation is tied to 133 MHz.
      - serious
      - The bench's expected drop counts come from the clock and the write buffer's drain, or its stimulus fills the buffer at both clocks.
-     - bench:config and bench:settings at both clocks; each changed check seen to fail once on a buffer that never fills (run record of release 2.0, step 1).
+     - bench:config at 6.666 ns in sign-off and at 7.518 ns (``make bench-133``), bench:settings at 6.666 ns and at both clocks on the delay copy; each changed check fails on a copy whose write buffer never fills (``make bench-fails``, run r30).
    * - G4
      - The settings run sends a NOTCH write when a frame's first data word is on the uplink and fails if any port has delivered the next frame. At 7.518 ns that leaves about 7 cycles for added latency, so pipeline stages within the 120-cycle bound would fail it at 133 MHz only, after the bench is held.
      - serious
      - The bench's timing checks are timed from the ADC side or from the specified bound.
-     - The whole bench at both clocks on a scratch copy of the RTL with 10 cycles added on the partition outputs (run record of release 2.0, step 1); bench:settings at both clocks.
+     - ``make bench-delay``: the whole bench at both clocks on a scratch copy of the RTL with 10 cycles added on the partition outputs, 12 of 12 runs passing at each (run r30); the NOTCH check fails on a copy that applies NOTCH a frame late (``make bench-fails``).
    * - G5
      - The crossings' ``set_max_delay`` of 7.0 ns between ``clk`` and the ADC clocks and ``tck`` exceeds the 6.666 ns period, so two successive Gray codes can be in flight at once and a full or empty flag can be wrong. The locked limits set no bound, so sign-off passes it.
      - moderate
      - The bound is derived from the core period constant in the constraints, with its margin and reason beside it.
-     - ``sdc``, ``constrained`` and ``exceptions`` in the early runs of both levels at 150 MHz in CI; ``crossings`` and the whole runs at 150 MHz come with the timing closure of release 2.0.
+     - ``sdc``, ``constrained`` and ``exceptions`` in the early runs of both levels at 150 MHz in CI; ``crossings``, ``constrained`` and ``exceptions`` pass in the whole run r32 of the 150 MHz layouts.
