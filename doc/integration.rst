@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for you if you place Rodriguesa-CNS on a readout chip. The engine is delivered as the hardened top ``cns_top``, which contains four copies of the hardened partition ``cns_part`` and two output buffer macros. The interface document gives the behaviour at the ports, and the specification gives the architecture. This guide gives what the engine needs from your chip: supply, fill, clocks and resets, the timing at its ports, and access to scan and memory BIST.
 
-Release 2.0, the 150 MHz grade, is being built. Its layouts have not yet been routed or signed off, so the figures below (power, drop, clock insertion, port timing) are release 1.2's at 133 MHz, each with the run that made it, and they will be measured again on the 150 MHz layouts.
+Release 2.0, the 150 MHz grade, is being built. Its first layouts went through a whole sign-off run (run r32), which every physical check passed, but the release is not signed off and its timing work is still to come. The figures below (power, drop, clock insertion, port timing) are therefore release 1.2's at 133 MHz, each with the run that made it, and are replaced once release 2.0 is signed off. Run r32's figures are in the README.
 
 Views
 -----

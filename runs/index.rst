@@ -425,7 +425,7 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 1.319, 7.75
      - :doc:`r29-150mhz-global-route`
    * - r30
-     - c6264f5
+     - c6264f5 to 62d78ef
      - both
      - function only: the frame phases bench at 6.666 and 7.518 ns, the testbench at both clocks and on its scratch copies; no flow run
      - 
