@@ -229,5 +229,16 @@ The sign-off build of the bench takes about 3 minutes of each bench target, and 
 
 On the RTL, the ports absent from the first frame after a core reset had their sync words 255.3 to 256.5 cycles after ``rst_n`` rose and 0.4 to 1.6 cycles before the opening one, in 29 cases of the ``resets``, ``downlink``, ``writes``, ``config``, ``backpressure`` and ``bist`` runs at both clocks over seeds 1 to 5, all of which passed.
 
-Not run in this step: the bench on the synthesized and routed netlists (the sign-off gatesim check), and the other eight runs of the bench at 7.518 ns in sign-off, which only ``make bench-delay`` covers on its copy. Mutant 27 rests on the argument above. ``make prove-top-mutants`` was run at commit 775de62 and passed in 59 s with 6 threads: mutants 20, 23 and 102 proved equal in 5, 1 and 1 s, and each damaged copy failed from reset as it must. ``signoff/pending`` holds no bench, coverage or mutant row.
+The bench on the netlists ran after the testbench was merged, at commit 98c767e, on the layouts of run r32 (``signoff run signoff/cns_X.toml -j 4 --only lock,design,bench,gatesim``, each with its own ``--out``). Every run passes on the synthesized and the routed netlist of both levels, from three random start states and from all ones:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 504 s
+   PASS  gatesim      24 of 24 items passed, 540 s
+   SIGNOFF PARTIAL cns_part (not signed off): 4 passed; not run: coverage, mutants, ...
+   PASS  bench        20 of 20 items passed, 500 s
+   PASS  gatesim      24 of 24 items passed, 529 s
+   SIGNOFF PARTIAL cns_top (not signed off): 4 passed; not run: coverage, mutants, ...
+
+Not run in this step: the other eight runs of the bench at 7.518 ns in sign-off, which only ``make bench-delay`` covers on its copy. Mutant 27 rests on the argument above. ``make prove-top-mutants`` was run at commit 775de62 and passed in 59 s with 6 threads: mutants 20, 23 and 102 proved equal in 5, 1 and 1 s, and each damaged copy failed from reset as it must. ``signoff/pending`` holds no bench, coverage or mutant row.
 
