@@ -204,7 +204,7 @@ $(PART)/route.sig: $(PART)/5_clock.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/
 $(PART)/6_route.odb: $(PART)/route.sig
 	$(call run_route_stage,route,cns_part,flow/cns_part/route.tcl,,route)
 
-$(PART)/eco.sig: $(PART)/6_route.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/setup.tcl flow/cns_part/eco.tcl $(ROUTE_SOURCES) FORCE
+$(PART)/eco.sig: $(PART)/6_route.odb $(PART_SDC) $(SDC_SOURCES) flow/cns_part/setup.tcl flow/cns_part/eco.tcl flow/lib/clock.tcl $(ROUTE_SOURCES) FORCE
 	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
 
 $(PART)/6_eco.odb: $(PART)/eco.sig
@@ -246,7 +246,7 @@ $(TOP)/route.sig: $(TOP)/5_clock.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setu
 $(TOP)/6_route.odb: $(TOP)/route.sig
 	$(call run_route_stage,route,cns_top,flow/cns_top/route.tcl,,route)
 
-$(TOP)/eco.sig: $(TOP)/6_route.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setup.tcl flow/cns_top/eco.tcl $(ROUTE_SOURCES) FORCE
+$(TOP)/eco.sig: $(TOP)/6_route.odb $(TOP_SDC) $(SDC_SOURCES) flow/cns_top/setup.tcl flow/cns_top/eco.tcl flow/lib/clock.tcl $(ROUTE_SOURCES) FORCE
 	$(call signature,$(PNR_VERSION) $(ROUTE_PNR_OPTIONS))
 
 $(TOP)/6_eco.odb: $(TOP)/eco.sig

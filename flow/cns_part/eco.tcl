@@ -3,6 +3,35 @@
 source $::env(FLOW_ROOT)/flow/cns_part/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/route.tcl
 source $::env(FLOW_ROOT)/flow/lib/decap.tcl
+source $::env(FLOW_ROOT)/flow/lib/clock.tcl
+
+set out $::env(FLOW_OUT)
+set state [list $out/6_route.odb $out/6_route.def $out/reports/6_route_drc.rpt]
+
+# Trim the macros' clock lead on extracted wires
+# The clock stage builds the macros' branch on placement estimates, and the
+# routed wires left the macros leading their registers by only 0.51 to
+# 0.67 ns in sign-off against the 0.8 ns built. The trim brings every lead
+# into 0.7 to 0.9 ns on the extracted wires, and the rounds below repair
+# hold after it.
+extract_corners
+report_macro_skew $macro_master 6_route
+set before [instance_states]
+global_route -start_incremental
+set trimmed [trim_macro_lead $macro_master 0.7 0.9 {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+if {[llength $trimmed]} {
+  legalize_with_decap
+  check_placement -verbose
+  puts "6_eco: lead trim changed [join $trimmed {, }], [unroute_touched_nets $before [instance_states]] nets touched"
+}
+global_route -end_incremental
+if {[llength $trimmed]} {
+  set drc $out/reports/6_eco_lead_drc.rpt
+  detailed_route -output_drc $drc -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+  write_db $out/6_eco_lead.odb
+  write_def $out/6_eco_lead.def
+  set state [list $out/6_eco_lead.odb $out/6_eco_lead.def $drc]
+}
 
 # Repair on extracted wires, up to six rounds
 # Global routes underestimate some long nets, so a few paths lose up to half
@@ -15,14 +44,13 @@ source $::env(FLOW_ROOT)/flow/lib/decap.tcl
 # break a limit on its new wires, so the routed state that meets hold with
 # the fewest failures (limit violations, and a setup miss) and then the best
 # setup slack is kept.
-set out $::env(FLOW_OUT)
-set state [list $out/6_route.odb $out/6_route.def $out/reports/6_route_drc.rpt]
 set rounds 6
 set best {}
 set best_round 0
 for {set round 1} {$round <= $rounds} {incr round} {
   extract_corners
   report_stage_timing 6_eco_round$round
+  report_macro_skew $macro_master 6_eco_round$round
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \

@@ -182,3 +182,88 @@ proc report_macro_skew {master {stage ""}} {
   }
   close $handle
 }
+
+# Trim a macro clock branch on the wires at hand
+# The clock stage balances the branch on placement estimates, which read a
+# long trunk's wire differently from the extracted routes, so the lead that
+# reaches sign-off can sit far from the one built. This trims it on the
+# routed database. Each step tries every delay cell at the head of the trunk
+# one step up and down ladder, slowest last, and keeps the swap that brings
+# the middle of the macros' leads nearest to the middle of low and high.
+# When no swap brings it nearer and the lead is still out of the window, it
+# adds one more cell of the ladder's second kind. It returns the changed
+# and added cells.
+proc macro_lead_range {master} {
+  set least 1e9
+  set most -1e9
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
+    set name [get_full_name $cell]
+    set clock [get_property [lindex [get_pins $name/*CLK] 0] arrival_max_rise]
+    set lead [expr {[macro_register_latency $name] - $clock}]
+    set least [expr {min($least, $lead)}]
+    set most [expr {max($most, $lead)}]
+  }
+  return [list $least $most]
+}
+
+proc trim_macro_lead {master low high ladder {steps 12}} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm clk] getNet]
+  set target [expr {($low + $high) / 2}]
+  set changed {}
+  for {set step 0} {$step < $steps} {incr step} {
+    # Measure the lead and list the trunk's delay cells
+    lassign [macro_lead_range $master] least most
+    set distance [expr {abs(($least + $most) / 2 - $target)}]
+    set delays [lsort [lmap inst [$block getInsts] {
+      expr {[string match macro_clock_delay_buffer_* [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    set cells [lmap name $delays {[[$block findInst $name] getMaster] getName}]
+    puts [format "macro lead trim: %s leads by %.3f to %.3f ns, trunk delay cells %s" $master $least $most \
+      [join $cells {, }]]
+    if {$least >= $low && $most <= $high} {
+      break
+    }
+
+    # Try each swap one step along the ladder
+    set best {}
+    foreach name $delays cell $cells {
+      set level [lsearch $ladder $cell]
+      foreach move {-1 1} {
+        set other [lindex $ladder [expr {$level + $move}]]
+        if {$level < 0 || $other eq ""} {
+          continue
+        }
+        replace_cell [get_cells $name] $other
+        lassign [macro_lead_range $master] trial_least trial_most
+        replace_cell [get_cells $name] $cell
+        set trial [expr {abs(($trial_least + $trial_most) / 2 - $target)}]
+        if {$trial < $distance - 0.01 && ($best eq "" || $trial < [lindex $best 0])} {
+          set best [list $trial $name $other]
+        }
+      }
+    }
+
+    # Keep the best swap, or add a delay cell at the head of the trunk
+    if {$best ne ""} {
+      replace_cell [get_cells [lindex $best 1]] [lindex $best 2]
+      lappend changed [lindex $best 1]
+    } elseif {$most > $high} {
+      set head {}
+      foreach iterm [$root getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {[string match macro_clock_delay_buffer_* $inst_name] || $inst_name eq "macro_clock_trunk_buffer"} {
+          set head $inst_name/A
+        }
+      }
+      set count [expr {[llength $delays] + 1}]
+      insert_buffer -buffer_cell [lindex $ladder 1] -load_pins $head \
+        -buffer_name macro_clock_delay_buffer_trim_$count -net_name macro_clock_delay_trim_$count
+      lappend changed macro_clock_delay_buffer_trim_$count
+    } else {
+      puts "macro lead trim: no swap brings the lead nearer, left as it is"
+      break
+    }
+  }
+  return [lsort -unique $changed]
+}

@@ -63,13 +63,15 @@ proc protect_block_inputs {master diode} {
 }
 
 # Master, place and nets of every instance, to find what a repair touched
+# Clock nets count too, since a trim or a legalization can swap or move a
+# clock cell.
 proc instance_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         lappend nets [$net getName]
       }
     }
