@@ -1097,7 +1097,7 @@ grt-mode-top:
 
 
 # Partition boundary split from flat timing of a sign-off run pair, at the
-# slow corner in func mode. BUDGET_PERIOD is the period that the split is
+# slow corner in func and bist mode. BUDGET_PERIOD is the period that the split is
 # for; BUDGET_RUNS names the folder that holds both levels' runs.
 
 BUDGET_RUNS ?= build/signoff
@@ -1108,14 +1108,17 @@ BUDGET_OUT ?= build/budget
 
 boundary-budget:
 	@mkdir -p $(BUDGET_OUT)
-	@BUDGET_MODE=func BUDGET_PARTITIONS="$(NETSIM_PARTITIONS)" BUDGET_PERIOD=$(BUDGET_PERIOD) BUDGET_UNCERTAINTY=0.225 \
-	BUDGET_OUT=$(BUDGET_OUT)/func_slow.tsv BUDGET_SDC=constraints/cns_top_func.sdc \
-	BUDGET_LIBS="$(CELL_SLOW_LIB) $(SRAM)/lib/$(PART_MACRO)_slow_1p08V_125C.lib $(SRAM)/lib/$(TOP_MACRO)_slow_1p08V_125C.lib" \
-	BUDGET_TOP_NETLIST=$(BUDGET_RUNS)/cns_top/layout/final.v BUDGET_PART_NETLIST=$(BUDGET_RUNS)/cns_part/layout/final.v \
-	BUDGET_TOP_SPEF=$(BUDGET_RUNS)/cns_top/parasitics/slow_1p08V_125C.spef \
-	BUDGET_PART_SPEF=$(BUDGET_RUNS)/cns_part/parasitics/slow_1p08V_125C.spef \
-	sta -threads 1 -no_splash -no_init -exit scripts/timing/boundary_budget.tcl 2>&1 | tee $(BUDGET_OUT)/func_slow.log \
-	  | grep '^budget:'; [ $${PIPESTATUS[0]} -eq 0 ]
+	@status=0; for mode in func bist; do \
+	  BUDGET_MODE=$$mode BUDGET_PARTITIONS="$(NETSIM_PARTITIONS)" BUDGET_PERIOD=$(BUDGET_PERIOD) BUDGET_UNCERTAINTY=0.225 \
+	  BUDGET_OUT=$(BUDGET_OUT)/$${mode}_slow.tsv BUDGET_SDC=constraints/cns_top_$$mode.sdc \
+	  BUDGET_LIBS="$(CELL_SLOW_LIB) $(SRAM)/lib/$(PART_MACRO)_slow_1p08V_125C.lib $(SRAM)/lib/$(TOP_MACRO)_slow_1p08V_125C.lib" \
+	  BUDGET_TOP_NETLIST=$(BUDGET_RUNS)/cns_top/layout/final.v BUDGET_PART_NETLIST=$(BUDGET_RUNS)/cns_part/layout/final.v \
+	  BUDGET_TOP_SPEF=$(BUDGET_RUNS)/cns_top/parasitics/slow_1p08V_125C.spef \
+	  BUDGET_PART_SPEF=$(BUDGET_RUNS)/cns_part/parasitics/slow_1p08V_125C.spef \
+	  sta -threads 1 -no_splash -no_init -exit scripts/timing/boundary_budget.tcl > $(BUDGET_OUT)/$${mode}_slow.log 2>&1 \
+	    || status=1; \
+	  grep '^budget:' $(BUDGET_OUT)/$${mode}_slow.log; \
+	done; exit $$status
 
 
 # Setup and hold gap between the flow's extraction and sign-off's

@@ -36,7 +36,7 @@ puts [format "budget: clk period %.3f ns in the constraints, %.3f ns shorter at 
 set shrink [expr {$period - $new_period}]
 
 # Port groups of the partition, as its budgets name them
-set groups {rst_n smp_* med_* cfg_* bist_fail* bist_* out_* stat_* scan_in*}
+set groups {rst_n smp_* med_* cfg_data* cfg_* bist_fail* bist_* out_* stat_* scan_in*}
 proc group_of {name} {
   foreach group $::groups {
     if {[string match $group [regsub {\[.*$} $name {}]]} {
