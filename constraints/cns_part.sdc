@@ -68,7 +68,7 @@ set outside [at_mean_arrival clk]
 foreach {ports budget} {
     rst_n 3.35
     smp_* 3.9
-    med_* 4.85
+    med_* 4.95
     cfg_data* 4.35
     {cfg_addr* cfg_target* cfg_valid} 4.45
     {bist_en bist_men bist_wen bist_port bist_addr* bist_inv bist_chk bist_clr} 4.97
