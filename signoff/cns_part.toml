@@ -29,7 +29,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # the kit's functional core with a read fault that the bench can plant
 model = ["tb/sram_1p_fault_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
-# boundary budgets: the top's share of the period at the pins, kept in ns from release 1.2
+# boundary budgets: the top's share of the period at the pins, as the partition's constraints give them
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_2"
@@ -45,7 +45,7 @@ input_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = "med_*"
-input_ns = [0.0, 4.85]
+input_ns = [0.0, 4.95]
 
 [[timing.port]]
 name = "cfg_data*"
