@@ -401,6 +401,28 @@ In r27 none of the partition's 639,343 segments and vias, nor the 871,513 of eit
 
 The top's worst ratio rose from 0.580 in r21 to 0.763 in r23 on short Metal1 VSS pin pieces where the current file does not balance. The cause is in how the solver models a cell's supply pin. It joins every box of the pin to one node through 1 mOhm links, and the current file leaves those links out. A cell whose pin has several boxes thus shorts the rail across its own width, and part of the grid's current along the rail runs through the short rail and pin pieces left between such cells, which is current that no cell draws there. The decap cells, with four or six VSS boxes each, raised the share of the top's row length that such shorts cover from 45% to 78% in release 1.1, which is why the ratio rose with them. The check also judged current along a rail on the 0.26 um pin finger that it crossed; it now reads such a piece as the joined 0.44 um rail, and a damaged current file with one rail piece at ten times its current is caught (``make check-fault-em``). With that correction the partition's worst falls from 0.513 to 0.413 and the top's stays at 0.764, on another pin finger of the same kind. A solve in a scratch folder with one box a supply pin gave 0.436 at the top. The 0.764 is therefore the solver's short, not a current of the layout, and a real figure needs the sign-off solve to merge each pin's boxes. Both figures pass the bound.
 
+Run r32, the whole sign-off of the 150 MHz layouts, shows the same short. Its worst place at the top, at 0.557 of the bound, is a 0.34 um piece of the Metal1 VDD rail at y = 498.96 um between two flipped decap cells of the row above, ``decap_34128`` and ``decap_34129`` (``sg13g2_decap_8``, abutting at x = 1790.40 um). Each cell's VDD pin is drawn as a rail box and three fingers. The piece runs from the east finger of the first cell (x = 1790.245 um) to the west finger of the second (x = 1790.585 um), and a via stack with one cut from Via1 to Via4 lands on it from the TopMetal1 strap above. The solver gives the piece 0.0686 mA at the workload's power, of which the stack brings only 0.0243 mA. The rest comes through the first cell's pin links from the rail further west and goes on through the second cell's links, so the piece carries rail current that the two pins hand from cell to cell.
+
+A solve in a scratch folder merged the pin boxes. In each supply pin it kept the largest box of every group of overlapping or abutting boxes as the pin and made the others plain wire of the net, so the metal is unchanged and each group has one node. This changed 63,467 cells. The SRAMs and the partitions kept their pins, whose boxes do not touch. The same solve on the unchanged layout gave the run's currents within 0.01 mA and its worst place and ratio.
+
+.. list-table:: Worst electromigration place of the top in run r32, with the solver's pins and with merged pin boxes (estimate)
+   :header-rows: 1
+
+   * - Solve
+     - Worst ratio
+     - Worst place (um)
+     - Ratio of the decap rail piece
+   * - Sign-off
+     - 0.557
+     - VDD, Metal1 rail piece from (1790.245, 498.96) to (1790.585, 498.96)
+     - 0.557
+   * - Pin boxes merged
+     - 0.481
+     - VSS, via stack with one cut from Via1 to Via4 at (1776.32, 495.18)
+     - 0.424
+
+With merged pins the worst wire is at 0.478, on the Metal1 VSS rail at y = 548.10 um near x = 1050 um, which carries about the same current in both solves. The vias carry more, since the rails no longer spread their current over distant stacks, and the stack at (1776.32, 495.18) um rises from 0.163 to 0.481. So 0.557 is the solver's short and 0.481 the better estimate of the top's worst place. The sign-off command still reports 0.557, and both figures pass the bound.
+
 What the figures leave out
 --------------------------
 
