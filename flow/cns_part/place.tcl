@@ -3,7 +3,12 @@
 source $::env(FLOW_ROOT)/flow/cns_part/setup.tcl
 
 # Global placement
-global_placement -timing_driven -density 0.60
+# Place for wire length alone first, which settles the units north and
+# south of the macro stack by their macro pins and ports, then for timing.
+# Timing from the start swapped the notch filter and the FIR across the
+# stack in one draw of six at 6.666 ns, the default among them.
+global_placement -density 0.60
+global_placement -incremental -timing_driven -density 0.60
 
 # Spare cells
 # A 190 um grid gives 28 clusters over the three bands, about 2% of the
