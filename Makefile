@@ -115,6 +115,14 @@ $(PART)/6_grt.odb: $(PART)/grt.sig
 $(PART)/%.png: $(PART)/%.odb flow/lib/picture.tcl
 	$(call run_viewer,$*,cns_part,flow/lib/picture.tcl)
 
+# Nets across the partition's macro stack, and the side of the stack that
+# each unit's registers take, in the stage that global routing starts from
+CROSSINGS_STAGE ?= 5_clock
+.PHONY: crossings-part
+crossings-part: $(PART)/$(CROSSINGS_STAGE).odb
+	@python3 scripts/layout/stack_crossings.py $(PART)/$(CROSSINGS_STAGE).def --macro-lef $(SRAM)/lef/$(PART_MACRO).lef \
+	  --pair u_notch u_coef2 --single u_coef1
+
 # Top synthesis, with the partitions as black boxes
 $(TOP)/synth.sig: $(TOP_RTL) $(TOP_SDC) $(SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call signature,$(SYNTH_VERSION) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(TECH_LEF) $(TOP_LIBS))
