@@ -457,3 +457,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r32-150mhz-whole-signoff`
+   * - r33
+     - 96cbeb7
+     - partition
+     - global route at 6.666 ns, placed for wire length before timing, and the route stage
+     - +0.407, +0.331 routed
+     - 0
+     - +0.100, +0.091 routed
+     - 6 (1,128 at aa9e067)
+     - 0
+     - 1.319
+     - :doc:`r33-partition-congestion`
