@@ -11,7 +11,7 @@ def log(text):
 
 
 def read_def(path):
-    # Split the DEF into statements of the sections that matter
+    # Split the sections into statements
     with open(path) as handle:
         text = handle.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -31,7 +31,7 @@ def place_of(statement, units):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--macro-lef", required=True, help="LEF of the stack's memory macro")
     parser.add_argument("--pair", nargs=2, required=True, metavar=("SOUTH", "NORTH"),
@@ -92,7 +92,7 @@ def main():
     for span, (bottom, top) in spans.items():
         log(f"nets across {span} (y {bottom:.1f} to {top:.1f} um): {crossing[span]}")
 
-    # Place each unit's registers south or north of the stack
+    # Count each unit's registers on either side
     stack_bottom = min(bottom for bottom, _ in spans.values())
     sides = collections.defaultdict(lambda: [0, 0])
     for name, (master, (_, y)) in cells.items():
