@@ -6,7 +6,7 @@ At 6.666 ns the partition's global route overflowed 1,128 tracks on 1,097 gcell 
 Cause
 -----
 
-Of the 1,128 tracks, 979 were on Metal2 and Metal4 in the strips beside the macro stack and 42 on Metal3 and Metal5 in the ``u_coef2`` channel at x 590 to 685 um. Over the macros only TopMetal1 runs north to south, and it carried about 148 of the nets across ``u_notch`` and ``u_coef2``, so the strips had to take the rest. There were too many of them. ``make crossings-part`` counts 421 nets with pins on both sides of ``u_notch`` and ``u_coef2`` and 438 across ``u_coef1``, where the floorplan was sized for about 310 and 335 (run r02).
+Of the 1,128 tracks, 979 were on Metal2 and Metal4 in the strips beside the macro stack and 42 on Metal3 and Metal5 in the ``u_coef2`` channel at x 590 to 685 um. Over the macros only TopMetal1 runs north to south, and it carried about 148 of the nets across ``u_notch`` and ``u_coef2``, so the strips had to take the rest. There were too many of them. ``make crossings-part THREADS=6`` counts 421 nets with pins on both sides of ``u_notch`` and ``u_coef2`` and 438 across ``u_coef1``, where the floorplan was sized for about 310 and 335 (run r02).
 
 The count of registers on each side shows why. Timing-driven global placement put 423 of the notch filter's 455 registers north of the stack, in the MAC band, and 331 of the 515 registers of the FIR and LMS module south of it, so the two units had traded places against the floorplan. The notch filter's read data registers stay beside the pins of ``u_notch`` in the interface band, so their outputs crossed the stack, and so did the coefficient read data of ``u_coef0`` and ``u_coef1`` into the FIR logic in the south. The nets in the congested gcells were buffer chains and logic between the bands, ``u_notch_filter/notch_dout_q``, ``u_fir_lms/coef_dout_q``, ``u_write_buffer/cfg_data_q`` and ``mem_data`` on Metal2 and Metal4 in the strips, and ``u_fir_lms/error_sign``, ``pending``, ``coef_dout_q`` and ``u_bist/b_dout_q`` on Metal3 and Metal5 in the channel.
 
@@ -89,7 +89,7 @@ The router gave no overflow count after the repair in the old placement, so that
 
 The continuous integration steps pass on the new placement: ``make check-place-part`` meets 11 of 11 items, ``make early-part`` gives SIGNOFF PARTIAL with 0 failed items (lock, constrained, exceptions and sdc), ``make check-floorplan-part`` meets 22 of 22 and ``make equiv-part`` exits 0. From an empty ``build/``, ``make grt-part THREADS=6`` took 26 s and ``make route-part`` 14 s.
 
-The congested gcells were read from the congestion report drawn over the stage's DEF in OpenROAD, with each unit's registers marked, and the nets and layers in them from the route guides of a repeated first global route. Both were scratch scripts and are not kept. ``make crossings-part`` gives the counts above from the clock stage's DEF.
+The congested gcells were read from the congestion report drawn over the stage's DEF in OpenROAD, with each unit's registers marked, and the nets and layers in them from the route guides of a repeated first global route. Both were scratch scripts and are not kept. ``make crossings-part`` gives the counts above from the clock stage's DEF. Give it the build's thread count, because another count rebuilds the stages first.
 
 Not checked
 -----------
