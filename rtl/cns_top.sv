@@ -90,6 +90,12 @@ module cns_top (
     logic [5:0]        writes_dropped;
     logic [5:0]        downlink_errors;
 
+    // Partition configuration registers
+    logic [3:0]        part_cfg_valid;
+    logic [3:0][1:0]   part_cfg_target;
+    logic [3:0][7:0]   part_cfg_addr;
+    logic [3:0][95:0]  part_cfg_data;
+
     // Partition outputs and their boundary registers
     logic [3:0]        part_out_valid;
     logic [3:0][3:0]   part_out_chan;
@@ -255,6 +261,28 @@ module cns_top (
         .downlink_errors (downlink_errors)
     );
 
+    // Register the configuration bus once for each partition
+    // Each copy drives one partition's pins alone, so that it is placed beside them and the
+    // top's share of the partition's input budget is a short wire. Keep the four copies apart.
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            part_cfg_valid <= 4'b0000;
+        end else begin
+            part_cfg_valid <= cfg_valid;
+        end
+    end
+
+    // Load a copy only with its partition's write
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            if (cfg_valid[p]) begin
+                part_cfg_target[p] <= cfg_target;
+                part_cfg_addr[p]   <= cfg_addr;
+                part_cfg_data[p]   <= cfg_data;
+            end
+        end
+    end
+
     // Partitions, west to east
     cns_part u_part0 (
         .clk           (clk),
@@ -267,10 +295,10 @@ module cns_top (
         .out_valid     (part_out_valid[0]),
         .out_chan      (part_out_chan[0]),
         .out_data      (part_out_data[0]),
-        .cfg_valid     (cfg_valid[0]),
-        .cfg_target    (cfg_target),
-        .cfg_addr      (cfg_addr),
-        .cfg_data      (cfg_data),
+        .cfg_valid     (part_cfg_valid[0]),
+        .cfg_target    (part_cfg_target[0]),
+        .cfg_addr      (part_cfg_addr[0]),
+        .cfg_data      (part_cfg_data[0]),
         .stat_ready    (part_stat_ready[0]),
         .stat_idle     (part_stat_idle[0]),
         .stat_cfg_drop (part_stat_cfg_drop[0]),
@@ -299,10 +327,10 @@ module cns_top (
         .out_valid     (part_out_valid[1]),
         .out_chan      (part_out_chan[1]),
         .out_data      (part_out_data[1]),
-        .cfg_valid     (cfg_valid[1]),
-        .cfg_target    (cfg_target),
-        .cfg_addr      (cfg_addr),
-        .cfg_data      (cfg_data),
+        .cfg_valid     (part_cfg_valid[1]),
+        .cfg_target    (part_cfg_target[1]),
+        .cfg_addr      (part_cfg_addr[1]),
+        .cfg_data      (part_cfg_data[1]),
         .stat_ready    (part_stat_ready[1]),
         .stat_idle     (part_stat_idle[1]),
         .stat_cfg_drop (part_stat_cfg_drop[1]),
@@ -331,10 +359,10 @@ module cns_top (
         .out_valid     (part_out_valid[2]),
         .out_chan      (part_out_chan[2]),
         .out_data      (part_out_data[2]),
-        .cfg_valid     (cfg_valid[2]),
-        .cfg_target    (cfg_target),
-        .cfg_addr      (cfg_addr),
-        .cfg_data      (cfg_data),
+        .cfg_valid     (part_cfg_valid[2]),
+        .cfg_target    (part_cfg_target[2]),
+        .cfg_addr      (part_cfg_addr[2]),
+        .cfg_data      (part_cfg_data[2]),
         .stat_ready    (part_stat_ready[2]),
         .stat_idle     (part_stat_idle[2]),
         .stat_cfg_drop (part_stat_cfg_drop[2]),
@@ -363,10 +391,10 @@ module cns_top (
         .out_valid     (part_out_valid[3]),
         .out_chan      (part_out_chan[3]),
         .out_data      (part_out_data[3]),
-        .cfg_valid     (cfg_valid[3]),
-        .cfg_target    (cfg_target),
-        .cfg_addr      (cfg_addr),
-        .cfg_data      (cfg_data),
+        .cfg_valid     (part_cfg_valid[3]),
+        .cfg_target    (part_cfg_target[3]),
+        .cfg_addr      (part_cfg_addr[3]),
+        .cfg_data      (part_cfg_data[3]),
         .stat_ready    (part_stat_ready[3]),
         .stat_idle     (part_stat_idle[3]),
         .stat_cfg_drop (part_stat_cfg_drop[3]),
