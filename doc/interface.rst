@@ -165,7 +165,7 @@ After a reset and after every BIST run, each partition writes 0 to all 256 words
 Registers
 ---------
 
-Registers are 32 bits wide and written by downlink packets. Bits not listed read as 0 and are ignored on writes. There is no register read: the engine reports its state in the uplink stream. Writes to ``LMS``, ``NOTCH`` and ``COEF_SET`` are passed to all four partitions, which apply them from the next frame that they start.
+Registers are 32 bits wide and written by downlink packets. Bits not listed read as 0 and are ignored on writes. There is no register read: the engine reports its state in the uplink stream. Writes to ``LMS``, ``NOTCH`` and ``COEF_SET`` are passed to all four partitions, which they reach three cycles after the packet's last byte, as memory writes do, and the partitions apply them from the next frame that they start.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,9 @@ The partition byte's bits [1:0] select the partition, and its other bits are ign
 Coefficient and notch writes
 ----------------------------
 
-A memory write reaches its partition two cycles after the packet's last byte and enters a four-entry write buffer. The buffer writes its entries in order through port B of the memory.
+A memory write reaches its partition three cycles after the packet's last byte and enters a four-entry write buffer. The buffer writes its entries in order through port B of the memory.
+
+The third cycle is new in release 2.0. The top registers the partition configuration bus once more, in one copy beside each partition, because its wiring to the partitions' pins took 4.787 ns of the 6.666 ns period for ``cfg_data`` in flat timing of run r32's layouts, against the partition's input budget of 4.35 ns (specification, Boundary budgets). Releases 1.0 to 1.2 take two cycles.
 
 * A word of the active coefficient set (or notch words 0 to 63) is written in place of that word's next LMS or notch write-back, and the word's update is skipped for that frame. If no frame is in the partition, the word is written directly. Every frame that reads the word after that write uses the configured value (with its own update applied). Whether the first such frame is the next one or the one after depends on whether the word's write-back in the frame in progress had already passed, so the order is free within that frame.
 * Any other word is written in a cycle in which port B is not busy. Port B writes back 64 words in every frame, so it is free for the rest of the frame period, on average 11 cycles a frame at 6.666 ns and 2.5 at 7.518 ns, and in every cycle between frames.

@@ -159,6 +159,8 @@ Every partition port is registered on both sides. Each budget below is the top's
 
 No single budget for ``cfg_data`` leaves both sides a margin on release 1.2's layouts. Four bits into ``u_part0`` take up to 4.677 ns of the top, and 28 bits need more of the partition than 4.35 ns leaves, so each side must gain about 0.3 ns on those bits. Every ``cfg_data`` path still has 0.495 ns of flat slack at 6.666 ns. ``scan_in`` keeps 10 ns of the 50 ns period in ``shift``, and in the flow ``scan_en`` has 4.0 ns and the scan outputs 4.0 ns.
 
+On the 150 MHz layouts of run r32 the top's share grew. Their flat timing at the slow corner in ``func`` gave the top 4.787 ns to the pins for ``cfg_data``, against the budget of 4.35 ns, and 4.371 ns for ``cfg_addr`` against 4.45 ns. The data bits come from the downlink decoder's 96-bit data register beside the notch, 2 to 3 mm from the partitions, and the same register feeds the top's own configuration registers. The top therefore registers ``cfg_valid``, ``cfg_target``, ``cfg_addr`` and ``cfg_data`` once more, in one copy for each partition whose only load is that partition's pins, so that each copy is placed beside them. A copy loads its target, address and data only when its partition's valid bit is set, and only the valid bits are reset. The four copies add 428 flip-flops (4 valid bits and 4 times 106 bits), and synthesis keeps them apart. The stage adds one cycle to every configuration write into the partitions, which now reaches a partition's pins three cycles after the packet's last byte. The budgets above are unchanged, and the top's shares in the table are release 1.2's until the ports are measured again on layouts with the new stage.
+
 Schedule
 --------
 
