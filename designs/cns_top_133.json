@@ -113,7 +113,9 @@
    "+test=workload",
    "+test=resets",
    "+test=adc_faults",
-   "+test=config"
+   "+test=config",
+   "+test=settings",
+   "+test=writes"
   ]
  },
  "spec": "doc/specification.rst",
