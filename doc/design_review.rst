@@ -156,7 +156,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - The frame window is 67 core cycles (504 ns at 133 MHz). At 6.666 ns a port's sixteenth word comes 468.75 ns (70.3 cycles) after its sync word, so every port is absent in every frame.
      - serious
      - The window counts ADC time: a port's sync word is taken until another port of the frame has received its fifteenth word (437.5 ns after that port's sync word), with 127 cycles as a last limit, and a port that has started is absent only after 12 cycles without a word. The specification lists every rule that counts core cycles with its time at both clocks.
-     - The bench at 6.666 ns in sign-off, and its workload, resets, ADC fault and configuration runs at 7.518 ns (``make bench-133``); release 1.2's assembly fails ``make frame-phases`` at both clocks and the bench at 6.666 ns.
+     - The bench at 6.666 ns in sign-off, and its workload, resets, ADC fault, configuration, settings and writes runs at 7.518 ns (``make bench-133``); release 1.2's assembly fails ``make frame-phases`` at both clocks and the bench at 6.666 ns.
    * - G2
      - With a 76-cycle window the resets run fails at 6.666 ns only: after ``adc1_rst_n`` alone port 3 skips input frame 28, and after ``adc2_rst_n`` port 0 skips one. Release 1.2's assembly also drops frames this way at 7.518 ns when the ports are far apart in phase.
      - serious
@@ -166,7 +166,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - Sixteen back-to-back fallback writes to one partition drop none at 6.666 ns, since port B has 11 idle cycles a frame instead of 2.5, and the configuration run fails on its "at least one dropped" check. The design is right and the bench's expectation is tied to 133 MHz.
      - serious
      - The bench's expected drop counts come from the clock and the write buffer's drain, or its stimulus fills the buffer at both clocks.
-     - bench:config at 6.666 ns in sign-off and at 7.518 ns (``make bench-133``), bench:settings at 6.666 ns and at both clocks on the delay copy; each changed check fails on a copy whose write buffer never fills (``make bench-fails``, run r30).
+     - bench:config and bench:settings at 6.666 ns in sign-off and at 7.518 ns (``make bench-133``), and at both clocks on the delay copy; each changed check fails on a copy whose write buffer never fills (``make bench-fails``, run r30).
    * - G4
      - The settings run sends a NOTCH write when a frame's first data word is on the uplink and fails if any port has delivered the next frame. At 7.518 ns that leaves about 7 cycles for added latency, so pipeline stages within the 120-cycle bound would fail it at 133 MHz only, after the bench is held.
      - serious
