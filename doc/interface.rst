@@ -96,6 +96,43 @@ Where the ports' phases put the span of a frame's sync words within about one wo
 
 The engine drops all input (reads and discards every word) while ``CTRL.RUN`` is 0, while any partition is clearing its memories, and from a BIST request until the engine is released after the run.
 
+ADC rate tolerance
+------------------
+
+Each port runs from its own ADC clock, so the four rates differ a little from the nominal 64 MHz and from each other. The rate that all four share is bounded by the engine's throughput and by the gap rule, and the difference between one port and the others by the frame rules and the FIFO depth.
+
+When all four ports run fast, frames come closer together, and the engine must still take one in 64 cycles. A sample period of 500 ns is 75.0 cycles at 6.666 ns and 66.5 at 7.518 ns, so the ports may run 17.2% fast at 6.666 ns (64 cycles, 426.6 ns) and 3.9% fast at 7.518 ns (481.2 ns). Beyond that, every frame leaves a few more words in the FIFOs, until a port holds 17 words as a frame ends and drops an input frame, or its 32 words overflow. The FIFO depth only sets how long that takes, not the bound.
+
+When all four ports run slow, the window and the 17-word rule count ADC words and keep their meaning. The bound comes from the rule that a port's next word must be at its FIFO head within 12 cycles of the word before. Because the crossing adds up to one cycle of uncertainty, the word period (two ADC cycles) must stay under 11 cycles: 73.3 ns at 6.666 ns and 82.7 ns at 7.518 ns, which is 57% and 62% below the nominal rate.
+
+A port that runs faster than the others delivers surplus input frames. Either the 17-word rule drops its oldest frame, or the frames are cut afresh, in which case each other port is absent from one frame and delivers that input frame in the next. A surplus frame is the only input frame lost, but while the frames are cut afresh, a few frames in a row can hold samples of two sample periods. A port that runs slower is absent from a frame now and then and delivers that input frame in the next. Both effects depend on the ports' phases, and both take engine cycles: a cut made afresh adds a frame, and a slow port holds the frame open until its sixteenth word while the others gain words. The bound for one port was therefore measured with the testbench of ``make adc-rates``, over random phase sets of 800 sample periods each, rather than derived.
+
+.. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a fast port's surplus and no word lost at a full FIFO
+   :header-rows: 1
+
+   * - Ports
+     - At 6.666 ns
+     - At 7.518 ns
+     - How it was found
+   * - All four faster
+     - 17.2%
+     - 3.9%
+     - 64 cycles a frame. Passes at 17.0% and 3.8%, fails at 17.4% and 3.95% (3,000 sample periods).
+   * - All four slower
+     - 57%
+     - 62%
+     - 11 cycles a word. Passes at 60% and 65% (11.7 and 11.9 cycles a word), fails at 62% at 6.666 ns (12.3 cycles).
+   * - One port faster
+     - 20%
+     - 4%
+     - Passes 448 and 384 phase sets. Fails some at 21% and 5%.
+   * - One port slower
+     - 40%
+     - 20%
+     - Passes 192 phase sets at each clock. Fails some at 55% and 30%.
+
+The testbench clocks all four ports 8% fast at 6.666 ns for its in-flight ``NOTCH`` and slot 0 writes, so that frames come 69.4 cycles apart. This lies inside the tolerance at 6.666 ns, with about 5.4 cycles a frame to spare. It would lie outside at 7.518 ns, and those cases do not run there.
+
 Median
 ------
 
