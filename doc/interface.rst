@@ -105,9 +105,9 @@ When all four ports run fast, frames come closer together, and the engine must s
 
 When all four ports run slow, the window and the 17-word rule count ADC words and keep their meaning. The bound comes from the rule that a port's next word must be at its FIFO head within 12 cycles of the word before. Because the crossing adds up to one cycle of uncertainty, the word period (two ADC cycles) must stay under 11 cycles: 73.3 ns at 6.666 ns and 82.7 ns at 7.518 ns, which is 57% and 62% below the nominal rate.
 
-A port that runs faster than the others delivers surplus input frames. Either the 17-word rule drops its oldest frame, or the frames are cut afresh, in which case each other port is absent from one frame and delivers that input frame in the next. A surplus frame is the only input frame lost, but while the frames are cut afresh, a few frames in a row can hold samples of two sample periods. A port that runs slower is absent from a frame now and then and delivers that input frame in the next. Both effects depend on the ports' phases, and both take engine cycles: a cut made afresh adds a frame, and a slow port holds the frame open until its sixteenth word while the others gain words. The bound for one port was therefore measured with the testbench of ``make adc-rates``, over random phase sets of 800 sample periods each, rather than derived.
+A port that runs faster than the others delivers surplus input frames. Either the 17-word rule drops its oldest frame, or the frames are cut afresh, in which case each other port is absent from one frame and delivers that input frame in the next. A surplus frame is the only input frame lost, but while the frames are cut afresh, a few frames in a row can hold samples of two sample periods. A port that runs slower is either absent from a frame now and then and delivers that input frame in the next, or it sets the pace, and every other port then drops its surplus over it. At 6.666 ns the frames follow the other ports with one port 5% or 10% slow. At 7.518 ns they follow the slow port already at 2% slow, which costs each other port one input frame in 50. Both effects depend on the ports' phases, and both take engine cycles: a cut made afresh adds a frame, and a slow port holds the frame open until its sixteenth word while the others gain words. The bound for one port was therefore measured with the testbench of ``make adc-rates``, over random phase sets of 800 sample periods each, rather than derived.
 
-.. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a fast port's surplus and no word lost at a full FIFO
+.. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a port's surplus over the slowest port, and no word lost at a full FIFO
    :header-rows: 1
 
    * - Ports
@@ -127,9 +127,9 @@ A port that runs faster than the others delivers surplus input frames. Either th
      - 4%
      - Passes 448 and 384 phase sets. Fails some at 21% and 5%.
    * - One port slower
-     - 40%
-     - 20%
-     - Passes 192 phase sets at each clock. Fails some at 55% and 30%.
+     - 50%
+     - 45%
+     - Passes 128 and 64 phase sets. Fails some at 55% and 50%.
 
 The testbench clocks all four ports 8% fast at 6.666 ns for its in-flight ``NOTCH`` and slot 0 writes, so that frames come 69.4 cycles apart. This lies inside the tolerance at 6.666 ns, with about 5.4 cycles a frame to spare. It would lie outside at 7.518 ns, and those cases do not run there.
 
