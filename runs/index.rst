@@ -457,3 +457,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r32-150mhz-whole-signoff`
+   * - r33
+     - ef34b25
+     - top
+     - function only: the top's mutant 27 against the proof method and the rate bench, and the ADC rate grids at 6.666 and 7.518 ns; no flow run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r33-mutant27-adc-rates`
