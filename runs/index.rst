@@ -468,3 +468,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319
      - :doc:`r33-partition-congestion`
+   * - r35
+     - ef34b25
+     - top
+     - function only: the top's mutant 27 against the proof method and the rate bench, and the ADC rate grids at 6.666 and 7.518 ns; no flow run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r35-mutant27-adc-rates`
