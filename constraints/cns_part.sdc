@@ -67,7 +67,7 @@ set_load 0.015 [all_outputs]
 set outside [at_mean_arrival clk]
 foreach {ports budget} {
     rst_n 3.35
-    smp_* 3.9
+    smp_* 4.3
     med_* 4.95
     cfg_data* 4.35
     {cfg_addr* cfg_target* cfg_valid} 4.45

@@ -41,7 +41,7 @@ input_ns = [0.0, 3.35]
 
 [[timing.port]]
 name = "smp_*"
-input_ns = [0.0, 3.9]
+input_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = "med_*"
