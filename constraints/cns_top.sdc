@@ -83,6 +83,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # Asynchronous resets
 # Each reset asserts at once and is released through a synchronizer, so only a bound applies.
+# The bound is the assertion's reach from the pin to every register. It does not follow the
+# core period, because the release is timed by the recovery checks behind each synchronizer
+# and the shortest reset, 64 ns, covers it.
 set reset_ports [get_ports {rst_n adc*_rst_n trst_n}]
 set_max_delay 7.0 -from $reset_ports
 set_false_path -hold -from $reset_ports
