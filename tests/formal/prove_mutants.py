@@ -22,13 +22,14 @@ COMMON_BOXES = [
     "sram_2p_256x32",
 ]
 
-# Lost resets follow the mutant check: the register loads its input on every
+# Each number is the mutant's in the draw that it survived, and selects its
+# miter. Lost resets follow the mutant check: the register loads its input on every
 # clock edge, reset or not, and starts from any value.
 MUTANTS = [
     {
         "name": "stat_ready",
         "number": 20,
-        "change": "rtl/cns_top.sv:389: stat_ready is never reset",
+        "change": "rtl/cns_top.sv:421: stat_ready is never reset, a survivor before the configuration stage moved the draw",
         "file": "rtl/cns_top.sv",
         "module": "cns_top",
         "edits": [
