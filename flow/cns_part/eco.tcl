@@ -11,14 +11,17 @@ set state [list $out/6_route.odb $out/6_route.def $out/reports/6_route_drc.rpt]
 # Trim the macros' clock lead on extracted wires
 # The clock stage builds the macros' branch on placement estimates, and the
 # routed wires left the macros leading their registers by only 0.51 to
-# 0.67 ns in sign-off against the 0.8 ns built. The trim brings every lead
-# into 0.7 to 0.9 ns on the extracted wires, and the rounds below repair
+# 0.67 ns in sign-off against the 0.8 ns built.
+# The trim aims the lead at 0.75 to 0.95 ns as this session reads it, with
+# the 5% late derate and the block's own clock pin, which read 0.03 to
+# 0.08 ns above the nominal lead of sign-off's flat timing in run r34, so
+# that the nominal lead lands in 0.7 to 0.9 ns. The rounds below repair
 # hold after it.
 extract_corners
 report_macro_skew $macro_master 6_route
 set before [instance_states]
 global_route -start_incremental
-set trimmed [trim_macro_lead $macro_master 0.7 0.9 {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+set trimmed [trim_macro_lead $macro_master 0.75 0.95 {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 if {[llength $trimmed]} {
   legalize_with_decap
   check_placement -verbose

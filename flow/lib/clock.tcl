@@ -244,26 +244,45 @@ proc trim_macro_lead {master low high ladder {steps 12}} {
       }
     }
 
-    # Keep the best swap, or add a delay cell at the head of the trunk
+    # Keep the best swap
     if {$best ne ""} {
       replace_cell [get_cells [lindex $best 1]] [lindex $best 2]
       lappend changed [lindex $best 1]
-    } elseif {$most > $high} {
-      set head {}
-      foreach iterm [$root getITerms] {
-        set inst_name [[$iterm getInst] getName]
-        if {[string match macro_clock_delay_buffer_* $inst_name] || $inst_name eq "macro_clock_trunk_buffer"} {
-          set head $inst_name/A
-        }
-      }
-      set count [expr {[llength $delays] + 1}]
-      insert_buffer -buffer_cell [lindex $ladder 1] -load_pins $head \
-        -buffer_name macro_clock_delay_buffer_trim_$count -net_name macro_clock_delay_trim_$count
-      lappend changed macro_clock_delay_buffer_trim_$count
-    } else {
+      continue
+    }
+    if {$most <= $high} {
       puts "macro lead trim: no swap brings the lead nearer, left as it is"
       break
     }
+
+    # Try one more delay cell at the head of the trunk, and take it out again unless it helps
+    set head {}
+    foreach iterm [$root getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {[string match macro_clock_delay_buffer_* $inst_name] || $inst_name eq "macro_clock_trunk_buffer"} {
+        set head $inst_name/A
+      }
+    }
+    set name macro_clock_delay_buffer_trim_[expr {[llength $delays] + 1}]
+    set name [get_full_name [insert_buffer -buffer_cell [lindex $ladder 1] -load_pins $head \
+      -buffer_name $name -net_name ${name}_net]]
+    lassign [macro_lead_range $master] trial_least trial_most
+    if {abs(($trial_least + $trial_most) / 2 - $target) < $distance - 0.01} {
+      lappend changed $name
+      continue
+    }
+    set added [$block findInst $name]
+    set added_net [[$added findITerm X] getNet]
+    foreach iterm [$added_net getITerms] {
+      if {[[$iterm getInst] getName] ne $name} {
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+    odb::dbInst_destroy $added
+    odb::dbNet_destroy $added_net
+    puts [format "macro lead trim: one more delay cell would lead by %.3f to %.3f ns, left out" $trial_least $trial_most]
+    break
   }
   return [lsort -unique $changed]
 }
