@@ -387,7 +387,7 @@ Memories
 
 Every macro sits behind a wrapper (``sram_2p_256x32``, ``sram_sp_256x32``) that ties A_DLY and B_DLY to 1, ties the bit masks to all ones, clocks every port and BIST port from ``clk``, and brings out the BIST ports. The macros' clock-to-output is 5.32 ns at the slow corner against a 6.666 ns period, so every DOUT bit goes straight into a register at the macro's pin edge, and every address, data and enable pin is driven from a register. The slow-corner Liberty asks for up to 1.02 ns of hold on data and mask pins and 0.85 ns on addresses and enables, more than a register's clock-to-output. The macros' clock pins are therefore clocked about 0.8 ns ahead of their pin registers by a clock structure built after the tree, which also gives the DOUT paths that much more time. Hold is repaired at both corners, and if the skew can't be built, two delay cells a pin are budgeted at the pin edge.
 
-The lead is designed at 0.8 ns at the slow corner, and any lead from 0.6 to 1.0 ns is accepted. At 0.8 ns the DOUT paths keep about 1.6 ns at the slow corner and the address, data and enable paths into the macros about 4 ns, so setup does not bound the lead in that range. Below it, hold at the macro pins needs more delay cells at the fast corner, where the lead shrinks to less than half. The clock stage builds the branch on placement estimates, which read a long trunk differently from the routed wires, so the routed lead can land far from the one built. The ECO stage therefore measures the lead on the extracted wires of the routed layout and swaps the delay cells at the head of the macro trunk, one step at a time, keeping each swap that brings the middle of the macros' leads nearer to 0.8 ns, until every macro leads by 0.7 to 0.9 ns or no swap helps. It then repairs hold at both corners. The partition's four macros spread by up to 0.17 ns, so one of them can end a little under 0.7 ns.
+The lead is designed at 0.8 ns at the slow corner, and any lead from 0.6 to 1.0 ns is accepted. At 0.8 ns the DOUT paths keep about 1.6 ns at the slow corner and the address, data and enable paths into the macros about 4 ns, so setup does not bound the lead in that range. Below it, hold at the macro pins needs more delay cells at the fast corner, where the lead shrinks to less than half. The clock stage builds the branch on placement estimates, which read a long trunk differently from the routed wires, so the routed lead can land far from the one built. The ECO stage therefore measures the lead on the extracted wires of the routed layout and swaps the delay cells at the head of the macro trunk, one step at a time, keeping each swap that brings the middle of the macros' leads nearer to the middle of its window, until every macro leads by 0.7 to 0.9 ns or no swap helps. It may add one delay cell, which it keeps only if that helps. The stage reads the lead with the 5% late derate and the block's own clock pin, 0.03 to 0.08 ns above the nominal lead of sign-off's flat timing (run r34), so its window is 0.75 to 0.95 ns. It then repairs hold at both corners. The partition's four macros spread by up to 0.21 ns, so one of them can end a little outside the window.
 
 The macro datasheet forbids any access in the cycle before and after BIST_EN changes, and neither the Liberty nor the macro model checks this. Each wrapper holds an assertion for it, which every simulation of the RTL runs.
 
