@@ -1065,9 +1065,14 @@ prove-top-mutants:
 
 .PHONY: decap-report
 
+# The core clock comes from the one period constant of the constraints
+CORE_PERIOD_NS := $(shell sed -n 's/^set core_period \([0-9.]*\).*/\1/p' constraints/core_clock.sdc)
+
 decap-report:
+	@[ -n "$(CORE_PERIOD_NS)" ] || { echo "decap-report: FAIL, no core period in constraints/core_clock.sdc"; exit 1; }
 	@python3 scripts/power/decap_report.py --part-def $(PART)/final.def --top-def $(CHECK_TOP)/final.def \
 	  --part-run $(PI_PART_RUN) --top-run $(PI_TOP_RUN) --top-config signoff/$(CHECK_TOP_NAME).toml \
+	  --clock-mhz $$(python3 -c 'print(round(1000 / $(CORE_PERIOD_NS), 3))') \
 	  --out $(PI_OUT)/decap && echo "decap-report: PASS" || { echo "decap-report: FAIL"; exit 1; }
 
 

@@ -324,7 +324,7 @@ def main():
     parser.add_argument("--part-config", default="signoff/cns_part.toml")
     parser.add_argument("--top-config", default="signoff/cns_top.toml")
     parser.add_argument("--slow-corner", default="slow_1p08V_125C")
-    parser.add_argument("--clock-mhz", type=float, default=133.0)
+    parser.add_argument("--clock-mhz", type=float, required=True, help="the core clock of the design's constraints")
     parser.add_argument("--out", default="build/handoff/power/decap")
     args = parser.parse_args()
     if not os.environ.get("PDK_ROOT"):
