@@ -468,6 +468,17 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319
      - :doc:`r33-partition-congestion`
+   * - r34
+     - e0a5fbd
+     - both
+     - whole sign-off from an empty ``build/`` with the partition's new placement, the configuration stage, the lead trim and the ``med_*`` budget; every check passes but ``record`` (pending rows left over) and the top's ``levels``; all 16 own checks pass
+     - +0.331, +0.538
+     - 0
+     - +0.049, +0.078
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r34-150mhz-closure-whole-run`
    * - r35
      - ef34b25
      - top
