@@ -128,9 +128,16 @@ if {$mode eq "flow"} {
     set scan_out_budget 10.0
 }
 set scan_clocks [list clk clk clk clk clk clk clk clk clk clk adc0_clk adc1_clk adc2_clk adc3_clk tck]
+
+# Chains 0 to 7 run from the west edge straight to the partitions' scan_in pins, up to
+# 3 mm. The partitions' timing views leave those wires about 1 ns more than the
+# partitions' scan_in budget of 4.8 ns does, so repair left them slow and run r36's top
+# took 4.808 ns of that budget. The flow gives them 1.0 ns more input delay, so that
+# repair buffers them to the budget.
 for {set chain 0} {$chain < 15} {incr chain} {
     set outside [at_mean_arrival [lindex $scan_clocks $chain]]
-    set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
+    set feed_margin [expr {$mode eq "flow" && $chain < 8 ? 1.0 : 0.0}]
+    set_input_delay {*}$outside -max [expr {$scan_budget + $feed_margin}] [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -max $scan_out_budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
