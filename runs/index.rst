@@ -490,3 +490,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 
      - 
      - :doc:`r35-mutant27-adc-rates`
+   * - r36
+     - 6237c2d
+     - both
+     - whole sign-off from an empty ``build/`` with the ``smp_*`` budget of 4.3 ns and the trim's trial cell; SIGNOFF PASS at both levels, but the top took 4.808 ns of the 4.8 ns ``scan_in`` budget
+     - +0.253, +0.236
+     - 0
+     - +0.101, +0.075
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r36-smp-budget-whole-run`
