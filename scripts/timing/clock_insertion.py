@@ -337,6 +337,7 @@ def main():
     parser.add_argument("--threads", type=int, default=2, help="sessions at once, one thread each")
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--lead", default="0.6,1.0", help="the macros' accepted clock lead at the first corner, ns")
     parser.add_argument("--partitions", default=PARTITIONS, help="partition instances, comma-separated")
     parser.add_argument("--top-run", default="build/signoff/cns_top", help="the top's sign-off run")
     parser.add_argument("--part-run", default="build/signoff/cns_part", help="the partition's sign-off run")
@@ -424,6 +425,20 @@ def main():
         log(line)
     for line in rows:
         log(line)
+
+    # Hold every macro's lead at the first corner to the accepted range
+    low, high = (float(value) for value in args.lead.split(","))
+    record = records[corners[0]]
+    leads = [(macro["name"], macro["lead"])
+             for tree in record["partitions"] for macro in tree["macros"]]
+    leads += [(macro["name"], macro["lead"]) for macro in record["top"]["macros"]]
+    outside = [f"{name} {lead:.3f} ns" for name, lead in leads if not low <= lead <= high]
+    if not leads or outside:
+        log(f"clock insertion: FAIL, macro lead outside {low:g} to {high:g} ns at the {corners[0]} corner: "
+            f"{', '.join(outside) or 'no macro found'}")
+        sys.exit(1)
+    log(f"clock insertion: {len(leads)} macros lead by {min(lead for _, lead in leads):.3f} to "
+        f"{max(lead for _, lead in leads):.3f} ns at the {corners[0]} corner, inside {low:g} to {high:g} ns")
     log(f"clock insertion: PASS, report in {args.out}/report.txt, table in {args.out}/table.rst")
 
 
