@@ -941,7 +941,7 @@ SIGNOFF_LEVELS := cns_part cns_top
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_LOGS ?= build/logs
 OWN_CHECKS := partition-feeds prove-part prove-top-mutants check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top \
-  bist-netlist reset-check flat-timing em-check handoff-timing check-handoff-sdc pi-reports decap-report clock-insertion
+  bist-netlist reset-check flat-timing em-check handoff-timing check-handoff-sdc pi-reports decap-report clock-insertion boundary-budget
 
 signoff: handoff
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -1136,8 +1136,9 @@ grt-mode-top:
 
 
 # Partition boundary split from flat timing of a sign-off run pair, at the
-# slow corner in func and bist mode. BUDGET_PERIOD is the period that the split is
-# for; BUDGET_RUNS names the folder that holds both levels' runs.
+# slow corner in func and bist mode, and each budget's margin on both sides,
+# which fails when either side has none. BUDGET_PERIOD is the period that the
+# split is for; BUDGET_RUNS names the folder that holds both levels' runs.
 
 BUDGET_RUNS ?= build/signoff
 BUDGET_PERIOD ?= 6.666
@@ -1157,7 +1158,9 @@ boundary-budget:
 	  sta -threads 1 -no_splash -no_init -exit scripts/timing/boundary_budget.tcl > $(BUDGET_OUT)/$${mode}_slow.log 2>&1 \
 	    || status=1; \
 	  grep '^budget:' $(BUDGET_OUT)/$${mode}_slow.log; \
-	done; exit $$status
+	done; \
+	[ $$status -eq 0 ] && python3 scripts/timing/budget_margin.py --config signoff/cns_part.toml \
+	  --table func=$(BUDGET_OUT)/func_slow.tsv --table bist=$(BUDGET_OUT)/bist_slow.tsv
 
 
 # Setup and hold gap between the flow's extraction and sign-off's

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan, and rows S1 to S6 from the review of the plan for release 1.1 (spare cells, decoupling, repair that sees sign-off's parasitics, the extra DRC rules on the top and the clock insertion delay). Rows E1 to E4 come from the review of the plan for release 1.2, engineering change 1 made in metal only on the release 1.1 top. Rows G1 to G5 come from the review of the plan for release 2.0, the 150 MHz grade, after a trial of release 1.2's RTL and testbench at 6.666 ns; a row whose run comes with the timing closure of that release says so. Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
+The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan, and rows S1 to S6 from the review of the plan for release 1.1 (spare cells, decoupling, repair that sees sign-off's parasitics, the extra DRC rules on the top and the clock insertion delay). Rows E1 to E4 come from the review of the plan for release 1.2, engineering change 1 made in metal only on the release 1.1 top. Rows G1 to G5 come from the review of the plan for release 2.0, the 150 MHz grade, after a trial of release 1.2's RTL and testbench at 6.666 ns; a row whose run comes with the timing closure of that release says so. Rows H1 to H4 come from the review of the closure changes of release 2.0 (the configuration register stage, the macro lead trim, the budgets split again and the placement of the partition). Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,23 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - moderate
      - The bound is derived from the core period constant in the constraints, with its margin and reason beside it.
      - ``sdc``, ``constrained`` and ``exceptions`` in the early runs of both levels at 150 MHz in CI; ``crossings``, ``constrained`` and ``exceptions`` pass in the whole run r32 of the 150 MHz layouts.
+   * - H1
+     - The ECO stage's lead trim can lower a macro's clock lead but raise it only by swapping a delay cell that the trunk already has. A partition trunk built with none, with the lead of run r32 (0.508 to 0.668 ns), is left below the accepted 0.6 ns, and no check fails on it.
+     - moderate
+     - ``make clock-insertion`` fails when any macro's nominal lead at the slow corner lies outside 0.6 to 1.0 ns. It fails on run r32's layouts and passes on run r36's (0.705 to 0.909 ns).
+     - ``clock-insertion`` among the own checks of every whole run from run r39 on.
+   * - H2
+     - Nothing fails when the top takes more than its share of a partition budget, since sign-off times the top against the partition's timing view. Run r36 gave SIGNOFF PASS at both levels with the top at 4.808 ns of the 4.8 ns ``scan_in`` budget.
+     - moderate
+     - ``make boundary-budget`` compares every pin's top share and partition room with the budgets of ``signoff/cns_part.toml`` in ``func`` and ``bist`` and fails on a side without margin. It is an own check of ``make signoff``, and it fails on run r36's layouts. The scan inputs that feed the partitions get 1.0 ns more input delay in the flow, so that repair buffers them to the budget.
+     - ``boundary-budget`` among the own checks from run r39 on; run r38's table.
+   * - H3
+     - The specification's table of boundary budgets still gave ``smp_*`` 3.9 ns and ``med_*`` 4.85 ns after the constraints had moved them to 4.3 and 4.95 ns.
+     - minor
+     - The table is given again from the release run's layouts with the budgets of the constraints.
+     - The specification, section Boundary budgets.
+   * - H4
+     - The integration notes gave the longest scan chain as 2,311 registers, but the configuration stage's 428 registers lengthen the core chains.
+     - minor
+     - The chain table is given again from the release build's chain file.
+     - The integration notes, section Test; ``scan-sim-top``.
