@@ -197,3 +197,5 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - minor
      - The chain table is given again from the release build's chain file.
      - The integration notes, section Test; ``scan-sim-top``.
+
+For rows H1 to H4 the reviewer also worked the configuration write timing and order, the write drops and status counters, the BIST hold-off, the reset of the new registers, hold at the macro pins after the trim, and the flow-only input delay against sign-off and the hand-off constraints, and found no fault there.
