@@ -74,9 +74,11 @@ The core period of 6.666 ns is one constant that the constraints of both levels 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
 
-Every partition port is registered on both sides. Each budget below is the top's share of the core period at the partition's pins, counted from the mean clock arrival at the partition's registers. The partition's constraints use it as input or output delay, and the partition keeps the rest of the period less the setup uncertainty. The top's share is release 1.2's in ns, since the top's paths to and from the pins do not change with the period, so the partition's side takes the whole cut of 0.852 ns. The shares and sides below were measured in flat timing of release 1.2's sign-off layouts (run r27) at the slow corner in ``func`` (``make boundary-budget``), with the partition's side taken at 6.666 ns. A margin is the budget less the largest top share, or the smallest partition side less the budget, over all four partitions.
+Every partition port is registered on both sides. Each budget below is the top's share of the core period at the partition's pins, counted from the mean clock arrival at the partition's registers. The partition's constraints use it as input or output delay, and the partition keeps the rest of the period less the setup uncertainty. The top's share is what its own wiring takes up to an input pin or after an output pin. The partition's side is what the partition leaves the top, its required time at an input pin or its arrival at an output pin, from the same mean arrival. A margin is the budget less the largest top share, or the smallest partition side less the budget, over all four partitions. Both must be positive.
 
-.. list-table:: Partition boundary budgets at 6.666 ns (ns)
+The budgets were first split from release 1.2's flat timing, and split again where a side came within a few tens of picoseconds on the 150 MHz layouts: ``med_*`` to 4.95 ns on run r32's and ``smp_*`` to 4.3 ns on run r34's (run records r34 and r36). The table gives the release run's layouts in flat timing at the slow corner (``make boundary-budget``, run r39, whose layouts equal run r38's). ``func`` and ``bist`` give the same figures, since the top's constraints of the two modes differ only in name. ``make boundary-budget`` fails when a margin is not positive, and it is one of the own checks of ``make signoff``.
+
+.. list-table:: Partition boundary budgets at 6.666 ns, run r39 (ns)
    :header-rows: 1
 
    * - Ports
@@ -89,77 +91,79 @@ Every partition port is registered on both sides. Each budget below is the top's
    * - ``rst_n``
      - in
      - 3.35
-     - 2.834
-     - 3.855
-     - 0.516
-     - 0.505
+     - 3.220
+     - 3.816
+     - 0.130
+     - 0.466
    * - ``smp_*``
      - in
-     - 3.9
-     - 2.999
-     - 4.867
-     - 0.901
-     - 0.967
+     - 4.3
+     - 3.742
+     - 5.462
+     - 0.558
+     - 1.162
    * - ``med_*``
      - in
-     - 4.85
-     - 4.701
-     - 5.049
-     - 0.149
-     - 0.199
+     - 4.95
+     - 3.828
+     - 5.447
+     - 1.122
+     - 0.497
    * - ``cfg_data``
      - in
      - 4.35
-     - 4.677
-     - 4.077
-     - -0.327
-     - -0.273
+     - 0.859
+     - 5.481
+     - 3.491
+     - 1.131
    * - ``cfg_addr``, ``cfg_target``, ``cfg_valid``
      - in
      - 4.45
-     - 3.814
-     - 5.101
-     - 0.636
-     - 0.651
+     - 0.800
+     - 5.540
+     - 3.650
+     - 1.090
    * - ``bist_`` inputs
      - in
      - 4.97
-     - 4.921
-     - 5.027
-     - 0.049
-     - 0.057
+     - 3.718
+     - 5.476
+     - 1.252
+     - 0.506
    * - ``scan_in`` in ``func`` and ``bist``
      - in
      - 4.8
-     - 4.491
-     - 5.141
-     - 0.309
-     - 0.341
+     - 4.020
+     - 5.137
+     - 0.780
+     - 0.337
    * - ``out_*``
      - out
      - 3.0
-     - 2.437
-     - 3.601
-     - 0.563
-     - 0.601
+     - 2.286
+     - 4.920
+     - 0.714
+     - 1.920
    * - ``stat_*``
      - out
      - 3.5
-     - 2.656
-     - 4.335
-     - 0.844
-     - 0.835
+     - 2.967
+     - 5.287
+     - 0.533
+     - 1.787
    * - ``bist_fail``
      - out
      - 3.1
-     - 1.199
-     - 5.048
-     - 1.901
-     - 1.948
+     - 1.121
+     - 4.731
+     - 1.979
+     - 1.631
 
-No single budget for ``cfg_data`` leaves both sides a margin on release 1.2's layouts. Four bits into ``u_part0`` take up to 4.677 ns of the top, and 28 bits need more of the partition than 4.35 ns leaves, so each side must gain about 0.3 ns on those bits. Every ``cfg_data`` path still has 0.495 ns of flat slack at 6.666 ns. ``scan_in`` keeps 10 ns of the 50 ns period in ``shift``, and in the flow ``scan_en`` has 4.0 ns and the scan outputs 4.0 ns.
+``scan_in`` keeps 10 ns of the 50 ns period in ``shift``, and in the flow ``scan_en`` has 4.0 ns and the scan outputs 4.0 ns.
 
-On the 150 MHz layouts of run r32 the top's share grew. Their flat timing at the slow corner in ``func`` gave the top 4.787 ns to the pins for ``cfg_data``, against the budget of 4.35 ns, and 4.371 ns for ``cfg_addr`` against 4.45 ns. The data bits come from the downlink decoder's 96-bit data register beside the notch, 2 to 3 mm from the partitions, and the same register feeds the top's own configuration registers. The top therefore registers ``cfg_valid``, ``cfg_target``, ``cfg_addr`` and ``cfg_data`` once more, in one copy for each partition whose only load is that partition's pins, so that each copy is placed beside them. A copy loads its target, address and data only when its partition's valid bit is set, and only the valid bits are reset. The four copies add 428 flip-flops (4 valid bits and 4 times 106 bits), and synthesis keeps them apart. The stage adds one cycle to every configuration write into the partitions, which now reaches a partition's pins three cycles after the packet's last byte. The budgets above are unchanged, and the top's shares in the table are release 1.2's until the ports are measured again on layouts with the new stage.
+The configuration bits once had no margin on either side. On run r32's layouts the top took 4.787 ns to the ``cfg_data`` pins against the 4.35 ns budget, because the bits came from the downlink decoder's 96-bit data register beside the notch, 2 to 3 mm from the partitions. The top therefore registers ``cfg_valid``, ``cfg_target``, ``cfg_addr`` and ``cfg_data`` once more, in one copy for each partition whose only load is that partition's pins, so that each copy is placed beside them. A copy loads its target, address and data only when its partition's valid bit is set, and only the valid bits are reset. The four copies add 428 flip-flops (4 valid bits and 4 times 106 bits), and synthesis keeps them apart. The stage adds one cycle to every configuration write into the partitions, which now reaches a partition's pins three cycles after the packet's last byte.
+
+The scan inputs of chains 0 to 7 run from the west edge straight to the partitions' ``scan_in`` pins, up to 3 mm. The partition's timing view leaves the top about 1 ns more there than the budget, so the flow gives those eight ports 1.0 ns more input delay than sign-off does, and repair buffers them to the budget. Without it, run r36's top took 4.808 ns of the 4.8 ns budget.
 
 Schedule
 --------
