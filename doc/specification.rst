@@ -24,10 +24,10 @@ Levels, clocks and modes
    * - Top
      - ``cns_top``
      - one
-     - about 19,700 of its own
+     - about 21,300 of its own
      - Metal1 to TopMetal2
 
-The first estimate was 18,000 cells a partition and 16,000 of the top's own, about 88,000 in all. The planned sizes above are the synthesized sizes at RTL freeze, so that every figure is measured against the design as it stands. The partition has 16 FIR taps a channel, the top of the accepted range of 12 to 16, so no tap can be added. It came out smaller than the estimate because its coefficients and notch states are held in the SRAMs and its FIR forms four taps a cycle in one shared carry-save tree. No logic is added to reach a size. The top's own logic came to about 19,700 cells, and the south strip was made taller to hold it (see Floorplan). In all, about 76,100 cells are synthesized, of which 73,129 remain once buffers and tie cells are set aside (the sign-off figure for all levels).
+The first estimate was 18,000 cells a partition and 16,000 of the top's own, about 88,000 in all. The planned sizes above are the synthesized sizes at RTL freeze, so that every figure is measured against the design as it stands. The partition has 16 FIR taps a channel, the top of the accepted range of 12 to 16, so no tap can be added. It came out smaller than the estimate because its coefficients and notch states are held in the SRAMs and its FIR forms four taps a cycle in one shared carry-save tree. No logic is added to reach a size. The top's own logic came to about 19,700 cells at RTL freeze, and the south strip was made taller to hold it (see Floorplan). Release 2.0's configuration stage adds 428 flip-flops and their load enables (section Boundary budgets), so the top's own logic is 21,267 cells and the design about 77,800 in all, as synthesized in run r38.
 
 .. list-table::
    :header-rows: 1
