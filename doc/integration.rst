@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for you if you place Rodriguesa-CNS on a readout chip. The engine is delivered as the hardened top ``cns_top``, which contains four copies of the hardened partition ``cns_part`` and two output buffer macros. The interface document gives the behaviour at the ports, and the specification gives the architecture. This guide gives what the engine needs from your chip: supply, fill, clocks and resets, the timing at its ports, and access to scan and memory BIST.
 
-Release 2.0, the 150 MHz grade, is being built. Its first layouts went through a whole sign-off run (run r32), which every physical check passed, but the release is not signed off and its timing work is still to come. The figures below (power, drop, clock insertion, port timing) are therefore release 1.2's at 133 MHz, each with the run that made it, and are replaced once release 2.0 is signed off. Run r32's figures are in the README.
+Release 2.0, the 150 MHz grade, is being signed off. The figures below (power, drop, decap, clock insertion, port timing and hand-off timing) come from run r38, a whole run of ``make signoff`` at commit 4360eeb, and each table names it. A part of this grade also runs in a 133 MHz system, as the section Use in a 133 MHz system describes.
 
 Views
 -----
@@ -32,7 +32,7 @@ Views
 
 Each Liberty view is written in a session with only its corner loaded, on that corner's extraction (the nominal one with sign-off's capacitance scale), from the flow's own constraints without their input drivers, so that no arc carries a driving cell's delay. Those constraints leave ``scan_en`` free, and in the partition ``bist_en`` too, so that the views keep every boundary arc. The timing model leaves out exceptions given with ``-to`` or ``-through``, such as the false path to the scan outputs in ``func`` and ``bist``, so it can be tighter than the block in those modes. The top's views time the partitions through the partitions' own views.
 
-The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's final slack is sign-off's within a few picoseconds (run r23). Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
+The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's final setup slack at the slow corner comes within 0.01 ns of sign-off's (in run r38, 0.244 against 0.253 ns in the partition and 0.261 against 0.262 ns at the top). Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
 
 Outline and pins
 ----------------
@@ -42,7 +42,7 @@ The top is an L, notched at its southeast corner for the link serializer. Keep t
 Power
 -----
 
-The engine takes its supply from the chip grid on TopMetal2 at ten taps, five per rail, three on the south edge and two on the west edge, none on the notch. Connect your grid to each tap over the tap's whole shape. The engine draws 225.6 mW on the peak workload at the typical corner, the four partitions included, which is about 188 mA per rail at 1.2 V. This is the power while frames stream through every unit, from 10 to 69 us of the workload run.
+The engine takes its supply from the chip grid on TopMetal2 at ten taps, five per rail, three on the south edge and two on the west edge, none on the notch. Connect your grid to each tap over the tap's whole shape. In run r38 the engine draws 223.2 mW on the peak workload at the typical corner with ``clk`` at 6.666 ns, the four partitions included at 49.05 mW each, which is about 186 mA per rail at 1.2 V. This is the power while frames stream through every unit, from 10 to 69 us of the workload run.
 
 .. list-table:: Supply taps on TopMetal2 (um, origin at the die's southwest corner)
    :header-rows: 1
@@ -70,29 +70,29 @@ The engine takes its supply from the chip grid on TopMetal2 at ten taps, five pe
 
 A south tap is a 30 um length of the south supply ring. A west tap widens one TopMetal2 strap of the partition row to 26 um from the die edge to 30 um past the strap's west end, so the VSS taps reach further in than the VDD taps.
 
-The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r23, the whole run of ``make signoff`` at commit ee6f7ec with the decap in both levels, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. The power integrity guide gives the drop maps and the electromigration figures.
+The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r38, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. The power integrity guide gives the drop maps and the electromigration figures.
 
 .. list-table:: Static drop per rail and what is left for the chip grid (% of 1.2 V)
    :header-rows: 1
 
    * - Rail
-     - Top, r23
-     - Partition, r23
+     - Top, r38
+     - Partition, r38
      - Both levels
      - Left at the workload's power (of 1.6)
      - Left at 1.25 times that power (of 2.0)
    * - VDD
-     - 0.745 (8.94 mV)
-     - 0.051 (0.62 mV)
-     - 0.796
-     - 0.804 (9.6 mV)
-     - 1.005 (12.1 mV)
+     - 0.710 (8.52 mV)
+     - 0.047 (0.57 mV)
+     - 0.757
+     - 0.843 (10.1 mV)
+     - 1.054 (12.6 mV)
    * - VSS
-     - 0.723 (8.68 mV)
-     - 0.048 (0.57 mV)
-     - 0.771
-     - 0.829 (9.9 mV)
-     - 1.036 (12.4 mV)
+     - 0.689 (8.27 mV)
+     - 0.037 (0.45 mV)
+     - 0.726
+     - 0.874 (10.5 mV)
+     - 1.092 (13.1 mV)
 
 Fill and density
 ----------------
@@ -101,7 +101,7 @@ Both levels fill most free sites of their standard-cell rows with the kit's deco
 
 The decap leaves a reserve of sites free of decap for later changes: every site within 10 um of a spare cell, every site within 10 um along the row (and one row above and below) of a cell on a path with less than 0.5 ns of setup slack when the decap went in, and four sites at the end of every gap. Those sites hold fillers only, which a change may remove by name (``sg13g2_fill_*``). Never remove a decap cell in a metal-only change, and remove fillers by name only, since the placer's filler removal takes the decap with it.
 
-.. list-table:: Decap and reserve in run r23
+.. list-table:: Decap and reserve in run r38
    :header-rows: 1
 
    * - Level
@@ -110,15 +110,15 @@ The decap leaves a reserve of sites free of decap for later changes: every site 
      - Left free for fillers
      - Of them near spares or critical paths
    * - ``cns_part``
-     - 32,933 ``decap_8``, 2,196 ``decap_4``
-     - 289,986
-     - 50,671 (17.5%)
-     - 13,729
+     - 29,283 ``decap_8``, 1,476 ``decap_4``
+     - 291,379
+     - 80,494 (27.6%)
+     - 54,481
    * - ``cns_top``
-     - 34,090 ``decap_8``, 2,848 ``decap_4``
-     - 310,460
-     - 60,438 (19.5%)
-     - 12,779
+     - 29,964 ``decap_8``, 2,954 ``decap_4``
+     - 287,147
+     - 65,583 (22.8%)
+     - 15,951
 
 Spare cells
 -----------
@@ -141,7 +141,7 @@ Both levels carry clusters of spare cells for metal-only changes, on a regular g
    * - ``cns_top``
      - 32, in the south strip
      - 170 um
-     - 416, about 1.6% of the top's own cells
+     - 416, about 1.5% of the top's own cells
      - 128
 
 The pitch puts a cluster within about one pitch of Manhattan wire of any cell. Every gate input is tied low through one of the cluster's three ``sg13g2_tielo`` cells, at most eight inputs to a tie cell, and every gate output is open. The flip-flop's clock pin is on the core clock tree, its scan enable on ``scan_en``, and it sits in a core-domain scan chain, so it is timed and shifted like every other register. Its D input is tied low and its reset pin is tied high through the cluster's ``sg13g2_tiehi``, so that it adds no load to the reset tree, which has less than half a period inside the partition. The spare cells are fixed and kept from repair.
@@ -205,92 +205,92 @@ At power-up, start the clocks, then hold every reset low for at least its minimu
 Clock insertion delay
 ---------------------
 
-Your chip's clock tree must meet the engine's ``clk`` port 2.95 ns ahead of the registers that face your logic at the slow corner, and 1.25 ns ahead at the fast corner. ``make clock-insertion`` breaks the delay down from the sign-off runs' netlists and extraction, with both levels timed flat, at both corners in ``func`` mode and without the 5% derates. The table gives run r23.
+Your chip's clock tree must meet the engine's ``clk`` port about 2.49 ns ahead of the registers that face your logic at the slow corner, and about 1.08 ns ahead at the fast corner. ``make clock-insertion`` breaks the delay down from the sign-off runs' netlists and extraction, with both levels timed flat, at both corners in ``func`` mode and without the 5% derates. The table gives run r38.
 
-.. list-table:: Core clock insertion delay, run r23 (ns, without derates)
+.. list-table:: Core clock insertion delay, run r38 (ns, without derates)
    :header-rows: 1
 
    * - Sinks
      - Slow
      - Fast
-   * - Port ``clk`` to the top's root buffer (280 um on the way, on a 280 um net)
-     - 0.116
-     - 0.046
-   * - Trunk, ``clk`` to ``u_part0/clk`` (5 cells, 3,795 um of wire, 405 um Manhattan)
-     - 1.310
-     - 0.598
-   * - Trunk, ``clk`` to ``u_part1/clk`` (5 cells, 3,793 um of wire, 1,236 um Manhattan)
-     - 1.299
-     - 0.588
-   * - Trunk, ``clk`` to ``u_part2/clk`` (5 cells, 3,301 um of wire, 2,066 um Manhattan)
-     - 1.287
-     - 0.565
-   * - Trunk, ``clk`` to ``u_part3/clk`` (5 cells, 3,509 um of wire, 2,897 um Manhattan)
-     - 1.290
-     - 0.566
+   * - Port ``clk`` to the top's root buffer (95 um on the way, on a 97 um net)
+     - 0.068
+     - 0.030
+   * - Trunk, ``clk`` to ``u_part0/clk`` (5 cells, 2,062 um of wire, 312 um Manhattan)
+     - 0.981
+     - 0.425
+   * - Trunk, ``clk`` to ``u_part1/clk`` (5 cells, 1,835 um of wire, 1,143 um Manhattan)
+     - 0.966
+     - 0.411
+   * - Trunk, ``clk`` to ``u_part2/clk`` (5 cells, 2,335 um of wire, 1,973 um Manhattan)
+     - 0.946
+     - 0.429
+   * - Trunk, ``clk`` to ``u_part3/clk`` (5 cells, 2,871 um of wire, 2,804 um Manhattan)
+     - 0.971
+     - 0.451
    * - Partition registers after its pin (8 to 9 cells), min
-     - 1.421 to 1.425
-     - 0.639 to 0.643
+     - 1.397 to 1.401
+     - 0.570 to 0.574
    * - Partition registers after its pin (8 to 9 cells), mean
-     - 1.523 to 1.527
-     - 0.689 to 0.693
-   * - Partition registers after its pin (8 to 9 cells), max
-     - 1.629 to 1.633
-     - 0.747 to 0.751
-   * - Partition boundary registers after its pin, mean
      - 1.481 to 1.485
-     - 0.666 to 0.670
+     - 0.618 to 0.622
+   * - Partition registers after its pin (8 to 9 cells), max
+     - 1.532 to 1.536
+     - 0.672 to 0.676
+   * - Partition boundary registers after its pin, mean
+     - 1.465 to 1.469
+     - 0.599 to 0.603
    * - Partition macro clock pins after its pin
-     - 0.609 to 0.730
-     - 0.249 to 0.351
+     - 0.574 to 0.780
+     - 0.231 to 0.396
    * - Partition macro lead over their registers
-     - 0.803 to 0.926
-     - 0.346 to 0.443
+     - 0.705 to 0.909
+     - 0.211 to 0.387
    * - Partition registers from ``clk``, min / mean / max
-     - 2.711 / 2.822 / 2.939
-     - 1.206 / 1.270 / 1.345
-   * - Top registers other than port registers (14 to 15 cells), min / mean / max
-     - 2.861 / 2.950 / 3.028
-     - 1.193 / 1.247 / 1.314
+     - 2.342 / 2.448 / 2.514
+     - 0.981 / 1.048 / 1.127
+   * - Top registers other than port registers (14 cells), min / mean / max
+     - 2.437 / 2.494 / 2.568
+     - 1.048 / 1.081 / 1.125
    * - Top port registers, min / mean / max
-     - 2.910 / 2.948 / 2.971
-     - 1.210 / 1.242 / 1.259
+     - 2.454 / 2.486 / 2.549
+     - 1.059 / 1.086 / 1.099
    * - Top SRAM clock pins
-     - 1.592
-     - 0.642
+     - 1.746 to 1.747
+     - 0.727
    * - Top SRAM lead over their registers
-     - 1.356 to 1.366
-     - 0.602 to 0.611
+     - 0.738 to 0.754
+     - 0.361 to 0.366
    * - Skew of each partition's registers
-     - 0.209
-     - 0.108
+     - 0.136
+     - 0.102
    * - Skew of the top's registers on ``clk``
-     - 0.167
-     - 0.121
+     - 0.131
+     - 0.077
    * - Skew, partition boundary registers less the top registers facing them, between means
-     - -0.215 to -0.185
-     - -0.049 to -0.007
+     - -0.096 to -0.069
+     - -0.078 to -0.043
    * - Skew of the ``adc0_clk`` registers
-     - 0.031
-     - 0.018
-   * - Skew of the ``adc1_clk`` registers
-     - 0.027
-     - 0.012
-   * - Skew of the ``adc2_clk`` registers
-     - 0.027
-     - 0.013
-   * - Skew of the ``adc3_clk`` registers
-     - 0.031
-     - 0.013
-   * - Skew of the ``tck`` registers
      - 0.026
-     - 0.019
+     - 0.021
+   * - Skew of the ``adc1_clk`` registers
+     - 0.039
+     - 0.021
+   * - Skew of the ``adc2_clk`` registers
+     - 0.046
+     - 0.030
+   * - Skew of the ``adc3_clk`` registers
+     - 0.029
+     - 0.022
+   * - Skew of the ``tck`` registers
+     - 0.027
+     - 0.025
 
-Most of the delay sits inside the partitions. Each partition's register tree is 8 to 9 cells deep and takes about 1.52 ns at the slow corner from its ``clk`` pin to its registers. The partition's memories must be clocked about 0.8 ns ahead of their pin registers, and their branch, from a buffer at the middle of the four macros on the pin's own net, reaches them 0.61 to 0.73 ns after the pin. A branch started at the pin, as at the top, was tried and left out: the partition's routing then ended with 525 router markers, and the top's registers came later. The top's trunk then reaches the four partition pins 1.29 to 1.31 ns after the port through five cells. The top balances its own registers against the partitions' boundary registers, so they arrive at 2.95 ns.
+Most of the delay sits inside the partitions. Each partition's register tree is 8 to 9 cells deep and takes about 1.48 ns at the slow corner from its ``clk`` pin to its registers. The partition's memories must be clocked about 0.8 ns ahead of their pin registers, and their branch, from a buffer at the middle of the four macros on the pin's own net, reaches them 0.57 to 0.78 ns after the pin. A branch started at the pin, as at the top, was tried and left out: the partition's routing then ended with 525 router markers, and the top's registers came later. The top's trunk reaches the four partition pins 0.95 to 0.98 ns after the port through five cells. The top balances its own registers, which the clock reaches 2.49 ns after the port on average, against the partitions' boundary registers, which it reaches 0.07 to 0.10 ns earlier.
 
-In release 1.0 the top's output buffer macros took their branch from the clock port's own net, through a buffer placed at the macros 2.4 mm away, so that wire loaded the port, and the clock reached the root of the register tree 0.58 ns after the port with a slew of 0.96 ns. The branch now starts with a buffer at the port and is repeated every 700 um, and the top's registers arrive 0.52 ns sooner at the slow corner (3.474 to 2.950 ns) and 0.14 ns sooner at the fast corner. The trunk to the partitions still runs through the tree builder's H-tree, whose wire to each partition pin is 1.2 to 9.4 times the Manhattan distance (``u_part0`` takes 3,795 um of wire for 405 um), because the partitions are ordinary sinks of the core clock's tree. A trunk of its own along the channel under the row would save an estimated 0.1 to 0.2 ns more. It was not built in this release, because the tree builder would have to leave the partition pins to it and the top's registers would have to be balanced against it again, a change to the whole top tree that was not tried.
+In release 1.0 the top's output buffer macros took their branch from the clock port's own net, through a buffer placed at the macros 2.4 mm away, so that wire loaded the port, and the clock reached the root of the register tree 0.58 ns after the port with a slew of 0.96 ns. Their branch now starts with a buffer at the port and is repeated every 700 um. The trunk to the partitions still runs through the tree builder's H-tree, whose wire to each partition pin is 1.0 to 6.6 times the Manhattan distance (``u_part0`` takes 2,062 um of wire for 312 um), because the partitions are ordinary sinks of the core clock's tree. A trunk of its own along the channel under the row was not built, because the tree builder would have to leave the partition pins to it and the top's registers would have to be balanced against it again.
 
-The output buffer macros now lead their registers by 1.36 ns at the slow corner rather than the planned 0.8 ns, since the estimate at the clock stage read the repeated branch 0.4 ns slower than the routed one. The larger lead takes time from the paths into the macros and adds to their hold margin, and the top still meets setup by 1.016 ns at the slow corner in every mode.
+The clock stage builds the macro branches on placement estimates, so the routed lead can land far from the planned 0.8 ns. In run r32, which had no trim yet, the output buffer macros led their registers by 1.44 ns at the slow corner and the partition's macros by 0.51 to 0.67 ns. The ECO stage now measures the lead on the extracted wires of the routed layout and swaps the delay cells at the head of the macro trunk (specification, section Memories). In run r38 it read the output buffer macros' lead as 1.435 to 1.452 ns after routing and brought it to 0.747 to 0.764 ns with ``sg13g2_dlygate4sd3_1`` at the head of the trunk. Sign-off's flat timing gives them 0.738 to 0.754 ns, as in the table. In the partition the stage read 0.770 to 0.977 ns and left the trunk as it was, since one more delay cell would have given 0.541 to 0.750 ns. The partition's macros lead by 0.705 to 0.909 ns at the slow corner in sign-off, inside the accepted 0.6 to 1.0 ns.
 
 Port timing
 -----------
@@ -339,9 +339,9 @@ The port budgets count from the mean clock arrival at the engine's port register
 
 The functional ports keep their budgets in the ``shift`` mode. The resets are asynchronous and reach every register within 7.0 ns, with no hold check. ``test_mode`` and ``scan_en`` are static in each mode. Inside the top, each partition leaves the top 3.0 to 4.97 ns of the core period at its pins, by port group, as the specification gives in section Boundary budgets. This matters to you only if you time both levels flat.
 
-The second table gives the mean clock arrival at the top's registers of each clock, from the clock port, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 6.096 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 3.096 ns), and must hold until 2.802 ns after that edge. Release 1.0 needed 3.474 ns of arrival for ``clk`` at the slow corner, and the section Clock insertion delay above gives where the difference comes from.
+The second table gives the mean clock arrival at the top's registers of each clock, from the clock port, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 5.617 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 2.617 ns), and must hold until 2.368 ns after that edge.
 
-.. list-table:: Clock arrival at the top's registers, run r23 (ns)
+.. list-table:: Clock arrival at the top's registers, run r38 (ns)
    :header-rows: 1
 
    * - Clock
@@ -350,35 +350,35 @@ The second table gives the mean clock arrival at the top's registers of each clo
      - Fast
      - Farthest port register from the mean, slow and fast
    * - ``clk``
-     - 2.949
-     - 1.871
-     - 1.247
-     - 0.039, 0.037
+     - 2.493
+     - 1.593
+     - 1.081
+     - 0.055, 0.023
    * - ``adc0_clk``
-     - 1.023
-     - 0.657
-     - 0.444
-     - 0.018, 0.009
-   * - ``adc1_clk``
-     - 1.085
-     - 0.689
-     - 0.456
-     - 0.006, 0.006
-   * - ``adc2_clk``
-     - 0.957
-     - 0.613
+     - 0.948
+     - 0.609
      - 0.414
-     - 0.007, 0.004
+     - 0.010, 0.011
+   * - ``adc1_clk``
+     - 1.020
+     - 0.659
+     - 0.449
+     - 0.015, 0.008
+   * - ``adc2_clk``
+     - 1.116
+     - 0.719
+     - 0.491
+     - 0.031, 0.024
    * - ``adc3_clk``
-     - 0.921
-     - 0.587
-     - 0.389
-     - 0.016, 0.005
+     - 0.961
+     - 0.618
+     - 0.419
+     - 0.015, 0.015
    * - ``tck``
-     - 1.208
-     - 0.777
-     - 0.530
-     - 0.011, 0.004
+     - 1.390
+     - 0.888
+     - 0.596
+     - 0.030, 0.008
 
 Timing constraints
 ------------------
@@ -402,9 +402,9 @@ A file carries the clocks as propagated clocks, the setup uncertainty of 0.225 n
 
 The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` and the macros' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C``.
 
-``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against the sign-off runs of run r23, all 18 cases agreed within 0.006 ps, so the figures below are those of sign-off and of the hand-off files alike. The typical corner agreed as well.
+``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against the sign-off runs of run r38, all 18 cases, the typical corner included, agreed within 0.005 ps, so the figures below are those of sign-off and of the hand-off files alike.
 
-.. list-table:: Worst slack from the hand-off files, run r23 (ns)
+.. list-table:: Worst slack from the hand-off files, run r38 (ns)
    :header-rows: 1
 
    * - Level
@@ -415,33 +415,45 @@ The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast
      - Hold, fast
    * - ``cns_top``
      - ``func``, ``bist``
-     - 1.016
-     - 0.236
-     - 3.161
-     - 0.069
+     - 0.262
+     - 0.270
+     - 2.329
+     - 0.083
    * - ``cns_top``
      - ``shift``
-     - 2.458
-     - 0.236
-     - 5.217
-     - 0.069
+     - 1.586
+     - 0.270
+     - 4.307
+     - 0.083
    * - ``cns_part``
      - ``func``, ``bist``
-     - 0.308
-     - 0.160
-     - 2.146
-     - 0.105
+     - 0.253
+     - 0.285
+     - 1.067
+     - 0.101
    * - ``cns_part``
      - ``shift``
-     - 38.118
-     - 0.160
-     - 39.162
-     - 0.105
+     - 38.401
+     - 0.285
+     - 39.255
+     - 0.101
+
+Use in a 133 MHz system
+-----------------------
+
+A part of this grade runs in a 133 MHz system, with ``clk`` at 7.518 ns. The hand-off constraints files are written at the 150 MHz period of 6.666 ns, and you can time the engine with them in either of two ways:
+
+* Use them as they are. In the ``func`` and ``bist`` files every setup check from ``clk`` to ``clk``, at the registers and at the ports of that clock, then has 0.852 ns more than the timer shows. The checks of the ADC clocks and ``tck`` do not change, and the ``shift`` files keep ``clk`` at 50 ns.
+* Set the period of ``clk`` to 7.518 ns in each ``func`` and ``bist`` file yourself.
+
+The crossings between ``clk`` and the ADC clocks and ``tck`` are bounded by ``set_max_delay``, and this bound does not gain with the period. The constraints derive it from the core period as the period less 0.666 ns, which gives 6.0 ns in the files, and run r38 meets it. The bound only has to keep the skew between the bits of a Gray code under one core period. A crossing that meets 6.0 ns therefore also holds at 7.518 ns, and you can keep 6.0 ns when you set the period yourself. The reset ports keep their bound of 7.0 ns, which does not follow the period.
+
+Hold checks do not depend on the period, and the hold figures of section Timing constraints hold unchanged at 7.518 ns. The interface document gives the frame rules in ns at both clocks (sections Frame assembly and ADC rate tolerance). The power and drop figures of these notes were taken with ``clk`` at 6.666 ns.
 
 Test
 ----
 
-Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_out[14:0]``. Shift at 20 MHz with ``test_mode`` and ``scan_en`` high. In ``test_mode`` every reset synchronizer passes its raw reset through, so hold the resets high while you shift. The longest chain takes 2,311 shift cycles. The chains include the spare flip-flops, one in each spare cluster.
+Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_out[14:0]``. Shift at 20 MHz with ``test_mode`` and ``scan_en`` high. In ``test_mode`` every reset synchronizer passes its raw reset through, so hold the resets high while you shift. The longest chain takes 2,525 shift cycles (run r38). The chains include the spare flip-flops, one in each spare cluster.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -457,7 +469,7 @@ Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_ou
      - 1,184 each
    * - 8, 9
      - ``clk``
-     - 2,311 each
+     - 2,525 each
    * - 10 to 13
      - ``adc0_clk`` to ``adc3_clk``
      - 457 each
@@ -486,4 +498,4 @@ The memory BIST is run through the engine's own TAP, which is not part of the ch
      - 1111 and every other code
      - 1 bit
 
-To run the BIST, keep ``rst_n`` high with ``clk`` running and load BIST_CTRL. Write START as 0 and then as 1, since a run starts on its rising edge. The engine finishes and sends the frames it holds, tests all 18 macros in about 10,300 core cycles (77 us), clears its memories and takes frames again. Load BIST_STATUS and read it until done is 1 and running is 0. A fail bit set to 1 names a faulty macro port. Fail bit 8p + k belongs to partition p, with k = 0 and 1 for ports A and B of ``u_coef0``, 2 and 3 for ``u_coef1``, 4 and 5 for ``u_coef2``, and 6 and 7 for ``u_notch``. Fail bits 32 and 33 belong to ``u_obuf0`` and ``u_obuf1``.
+To run the BIST, keep ``rst_n`` high with ``clk`` running and load BIST_CTRL. Write START as 0 and then as 1, since a run starts on its rising edge. The engine finishes and sends the frames it holds, tests all 18 macros in about 10,300 core cycles, clears its memories and takes frames again. Load BIST_STATUS and read it until done is 1 and running is 0. A fail bit set to 1 names a faulty macro port. Fail bit 8p + k belongs to partition p, with k = 0 and 1 for ports A and B of ``u_coef0``, 2 and 3 for ``u_coef1``, 4 and 5 for ``u_coef2``, and 6 and 7 for ``u_notch``. Fail bits 32 and 33 belong to ``u_obuf0`` and ``u_obuf1``.
