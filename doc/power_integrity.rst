@@ -3,7 +3,7 @@ Power integrity
 
 Rodriguesa-CNS is hardened in two levels that share one supply path. The chip grid feeds the top ``cns_top`` on TopMetal2 at five taps per rail. The top's grid carries the current along the L to the south strip and to the four partitions ``u_part0`` to ``u_part3`` in the row along the north edge, and each partition ``cns_part`` spreads it from its TopMetal1 supply pins over its own grid down to the cells and the four two-port SRAMs. Static drop adds along this path, so the specification shares its limit between the levels. This page gives the power at the peak workload, the decoupling capacitance, the static drop of each rail at each level, the maps of that drop, the electromigration bound and the worst wires and vias, and what these figures leave out.
 
-Every figure here comes from run r23, a whole run of ``make signoff`` at commit ee6f7ec with the kit's extra DRC rules at both levels, which holds the decap and spare cells that release 1.1 adds to both levels. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run. The electromigration figures come from run r27, a whole run of ``make signoff`` at commit 81aa908, with the check as corrected in release 1.2; r27 gave the same power and drop figures as r23 on the same layouts, and also ran the changed top of release 1.2, whose figures the section on electromigration gives as well.
+Every figure here comes from run r38, a whole run of ``make signoff`` at commit 4360eeb, unless a section names another run. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
 
 Supply taps and limits
 ----------------------
@@ -28,17 +28,17 @@ The specification limits the static drop to 2% of the supply per rail at 1.25 ti
 Peak workload
 -------------
 
-The power comes from the testbench's ``workload`` run, which plays the test case ``workload`` with ``ul_ready`` held high. The sign-off command simulates the final netlist of each level with the run's activity at 7.518 ns on ``clk`` and 15.625 ns on the ADC clocks, and computes the power at the typical corner (1.2 V, 25 C) with the extracted parasitics. A partition's power is that of ``u_part0`` in the top's run, and the top counts each of its four partitions at that figure.
+The power comes from the testbench's ``workload`` run, which plays the test case ``workload`` with ``ul_ready`` held high. The sign-off command simulates the final netlist of each level with the run's activity at 6.666 ns on ``clk`` and 15.625 ns on the ADC clocks, and computes the power at the typical corner (1.2 V, 25 C) with the extracted parasitics. A partition's power is that of ``u_part0`` in the top's run, and the top counts each of its four partitions at that figure.
 
 The case sends 120 frames of all 64 channels, one every 500 ns, after 821 setup bytes on the downlink. The following parts of the engine are busy in every frame:
 
 * All four ADC ports deliver their 16 channels, and no port is absent.
 * Two common-mode lines and a slow drift reach every channel through its own three-tap coupling, with noise on every channel and large pulses on five of them. The median unit sees between 0 and 47 protected channels a frame, and four frames fall back.
 * LMS adapts every channel's 16 taps with MU 11, and both notch sections of every channel are enabled and adapting. All 64 notch coefficient words change during the case.
-* Each coefficient memory and the notch memory read 64 words through port A and write 64 words back through port B in each frame, so each of these ports is busy in 64 of the 66.5 cycles of a frame. The output buffer macros are written and read in alternate cycles.
+* Each coefficient memory and the notch memory read 64 words through port A and write 64 words back through port B in each frame, so each of these ports is busy in 64 of the 75 cycles of a frame. The output buffer macros are written and read in alternate cycles.
 * The uplink sends every frame as soon as it is ready, without waiting.
 
-The sign-off configurations of both levels count the power only from 10 to 69 us of the run, while frames stream through every unit. The first frame leaves the engine at about 9.6 us and the last at 69.1 us, so the window holds 59 us of full traffic. The first 10 us hold the reset, the memory clear and the setup bytes, and the engine drains after the last frame. Counting the whole run of 72.6 us would dilute the peak with these quieter parts, so the window starts after the setup and ends before the drain.
+The sign-off configurations of both levels count the power only from 10 to 69 us of the run, while frames stream through every unit. The window is 59 us long. The first 10 us hold the reset, the memory clear and the setup bytes, and the engine drains after the last frame. Counting the whole run of 71.2 us would dilute the peak with these quieter parts, so the window starts after the setup and ends before the drain.
 
 Some parts are less than fully busy, and you should keep this in mind when you read the figures:
 
@@ -49,41 +49,41 @@ Some parts are less than fully busy, and you should keep this in mind when you r
 Power by group
 --------------
 
-The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give more than half of each level's power (29.9 of 51.8 mW in the partition, 121.6 of 229.1 mW in the top with its partitions), and every total, drop and current on this page is an estimate for that reason. The decap cells draw only leakage, and they give most of it (0.027 of 0.032 mW in the partition, 0.028 of 0.036 mW in the top's own cells).
+The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give more than half of the partition's power (26.3 of 49.1 mW) and 106.7 of the 223.2 mW of the top with its partitions, and every total, drop and current on this page is an estimate for that reason. The decap cells draw only leakage, and they give most of it (0.024 of 0.028 mW in the partition, 0.025 of 0.034 mW in the top's own cells).
 
-.. list-table:: Power at the peak workload, 10 to 69 us, r23 (mW)
+.. list-table:: Power at the peak workload, 10 to 69 us, r38 (mW)
    :header-rows: 1
 
    * - Group
      - ``cns_part``
      - ``cns_top``
    * - Registers
-     - 10.63
-     - 11.89
+     - 11.73
+     - 15.61
    * - Clock tree
-     - 4.37
-     - 6.62
+     - 4.55
+     - 8.01
    * - Combinational logic
-     - 6.82
-     - 1.77
+     - 6.49
+     - 1.83
    * - Macros (estimate)
-     - 29.95 (four two-port SRAMs, 7.45 to 7.55 each)
-     - 208.84 (four partitions at 51.77 and the two output buffer SRAMs at 0.89 each)
+     - 26.27 (four two-port SRAMs, 6.53 to 6.63 each)
+     - 197.79 (four partitions at 49.05 and the two output buffer SRAMs at 0.79 each)
    * - Leakage, included above
-     - 0.032
-     - 0.036
+     - 0.028
+     - 0.034
    * - Total (estimate)
-     - 51.77
-     - 229.12, of which 22.05 in the top's own logic and buffers
+     - 49.05
+     - 223.24, of which 27.03 in the top's own logic and buffers
 
-At 1.2 V the partition draws 43.1 mA from each rail and the whole top 190.9 mA.
+At 1.2 V the partition draws 40.9 mA from each rail and the whole top 186.0 mA.
 
 Decoupling capacitance
 ----------------------
 
-Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`` in the free row space beside the filler cells. Each is a gate capacitance between VDD and VSS with its pins on the Metal1 rails, like any other cell. Static drop and electromigration were signed off again with the decap in place, because the decap changes the rails' pin shapes and adds leakage. Run r23's ir check of both levels and ``make em-check`` include every decap cell, and both pass with the figures on this page.
+Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`` in the free row space beside the filler cells. Each is a gate capacitance between VDD and VSS with its pins on the Metal1 rails, like any other cell. Static drop and electromigration were signed off again with the decap in place, because the decap changes the rails' pin shapes and adds leakage. Run r38's ir check of both levels and ``make em-check`` include every decap cell, and both pass with the figures on this page.
 
-``make decap-report`` simulates each cell's transistor netlist from the kit in ngspice, with the kit's MOS models, at the supply and temperature of the typical corner (1.2 V, 25 C) and of the slow corner (1.08 V, 125 C). The capacitance is the imaginary part of the supply current of a small-signal analysis, divided by :math:`2 \pi f V`, at the core clock of 133 MHz. It is the same at 1 MHz, so it does not fall off at the clock frequency. The leakage is the Liberty's value, which the simulated operating point matches within 1.5%.
+``make decap-report`` simulates each cell's transistor netlist from the kit in ngspice, with the kit's MOS models, at the supply and temperature of the typical corner (1.2 V, 25 C) and of the slow corner (1.08 V, 125 C). The capacitance is the imaginary part of the supply current of a small-signal analysis, divided by :math:`2 \pi f V`, at the core clock of 150.015 MHz, which the report takes from the period of the constraints. It is the same at 1 MHz, so it does not fall off at the clock frequency. The leakage is the Liberty's value, which the simulated operating point matches within 1.5%.
 
 .. list-table:: Decap cells
    :header-rows: 1
@@ -104,9 +104,9 @@ Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`
      - 791.2
      - 197.3
 
-A level's capacitance C is the sum over the decap cells in its final layout, and the top's total adds that of each partition. The workload draws the charge Q = P / (V f) in each core cycle, with the run's power P, V = 1.2 V and f = 133 MHz. For the top's own cells P is the top's power less that of its partitions. C V is the charge that the decap holds at the supply, and C V / Q says how many cycles' charge that is.
+A level's capacitance C is the sum over the decap cells in its final layout, and the top's total adds that of each partition. The workload draws the charge Q = P / (V f) in each core cycle, with the run's power P, V = 1.2 V and f = 150.015 MHz. For the top's own cells P is the top's power less that of its partitions. C V is the charge that the decap holds at the supply, and C V / Q says how many cycles' charge that is.
 
-.. list-table:: Decap of each level, r23 (typical corner unless named)
+.. list-table:: Decap of each level, r38 (typical corner unless named)
    :header-rows: 1
 
    * - Figure
@@ -114,50 +114,50 @@ A level's capacitance C is the sum over the decap cells in its final layout, and
      - ``cns_top``, own cells
      - ``cns_top`` with its partitions
    * - Cells, ``decap_4`` and ``decap_8``
-     - 2,196 and 32,933
-     - 2,848 and 34,090
-     - 11,632 and 165,822
+     - 1,476 and 29,283
+     - 2,954 and 29,964
+     - 8,858 and 147,096
    * - Capacitance C (nF)
-     - 1.208
-     - 1.260
-     - 6.091
+     - 1.065
+     - 1.116
+     - 5.377
    * - Capacitance at the slow corner (nF)
-     - 1.150
-     - 1.200
-     - 5.798
+     - 1.014
+     - 1.062
+     - 5.118
    * - Power P (mW)
-     - 51.77
-     - 22.05
-     - 229.12
+     - 49.05
+     - 27.03
+     - 223.24
    * - Charge per core cycle Q (pC)
-     - 324.4
-     - 138.2
-     - 1,435.6
+     - 272.5
+     - 150.2
+     - 1,240.1
    * - Charge held C V (pC)
-     - 1,449
-     - 1,512
-     - 7,309
+     - 1,278
+     - 1,339
+     - 6,452
    * - C V / Q
-     - 4.47
-     - 10.9
-     - 5.09
+     - 4.69
+     - 8.92
+     - 5.20
    * - Droop estimate Q / C (mV)
-     - 269
-     - 110
-     - 236
+     - 256
+     - 135
+     - 231
    * - Leakage of the decap (uW)
-     - 26.9
-     - 28.1
-     - 135.8
+     - 23.8
+     - 24.9
+     - 119.9
 
-The partition's decap holds 4.5 cycles' charge, the least of the levels, and the top's own decap 11. Q / C is the droop if the decap alone gave one cycle's charge, with the grid and the package cut off. It leaves out the capacitance of idle cells, wells and the grid, the supply's refill within the cycle and the package's inductance, so it only weighs the decap against the load and must not be read as a dynamic drop, which is not analysed. The decap adds 0.136 mW of leakage to the whole engine, under 0.06% of its power.
+The partition's decap holds 4.7 cycles' charge, the least of the levels, and the top's own decap 8.9. Q / C is the droop if the decap alone gave one cycle's charge, with the grid and the package cut off. It leaves out the capacitance of idle cells, wells and the grid, the supply's refill within the cycle and the package's inductance, so it only weighs the decap against the load and must not be read as a dynamic drop, which is not analysed. The decap adds 0.120 mW of leakage to the whole engine, under 0.06% of its power.
 
 Static drop
 -----------
 
 The sign-off command solves each rail's grid with the cells' power as current sinks and the sources as ideal supplies. The top's grid carries the partitions' current to their pins, and the partition's own grid is solved apart, so the drops of the two levels add. The partition is fed at the 259 (VDD) and 270 (VSS) points where the top's TopMetal2 straps land on its TopMetal1 supply pins through TopVia2 cuts. ``make partition-feeds`` writes these points from the top's layout, and it fails when the committed list no longer matches. The sum below adds the worst drop of each level, which is pessimistic, since the two worst places need not be on one path.
 
-.. list-table:: Worst static drop per rail, r23 (estimate)
+.. list-table:: Worst static drop per rail, r38 (estimate)
    :header-rows: 1
 
    * - Level
@@ -169,67 +169,67 @@ The sign-off command solves each rail's grid with the cells' power as current si
      - Limit
    * - ``cns_top``
      - VDD
-     - 8.94
-     - 0.745
-     - 11.18
-     - 0.931
+     - 8.52
+     - 0.710
+     - 10.65
+     - 0.887
      - 1.3% at the workload
    * - ``cns_top``
      - VSS
-     - 8.68
-     - 0.723
-     - 10.85
-     - 0.904
+     - 8.27
+     - 0.689
+     - 10.33
+     - 0.861
      - 1.3% at the workload
    * - ``cns_part``
      - VDD
-     - 0.616
-     - 0.051
-     - 0.770
-     - 0.064
+     - 0.565
+     - 0.047
+     - 0.706
+     - 0.059
      - 0.3% at the workload
    * - ``cns_part``
      - VSS
-     - 0.573
-     - 0.048
-     - 0.716
-     - 0.060
+     - 0.449
+     - 0.037
+     - 0.561
+     - 0.047
      - 0.3% at the workload
    * - Both levels
      - VDD
-     - 9.56
-     - 0.796
-     - 11.95
-     - 0.995
+     - 9.08
+     - 0.757
+     - 11.35
+     - 0.946
      - 2% at 1.25 times
    * - Both levels
      - VSS
-     - 9.25
-     - 0.771
-     - 11.56
-     - 0.963
+     - 8.72
+     - 0.726
+     - 10.90
+     - 0.908
      - 2% at 1.25 times
 
-Both levels stay well inside their shares. The summed drop at 1.25 times the workload's power is under half of the 2% on both rails, if only just on VDD.
+Both levels stay well inside their shares. The summed drop at 1.25 times the workload's power is under half of the 2% on both rails.
 
 Drop maps
 ---------
 
-``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal. Each map names the run and the commit that it was drawn from, here run r23 at commit ee6f7ec.
+``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal. Each map names the run and the commit that it was drawn from, here run r38 at commit 4360eeb.
 
 .. image:: ir_top_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the top in run r23, with the four partitions, the taps and the notch
+   :alt: Static drop of VDD over the top in run r38, with the four partitions, the taps and the notch
 
 .. image:: ir_top_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the top in run r23
+   :alt: Static drop of VSS over the top in run r38
 
-On the top, the south taps feed the south strip. Its drop is about 2.2 mV in the median cell, and no logic cell of the strip sees more than 3.7 mV on either rail, also at its east end beside the notch. The highest logic cells are in the median unit's rows near (1690, 400) um, with 3.65 mV on VDD and 3.57 mV on VSS. Only the filler cells in the strip's top rows above the notch, under ``u_part3``, reach 5.3 mV on both rails. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 5.0, 7.0, 8.3 and 8.9 mV on VDD, and 4.8, 6.8, 8.1 and 8.7 mV on VSS, and the channels between the partitions follow the same rise, up to 8.4 mV (VDD) and 8.2 mV (VSS) in the upper part of the channel between ``u_part2`` and ``u_part3``, near y = 1880 um. The drop is highest at ``u_part3``, the partition farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
+On the top, the south taps feed the south strip. Its drop is about 2.4 mV in the median cell on both rails, and no cell of the strip sees more than 4.7 mV on VDD and 4.5 mV on VSS, both in its top rows near the west end, around (133, 500) um. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 4.7, 6.7, 8.0 and 8.5 mV on VDD, and 4.5, 6.5, 7.7 and 8.3 mV on VSS, and the channels between the partitions follow the same rise, up to 8.0 mV (VDD) and 7.8 mV (VSS) in the upper part of the channel between ``u_part2`` and ``u_part3``, near y = 1875 to 1909 um. The drop is highest at ``u_part3``, the partition farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
 
 The current file confirms this path. The table gives the current on the wires that cross each side of a partition. The file gives each segment's current without its direction, so each sum is an upper bound on the net flow. No top wire crosses a partition's south or north edge, because the top's TopMetal1 straps run only in the strip and the channels.
 
-.. list-table:: Current across the partitions' sides, r23 (mA, estimate)
+.. list-table:: Current across the partitions' sides, r38 (mA, estimate)
    :header-rows: 1
 
    * - Partition
@@ -238,39 +238,39 @@ The current file confirms this path. The table gives the current on the wires th
      - VSS west
      - VSS east
    * - ``u_part0``
-     - 146.1
-     - 103.0
-     - 143.7
-     - 101.1
+     - 138.9
+     - 98.0
+     - 136.7
+     - 96.2
    * - ``u_part1``
-     - 103.9
-     - 62.4
-     - 112.3
-     - 68.1
+     - 98.9
+     - 59.4
+     - 106.7
+     - 64.8
    * - ``u_part2``
-     - 69.4
-     - 29.5
-     - 68.1
-     - 28.9
+     - 65.9
+     - 28.1
+     - 64.7
+     - 27.5
    * - ``u_part3``
-     - 36.2
-     - 9.9
-     - 36.3
-     - 11.8
+     - 34.4
+     - 9.3
+     - 34.4
+     - 11.2
 
-``u_part0`` to ``u_part2`` each take 39 to 44 mA out of the eastward flow on TopMetal2, close to their 43.1 mA. ``u_part3`` receives about 36 mA from the west, and at most 9.9 mA (VDD) and 11.8 mA (VSS) across its east side, where the ring comes up from the notch's inner edges and down from the north edge. The path from the south taps past the notch therefore carries at most about a quarter of the east partition's current (23% on VDD, 27% on VSS), close to the share that the specification's power grid plan gives it, and the rest comes from the west taps.
+``u_part0`` to ``u_part2`` each take 37 to 42 mA out of the eastward flow on TopMetal2, close to their 40.9 mA. ``u_part3`` receives about 34 mA from the west, and at most 9.3 mA (VDD) and 11.2 mA (VSS) across its east side, where the ring comes up from the notch's inner edges and down from the north edge. The path from the south taps past the notch therefore carries at most about a quarter of the east partition's current (23% on VDD, 27% on VSS), close to the share that the specification's power grid plan gives it, and the rest comes from the west taps.
 
-The worst drop of the top, 8.94 mV on VDD and 8.68 mV on VSS, is at the terminal of ``u_part3`` itself, so the partition's own drop adds to it directly. The top's worst vias are VSS stacks of single cuts from Metal1 to Metal5 on the strip's row at y = 260.8 um, at x = 1536.3, 1456.3 and 1376.3 um, which carry 0.033 to 0.034 mA at 1.25 times the workload's current (see the tables below).
+The worst drop of the top, 8.52 mV on VDD and 8.27 mV on VSS, is at the terminal of ``u_part3`` itself, so the partition's own drop adds to it directly. The top's worst vias are VDD stacks of single cuts from Metal1 to Metal5 at (190.3, 499.0), (1630.3, 317.5) and (110.3, 499.0) um, which carry 0.037 to 0.039 mA at 1.25 times the workload's current (see the tables below).
 
 .. image:: ir_part_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the partition in run r23, with its SRAMs and feed points
+   :alt: Static drop of VDD over the partition in run r38, with its SRAMs and feed points
 
 .. image:: ir_part_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the partition in run r23
+   :alt: Static drop of VSS over the partition in run r38
 
-In the partition, the small squares are the 259 VDD and 270 VSS feed points. The drop is about 0.09 mV in the median cell and stays under 0.33 mV in 99% of the cells. It is highest in the rows beside the macros, toward the west, in the rows between the two middle macros near y = 860 um and in the row of the macros' clock buffers near y = 1047 um. The worst place is local on each rail. On VDD it is at a large clock buffer of the core clock's tree in the southern logic near (438, 189) um, with 0.616 mV. On VSS it is at the macros' clock buffers near (402, 1047) um, with 0.573 mV. The east quarter, which holds few logic cells, stays under 0.45 mV.
+In the partition, the small squares are the 259 VDD and 270 VSS feed points. The drop is about 0.08 mV in the median cell and stays under 0.35 mV in 99% of the cells. The worst place is local on each rail. On VDD it is at a filler cell near (204, 1066) um, with 0.565 mV. On VSS it is at a clock buffer of the core clock's tree near (300, 865) um, with 0.449 mV.
 
 Electromigration bound
 ----------------------
@@ -327,79 +327,65 @@ The bound is 70% of the derated limit, 0.3498 of the LEF's value. The check mult
      - 4.997
      - 3.498
 
-In r27 none of the partition's 639,343 segments and vias, nor the 871,513 of either release's top, exceeds the bound. The worst ratios are 0.413 in the partition, on the joined Metal1 VSS rail in the row of the macros' clock buffers near y = 1047 um, and 0.764 in the top, on a 0.16 um Metal1 finger of a cell's VSS pin near (1887.5, 396.5) um. Release 1.2's change moves no supply wire, and its top's figures differ from release 1.1's only in the fourth digit of a few currents, from the 4 uW of power that its gates add. Below the worst piece, every wire of the top stays under 0.47 of the bound. The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the midpoint of the piece in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell. The ten worst vias of the changed top are release 1.1's, current for current.
+In run r38 none of the partition's 577,074 segments and vias, nor the top's 838,394, exceeds the bound. The worst ratios are 0.420 in the partition, on a 0.25 um Metal1 finger of a cell's VSS pin near (384.9, 517.7) um, and 0.748 in the top, on four pieces of the joined 0.44 um Metal1 VDD rail at y = 498.96 um between x = 426.3 and 430.3 um. That is the rail row of run r32's worst place, which the end of this section traces to the solver's short between the boxes of a pin. Whether run r38's worst place is such a short was not examined. The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the midpoint of the piece in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
 
-.. csv-table:: Ten worst supply wires of the partition, r27 (estimate)
+.. csv-table:: Ten worst supply wires of the partition, r38 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "450.4, 1047.1"
-   2, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "451.0, 1047.1"
-   3, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "454.2, 1046.9"
-   4, VSS, Metal1, 0.440, 0.0636, 0.1539, 0.413, "454.6, 1047.1"
-   5, VSS, Metal1, 0.440, 0.0634, 0.1539, 0.412, "446.1, 1046.9"
-   6, VSS, Metal1, 0.440, 0.0634, 0.1539, 0.412, "447.8, 1047.1"
-   7, VSS, Metal1, 0.440, 0.0631, 0.1539, 0.410, "442.7, 1046.9"
-   8, VSS, Metal1, 0.440, 0.0631, 0.1539, 0.410, "443.0, 1047.1"
-   9, VDD, Metal1, 0.440, 0.0571, 0.1539, 0.371, "544.8, 408.2"
-   10, VDD, Metal1, 0.440, 0.0571, 0.1539, 0.371, "545.5, 408.2"
+   1, VSS, Metal1, 0.250, 0.0367, 0.0875, 0.420, "384.9, 517.7"
+   2, VDD, Metal1, 0.440, 0.0627, 0.1539, 0.407, "466.6, 1459.1"
+   3, VDD, Metal1, 0.440, 0.0627, 0.1539, 0.407, "467.2, 1459.1"
+   4, VDD, Metal1, 0.440, 0.0624, 0.1539, 0.405, "255.9, 1066.0"
+   5, VDD, Metal1, 0.440, 0.0624, 0.1539, 0.405, "256.2, 1066.0"
+   6, VDD, Metal1, 0.440, 0.0624, 0.1539, 0.405, "256.5, 1065.6"
+   7, VDD, Metal1, 0.440, 0.0624, 0.1539, 0.405, "259.4, 1066.0"
+   8, VDD, Metal1, 0.440, 0.0624, 0.1539, 0.405, "259.7, 1066.0"
+   9, VSS, Metal1, 0.260, 0.0367, 0.0910, 0.404, "384.8, 517.3"
+   10, VDD, Metal1, 0.440, 0.0620, 0.1539, 0.403, "130.5, 1066.0"
 
-.. csv-table:: Ten worst supply vias of the partition, r27 (estimate)
+.. csv-table:: Ten worst supply vias of the partition, r38 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, TopVia1, 20, 0.7771, 9.7948, 0.079, "396.4, 963.6"
-   2, VSS, TopVia1, 20, 0.6851, 9.7948, 0.070, "396.4, 983.6"
-   3, VDD, TopVia1, 20, 0.6118, 9.7948, 0.062, "59.0, 949.6"
-   4, VSS, Via4, 12, 0.0956, 1.6791, 0.057, "396.4, 1047.1"
-   5, VSS, Via3, 12, 0.0956, 1.6791, 0.057, "396.4, 1047.1"
-   6, VSS, Via2, 12, 0.0956, 1.6791, 0.057, "396.4, 1047.1"
-   7, VSS, Via1, 12, 0.0956, 1.6791, 0.057, "396.4, 1047.1"
-   8, VDD, TopVia1, 20, 0.5329, 9.7948, 0.054, "59.0, 1009.6"
-   9, VSS, TopVia1, 20, 0.5052, 9.7948, 0.052, "740.8, 963.6"
-   10, VDD, TopVia1, 20, 0.4955, 9.7948, 0.051, "747.8, 949.6"
+   1, VSS, TopVia1, 20, 0.6813, 9.7948, 0.070, "396.4, 963.6"
+   2, VSS, TopVia1, 20, 0.6006, 9.7948, 0.061, "396.4, 983.6"
+   3, VDD, TopVia1, 20, 0.5363, 9.7948, 0.055, "59.0, 949.6"
+   4, VDD, TopVia1, 20, 0.4676, 9.7948, 0.048, "59.0, 1009.6"
+   5, VSS, TopVia1, 20, 0.4427, 9.7948, 0.045, "740.8, 963.6"
+   6, VDD, TopVia1, 20, 0.4342, 9.7948, 0.044, "747.8, 949.6"
+   7, VDD, Via3, 12, 0.0733, 1.6791, 0.044, "265.6, 869.4"
+   8, VDD, Via1, 12, 0.0732, 1.6791, 0.044, "265.6, 869.4"
+   9, VDD, Via4, 12, 0.0732, 1.6791, 0.044, "265.6, 869.4"
+   10, VDD, Via2, 12, 0.0732, 1.6791, 0.044, "265.6, 869.4"
 
-.. csv-table:: Ten worst supply wires of the top, release 1.1, r27 (estimate)
+.. csv-table:: Ten worst supply wires of the top, r38 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Metal1, 0.160, 0.0428, 0.0560, 0.764, "1887.5, 396.5"
-   2, VSS, Metal1, 0.235, 0.0384, 0.0822, 0.467, "2606.8, 207.8"
-   3, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "417.7, 290.9"
-   4, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "418.1, 291.1"
-   5, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "419.7, 291.1"
-   6, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "420.1, 291.1"
-   7, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "435.5, 291.0"
-   8, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "435.6, 290.9"
-   9, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "436.0, 291.1"
-   10, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "436.6, 291.2"
+   1, VDD, Metal1, 0.440, 0.1152, 0.1539, 0.748, "426.4, 499.0"
+   2, VDD, Metal1, 0.440, 0.1152, 0.1539, 0.748, "426.7, 499.0"
+   3, VDD, Metal1, 0.440, 0.1152, 0.1539, 0.748, "429.8, 499.0"
+   4, VDD, Metal1, 0.440, 0.1152, 0.1539, 0.748, "430.1, 499.0"
+   5, VDD, Metal1, 0.440, 0.1141, 0.1539, 0.741, "341.8, 499.0"
+   6, VDD, Metal1, 0.440, 0.1141, 0.1539, 0.741, "342.6, 499.0"
+   7, VDD, Metal1, 0.440, 0.1021, 0.1539, 0.663, "326.9, 499.0"
+   8, VDD, Metal1, 0.440, 0.1021, 0.1539, 0.663, "327.3, 499.0"
+   9, VDD, Metal1, 0.440, 0.1021, 0.1539, 0.663, "333.8, 498.6"
+   10, VDD, Metal1, 0.440, 0.1021, 0.1539, 0.663, "334.1, 499.0"
 
-.. csv-table:: Ten worst supply vias of the top, both releases, r27 (estimate)
+.. csv-table:: Ten worst supply vias of the top, r38 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Via4, 1, 0.0342, 0.1399, 0.245, "1536.3, 260.8"
-   2, VSS, Via3, 1, 0.0342, 0.1399, 0.245, "1536.3, 260.8"
-   3, VSS, Via2, 1, 0.0342, 0.1399, 0.245, "1536.3, 260.8"
-   4, VSS, Via1, 1, 0.0342, 0.1399, 0.245, "1536.3, 260.8"
-   5, VSS, Via4, 1, 0.0335, 0.1399, 0.240, "1456.3, 260.8"
-   6, VSS, Via3, 1, 0.0335, 0.1399, 0.240, "1456.3, 260.8"
-   7, VSS, Via2, 1, 0.0335, 0.1399, 0.240, "1456.3, 260.8"
-   8, VSS, Via1, 1, 0.0335, 0.1399, 0.240, "1456.3, 260.8"
-   9, VSS, Via4, 1, 0.0328, 0.1399, 0.234, "1376.3, 260.8"
-   10, VSS, Via3, 1, 0.0328, 0.1399, 0.234, "1376.3, 260.8"
+   1, VDD, Via4, 1, 0.0391, 0.1399, 0.279, "190.3, 499.0"
+   2, VDD, Via3, 1, 0.0391, 0.1399, 0.279, "190.3, 499.0"
+   3, VDD, Via2, 1, 0.0391, 0.1399, 0.279, "190.3, 499.0"
+   4, VDD, Via1, 1, 0.0391, 0.1399, 0.279, "190.3, 499.0"
+   5, VDD, Via4, 1, 0.0374, 0.1399, 0.267, "1630.3, 317.5"
+   6, VDD, Via3, 1, 0.0374, 0.1399, 0.267, "1630.3, 317.5"
+   7, VDD, Via2, 1, 0.0374, 0.1399, 0.267, "1630.3, 317.5"
+   8, VDD, Via1, 1, 0.0374, 0.1399, 0.267, "1630.3, 317.5"
+   9, VDD, Via4, 1, 0.0372, 0.1399, 0.266, "110.3, 499.0"
+   10, VDD, Via3, 1, 0.0372, 0.1399, 0.266, "110.3, 499.0"
 
-.. csv-table:: Ten worst supply wires of the changed top, release 1.2, r27 (estimate)
-   :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
-
-   1, VSS, Metal1, 0.160, 0.0428, 0.0560, 0.764, "1887.5, 396.5"
-   2, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "417.7, 290.9"
-   3, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "418.1, 291.1"
-   4, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "419.7, 291.1"
-   5, VSS, Metal1, 0.440, 0.0718, 0.1539, 0.466, "420.1, 291.1"
-   6, VSS, Metal1, 0.235, 0.0383, 0.0822, 0.465, "2606.8, 207.8"
-   7, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "435.5, 291.0"
-   8, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "435.6, 290.9"
-   9, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "436.0, 291.1"
-   10, VSS, Metal1, 0.440, 0.0694, 0.1539, 0.451, "436.6, 291.2"
-
-The top's worst ratio rose from 0.580 in r21 to 0.763 in r23 on short Metal1 VSS pin pieces where the current file does not balance. The cause is in how the solver models a cell's supply pin. It joins every box of the pin to one node through 1 mOhm links, and the current file leaves those links out. A cell whose pin has several boxes thus shorts the rail across its own width, and part of the grid's current along the rail runs through the short rail and pin pieces left between such cells, which is current that no cell draws there. The decap cells, with four or six VSS boxes each, raised the share of the top's row length that such shorts cover from 45% to 78% in release 1.1, which is why the ratio rose with them. The check also judged current along a rail on the 0.26 um pin finger that it crossed; it now reads such a piece as the joined 0.44 um rail, and a damaged current file with one rail piece at ten times its current is caught (``make check-fault-em``). With that correction the partition's worst falls from 0.513 to 0.413 and the top's stays at 0.764, on another pin finger of the same kind. A solve in a scratch folder with one box a supply pin gave 0.436 at the top. The 0.764 is therefore the solver's short, not a current of the layout, and a real figure needs the sign-off solve to merge each pin's boxes. Both figures pass the bound.
+The solver joins every box of a cell's supply pin to one node through 1 mOhm links, and the current file leaves those links out. A cell whose pin has several boxes thus shorts the rail across its own width, and part of the grid's current along the rail runs through the short rail and pin pieces left between such cells, which is current that no cell draws there. The decap cells, with four or six boxes a pin, made such shorts common, and the top's worst ratio rose from 0.580 in release 1.0 to 0.763 in release 1.1 with them. The check reads current along a rail on a pin finger that it crosses as the joined 0.44 um rail, and a damaged current file with one rail piece at ten times its current is caught (``make check-fault-em``). On release 1.2's top, a solve in a scratch folder with one box a supply pin gave 0.436 where the check reported 0.764.
 
 Run r32, the whole sign-off of the 150 MHz layouts, shows the same short. Its worst place at the top, at 0.557 of the bound, is a 0.34 um piece of the Metal1 VDD rail at y = 498.96 um between two flipped decap cells of the row above, ``decap_34128`` and ``decap_34129`` (``sg13g2_decap_8``, abutting at x = 1790.40 um). Each cell's VDD pin is drawn as a rail box and three fingers. The piece runs from the east finger of the first cell (x = 1790.245 um) to the west finger of the second (x = 1790.585 um), and a via stack with one cut from Via1 to Via4 lands on it from the TopMetal1 strap above. The solver gives the piece 0.0686 mA at the workload's power, of which the stack brings only 0.0243 mA. The rest comes through the first cell's pin links from the rail further west and goes on through the second cell's links, so the piece carries rail current that the two pins hand from cell to cell.
 
@@ -445,6 +431,6 @@ Each map and each summary prints the run's name and commit. Give the name with `
 
 .. code-block:: sh
 
-   make drop-maps RUN_NAME=r23 RUN_COMMIT=ee6f7ec
+   make drop-maps RUN_NAME=r38 RUN_COMMIT=4360eeb
 
 The map script marks the taps as the run fed each rail, which its report states. When a run was fed at the configuration's sources, the script draws those sources and fails if their number differs from the run's. Otherwise it draws the rail's pins from the run's layout.
