@@ -425,7 +425,7 @@ A rising edge of START starts a BIST run, unless one is running. To run again, w
 Memory BIST
 -----------
 
-A BIST run tests all 18 macros at once through their BIST ports with March C-, { up-or-down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up-or-down(r0) }, as written in the simulation model study of memory diagnostic methods (section Methods and research model). It runs four passes, port A and then port B, each with a solid background (all 0) and then a checkerboard background (32'h5555_5555 at even addresses, 32'hAAAA_AAAA at odd ones). In a pass, 0 stands for the background and 1 for its inverse. The output buffer macros have one port and take part in the port A passes. A pass has 10 x 256 operations, one a cycle, so a run takes about 10,300 cycles (77 us).
+A BIST run tests all 18 macros at once through their BIST ports with March C-, { up-or-down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up-or-down(r0) }, as written in the simulation model study of memory diagnostic methods (section Methods and research model). It runs four passes, port A and then port B, each with a solid background (all 0) and then a checkerboard background (32'h5555_5555 at even addresses, 32'hAAAA_AAAA at odd ones). In a pass, 0 stands for the background and 1 for its inverse. The output buffer macros have one port and take part in the port A passes. A pass has 10 x 256 operations, one a cycle, so a run takes about 10,300 cycles (69 us at 6.666 ns, 77 us at 7.518 ns).
 
 When a run is requested, the engine stops taking frames, finishes the frames it holds, and sends them on the uplink. Once it is idle, with the output buffer empty, every functional macro enable is low, and the run starts.
 
