@@ -501,3 +501,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r36-smp-budget-whole-run`
+   * - r38
+     - 4360eeb
+     - both
+     - record run from an empty ``build/`` with the flow's scan feedthrough margin; SIGNOFF PASS at both levels, all 16 own checks pass, every boundary margin positive, every macro lead in 0.6 to 1.0 ns
+     - +0.253, +0.262
+     - 0
+     - +0.101, +0.083
+     - 4
+     - 0
+     - 1.319, 7.75
+     - :doc:`r38-150mhz-record`
