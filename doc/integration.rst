@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for you if you place Rodriguesa-CNS on a readout chip. The engine is delivered as the hardened top ``cns_top``, which contains four copies of the hardened partition ``cns_part`` and two output buffer macros. The interface document gives the behaviour at the ports, and the specification gives the architecture. This guide gives what the engine needs from your chip: supply, fill, clocks and resets, the timing at its ports, and access to scan and memory BIST.
 
-Release 2.0, the 150 MHz grade, is being signed off. The figures below (power, drop, decap, clock insertion, port timing and hand-off timing) come from run r38, a whole run of ``make signoff`` at commit 4360eeb, and each table names it. A part of this grade also runs in a 133 MHz system, as the section Use in a 133 MHz system describes.
+Release 2.0, the 150 MHz grade, is commit 1c8e5a9, signed off in run r39. The figures below (power, drop, decap, clock insertion, port timing and hand-off timing) come from run r38, the record run at commit 4360eeb, whose layouts run r39 repeated byte for byte, and each table names it. A part of this grade also runs in a 133 MHz system, as the section Use in a 133 MHz system describes.
 
 Views
 -----

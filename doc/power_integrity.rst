@@ -3,7 +3,7 @@ Power integrity
 
 Rodriguesa-CNS is hardened in two levels that share one supply path. The chip grid feeds the top ``cns_top`` on TopMetal2 at five taps per rail. The top's grid carries the current along the L to the south strip and to the four partitions ``u_part0`` to ``u_part3`` in the row along the north edge, and each partition ``cns_part`` spreads it from its TopMetal1 supply pins over its own grid down to the cells and the four two-port SRAMs. Static drop adds along this path, so the specification shares its limit between the levels. This page gives the power at the peak workload, the decoupling capacitance, the static drop of each rail at each level, the maps of that drop, the electromigration bound and the worst wires and vias, and what these figures leave out.
 
-Every figure here comes from run r38, a whole run of ``make signoff`` at commit 4360eeb, unless a section names another run. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
+Every figure here comes from run r38, the record run of release 2.0 at commit 4360eeb, whose layouts the release run r39 repeated byte for byte, unless a section names another run. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
 
 Supply taps and limits
 ----------------------
