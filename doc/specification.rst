@@ -481,7 +481,7 @@ Releases
      - Release 1.1 with engineering change 1, made in metal only on the top
      - Saturate at 63
    * - 2.0
-     - The whole design built again for 150 MHz, with release 1.2's function and the frame rules above, in progress
+     - The whole design built again for 150 MHz, with release 1.2's function, the frame rules above and one more cycle on configuration writes
      - Saturate at 63
 
-Release 2.0 folds engineering change 1 into the RTL, the model and the testbench. Releases 1.0 to 1.2 are built from their own commits, which the README gives. The frame rules of release 2.0 replace the 67-cycle window, because that window does not fit a 150 MHz clock, and they change what a receiver sees only when ports are a large part of a frame apart or one of them is reset.
+Release 2.0 folds engineering change 1 into the RTL, the model and the testbench. Releases 1.0 to 1.2 are built from their own commits, which the README gives. The frame rules of release 2.0 replace the 67-cycle window, because that window does not fit a 150 MHz clock, and they change what a receiver sees only when ports are a large part of a frame apart or one of them is reset. Its configuration writes reach the partitions a cycle later than in release 1.x, through the register stage of section Boundary budgets.
