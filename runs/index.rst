@@ -512,3 +512,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r38-150mhz-record`
+   * - r39
+     - 1c8e5a9
+     - both
+     - release run in a fresh clone with an empty ``build/``: SIGNOFF PASS with the release bars at both levels, nothing pending, all 17 own checks and ``make bench-133`` pass, layouts equal to run r38's
+     - +0.253, +0.262
+     - 0
+     - +0.101, +0.083
+     - 4
+     - 0
+     - 1.319, 7.75
+     - :doc:`r39-release-2.0`
