@@ -83,7 +83,7 @@ Before and after
      - +0.083
    * - Partition wire length (um)
      - 1,377,411
-     - 1,165,800
+     - 1,165,778
    * - Top's own cells after synthesis
      - 19,924
      - 21,267

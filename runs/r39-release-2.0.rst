@@ -50,8 +50,8 @@ The final DEF of each level is byte for byte run r38's. The GDS files differ onl
      - 49.05 and 223.24
      - 49.05 and 223.24
    * - Wire length, partition and top (um)
-     - 1,165,800 and 2,182,900
-     - 1,165,800 and 2,182,900
+     - 1,165,778 and 2,182,889
+     - 1,165,778 and 2,182,889
    * - Worst electromigration ratio, partition and top
      - 0.420 and 0.748
      - 0.420 and 0.748
