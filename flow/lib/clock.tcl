@@ -183,16 +183,7 @@ proc report_macro_skew {master {stage ""}} {
   close $handle
 }
 
-# Trim a macro clock branch on the wires at hand
-# The clock stage balances the branch on placement estimates, which read a
-# long trunk's wire differently from the extracted routes, so the lead that
-# reaches sign-off can sit far from the one built. This trims it on the
-# routed database. Each step tries every delay cell at the head of the trunk
-# one step up and down ladder, slowest last, and keeps the swap that brings
-# the middle of the macros' leads nearest to the middle of low and high.
-# When no swap brings it nearer and the lead is still out of the window, it
-# adds one more cell of the ladder's second kind. It returns the changed
-# and added cells.
+# Least and largest lead of the macros of master over their registers
 proc macro_lead_range {master} {
   set least 1e9
   set most -1e9
@@ -206,6 +197,17 @@ proc macro_lead_range {master} {
   return [list $least $most]
 }
 
+# Trim a macro clock branch on the wires at hand
+# The clock stage balances the branch on placement estimates, which read a
+# long trunk's wire differently from the extracted routes, so the lead that
+# reaches sign-off can sit far from the one built. This trims it on the
+# routed database. Each step tries every delay cell at the head of the trunk
+# one step up and down ladder, slowest last, and keeps the swap that brings
+# the middle of the macros' leads nearest to the middle of low and high.
+# When no swap helps and the lead is still above the window, it tries one
+# more cell of the ladder's second kind and keeps it only if it helps. A
+# lead below the window can only rise by a swap. It returns the changed and
+# added cells.
 proc trim_macro_lead {master low high ladder {steps 12}} {
   set block [ord::get_db_block]
   set root [[$block findBTerm clk] getNet]
