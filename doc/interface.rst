@@ -34,15 +34,15 @@ Every reset is active low, takes effect asynchronously and is released through a
      - What it resets
    * - ``rst_n``
      - 64 ns, with ``clk`` and the ADC clocks running
-     - The whole engine, the partitions, all registers (back to their reset values), both sides of all four ADC FIFOs and the BIST sequencer. A running BIST stops with every macro enable low. The TAP is not reset.
+     - The whole engine, the partitions, all registers (back to their reset values), both sides of all four ADC FIFOs and the BIST sequencer. A running BIST stops with every macro enable low. The TAP is not reset. START keeps its value, and a rising edge of START while ``rst_n`` is low starts no run.
    * - ``adcN_rst_n``
      - 64 ns, with ``clk`` and ``adcN_clk`` running
      - ADC receiver N and both sides of FIFO N. The core side sees the reset through a two-flop synchronizer and clears FIFO N's read side synchronously, and the frame assembler discards port N's open frame. The other ports and the engine go on, and port N is absent from every frame until it delivers a whole frame again.
    * - ``trst_n``
      - 200 ns, with ``tck`` running
-     - The TAP only. The instruction becomes IDCODE and the BIST control bit 0. A running BIST completes, and its result can be read after the TAP is out of reset.
+     - The TAP only, which enters Test-Logic-Reset. A running BIST completes, and its result can be read after the TAP is out of reset.
 
-The minimum lengths cover the two-flop synchronizers on the other side of each FIFO (three cycles of ``clk`` or four of an ADC clock) and leave margin. After ``rst_n`` is released, each partition clears its memories for 256 cycles, and the engine takes the first frame whose sync word arrives after that.
+The minimum lengths cover the two-flop synchronizers on the other side of each FIFO (three cycles of ``clk`` or four of an ADC clock) and leave margin. The partitions leave reset one cycle after the core's reset synchronizer releases, and then clear their memories for 256 cycles. The engine discards every ADC word that it reads in the first 259 cycles after the synchronizer's release, and the first frame opens on the next sync word that it reads from a FIFO.
 
 ADC ports
 ---------
@@ -67,7 +67,7 @@ ADC ports
      - 12
      - sample, unsigned ADC code
 
-The inputs are sampled on the rising edge of ``adcN_clk`` and are valid 7.0 ns after the previous rising edge at the latest. A port delivers its 16 channels in order, one sample every second ADC cycle, with ``adcN_sync`` high on channel 0. Port N carries channels 16N to 16N+15.
+The inputs are sampled on the rising edge of ``adcN_clk`` and are valid 7.0 ns after the previous rising edge at the latest. A sample is written into the FIFO on the next rising edge of ``adcN_clk``, so the last sample before the clock stops waits until it runs again. A port delivers its 16 channels in order, one sample every second ADC cycle, with ``adcN_sync`` high on channel 0. Port N carries channels 16N to 16N+15.
 
 After a reset of either side, a port writes nothing into its FIFO until the first sample with ``adcN_sync`` high. A word that finds the FIFO full (32 words) is dropped.
 
@@ -94,7 +94,7 @@ A reset of one port's receiver makes only that port absent. When it delivers aga
 
 Where the ports' phases put the span of a frame's sync words within about one word of the window, the engine can cut the frames afresh once, at start-up, after a port's reset or later in steady traffic: one port is then absent from one frame, whose input frame it delivers in the frame before or after, and no input frame is lost. After a core reset, or once input is taken again after ``CTRL.RUN`` was 0, a BIST run or a memory clear, the first frame opens on the first sync word that arrives after that. A port whose sync word of that input frame arrived before is absent from the first frame and delivers its next input frame in the second, together with the other ports.
 
-The engine drops all input (reads and discards every word) while ``CTRL.RUN`` is 0, while any partition is clearing its memories, and from a BIST request until the engine is released after the run.
+The engine drops all input (reads and discards every word) while ``CTRL.RUN`` is 0, while any partition is clearing its memories, and from a BIST request until the engine is released after the run. A frame still being assembled when input starts to be dropped is discarded and gets no frame number.
 
 ADC rate tolerance
 ------------------
@@ -148,7 +148,7 @@ The hardware resolves m[n] one bit per cycle, most significant bit first, on the
 Partition processing
 --------------------
 
-Partition p processes channels 16p to 16p+15, one channel every four cycles, in slot order 0 to 15. Every channel has 16 FIR coefficients w[c][k] (k = 0 to 15) in 24-bit two's complement with 22 fractional bits, and the partition keeps the medians m[n] to m[n-16]. In each step below, sgn(v) is +1 for v >= 0 and -1 otherwise, and clamp(v, lo, hi) limits v to the range.
+Partition p processes channels 16p to 16p+15, one channel every four cycles, in slot order 0 to 15. Every channel has 16 FIR coefficients w[c][k] (k = 0 to 15) in 24-bit two's complement with 22 fractional bits, and the partition keeps the medians m[n] to m[n-16], of which m[n-1] to m[n-16] are 0 after reset. In each step below, sgn(v) is +1 for v >= 0 and -1 otherwise, and clamp(v, lo, hi) limits v to the range.
 
 For a present sample x = d[c] of frame n:
 
@@ -399,7 +399,7 @@ TAP
      - out
      - changes on the falling edge of ``tck``, 0 outside Shift-IR and Shift-DR
 
-The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register, which captures 4'b0001. Boundary scan belongs to the chip's own TAP.
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register, which captures 4'b0001. Test-Logic-Reset, reached with ``trst_n`` or with ``tms``, selects IDCODE and sets START to 0. Boundary scan belongs to the chip's own TAP.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +422,8 @@ The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register,
 
 A rising edge of START starts a BIST run, unless one is running. To run again, write 0 and then 1. Done is set when a run completes and stays set until the next run starts or ``rst_n``. Fail bit 8p + k belongs to partition p: k = 0 ``u_coef0`` port A, 1 ``u_coef0`` port B, 2 and 3 ``u_coef1``, 4 and 5 ``u_coef2``, 6 and 7 ``u_notch``. Fail bits 32 and 33 belong to ``u_obuf0`` and ``u_obuf1``. The fail bits are valid while done is 1 and running is 0.
 
+Running is 1 from the request, including the wait for the buffered frames, until done is set. A run ends when done is set, early in the memory clear that follows the passes, so a rising edge of START after that starts a new run.
+
 Memory BIST
 -----------
 
@@ -432,7 +434,7 @@ When a run is requested, the engine stops taking frames, finishes the frames it 
 1. One idle cycle, then BIST_EN rises at every macro.
 2. One idle cycle, then the four passes.
 3. BIST MEN falls after the last read. One idle cycle later BIST_EN falls. After one more idle cycle the engine is released.
-4. Each partition clears its memories (256 cycles), and the engine takes the next frame whose sync word arrives after that.
+4. Each partition clears its memories (256 cycles), and the engine takes the next frame whose sync word it reads after that.
 
 No macro sees an access in the cycle before or after a change of BIST_EN. A run keeps the last median, the partitions' median history and the frame counter. The memory clear after it zeroes the coefficients and notch words and drops every pending LMS update. If the uplink is held off, the run waits until the buffered frames are sent. ADC input, downlink packets and register writes arriving during the run are handled as usual, except that ADC input is dropped. A memory write in the partitions' write buffers is kept until the memories are cleared and then written.
 
@@ -461,7 +463,7 @@ Requests that meet
    * - Uplink held off while frames arrive
      - Up to 16 frames are buffered. A frame that does not fit whole is discarded and counted.
    * - BIST request while frames are in flight
-     - The frames in the engine are finished and sent. New input is dropped until the run ends.
+     - The complete frames in the engine are finished and sent, and the frame being assembled is discarded. New input is dropped until the memory clear after the run ends.
    * - BIST request while a run is in progress
      - Ignored.
    * - ``rst_n`` during a BIST run
