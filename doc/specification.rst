@@ -59,13 +59,15 @@ All clocks are asynchronous to each other. Setup uncertainty is 0.225 ns and hol
      - Case analysis
    * - ``func``
      - normal processing
-     - ``test_mode`` 0, ``scan_en`` 0
+     - ``test_mode`` 0, ``scan_en`` 0, and ``bist_en`` 0 at the partition
    * - ``shift``
      - scan shift at 20 MHz
      - ``test_mode`` 1, ``scan_en`` 1
    * - ``bist``
      - memory BIST at 150 MHz
-     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+     - ``test_mode`` 0 and ``scan_en`` 0, with the BIST enable timed as data
+
+At the top the BIST enable is timed as data in every mode, because it comes from a register of the BIST sequencer.
 
 Each reset is asserted asynchronously and released through a ``reset_sync`` in its own domain. The top synchronizes ``rst_n`` once and drives every partition's ``rst_n`` from one register of that synchronized reset, so all partitions leave reset in the same cycle. Inside a partition ``rst_n`` is a timed input, not a crossing. In ``test_mode`` every ``reset_sync`` and the partition reset register pass their raw reset input straight through, so that no shifted value resets a domain.
 
