@@ -17,6 +17,7 @@ module adc_fifo (
     output logic        head_sync,
     output logic [11:0] head_data,
     output logic [5:0]  level,
+    output logic        tail_sync,
     output logic        port_reset
 );
 
@@ -166,6 +167,9 @@ module adc_fifo (
 
     assign words = write_pointer_synced - read_pointer;
     assign level = port_running ? words : 6'd0;
+
+    // Show whether the newest word is a sync word
+    assign tail_sync = storage[5'(write_pointer_synced - 6'd1)][12];
 
     assign port_reset = !port_running;
 

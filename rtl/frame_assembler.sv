@@ -16,6 +16,7 @@ module frame_assembler (
     input  logic [3:0]              head_sync,
     input  logic [3:0][11:0]        head_data,
     input  logic [3:0][5:0]         level,
+    input  logic [3:0]              tail_sync,
     input  logic [3:0]              port_reset,
     output logic [3:0]              pop,
 
@@ -91,7 +92,21 @@ module frame_assembler (
     logic              drop;
     logic [3:0]        backlog;
     logic [3:0]        behind;
+    logic [3:0]        drop_start;
     logic [3:0]        ahead;
+    logic [3:0]        candidate;
+    logic [3:0]        late;
+    logic [3:0][5:0]   read_count;
+    logic [3:0][5:0]   write_count;
+    logic [3:0][5:0]   write_last;
+    logic [3:0]        sync_arrived;
+    logic [3:0][1:0]   slot_valid;
+    logic [3:0][1:0][5:0] slot_index;
+    logic [3:0][1:0][3:0][5:0] slot_counts;
+    logic [3:0]        head_known;
+    logic [3:0][3:0][5:0] head_counts;
+    logic [3:0][5:0]   held;
+    logic [3:0][5:0]   held_next;
     logic              aged;
     logic              settled;
     logic              all_absent;
@@ -116,12 +131,16 @@ module frame_assembler (
 
     // Judge a port's backlog as it was when the last frame settled, not after
     // the wait for a frame register half, since every port gains words during
-    // that wait and none of them is then a frame behind the others.
+    // that wait and none of them is then a frame behind the others. A drop
+    // started during the wait uses up that count, so a port drops at most one
+    // frame a wait.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             behind <= 4'd0;
         end else if (frame_open || !full[fill_half]) begin
             behind <= backlog;
+        end else begin
+            behind <= behind & ~drop_start;
         end
     end
 
@@ -154,10 +173,43 @@ module frame_assembler (
     // Open a frame on the first sync word
     always_comb begin
         start = 1'b0;
-        if (!frame_open && !drop && !full[fill_half]) begin
+        for (int p = 0; p < 4; p++) begin
+            candidate[p] = head_valid[p] && head_sync[p] && !purge[p] && !behind[p];
+            if (!frame_open && !drop && !full[fill_half] && candidate[p]) begin
+                start = 1'b1;
+            end
+        end
+    end
+
+    // Find the word counts recorded when each head sync word arrived, or
+    // the counts now for one that arrives in this cycle
+    always_comb begin
+        for (int q = 0; q < 4; q++) begin
+            head_known[q] = 1'b0;
+            head_counts[q] = '0;
+            for (int s = 0; s < 2; s++) begin
+                if (slot_valid[q][s] && slot_index[q][s] == read_count[q]) begin
+                    head_known[q] = 1'b1;
+                    head_counts[q] = slot_counts[q][s];
+                end
+            end
+            if (sync_arrived[q] && read_count[q] == write_count[q] - 6'd1) begin
+                head_known[q] = 1'b1;
+                head_counts[q] = write_count;
+            end
+        end
+    end
+
+    // Keep out a waiting sync word that arrived once another waiting port had
+    // received its fifteenth word
+    always_comb begin
+        for (int q = 0; q < 4; q++) begin
+            late[q] = 1'b0;
             for (int p = 0; p < 4; p++) begin
-                if (head_valid[p] && head_sync[p] && !purge[p] && !behind[p]) begin
-                    start = 1'b1;
+                logic [5:0] received;
+                received = head_counts[q][p] - read_count[p];
+                if (p != q && head_known[q] && candidate[p] && received >= 6'(WINDOW_WORDS) && received <= 6'd32) begin
+                    late[q] = 1'b1;
                 end
             end
         end
@@ -179,6 +231,8 @@ module frame_assembler (
             timed_out = age[p] == OPEN_LIMIT;
             stalled = age[p] == GAP_LIMIT;
 
+            drop_start[p] = 1'b0;
+
             if (drop) begin
                 discard[p] = head_valid[p];
                 purge_next[p] = 1'b0;
@@ -195,8 +249,11 @@ module frame_assembler (
                 if (head_valid[p] && behind[p]) begin
                     purge_next[p] = 1'b1;
                     purge_first_next[p] = 1'b1;
+                    drop_start[p] = 1'b1;
                 end else if (head_valid[p] && !head_sync[p]) begin
                     discard[p] = 1'b1;
+                end else if (head_valid[p] && start && late[p]) begin
+                    state_next[p] = ABSENT;
                 end else if (head_valid[p] && start) begin
                     take[p] = 1'b1;
                     state_next[p] = ACTIVE;
@@ -208,9 +265,10 @@ module frame_assembler (
                 case (state[p])
                     // A port that drops its oldest frame already holds the
                     // next sync word, so the window stays open until it
-                    // reaches that word and takes it.
+                    // reaches that word and takes it. A word that arrived
+                    // after the frame opened gets no such grace.
                     WAIT: begin
-                        if (port_reset[p] || timed_out || (aged && !purge[p])) begin
+                        if (port_reset[p] || timed_out || (aged && !(purge[p] && held[p] != 6'd0))) begin
                             state_next[p] = ABSENT;
                         end else if (!drop && head_valid[p] && head_sync[p] && !(purge[p] && purge_first[p])) begin
                             take[p] = 1'b1;
@@ -270,6 +328,78 @@ module frame_assembler (
 
     assign pop = take | discard;
 
+    // Count the words read and written at each FIFO
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_count <= '0;
+            write_last <= '0;
+        end else begin
+            for (int p = 0; p < 4; p++) begin
+                if (port_reset[p]) begin
+                    read_count[p] <= 6'd0;
+                end else if (pop[p] && head_valid[p]) begin
+                    read_count[p] <= read_count[p] + 6'd1;
+                end
+            end
+            write_last <= write_count;
+        end
+    end
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            write_count[p] = read_count[p] + level[p];
+            sync_arrived[p] = (write_count[p] != write_last[p]) && tail_sync[p];
+        end
+    end
+
+    // Record every port's word count as a sync word arrives
+    // A sync word's place in time is lost once it waits behind other words or
+    // at its FIFO head, so the window for a waiting sync word is judged from
+    // this record. Two records a port cover a frame and the next one.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_valid <= '0;
+            slot_index <= '0;
+            slot_counts <= '0;
+        end else begin
+            for (int q = 0; q < 4; q++) begin
+                logic [1:0] free;
+
+                for (int s = 0; s < 2; s++) begin
+                    free[s] = !slot_valid[q][s] || (pop[q] && head_sync[q] && slot_index[q][s] == read_count[q]);
+                    if (port_reset[q] || free[s]) begin
+                        slot_valid[q][s] <= 1'b0;
+                    end
+                end
+
+                // Skip a sync word taken in the cycle it arrives
+                if (!port_reset[q] && sync_arrived[q] && !(pop[q] && read_count[q] == write_count[q] - 6'd1)) begin
+                    if (free[0]) begin
+                        slot_valid[q][0] <= 1'b1;
+                        slot_index[q][0] <= write_count[q] - 6'd1;
+                        slot_counts[q][0] <= write_count;
+                    end else if (free[1]) begin
+                        slot_valid[q][1] <= 1'b1;
+                        slot_index[q][1] <= write_count[q] - 6'd1;
+                        slot_counts[q][1] <= write_count;
+                    end
+                end
+            end
+        end
+    end
+
+    // Count down the words that were in each FIFO when the frame opened
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            held_next[p] = held[p];
+            if (start) begin
+                held_next[p] = level[p] - 6'(pop[p]);
+            end else if (pop[p] && held[p] != 6'd0) begin
+                held_next[p] = held[p] - 6'd1;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= {4{WAIT}};
@@ -277,6 +407,7 @@ module frame_assembler (
             age <= '0;
             purge <= 4'd0;
             purge_first <= 4'd0;
+            held <= '0;
             frame_open <= 1'b0;
         end else begin
             state <= state_next;
@@ -284,6 +415,7 @@ module frame_assembler (
             age <= age_next;
             purge <= purge_next;
             purge_first <= purge_first_next;
+            held <= held_next;
             if (start) begin
                 frame_open <= 1'b1;
             end else if (settled || drop) begin

@@ -42,6 +42,7 @@ module frame_path (
     logic [3:0]              head_sync;
     logic [3:0][11:0]        head_data;
     logic [3:0][5:0]         level;
+    logic [3:0]              tail_sync;
     logic [3:0]              port_reset;
     logic [3:0]              pop;
 
@@ -82,6 +83,7 @@ module frame_path (
             .head_sync  (head_sync[n]),
             .head_data  (head_data[n]),
             .level      (level[n]),
+            .tail_sync  (tail_sync[n]),
             .port_reset (port_reset[n])
         );
     end
@@ -100,6 +102,7 @@ module frame_path (
         .head_sync           (head_sync),
         .head_data           (head_data),
         .level               (level),
+        .tail_sync           (tail_sync),
         .port_reset          (port_reset),
         .pop                 (pop),
         .frame_values        (frame_values),

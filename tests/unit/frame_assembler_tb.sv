@@ -4,7 +4,7 @@
 
 module frame_assembler_tb;
 
-    localparam int CHECKS = 45;
+    localparam int CHECKS = 46;
 
     logic                    clk;
     logic                    rst_n;
@@ -18,6 +18,7 @@ module frame_assembler_tb;
     logic [3:0]              head_sync;
     logic [3:0][11:0]        head_data;
     logic [3:0][5:0]         level;
+    logic [3:0]              tail_sync;
     logic [3:0]              port_reset;
     logic [3:0]              pop;
     logic [1:0][63:0][12:0]  frame_values;
@@ -44,6 +45,7 @@ module frame_assembler_tb;
         .head_sync           (head_sync),
         .head_data           (head_data),
         .level               (level),
+        .tail_sync           (tail_sync),
         .port_reset          (port_reset),
         .pop                 (pop),
         .frame_values        (frame_values),
@@ -117,6 +119,7 @@ module frame_assembler_tb;
                 head_sync[p] = head_valid[p] && fifo[p][0].sync;
                 head_data[p] = head_valid[p] ? fifo[p][0].data : 12'd0;
                 level[p] = 6'(arrived(2'(p)));
+                tail_sync[p] = level[p] != 6'd0 && fifo[p][arrived(2'(p)) - 1].sync;
                 if (arrived(2'(p)) > most_held) begin
                     most_held = arrived(2'(p));
                 end
@@ -485,8 +488,10 @@ module frame_assembler_tb;
         expect_frame("second held frame", 4'b0000, seeds, 10);
         seeds = '{170, 171, 172, 173};
         expect_frame("sync after the others hold their next frame", 4'b0100, seeds, 100);
-        seeds = '{180, 181, 172, 183};
-        expect_frame("that sync joins the next frame", 4'b0000, seeds, 200);
+        seeds = '{180, 181, 0, 183};
+        expect_frame("that sync is also kept out of the next frame", 4'b0100, seeds, 200);
+        seeds = '{0, 0, 172, 0};
+        expect_frame("that sync forms a frame alone", 4'b1011, seeds, 200);
 
         // 17 words at the frame's end drop the oldest frame, and the next sync word still joins
         settle_idle();

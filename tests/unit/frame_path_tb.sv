@@ -628,10 +628,16 @@ module frame_path_tb;
         end_phase("all ports silent", 10, one, none, many, 1);
 
         // A port whose clock runs fast drifts through the frames of the others
+        // Its surplus frame can form a frame alone when the frames are cut
+        // afresh, and the next frame then waits for that frame's dispatch.
         begin_phase();
         fast_port = 1'b1;
         wait_frames(150);
-        end_phase("port 0 fast", 150, many, none, many, 1);
+        end_phase("port 0 fast", 150, many, none, many, 0);
+        if (worst_latency > 19 + 64) begin
+            $display("ERROR: port 0 fast: slot 0 came %0d cycles after the frame's last read, more than one dispatch after 19", worst_latency);
+            errors++;
+        end
 
         $display("frame_path_tb: %0d frames in all, %0d errors", frames_total, errors);
         if (errors == 0) begin
