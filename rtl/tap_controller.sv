@@ -47,9 +47,9 @@ module tap_controller (
     logic [35:0] dr_shift;
     logic [35:0] dr_shifted;
     logic [1:0]  status_sync;
-    logic        done_sync;
-    logic        running_sync;
-    logic        done_last;
+    logic [1:0]  status_last;
+    logic [1:0]  status;
+    logic        status_accept;
     logic        fail_capture;
     logic        fail_clk;
     logic [33:0] fail_held;
@@ -114,21 +114,28 @@ module tap_controller (
         .q     (status_sync)
     );
 
-    assign done_sync    = status_sync[0];
-    assign running_sync = status_sync[1];
-
-    // Capture the fail bits as done rises
-    // The bits are settled before done rises and stay put until the next run clears done.
+    // Accept a status seen on two edges in a row
+    // Done and running change in the same core cycle but cross as two bits,
+    // so one edge can see a mix of the old and new values. Only a status
+    // that has settled is reported, and the fail bits are taken on the same
+    // edge as the done that qualifies them.
     always_ff @(posedge tck or negedge rst_n) begin
         if (!rst_n) begin
-            done_last <= 1'b0;
+            status_last <= 2'b00;
+            status <= 2'b00;
         end else begin
-            done_last <= done_sync;
+            status_last <= status_sync;
+            if (status_accept) begin
+                status <= status_sync;
+            end
         end
     end
 
-    assign fail_capture = done_sync && !done_last;
+    assign status_accept = (status_sync == status_last) && (status_sync != status);
+    assign fail_capture = status_accept && (status_sync == 2'b01);
 
+    // Hold the fail bits of the run that set done
+    // The bits are settled before done rises and stay put until the next run clears done.
     clock_gate u_fail_gate (
         .clk         (tck),
         .enable      (!rst_n || fail_capture),
@@ -161,7 +168,7 @@ module tap_controller (
             case (instruction)
                 IR_IDCODE:      dr_shift <= {4'h0, IDCODE};
                 IR_BIST_CTRL:   dr_shift <= {35'h0, start};
-                IR_BIST_STATUS: dr_shift <= {fail_held, running_sync, done_sync};
+                IR_BIST_STATUS: dr_shift <= {fail_held, status};
                 default:        dr_shift <= 36'h0;
             endcase
         end else if (state == SHIFT_DR) begin

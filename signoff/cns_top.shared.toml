@@ -129,7 +129,7 @@ reason = "FIFO words, read only below the synchronized write pointer"
 scheme = "qualified"
 from = ["part_fail", "u_buffer_bist.fail"]
 to = ["u_tap_controller.fail_held"]
-reason = "BIST fail bits, settled before done rises and captured in the TAP clock on the synchronized rise of done"
+reason = "BIST fail bits, settled before done rises and captured in the TAP clock on the edge that accepts the synchronized done"
 
 [[crossing]]
 scheme = "reset"
