@@ -52,6 +52,10 @@ module frame_assembler (
     // unless the ports lie over 62.5 ns apart.
     localparam logic [5:0] WINDOW_WORDS = 6'd15;
 
+    // A port that forms a frame alone again within this many frames runs
+    // fast, and drops its surplus input frame instead
+    localparam logic [6:0] FAST_FRAMES = 7'd127;
+
     // Pedestals, one clock gate a channel
     // Keep the gates open during reset too, so that a simulation that starts in
     // reset without an edge on rst_n still loads the reset value.
@@ -107,6 +111,16 @@ module frame_assembler (
     logic [3:0][3:0][5:0] head_counts;
     logic [3:0][5:0]   held;
     logic [3:0][5:0]   held_next;
+    logic [3:0]        last_present;
+    logic [3:0][6:0]   alone_age;
+    logic [3:0]        taken;
+    logic [3:0]        fast;
+    logic              one_taken;
+    logic              one_early;
+    logic [3:0]        early;
+    logic              surplus_open;
+    logic              surplus_late;
+    logic [3:0]        surplus_take;
     logic              aged;
     logic              settled;
     logic              all_absent;
@@ -215,6 +229,40 @@ module frame_assembler (
         end
     end
 
+    // Drop a fast port's surplus frame
+    // A port that was in the last frame with the others and leads them by the
+    // window again, having formed a frame alone not long ago, drops that input
+    // frame, so that the others join the frame and no frame is added.
+    always_comb begin
+        one_taken = 1'b0;
+        one_early = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+            taken[p] = state[p] == ACTIVE || state[p] == DONE;
+            fast[p] = last_present[p] && alone_age[p] != 7'd0;
+            early[p] = candidate[p] && !late[p];
+        end
+        for (int p = 0; p < 4; p++) begin
+            if (taken == 4'(1 << p)) begin
+                one_taken = 1'b1;
+            end
+            if (early == 4'(1 << p)) begin
+                one_early = 1'b1;
+            end
+        end
+
+        // A frame that opens with one early port and late ports of the last frame
+        surplus_open = !frame_open && start && one_early && |(early & fast) && |late
+                       && ((late & candidate & ~last_present) == 4'd0);
+
+        // An open frame of one port, and a port of the last frame arriving late
+        for (int q = 0; q < 4; q++) begin
+            surplus_take[q] = frame_open && !drop && one_taken && |(taken & ahead & fast)
+                              && state[q] == WAIT && last_present[q] && !purge[q] && !port_reset[q]
+                              && head_valid[q] && head_sync[q] && age[q] != OPEN_LIMIT;
+        end
+        surplus_late = |surplus_take;
+    end
+
     // Step each port
     always_comb begin
         for (int p = 0; p < 4; p++) begin
@@ -246,13 +294,13 @@ module frame_assembler (
                     purge_next[p] = 1'b0;
                 end
             end else if (!frame_open) begin
-                if (head_valid[p] && behind[p]) begin
+                if (head_valid[p] && (behind[p] || (surplus_open && early[p]))) begin
                     purge_next[p] = 1'b1;
                     purge_first_next[p] = 1'b1;
                     drop_start[p] = 1'b1;
                 end else if (head_valid[p] && !head_sync[p]) begin
                     discard[p] = 1'b1;
-                end else if (head_valid[p] && start && late[p]) begin
+                end else if (head_valid[p] && start && late[p] && !surplus_open) begin
                     state_next[p] = ABSENT;
                 end else if (head_valid[p] && start) begin
                     take[p] = 1'b1;
@@ -268,7 +316,11 @@ module frame_assembler (
                     // reaches that word and takes it. A word that arrived
                     // after the frame opened gets no such grace.
                     WAIT: begin
-                        if (port_reset[p] || timed_out || (aged && !(purge[p] && held[p] != 6'd0))) begin
+                        if (surplus_take[p]) begin
+                            take[p] = 1'b1;
+                            state_next[p] = ACTIVE;
+                            count_next[p] = 4'd1;
+                        end else if (port_reset[p] || timed_out || (aged && !(purge[p] && held[p] != 6'd0))) begin
                             state_next[p] = ABSENT;
                         end else if (!drop && head_valid[p] && head_sync[p] && !(purge[p] && purge_first[p])) begin
                             take[p] = 1'b1;
@@ -309,6 +361,15 @@ module frame_assembler (
                         end
                     end
                 endcase
+            end
+
+            // Restart the fast port, which drops the rest of its input frame
+            if (surplus_late && taken[p]) begin
+                state_next[p] = WAIT;
+                purge_next[p] = 1'b1;
+                purge_first_next[p] = 1'b0;
+                take[p] = 1'b0;
+                discard[p] = head_valid[p] && !head_sync[p] && !drop;
             end
 
             // Close or abandon the frame
@@ -450,6 +511,34 @@ module frame_assembler (
     end
 
     assign holding = full[0] || full[1] || settled;
+
+    // Remember the ports of the last frame, and which formed a frame alone
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_present <= 4'd0;
+            alone_age <= '0;
+        end else if (drop) begin
+            last_present <= 4'd0;
+            alone_age <= '0;
+        end else if (settled) begin
+            for (int p = 0; p < 4; p++) begin
+                logic alone;
+
+                last_present[p] <= state[p] != ABSENT;
+                alone = !all_absent;
+                for (int r = 0; r < 4; r++) begin
+                    if (r != p && state[r] != ABSENT) begin
+                        alone = 1'b0;
+                    end
+                end
+                if (alone && state[p] != ABSENT) begin
+                    alone_age[p] <= FAST_FRAMES;
+                end else if (!all_absent && alone_age[p] != 7'd0) begin
+                    alone_age[p] <= alone_age[p] - 7'd1;
+                end
+            end
+        end
+    end
 
     // Register the word and its pedestal
     logic [3:0]        word_valid;
