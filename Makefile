@@ -811,10 +811,13 @@ frame-phases:
 
 # ADC port rates at both core clocks, each case a core period and the four
 # ports' rates in percent from nominal. No port may lose an input frame or a
-# word at a full FIFO, except the surplus frames of a port faster than another.
+# word at a full FIFO, except the surplus frames of a port faster than another,
+# and every frame's sync words must lie within the frame window. Give each run
+# of one case its own ADC_RATE_LOGS to run several seeds side by side.
 ADC_RATE_TRIALS ?= 8
 ADC_RATE_FRAMES ?= 300
 ADC_RATE_SEED ?= 1
+ADC_RATE_LOGS ?= build/adc_rates
 ADC_RATE_CASES ?= 6.666:8:8:8:8 6.666:17:17:17:17 6.666:3:0:0:0 6.666:0:0:-30:0 6.666:-55:-55:-55:-55 \
   7.518:3.8:3.8:3.8:3.8 7.518:0:3:0:0 7.518:0:0:0:-10 7.518:-60:-60:-60:-60
 ADC_RATE_SOURCES = $(SIM_CELLS) rtl/cns_part_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
@@ -827,7 +830,7 @@ adc-rates:
 	@status=0; \
 	for case in $(ADC_RATE_CASES); do \
 	  set -- $$(echo $$case | tr ':' ' '); \
-	  $(call run_sim,adc rates $$case,build/adc_rates/$$case.log,adc_rates_tb,,$(SIM_DEFINES),\
+	  $(call run_sim,adc rates $$case,$(ADC_RATE_LOGS)/$$case.log,adc_rates_tb,,$(SIM_DEFINES),\
 	    $(ADC_RATE_SOURCES) +period_ns=$$1 +rate0=$$2 +rate1=$$3 +rate2=$$4 +rate3=$$5 \
 	    +trials=$(ADC_RATE_TRIALS) +frames=$(ADC_RATE_FRAMES) +seed=$(ADC_RATE_SEED)) || status=1; \
 	done; \

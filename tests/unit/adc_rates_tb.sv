@@ -84,7 +84,8 @@ module adc_rates_tb;
 
     // ADC ports, each at its own rate: a word every second ADC cycle, and
     // channel 0 carries the port's input frame number
-    int sent [4];
+    int      sent [4];
+    realtime sync_time [4][4096];
     bit checking = 1'b0;
     int overflows [4];
     int deepest [4];
@@ -113,6 +114,10 @@ module adc_rates_tb;
                     adc_valid[p] = cycle[0];
                     adc_sync[p] = cycle[0] && slot == 0;
                     adc_data[p] = (slot == 0) ? 12'(sent[p]) : 12'(slot);
+
+                    // Note the edge that writes the sync word, one after the edge that samples it
+                    if (adc_sync[p])
+                        sync_time[p][sent[p] % 4096] = $realtime + 1.5 * adc_period[p];
                     if (cycle[0]) begin
                         slot++;
                         if (slot == WORDS) begin
@@ -143,7 +148,10 @@ module adc_rates_tb;
     end
 
     // Frame monitor: each frame's input frame number of every port, -1 if absent
-    int frame_seq [$][4];
+    int    frame_seq [$][4];
+    int    broken = 0;
+    real   widest = 0.0;
+    string broken_lines [$];
 
     always @(posedge clk) begin
         if (rst_n && smp_valid && smp_chan == 4'd0) begin
@@ -151,8 +159,85 @@ module adc_rates_tb;
             for (int p = 0; p < 4; p++)
                 row[p] = smp_absent[p] ? -1 : int'((smp_data[p] + 13'd2048) & 13'hfff);
             frame_seq.push_back(row);
+            check_window(frame_seq.size() - 1, row);
         end
     end
+
+    // Check each frame's sync words against the window
+    // A sync word may come up to 14 word periods of an earlier port of the
+    // frame after that port's sync word. Two core cycles are allowed over
+    // that, because the core sees each write two or three cycles late through
+    // the pointer synchronizer and compares the word counts once a cycle.
+    localparam int MARGIN_CYCLES = 2;
+
+    function automatic void check_window(int index, int row [4]);
+        real span = 0.0;
+        real excess = 0.0;
+        real limit = 0.0;
+
+        for (int p = 0; p < 4; p++) begin
+            for (int q = 0; q < 4; q++) begin
+                real apart;
+                real window;
+
+                if (row[p] < 0 || row[q] < 0)
+                    continue;
+                apart = sync_time[q][row[q]] - sync_time[p][row[p]];
+                window = 28.0 * adc_period[p] + MARGIN_CYCLES * clk_period;
+                if (apart > span)
+                    span = apart;
+                if (apart - window > excess) begin
+                    excess = apart - window;
+                    limit = window;
+                end
+            end
+        end
+
+        if (excess > 0.0) begin
+            broken++;
+            if (span > widest)
+                widest = span;
+            broken_lines.push_back($sformatf("frame %0d, input frames %0d %0d %0d %0d, sync words %0.1f ns apart, window %0.1f ns",
+                                             index, row[0], row[1], row[2], row[3], span, limit));
+        end
+    endfunction
+
+    // Cycles from each frame's last FIFO read to its slot 0
+    int cycle = 0;
+    int last_read = 0;
+    int read_done [$];
+    int worst_wait = 0;
+    int worst_wait_after_alone = 0;
+
+    always @(negedge clk) begin
+        cycle++;
+        if (!rst_n) begin
+            read_done.delete();
+        end else begin
+            if (dut.u_assembler.settled && !dut.u_assembler.all_absent)
+                read_done.push_back(last_read);
+            if (dut.u_assembler.take != 4'd0)
+                last_read = cycle;
+            if (smp_valid && smp_chan == 4'd0 && read_done.size() > 0) begin
+                int waited;
+
+                waited = cycle - read_done.pop_front();
+                if (checking && waited > worst_wait)
+                    worst_wait = waited;
+                if (checking && frame_seq.size() > 1 && ports_present(frame_seq[frame_seq.size() - 2]) == 1
+                    && waited > worst_wait_after_alone)
+                    worst_wait_after_alone = waited;
+            end
+        end
+    end
+
+    function automatic int ports_present(int row [4]);
+        int count = 0;
+
+        for (int p = 0; p < 4; p++)
+            count += int'(row[p] >= 0);
+        return count;
+    endfunction
 
     // Input frames lost by each port, and the last one it delivered
     task automatic tally(int from, output int lost [4], output int last [4], output int absent [4], output int alone);
@@ -200,6 +285,12 @@ module adc_rates_tb;
         rst_n = 1'b0;
         adc_rst_n = '0;
         frame_seq.delete();
+        broken = 0;
+        widest = 0.0;
+        broken_lines.delete();
+        for (int p = 0; p < 4; p++)
+            for (int n = 0; n < 4096; n++)
+                sync_time[p][n] = 0.0;
         for (int p = 0; p < 4; p++)
             phase[p] = real'($urandom_range(49999)) / 100.0;
         phases = $sformatf("%0.2f %0.2f %0.2f %0.2f", phase[0], phase[1], phase[2], phase[3]);
@@ -219,6 +310,8 @@ module adc_rates_tb;
             overflows[p] = 0;
             deepest[p] = 0;
         end
+        worst_wait = 0;
+        worst_wait_after_alone = 0;
         checking = 1'b1;
         #(500.0 * frames);
         checking = 1'b0;
@@ -258,7 +351,18 @@ module adc_rates_tb;
                 $display("adc rates: trial %0d, port %0d at %+0.2f%%, %0d input frames, %0d lost, absent from %0d frames, at most %0d words",
                          number, p, rate[p], input_frames, lost[p], absent[p], deepest[p]);
         end
-        $display("adc rates: trial %0d, %0d frames, %0d of them with one port", number, frame_seq.size() - first_frame, alone);
+        $display("adc rates: trial %0d, %0d frames, %0d of them with one port, slot 0 at most %0d cycles after the last read, %0d after a frame with one port",
+                 number, frame_seq.size() - first_frame, alone, worst_wait, worst_wait_after_alone);
+
+        // Fail a frame of two sample periods
+        if (broken != 0) begin
+            $display("FAIL trial %0d phases %s: %0d of %0d frames break the window, sync words up to %0.1f ns apart",
+                     number, phases, broken, frame_seq.size(), widest);
+            foreach (broken_lines[i])
+                if (i < 4)
+                    $display("adc rates: trial %0d, %s", number, broken_lines[i]);
+            errors++;
+        end
     endtask
 
     initial begin
