@@ -4,7 +4,7 @@
 
 module frame_assembler_tb;
 
-    localparam int CHECKS = 46;
+    localparam int CHECKS = 111;
 
     logic                    clk;
     logic                    rst_n;
@@ -226,6 +226,101 @@ module frame_assembler_tb;
             fifo[p].delete();
         end
         repeat (3) @(negedge clk);
+    endtask
+
+    // Reset the assembler, the bench's FIFOs and the pedestals it expects
+    task automatic restart();
+        rst_n = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+            fifo[p].delete();
+        end
+        for (int c = 0; c < 64; c++) begin
+            pedestal[c] = 12'd2048;
+        end
+        take_half = 0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(negedge clk);
+    endtask
+
+    // Clear the history of frames with a short drop of input
+    task automatic clear_history();
+        run = 1'b0;
+        repeat (2) @(negedge clk);
+        run = 1'b1;
+        repeat (2) @(negedge clk);
+    endtask
+
+    // Port 1 leads the others by the window twice, words 2 cycles apart
+    // Port 1 forms a frame alone at its first lead and joins the others in
+    // the next two frames. It then leads again, either in an open frame of
+    // its own or with its and the others' sync words waiting for a free half.
+    // Cleared run abandons the frame after the first lead.
+    task automatic fast_port_lead(input int opening, input int late, input bit history);
+        string name;
+        int    base;
+        int    lead;
+        int    seeds [4];
+
+        name = $sformatf("%s lead, sync words %0d cycles after the fifteenth word%s",
+                         opening ? "waiting" : "running", late, history ? "" : ", run cleared between");
+        restart();
+
+        // Aligned frame, port 1 alone, then two frames with every port
+        base = cycle + 2;
+        for (int p = 0; p < 4; p++) begin
+            send(p, base, 2, 16, 300 + p);
+            send(p, (p == 1) ? base + 40 : base + 70, 2, 16, 310 + p);
+            if (p == 1) send(p, base + 72, 2, 16, 321);
+            send(p, base + 110, 2, 16, 360 + p);
+        end
+        seeds = '{300, 301, 302, 303};
+        expect_frame({name, ": aligned frame"}, 4'b0000, seeds, 100);
+        seeds = '{0, 311, 0, 0};
+        expect_frame({name, ": first lead forms a frame alone"}, 4'b1101, seeds, 100);
+        if (history) begin
+            seeds = '{310, 321, 312, 313};
+            expect_frame({name, ": others' frame with port 1's next"}, 4'b0000, seeds, 100);
+        end else begin
+            while (cycle < base + 90) @(negedge clk);
+            clear_history();
+        end
+
+        // Second lead, with a frame held in the other half when waiting
+        if (opening) begin
+            for (int p = 0; p < 4; p++) send(p, base + 144, 2, 16, 330 + p);
+            lead = base + 180;
+        end else begin
+            lead = base + 150;
+        end
+        send(1, lead, 2, 16, 341);
+        send(1, lead + 32, 2, 16, 351);
+        for (int p = 0; p < 4; p++) begin
+            if (p != 1) send(p, lead + 28 + late, 2, 16, 350 + p);
+        end
+        if (opening) begin
+            while (cycle < lead + 30 + late) @(negedge clk);
+            if (frame_ready != 2'b11) begin
+                $display("ERROR %s: both halves should hold a frame", name);
+                errors++;
+            end
+        end
+        seeds = '{360, 361, 362, 363};
+        expect_frame({name, ": aligned frame before the second lead"}, 4'b0000, seeds, 100);
+        if (opening) begin
+            seeds = '{330, 331, 332, 333};
+            expect_frame({name, ": frame held over the second lead"}, 4'b0000, seeds, 10);
+        end
+        if (history) begin
+            seeds = '{350, 351, 352, 353};
+            expect_frame({name, ": second lead drops port 1's input frame"}, 4'b0000, seeds, 100);
+        end else begin
+            seeds = '{0, 341, 0, 0};
+            expect_frame({name, ": second lead forms a frame alone"}, 4'b1101, seeds, 100);
+            seeds = '{350, 351, 352, 353};
+            expect_frame({name, ": frame after the second lead"}, 4'b0000, seeds, 100);
+        end
+        expect_no_frame({name, ": no frame left"}, 60);
     endtask
 
     initial begin
@@ -567,6 +662,19 @@ module frame_assembler_tb;
             errors++;
         end
         hold = 1'b0;
+
+        // A fast port's second lead drops its input frame, in an open frame
+        // and as a frame opens after a wait, with the late sync words from 0
+        // to 3 cycles after the fast port's fifteenth word
+        for (int opening = 0; opening < 2; opening++) begin
+            for (int late = 0; late < 4; late++) begin
+                fast_port_lead(opening, late, 1'b1);
+            end
+        end
+
+        // Cleared run clears the history, so the second lead forms a frame alone again
+        fast_port_lead(0, 1, 1'b0);
+        fast_port_lead(1, 1, 1'b0);
 
         // Check that no port was given more words than a FIFO holds
         if (most_held > 32) begin
