@@ -52,8 +52,8 @@ module frame_assembler (
     // unless the ports lie over 62.5 ns apart.
     localparam logic [5:0] WINDOW_WORDS = 6'd15;
 
-    // A port that forms a frame alone again within this many frames runs
-    // fast, and drops its surplus input frame instead
+    // A port that leads the others by the window within this many frames of
+    // forming a frame alone runs fast, and drops its surplus input frame
     localparam logic [6:0] FAST_FRAMES = 7'd127;
 
     // Pedestals, one clock gate a channel
@@ -113,14 +113,18 @@ module frame_assembler (
     logic [3:0][5:0]   held_next;
     logic [3:0]        last_present;
     logic [3:0][6:0]   alone_age;
-    logic [3:0]        taken;
+    logic [3:0][3:0]   far;
+    logic [3:0][5:0]   sync_at;
+    logic [3:0]        held_fits;
     logic [3:0]        fast;
-    logic              one_taken;
-    logic              one_early;
-    logic [3:0]        early;
+    logic [3:0]        cut_late;
+    logic [3:0]        leader;
+    logic              one_leader;
+    logic              one_ahead;
     logic              surplus_open;
     logic              surplus_late;
     logic [3:0]        surplus_take;
+    logic [3:0]        surplus_wait;
     logic              aged;
     logic              settled;
     logic              all_absent;
@@ -222,43 +226,68 @@ module frame_assembler (
             for (int p = 0; p < 4; p++) begin
                 logic [5:0] received;
                 received = head_counts[q][p] - read_count[p];
-                if (p != q && head_known[q] && candidate[p] && received >= 6'(WINDOW_WORDS) && received <= 6'd32) begin
+                far[q][p] = p != q && head_known[q] && candidate[p] && received >= 6'(WINDOW_WORDS) && received <= 6'd32;
+                if (far[q][p]) begin
                     late[q] = 1'b1;
                 end
             end
         end
     end
 
-    // Drop a fast port's surplus frame
-    // A port that was in the last frame with the others and leads them by the
-    // window again, having formed a frame alone not long ago, drops that input
-    // frame, so that the others join the frame and no frame is added.
+    // Judge a held sync word against the sync words of the open frame
+    // A port's sync word fits when neither it nor the other came after the
+    // other port's fifteenth word, that is within 14 words either way.
     always_comb begin
-        one_taken = 1'b0;
-        one_early = 1'b0;
-        for (int p = 0; p < 4; p++) begin
-            taken[p] = state[p] == ACTIVE || state[p] == DONE;
-            fast[p] = last_present[p] && alone_age[p] != 7'd0;
-            early[p] = candidate[p] && !late[p];
-        end
-        for (int p = 0; p < 4; p++) begin
-            if (taken == 4'(1 << p)) begin
-                one_taken = 1'b1;
-            end
-            if (early == 4'(1 << p)) begin
-                one_early = 1'b1;
-            end
-        end
-
-        // A frame that opens with one early port and late ports of the last frame
-        surplus_open = !frame_open && start && one_early && |(early & fast) && |late
-                       && ((late & candidate & ~last_present) == 4'd0);
-
-        // An open frame of one port, and a port of the last frame arriving late
         for (int q = 0; q < 4; q++) begin
-            surplus_take[q] = frame_open && !drop && one_taken && |(taken & ahead & fast)
-                              && state[q] == WAIT && last_present[q] && !purge[q] && !port_reset[q]
-                              && head_valid[q] && head_sync[q] && age[q] != OPEN_LIMIT;
+            held_fits[q] = 1'b1;
+            for (int p = 0; p < 4; p++) begin
+                logic [5:0] received;
+                received = head_counts[q][p] - sync_at[p];
+                if (p != q && head_known[q] && (state[p] == ACTIVE || state[p] == DONE)
+                    && received >= 6'(WINDOW_WORDS) && received <= 6'd50) begin
+                    held_fits[q] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // Drop a fast port's surplus frame
+    // A port of the last frame that alone leads the others of that frame by
+    // the window again, having formed a frame alone not long ago, runs fast.
+    // It drops that input frame, so that the others join the frame and no
+    // frame is added.
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            fast[p] = last_present[p] && alone_age[p] != 7'd0;
+        end
+
+        // Lead of one waiting sync word when a frame opens
+        cut_late = late & candidate & last_present;
+        leader = 4'd0;
+        for (int q = 0; q < 4; q++) begin
+            if (cut_late[q]) begin
+                leader = leader | far[q];
+            end
+        end
+        one_leader = 1'b0;
+        one_ahead = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+            if (leader == 4'(1 << p)) begin
+                one_leader = 1'b1;
+            end
+            if (ahead == 4'(1 << p)) begin
+                one_ahead = 1'b1;
+            end
+        end
+        surplus_open = !frame_open && start && one_leader && |(leader & fast);
+
+        // Lead of one fast port of the open frame, while the ports of the
+        // last frame wait for their sync words
+        for (int q = 0; q < 4; q++) begin
+            surplus_wait[q] = frame_open && !drop && one_ahead && |(ahead & fast)
+                              && state[q] == WAIT && last_present[q] && !purge[q];
+            surplus_take[q] = surplus_wait[q] && !port_reset[q] && head_valid[q] && head_sync[q]
+                              && age[q] != OPEN_LIMIT;
         end
         surplus_late = |surplus_take;
     end
@@ -294,13 +323,13 @@ module frame_assembler (
                     purge_next[p] = 1'b0;
                 end
             end else if (!frame_open) begin
-                if (head_valid[p] && (behind[p] || (surplus_open && early[p]))) begin
+                if (head_valid[p] && (behind[p] || (surplus_open && leader[p]))) begin
                     purge_next[p] = 1'b1;
                     purge_first_next[p] = 1'b1;
                     drop_start[p] = 1'b1;
                 end else if (head_valid[p] && !head_sync[p]) begin
                     discard[p] = 1'b1;
-                end else if (head_valid[p] && start && late[p] && !surplus_open) begin
+                end else if (head_valid[p] && start && late[p] && !(surplus_open && far[p] == leader)) begin
                     state_next[p] = ABSENT;
                 end else if (head_valid[p] && start) begin
                     take[p] = 1'b1;
@@ -311,16 +340,29 @@ module frame_assembler (
 
             if (frame_open) begin
                 case (state[p])
-                    // A port that drops its oldest frame already holds the
-                    // next sync word, so the window stays open until it
-                    // reaches that word and takes it. A word that arrived
-                    // after the frame opened gets no such grace.
+                    // A port that drops its oldest frame may already hold the
+                    // next sync word, so the frame waits while it discards
+                    // the old words, and judges that word by its arrival. A
+                    // word that arrived after the frame opened gets no such
+                    // grace.
                     WAIT: begin
                         if (surplus_take[p]) begin
                             take[p] = 1'b1;
                             state_next[p] = ACTIVE;
                             count_next[p] = 4'd1;
-                        end else if (port_reset[p] || timed_out || (aged && !(purge[p] && held[p] != 6'd0))) begin
+                        end else if (port_reset[p] || timed_out) begin
+                            state_next[p] = ABSENT;
+                        end else if (purge[p] && held[p] != 6'd0) begin
+                            if (!drop && head_valid[p] && head_sync[p] && !purge_first[p]) begin
+                                if (held_fits[p]) begin
+                                    take[p] = 1'b1;
+                                    state_next[p] = ACTIVE;
+                                    count_next[p] = 4'd1;
+                                end else begin
+                                    state_next[p] = ABSENT;
+                                end
+                            end
+                        end else if (aged && !surplus_wait[p]) begin
                             state_next[p] = ABSENT;
                         end else if (!drop && head_valid[p] && head_sync[p] && !(purge[p] && purge_first[p])) begin
                             take[p] = 1'b1;
@@ -364,7 +406,7 @@ module frame_assembler (
             end
 
             // Restart the fast port, which drops the rest of its input frame
-            if (surplus_late && taken[p]) begin
+            if (surplus_late && ahead[p]) begin
                 state_next[p] = WAIT;
                 purge_next[p] = 1'b1;
                 purge_first_next[p] = 1'b0;
@@ -444,6 +486,19 @@ module frame_assembler (
                         slot_index[q][1] <= write_count[q] - 6'd1;
                         slot_counts[q][1] <= write_count;
                     end
+                end
+            end
+        end
+    end
+
+    // Note where each port's sync word of the open frame lies in its FIFO
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sync_at <= '0;
+        end else begin
+            for (int p = 0; p < 4; p++) begin
+                if (take[p] && head_sync[p]) begin
+                    sync_at[p] <= read_count[p];
                 end
             end
         end

@@ -4,7 +4,7 @@
 
 module frame_assembler_tb;
 
-    localparam int CHECKS = 111;
+    localparam int CHECKS = 110;
 
     logic                    clk;
     logic                    rst_n;
@@ -605,7 +605,8 @@ module frame_assembler_tb;
         seeds = '{200, 192, 202, 203};
         expect_frame("port 1 dropped its oldest frame", 4'b0000, seeds, 200);
 
-        // 16 words at the frame's end are no frame behind, and the fast port forms a frame alone
+        // 16 words at the frame's end are no frame behind, and the fast port,
+        // alone in a frame a few frames before, drops its surplus frame
         settle_idle();
         base = cycle + 2;
         send(1, base, 1, 16, 190);
@@ -619,10 +620,8 @@ module frame_assembler_tb;
         end
         seeds = '{194, 190, 196, 197};
         expect_frame("16 words at the end", 4'b0000, seeds, 200);
-        seeds = '{0, 191, 0, 0};
-        expect_frame("the fast port's frame alone", 4'b1101, seeds, 200);
         seeds = '{200, 192, 202, 203};
-        expect_frame("frame after the fast port's", 4'b0000, seeds, 200);
+        expect_frame("the fast port's surplus frame dropped", 4'b0000, seeds, 200);
 
         // Cleared run abandons the open frame
         settle_idle();
