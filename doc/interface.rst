@@ -78,17 +78,19 @@ A frame is one sample of each of the 64 channels. The engine starts a frame when
 
 A port is absent from a frame, and its 16 channels are marked absent, when:
 
-* its sync word has not been read before the cycle in which another port of the frame has received its fifteenth word, counting the words still in that port's FIFO (437.5 ns after that port's sync word),
+* its sync word arrived in its FIFO in or after the cycle in which another port of the frame had received its fifteenth word, counting the words still in that port's FIFO (437.5 ns after that port's sync word),
 * its sync word has not been read in the 127 cycles after the cycle in which the frame started,
 * it has read its sync word, and its next word is not at its FIFO head within 12 cycles of the word before (its ADC clock or its words stopped),
 * a sync word arrives before its sixteenth word, or
 * its FIFO is reset while the frame is open.
 
-The first rule counts ADC time, so the window for a late sync word is the same at any core clock: a port is present whose sync word comes less than 14 word periods (437.5 ns) after the earliest sync word of the frame, to within the FIFO crossing. Four ports at any phases can always be cut into frames whose sync words lie within 375 ns, and the window keeps out a sync word of the next sample period, which ports less than 62.5 ns apart would bring 438 ns or more after the frame's first. The second rule only ends a frame in which no other port is still running. A port's sixteenth word comes 468.75 ns after its sync word, and the third rule watches each word, so a port that has started is not absent while its words keep coming.
+The first rule counts ADC time, so the window for a late sync word is the same at any core clock: a port is present whose sync word comes less than 14 word periods (437.5 ns) after the earliest sync word of the frame, to within the FIFO crossing. It holds for sync words that wait at their FIFO heads when the frame starts too, since the engine notes every port's word count as each sync word arrives. Of two sync words waiting when a frame starts, the later is absent if it arrived after the earlier port's fifteenth word. The engine keeps those counts for two sync words a port, so a third sync word waiting in one FIFO, which only sync words less than 16 words apart can bring, is taken as if it came inside the window. Four ports at any phases can always be cut into frames whose sync words lie within 375 ns, and the window keeps out a sync word of the next sample period, which ports less than 62.5 ns apart would bring 438 ns or more after the frame's first. The second rule only ends a frame in which no other port is still running. A port's sixteenth word comes 468.75 ns after its sync word, and the third rule watches each word, so a port that has started is not absent while its words keep coming.
 
 An absent port's words of that frame are discarded up to its next sync word. Words after the sixteenth that are not sync words are discarded. A frame in which all four ports are absent is discarded and gets no frame number. Otherwise the frame is complete when every port is either done or absent, and gets the next frame number, counting from 0 after reset.
 
-A port whose FIFO holds 17 or more words, a whole frame and the first word of the next, is a frame behind the others, and it drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. The count is taken while the engine waits to start a frame, and if the engine then waits for a free frame register half, as it does for a few cycles a frame, the count from the cycle in which the last frame was complete stands, because every port gains words during that wait. A port that drops a frame as a frame starts still takes its next sync word into that frame, even if another port's next frame has begun by then, since that word was already in its FIFO. This keeps a port whose clock runs fast aligned with the others. A port whose clock runs fast can instead form a frame on its own now and then, in which the other ports are absent, and which of the two happens depends on the ports' phases. In both cases no other port loses an input frame.
+A port whose FIFO holds 17 or more words, a whole frame and the first word of the next, is a frame behind the others, and it drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. The count is taken while the engine waits to start a frame, and if the engine then waits for a free frame register half, as it does for a few cycles a frame, the count from the cycle in which the last frame was complete stands, because every port gains words during that wait. A port drops at most one frame during such a wait. A port that drops a frame as a frame starts still takes its next sync word into that frame, even if another port of the frame has received its fifteenth word by then, if that word was already in its FIFO when the frame started and arrived within 14 words of the sync word of every port already in the frame, either way. Otherwise it is absent. A sync word that arrives after the frame started is judged by the window like any other.
+
+A port whose clock runs fast leads the others by a little more in each frame. The first time that its sync word leads a port of the last frame by the window, it forms a frame on its own, in which the other ports are absent, and they deliver those input frames in the next frame. If it leads by the window again within 127 frames, it drops that input frame instead. It discards its words up to its next sync word and takes that word into the frame, and the ports of the last frame join the frame, so no frame is added. This second lead applies when the fast port was in the last frame and is the only port of the open frame that has received its fifteenth word, or the only port that the late sync words waiting at a frame's start are late against. While such a port leads, the ports of the last frame wait for their sync words, up to the 127-cycle limit, instead of being absent. The 127 frames count frames that are complete, and dropped input clears the count. A port that leads twice within 127 frames for another reason, such as a pause of the other ports' clocks between their input frames, drops an input frame in the same way.
 
 A reset of one port's receiver makes only that port absent. When it delivers again, its first sync word either joins the open frame, if it comes inside the window, or waits at its FIFO head for the next frame. No other port loses an input frame because of it, at either clock and at any phase of the ports (section Frame phases of the specification).
 
@@ -420,7 +422,7 @@ The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register,
      - 1111 and every other code
      - 1 bit
 
-A rising edge of START starts a BIST run, unless one is running. To run again, write 0 and then 1. Done is set when a run completes and stays set until the next run starts or ``rst_n``. Fail bit 8p + k belongs to partition p: k = 0 ``u_coef0`` port A, 1 ``u_coef0`` port B, 2 and 3 ``u_coef1``, 4 and 5 ``u_coef2``, 6 and 7 ``u_notch``. Fail bits 32 and 33 belong to ``u_obuf0`` and ``u_obuf1``. The fail bits are valid while done is 1 and running is 0.
+A rising edge of START starts a BIST run, unless one is running. To run again, write 0 and then 1. Done is set when a run completes and stays set until the next run starts or ``rst_n``. Fail bit 8p + k belongs to partition p: k = 0 ``u_coef0`` port A, 1 ``u_coef0`` port B, 2 and 3 ``u_coef1``, 4 and 5 ``u_coef2``, 6 and 7 ``u_notch``. Fail bits 32 and 33 belong to ``u_obuf0`` and ``u_obuf1``. The fail bits are valid while done is 1 and running is 0. BIST_STATUS shows a status once the TAP has sampled it on two ``tck`` edges in a row, three to four ``tck`` cycles after the core sets it, and takes the fail bits on the same edge as done. So every capture that shows done 1 and running 0 holds the fail bits of the run that set done, and no capture shows done and running both 1.
 
 Running is 1 from the request, including the wait for the buffered frames, until done is set. A run ends when done is set, early in the memory clear that follows the passes, so a rising edge of START after that starts a new run.
 

@@ -217,7 +217,11 @@ The four ADC ports run at the same nominal rate with any phase between them, and
 
 The window is set between two bounds. Four ports at any phases leave a gap of at least 125 ns somewhere in the 500 ns frame period, so cutting the frames at the largest gap keeps every frame's sync words within 375 ns, and that cut always fits the window with more than a word to spare. A frame that holds samples of two sample periods, which a memory clear ending between the ports' sync words would otherwise start, spans 500 ns less the ports' spread, and the window keeps it out for ports less than 62.5 ns apart. Release 1.2's window, about one frame period from the frame's first sync word, let such a frame stand for good.
 
-The engine does not search for the best cut. Any cut whose span fits the window is kept, and a cut whose span lies within about a word of the window can flip once as the ADC and core clocks drift past each other, so that one port is absent from one frame, which costs no input frame. A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Since the window holds a frame's span under 14 words, no port's FIFO reaches 17 words when a frame ends unless its clock runs fast. Words that arrive while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. A port that drops a frame already holds its next sync word, so the frame waits for it while it discards the old words.
+The engine does not search for the best cut. Any cut whose span fits the window is kept, and a cut whose span lies within about a word of the window can flip once as the ADC and core clocks drift past each other, so that one port is absent from one frame, which costs no input frame. A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Since the window holds a frame's span under 14 words, no port's FIFO reaches 17 words when a frame ends while the ports deliver their words without a pause and the engine keeps up with the frames, even when their rates differ, because a port that leads by 14 words is cut off by the window first. A port reaches it after its ADC clock or its words stopped while the others went on, since its input frames then lie a frame apart from theirs, and every port can reach it when the frames come faster than the engine's 64 cycles a frame. Words that arrive while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. A drop made during that wait uses up the count, so a port drops at most one frame a wait. A port that drops a frame may already hold its next sync word, so the frame waits for it while it discards the old words. That word is then judged by its arrival against the sync word of every port in the frame, and a word that arrived after the frame started gets no such grace.
+
+A sync word can wait at its FIFO head, behind the words of a frame that is still open or while the engine waits for a free half, and its place in time is then no longer seen. So the engine records every FIFO's word count as each sync word arrives, and keeps two records a port, for a frame and the next one. When a frame starts with sync words waiting at several heads, a port whose sync word arrived after another waiting port's fifteenth word is absent. A third sync word in one FIFO, which only input with sync words less than 16 words apart can bring, has no record and is taken as if it came inside the window.
+
+Because the 17-word count no longer reaches a port whose clock runs fast, the frame rules find such a port by its lead. When it first leads a port of the last frame by the window, it forms a frame alone, exactly as a cut made afresh at one rate does, and costs no input frame. A second lead within 127 frames means that it runs fast: at 1% fast it leads again after about 100 frames. It then drops that input frame, which is its surplus, and the others join the frame, so that the engine is not given a frame more. A frame alone takes 64 engine cycles, and at 7.518 ns the engine has only 2.5 cycles a frame to spare, so a frame that follows one waits up to one frame's dispatch. The frame path bench's fast port saw 56 cycles from a frame's last read to its first slot, against 19 in steady traffic, which puts that frame's latency at about 142 cycles, above the bound of 120. A port less than about 0.8% fast forms a frame alone at each lead, and so costs that wait at each lead.
 
 The word counts come from the FIFO's synchronized write pointer less its read pointer, which the core side sees two or three cycles after the ADC side writes a word. That delay is the same for every port to within one core cycle, so it moves the decision only for sync words that lie within about one cycle of the window's end.
 
@@ -400,7 +404,7 @@ The macro datasheet forbids any access in the cycle before and after BIST_EN cha
 Memory BIST
 -----------
 
-A central March C- sequencer in the core domain, started and read through the TAP across two-flop synchronizers, drives all 18 macros at once. It broadcasts enable, access, write, port, address and background on the registered ``bist_`` bus to each partition. Each partition delays every ``bist_`` input by the same number of register stages to its macros' BIST pins, so the idle cycles around a BIST_EN change hold at the pins. It compares read data next to each macro with the expected background, delayed to match, and keeps a sticky fail bit per macro and port. A partition stops issuing memory writes from the cycle it registers ``bist_en`` high, at least one cycle before BIST_EN reaches its macros, and starts its memory clear two cycles after BIST_EN has fallen at the macros. This hold-off relies on ``bist_en`` staying high for at least three cycles, and the sequencer holds it for the whole run. The top tests its own two macros in the same way. The BIST fail bits and the done and running flags are quasi-static when read, and cross into the ``tck`` domain through two-flop synchronizers and a capture qualified by the synchronized done flag.
+A central March C- sequencer in the core domain, started and read through the TAP across two-flop synchronizers, drives all 18 macros at once. It broadcasts enable, access, write, port, address and background on the registered ``bist_`` bus to each partition. Each partition delays every ``bist_`` input by the same number of register stages to its macros' BIST pins, so the idle cycles around a BIST_EN change hold at the pins. It compares read data next to each macro with the expected background, delayed to match, and keeps a sticky fail bit per macro and port. A partition stops issuing memory writes from the cycle it registers ``bist_en`` high, at least one cycle before BIST_EN reaches its macros, and starts its memory clear two cycles after BIST_EN has fallen at the macros. This hold-off relies on ``bist_en`` staying high for at least three cycles, and the sequencer holds it for the whole run. The top tests its own two macros in the same way. The BIST fail bits and the done and running flags are quasi-static when read. Done and running cross into the ``tck`` domain through a two-flop synchronizer, and the TAP accepts their value only when it is the same on two edges in a row, since the two bits change in the same core cycle and one edge can see one changed and not the other. The fail bits are captured on the edge that accepts done, and BIST_STATUS shows the accepted flags with them.
 
 The TAP holds START in the ``tck`` domain, and the core domain starts a run on a rising edge of its synchronized copy. A TAP reset lowers START, which starts nothing.
 
