@@ -231,6 +231,20 @@ module adc_rates_tb;
         end
     end
 
+    // Count the input frames dropped, by a fast port's lead or a backlog
+    int surplus_drops = 0;
+    int backlog_drops = 0;
+
+    always @(negedge clk) begin
+        if (rst_n && checking) begin
+            if (dut.u_assembler.surplus_open || dut.u_assembler.surplus_late)
+                surplus_drops++;
+            for (int p = 0; p < 4; p++)
+                if (dut.u_assembler.drop_start[p] && dut.u_assembler.behind[p])
+                    backlog_drops++;
+        end
+    end
+
     function automatic int ports_present(int row [4]);
         int count = 0;
 
@@ -312,6 +326,8 @@ module adc_rates_tb;
         end
         worst_wait = 0;
         worst_wait_after_alone = 0;
+        surplus_drops = 0;
+        backlog_drops = 0;
         checking = 1'b1;
         #(500.0 * frames);
         checking = 1'b0;
@@ -351,8 +367,8 @@ module adc_rates_tb;
                 $display("adc rates: trial %0d, port %0d at %+0.2f%%, %0d input frames, %0d lost, absent from %0d frames, at most %0d words",
                          number, p, rate[p], input_frames, lost[p], absent[p], deepest[p]);
         end
-        $display("adc rates: trial %0d, %0d frames, %0d of them with one port, slot 0 at most %0d cycles after the last read, %0d after a frame with one port",
-                 number, frame_seq.size() - first_frame, alone, worst_wait, worst_wait_after_alone);
+        $display("adc rates: trial %0d, %0d frames, %0d of them with one port, %0d surplus drops, %0d backlog drops, slot 0 at most %0d cycles after the last read, %0d after a frame with one port",
+                 number, frame_seq.size() - first_frame, alone, surplus_drops, backlog_drops, worst_wait, worst_wait_after_alone);
 
         // Fail a frame of two sample periods
         if (broken != 0) begin
