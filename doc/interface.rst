@@ -101,15 +101,19 @@ The engine drops all input (reads and discards every word) while ``CTRL.RUN`` is
 ADC rate tolerance
 ------------------
 
-Each port runs from its own ADC clock, so the four rates differ a little from the nominal 64 MHz and from each other. The rate that all four share is bounded by the engine's throughput and by the gap rule, and the difference between one port and the others by the frame rules and the FIFO depth.
+Each port runs from its own ADC clock, so the four rates differ a little from the nominal 64 MHz and from each other. The rate that all four share is bounded by the engine's throughput and by the gap rule. A port that runs faster than the others is bounded by the throughput as well, because the frames follow it, and a port that runs slower by the frame rules.
 
 When all four ports run fast, frames come closer together, and the engine must still take one in 64 cycles. A sample period of 500 ns is 75.0 cycles at 6.666 ns and 66.5 at 7.518 ns, so the ports may run 17.2% fast at 6.666 ns (64 cycles, 426.6 ns) and 3.9% fast at 7.518 ns (481.2 ns). Beyond that, every frame leaves a few more words in the FIFOs, until a port holds 17 words as a frame ends and drops an input frame, or its 32 words overflow. The FIFO depth only sets how long that takes, not the bound.
 
 When all four ports run slow, the window and the 17-word rule count ADC words and keep their meaning. The bound comes from the rule that a port's next word must be at its FIFO head within 12 cycles of the word before. Because the crossing adds up to one cycle of uncertainty, the word period (two ADC cycles) must stay under 11 cycles: 73.3 ns at 6.666 ns and 82.7 ns at 7.518 ns, which is 57% and 62% below the nominal rate.
 
-A port that runs faster than the others delivers surplus input frames. Either the 17-word rule drops its oldest frame, or the frames are cut afresh, in which case each other port is absent from one frame and delivers that input frame in the next. A surplus frame is the only input frame lost, but while the frames are cut afresh, a few frames in a row can hold samples of two sample periods. A port that runs slower is either absent from a frame now and then and delivers that input frame in the next, or it sets the pace, and every other port then drops its surplus over it. At 6.666 ns the frames follow the other ports with one port 5% or 10% slow. At 7.518 ns they follow the slow port already at 2% slow, which costs each other port one input frame in 50. Both effects depend on the ports' phases, and both take engine cycles: a cut made afresh adds a frame, and a slow port holds the frame open until its sixteenth word while the others gain words. The bound for one port was therefore measured with the testbench of ``make adc-rates``, over random phase sets of 800 sample periods each, rather than derived.
+A port that runs faster than the others sets the pace. Its sync word comes a little earlier in each sample period, and each time it passes the sync word of another port, the frames are cut afresh, so that port is absent from one frame and delivers that input frame in the next. Now and then the fast port forms a frame on its own instead, in which the other ports are absent. No input frame is lost and every frame holds samples of one sample period, but there are as many frames as the fast port has input frames, so the engine's 64 cycles a frame bound one fast port as they bound all four. Beyond that the FIFOs fill. At 7.518 ns the other ports then lose input frames. At 6.666 ns the fast port falls a frame behind now and then and drops its oldest frame, and the frame that opens takes its next sync word without judging it against the window, since that word was already in its FIFO. Such a frame can hold sync words up to 472 ns apart, which are samples of two sample periods.
 
-.. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a port's surplus over the slowest port, and no word lost at a full FIFO
+A port that runs slower than the others is absent from the frames for which it has no input frame, and the frames follow the other ports. It holds every frame that it joins open until its sixteenth word while the other ports gain words. Beyond 15% slow at 6.666 ns and 14% at 7.518 ns, another port can then fall a frame behind, and its next sync word joins a frame in the same way, with sync words up to 499 ns apart (615 ns at 55% slow at 6.666 ns, where words are also lost at a full FIFO). The other ports then lose input frames too, which the table counts as surplus over the slow port. Note that at 10% slow at 6.666 ns, one phase set of 128 already lost one input frame of a port at the nominal rate.
+
+Both cases take engine cycles. A frame cut afresh or formed alone adds a frame to dispatch, and a frame that a slow port held open ends close to the next one, so a frame can wait for the frame before it to be dispatched. From its last FIFO read to its slot 0 a frame then waits up to 66 cycles at either clock, against 19 to 21 cycles with the four ports at one rate, and up to 53 cycles after a frame that the fast port formed alone. The bounds for one port were therefore measured rather than derived, with the testbench of ``make adc-rates`` over random phase sets of 800 sample periods (400 for a slow port) in run r41. That testbench also fails any frame in which a port's sync word comes more than 14 word periods, counted in another port's words, after that other port's sync word, with two core cycles allowed for the crossing.
+
+.. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a port's surplus over the slowest port, no word lost at a full FIFO, and every frame within the window (run r41)
    :header-rows: 1
 
    * - Ports
@@ -119,19 +123,19 @@ A port that runs faster than the others delivers surplus input frames. Either th
    * - All four faster
      - 17.2%
      - 3.9%
-     - 64 cycles a frame. Passes at 17.0% and 3.8%, fails at 17.4% and 3.95% (3,000 sample periods).
+     - 64 cycles a frame. Passes at 17.2% and 3.9%, fails at 17.4% and 3.95% (3,000 sample periods).
    * - All four slower
      - 57%
      - 62%
-     - 11 cycles a word. Passes at 60% and 65% (11.7 and 11.9 cycles a word), fails at 62% at 6.666 ns (12.3 cycles).
+     - 11 cycles a word. Passes at 60% and 65% (11.7 and 11.9 cycles a word), fails at 62% and 67% (12.3 and 12.6 cycles).
    * - One port faster
-     - 20%
-     - 4%
-     - Passes 448 and 384 phase sets. Fails some at 21% and 5%.
+     - 17%
+     - 3.9%
+     - Passes 448 and 384 phase sets. Fails some at 18% (window) and all at 4% (other ports lose input frames).
    * - One port slower
-     - 50%
-     - 45%
-     - Passes 128 and 64 phase sets. Fails some at 55% and 50%.
+     - 15%
+     - 14%
+     - Passes 384 and 256 phase sets. Fails some at 16% and 15% (window).
 
 The testbench clocks all four ports 8% fast at 6.666 ns for its in-flight ``NOTCH`` and slot 0 writes, so that frames come 69.4 cycles apart. This lies inside the tolerance at 6.666 ns, with about 5.4 cycles a frame to spare. It would lie outside at 7.518 ns, and those cases do not run there.
 
