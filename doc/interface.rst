@@ -111,9 +111,9 @@ A port that runs faster than the others sets the pace. Its sync word comes a lit
 
 A port that runs slower than the others is absent from the frames for which it has no input frame, and the frames follow the other ports. It holds every frame that it joins open until its sixteenth word while the other ports gain words. Beyond 15% slow at 6.666 ns and 14% at 7.518 ns, another port can then fall a frame behind, and its next sync word joins a frame in the same way, with sync words up to 499 ns apart (615 ns at 55% slow at 6.666 ns, where words are also lost at a full FIFO). The other ports then lose input frames too, which the table counts as surplus over the slow port. Note that at 10% slow at 6.666 ns, one phase set of 128 already lost one input frame of a port at the nominal rate.
 
-Both cases take engine cycles. A frame cut afresh or formed alone adds a frame to dispatch, and a frame that a slow port held open ends close to the next one, so a frame can wait for the frame before it to be dispatched. From its last FIFO read to its slot 0 a frame then waits up to 66 cycles at either clock, against 19 to 21 cycles with the four ports at one rate, and up to 53 cycles after a frame that the fast port formed alone. The bounds for one port were therefore measured rather than derived, with the testbench of ``make adc-rates`` over random phase sets of 800 sample periods (400 for a slow port) in run r41. That testbench also fails any frame in which a port's sync word comes more than 14 word periods, counted in another port's words, after that other port's sync word, with two core cycles allowed for the crossing.
+Both cases take engine cycles. A frame cut afresh or formed alone adds a frame to dispatch, and a frame that a slow port held open ends close to the next one, so a frame can wait for the frame before it to be dispatched. From its last FIFO read to its slot 0 a frame then waits up to 66 cycles at either clock, against 19 to 21 cycles with the four ports at one rate, and up to 53 cycles after a frame that the fast port formed alone. The bounds for one port were therefore measured rather than derived, with the testbench of ``make adc-rates`` over random phase sets of 800 sample periods (400 for a slow port) in run r42. That testbench also fails any frame in which a port's sync word comes more than 14 word periods, counted in another port's words, after that other port's sync word, with two core cycles allowed for the crossing.
 
-.. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a port's surplus over the slowest port, no word lost at a full FIFO, and every frame within the window (run r41)
+.. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a port's surplus over the slowest port, no word lost at a full FIFO, and every frame within the window (run r42)
    :header-rows: 1
 
    * - Ports

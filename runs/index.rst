@@ -523,7 +523,7 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r39-release-2.0`
-   * - r41
+   * - r42
      - f6b63b8 and 5b9caa9
      - top
      - function only: the ADC rates bench with the frame window check on the frame assembly before and after 45b4287, the ADC rate grids at 6.666 and 7.518 ns and the frame phases bench; ``make adc-rates`` fails one default case on the window; no flow run
@@ -533,4 +533,4 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 
      - 
      - 
-     - :doc:`r41-frame-window-rates`
+     - :doc:`r42-frame-window-rates`

@@ -1,4 +1,4 @@
-Run r41: the frame window in the ADC rates bench and the ADC rate tolerance again
+Run r42: the frame window in the ADC rates bench and the ADC rate tolerance again
 =================================================================================
 
 Commit 45b4287 changed the frame assembly. A waiting sync word is now judged by the word counts recorded when it arrived, and a port drops at most one frame while a frame waits for a free register half. Run r35 measured the ADC rate tolerance on the frame assembly before it (commit 5b9caa9) with a bench that counted lost input frames but never checked that a frame's sync words belong together. Frames that held samples of two sample periods passed that bench. This run adds the check, shows it failing on the old frame assembly and measures the tolerance again on the new one, at commit 9e85fbb with the bench of this run.
