@@ -101,17 +101,19 @@ The engine drops all input (reads and discards every word) while ``CTRL.RUN`` is
 ADC rate tolerance
 ------------------
 
-Each port runs from its own ADC clock, so the four rates differ a little from the nominal 64 MHz and from each other. The rate that all four share is bounded by the engine's throughput and by the gap rule. A port that runs faster than the others is bounded by the throughput as well, because the frames follow it, and a port that runs slower by the frame rules.
+Each port runs from its own ADC clock, so the four rates differ a little from the nominal 64 MHz and from each other. The rate that all four share is bounded by the engine's throughput and by the gap rule. A port that runs faster than the others is bounded by the throughput at 7.518 ns, and at 6.666 ns, where the engine has more cycles to spare, by the frame rules and its FIFO. A port that runs slower than the others is bounded by the frame window.
 
 When all four ports run fast, frames come closer together, and the engine must still take one in 64 cycles. A sample period of 500 ns is 75.0 cycles at 6.666 ns and 66.5 at 7.518 ns, so the ports may run 17.2% fast at 6.666 ns (64 cycles, 426.6 ns) and 3.9% fast at 7.518 ns (481.2 ns). Beyond that, every frame leaves a few more words in the FIFOs, until a port holds 17 words as a frame ends and drops an input frame, or its 32 words overflow. The FIFO depth only sets how long that takes, not the bound.
 
 When all four ports run slow, the window and the 17-word rule count ADC words and keep their meaning. The bound comes from the rule that a port's next word must be at its FIFO head within 12 cycles of the word before. Because the crossing adds up to one cycle of uncertainty, the word period (two ADC cycles) must stay under 11 cycles: 73.3 ns at 6.666 ns and 82.7 ns at 7.518 ns, which is 57% and 62% below the nominal rate.
 
-A port that runs faster than the others sets the pace. Its sync word comes a little earlier in each sample period, and each time it passes the sync word of another port, the frames are cut afresh, so that port is absent from one frame and delivers that input frame in the next. Now and then the fast port forms a frame on its own instead, in which the other ports are absent. No input frame is lost and every frame holds samples of one sample period, but there are as many frames as the fast port has input frames, so the engine's 64 cycles a frame bound one fast port as they bound all four. Beyond that the FIFOs fill. At 7.518 ns the other ports then lose input frames. At 6.666 ns the fast port falls a frame behind now and then and drops its oldest frame, and the frame that opens takes its next sync word without judging it against the window, since that word was already in its FIFO. Such a frame can hold sync words up to 472 ns apart, which are samples of two sample periods.
+A port that runs faster than the others gains on them with each of its input frames, by 5 ns at 1% fast and 73 ns at 17%. Each time it leads one of them by the window, the frames are cut afresh. That port is absent from one frame and delivers its input frame in the next, so no input frame is lost, and the frames follow the fast port. The engine then takes as many frames as the fast port has input frames. When the other three ports lie closer together than the fast port gains in one input frame, it leads all of them at once and forms a frame alone, in which they are absent. At each further lead within 127 frames it drops that input frame, which is its surplus, and the frames follow the other ports. The count starts again at each frame alone, and a port that keeps leading forms another frame alone at its first lead after the 127 frames. With random phases this happened in 25 of 448 phase sets at 17% fast at 6.666 ns and in 1 of 384 at 3.9% fast at 7.518 ns.
 
-A port that runs slower than the others is absent from the frames for which it has no input frame, and the frames follow the other ports. It holds every frame that it joins open until its sixteenth word while the other ports gain words. Beyond 15% slow at 6.666 ns and 14% at 7.518 ns, another port can then fall a frame behind, and its next sync word joins a frame in the same way, with sync words up to 499 ns apart (615 ns at 55% slow at 6.666 ns, where words are also lost at a full FIFO). The other ports then lose input frames too, which the table counts as surplus over the slow port. Note that at 10% slow at 6.666 ns, one phase set of 128 already lost one input frame of a port at the nominal rate.
+Once the frames come faster than the engine's 64 cycles a frame, the FIFOs fill. At 6.666 ns the fast port then holds 17 words as a frame ends before any other port does, and it drops its oldest frame. So it loses only its surplus, and the other ports lose nothing, up to 35% fast, where its FIFO holds up to 31 of its 32 words. At 40% fast the fast port lost more input frames than its surplus in 2 of 448 phase sets, and from 45% it also loses words at its full FIFO while the other ports lose input frames. At 7.518 ns the other ports lose input frames as soon as the fast port runs 4% fast, in 382 of 384 phase sets.
 
-Both cases take engine cycles. A frame cut afresh or formed alone adds a frame to dispatch, and a frame that a slow port held open ends close to the next one, so a frame can wait for the frame before it to be dispatched. From its last FIFO read to its slot 0 a frame then waits up to 66 cycles at either clock, against 19 to 21 cycles with the four ports at one rate, and up to 53 cycles after a frame that the fast port formed alone. The bounds for one port were therefore measured rather than derived, with the testbench of ``make adc-rates`` over random phase sets of 800 sample periods (400 for a slow port) in run r42. That testbench also fails any frame in which a port's sync word comes more than 14 word periods, counted in another port's words, after that other port's sync word, with two core cycles allowed for the crossing.
+A port that runs slower than the others is absent from the frames for which it has no input frame, and the frames follow the other ports. It holds every frame that it joins open until its sixteenth word while the other ports gain words. From 16% slow at 6.666 ns and 15% at 7.518 ns, another port can then hold 17 words as a frame ends and drop its oldest frame, and the frames follow the slow port for a while. The other ports then lose input frames, which the table counts as surplus over the slow port. Up to 45% slow every frame lies within the window. From 48% slow at either clock a few frames hold sync words up to 495 ns apart (615 ns at 55% slow at 6.666 ns, where words are also lost at a full FIFO). Note that at 10% slow at 6.666 ns, one phase set of 128 already lost one input frame of a port at the nominal rate.
+
+Both cases take engine cycles. A frame cut afresh or formed alone adds a frame to dispatch, and a frame that a slow port held open ends close to the next one, so a frame can wait for the frame before it to be dispatched. The second table gives the longest wait from a frame's last FIFO read to its slot 0. The bounds for one port were therefore measured rather than derived, with the testbench of ``make adc-rates`` over random phase sets of 800 sample periods (400 for a slow port) in run r42. That testbench also fails any frame in which a port's sync word comes more than 14 word periods, counted in another port's words, after that other port's sync word, with two core cycles allowed for the crossing.
 
 .. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a port's surplus over the slowest port, no word lost at a full FIFO, and every frame within the window (run r42)
    :header-rows: 1
@@ -129,13 +131,32 @@ Both cases take engine cycles. A frame cut afresh or formed alone adds a frame t
      - 62%
      - 11 cycles a word. Passes at 60% and 65% (11.7 and 11.9 cycles a word), fails at 62% and 67% (12.3 and 12.6 cycles).
    * - One port faster
-     - 17%
+     - 35%
      - 3.9%
-     - Passes 448 and 384 phase sets. Fails some at 18% (window) and all at 4% (other ports lose input frames).
+     - Passes 448 and 384 phase sets. Fails some at 40% (the fast port loses more than its surplus) and nearly all at 4% (other ports lose input frames).
    * - One port slower
-     - 15%
-     - 14%
-     - Passes 384 and 256 phase sets. Fails some at 16% and 15% (window).
+     - 45%
+     - 45%
+     - Passes 384 and 256 phase sets. Fails some at 48% (window).
+
+.. list-table:: Longest wait from a frame's last FIFO read to its slot 0, in core cycles, with one port within the tolerance above (run r42)
+   :header-rows: 1
+
+   * - Ports
+     - At 6.666 ns
+     - At 7.518 ns
+   * - All four at one rate
+     - 19 to 21
+     - 19
+   * - One port faster
+     - 65
+     - 56
+   * - One port faster, the frame after a frame that it formed alone
+     - 53
+     - 53
+   * - One port slower
+     - 66
+     - 66
 
 The testbench clocks all four ports 8% fast at 6.666 ns for its in-flight ``NOTCH`` and slot 0 writes, so that frames come 69.4 cycles apart. This lies inside the tolerance at 6.666 ns, with about 5.4 cycles a frame to spare. It would lie outside at 7.518 ns, and those cases do not run there.
 
