@@ -524,9 +524,9 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 1.319, 7.75
      - :doc:`r39-release-2.0`
    * - r42
-     - f6b63b8 and 5b9caa9
+     - 2ee9674, 9e85fbb and 5b9caa9
      - top
-     - function only: the ADC rates bench with the frame window check on the frame assembly before and after 45b4287, the ADC rate grids at 6.666 and 7.518 ns and the frame phases bench; ``make adc-rates`` fails one default case on the window; no flow run
+     - function only: the ADC rates bench with the frame window check on three frame assemblies (5b9caa9, the first mend 9e85fbb and the final 2ee9674), the ADC rate grids at 6.666 and 7.518 ns and the frame phases bench. ``make adc-rates`` passes on 2ee9674, one port passes 35% and 3.9% fast and 45% slow. No flow run
      - 
      - 
      - 
