@@ -90,7 +90,7 @@ An absent port's words of that frame are discarded up to its next sync word. Wor
 
 A port whose FIFO holds 17 or more words, a whole frame and the first word of the next, is a frame behind the others, and it drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. The count is taken while the engine waits to start a frame, and if the engine then waits for a free frame register half, as it does for a few cycles a frame, the count from the cycle in which the last frame was complete stands, because every port gains words during that wait. A port drops at most one frame during such a wait. A port that drops a frame as a frame starts still takes its next sync word into that frame, even if another port of the frame has received its fifteenth word by then, if that word was already in its FIFO when the frame started and arrived within 14 words of the sync word of every port already in the frame, either way. Otherwise it is absent. A sync word that arrives after the frame started is judged by the window like any other.
 
-A port whose clock runs fast leads the others by a little more in each frame. The first time that its sync word leads a port of the last frame by the window, it forms a frame on its own, in which the other ports are absent, and they deliver those input frames in the next frame. If it leads by the window again within 127 frames, it drops that input frame instead. It discards its words up to its next sync word and takes that word into the frame, and the ports of the last frame join the frame, so no frame is added. This second lead applies when the fast port was in the last frame and is the only port of the open frame that has received its fifteenth word, or the only port that the late sync words waiting at a frame's start are late against. While such a port leads, the ports of the last frame wait for their sync words, up to the 127-cycle limit, instead of being absent. The 127 frames count frames that are complete, and dropped input clears the count. A port that leads twice within 127 frames for another reason, such as a pause of the other ports' clocks between their input frames, drops an input frame in the same way.
+A port whose clock runs fast leads the others by a little more in each frame. Each time that its sync word leads one port of the last frame by the window, the frames are cut afresh. That port is absent from one frame and delivers its input frame in the next, and the frames follow the fast port. When its sync word leads every other port of the last frame by the window at once, which happens when they lie closer together than it gains in one input frame, it forms a frame on its own, in which the other ports are absent, and they deliver those input frames in the next frame. If it leads by the window again within 127 frames of that, it drops that input frame instead. It discards its words up to its next sync word and takes that word into the frame, and the ports of the last frame join the frame, so no frame is added. This second lead applies when the fast port was in the last frame and is the only port of the open frame that has received its fifteenth word, or the only port that the late sync words waiting at a frame's start are late against. While such a port leads, the ports of the last frame wait for their sync words, up to the 127-cycle limit, instead of being absent. The 127 frames count frames that are complete, and dropped input clears the count. A port that leads twice within 127 frames for another reason, such as a pause of the other ports' clocks between their input frames, drops an input frame in the same way.
 
 A reset of one port's receiver makes only that port absent. When it delivers again, its first sync word either joins the open frame, if it comes inside the window, or waits at its FIFO head for the next frame. No other port loses an input frame because of it, at either clock and at any phase of the ports (section Frame phases of the specification).
 

@@ -221,7 +221,7 @@ The engine does not search for the best cut. Any cut whose span fits the window 
 
 A sync word can wait at its FIFO head, behind the words of a frame that is still open or while the engine waits for a free half, and its place in time is then no longer seen. So the engine records every FIFO's word count as each sync word arrives, and keeps two records a port, for a frame and the next one. When a frame starts with sync words waiting at several heads, a port whose sync word arrived after another waiting port's fifteenth word is absent. A third sync word in one FIFO, which only input with sync words less than 16 words apart can bring, has no record and is taken as if it came inside the window.
 
-Because the 17-word count no longer reaches a port whose clock runs fast, the frame rules find such a port by its lead. When it first leads a port of the last frame by the window, it forms a frame alone, exactly as a cut made afresh at one rate does, and costs no input frame. A second lead within 127 frames means that it runs fast: at 1% fast it leads again after about 100 frames. It then drops that input frame, which is its surplus, and the others join the frame, so that the engine is not given a frame more. A frame alone takes 64 engine cycles, and at 7.518 ns the engine has only 2.5 cycles a frame to spare, so a frame that follows one waits up to one frame's dispatch. The frame path bench's fast port saw 56 cycles from a frame's last read to its first slot, against 19 in steady traffic, which puts that frame's latency at about 142 cycles, above the bound of 120. A port less than about 0.8% fast forms a frame alone at each lead, and so costs that wait at each lead.
+The 17-word count reaches a port whose clock runs fast only once the frames come faster than the engine takes them, so the frame rules find such a port by its lead. While it passes the other ports one at a time, each lead cuts the frames afresh and the frames follow it. When it leads all the other ports of the last frame at once, it forms a frame alone, exactly as a cut made afresh at one rate does, and costs no input frame. A second lead within 127 frames of that means that it runs fast: at 1% fast it leads again after about 100 frames. It then drops that input frame, which is its surplus, and the others join the frame, so that the engine is not given a frame more. A frame alone takes 64 engine cycles, and at 7.518 ns the engine has only 2.5 cycles a frame to spare, so a frame that follows one waits up to one frame's dispatch. The frame path bench's fast port saw 56 cycles from a frame's last read to its first slot, against 19 in steady traffic, which puts that frame's latency at about 142 cycles, above the bound of 120. A port less than about 0.8% fast forms a frame alone at each lead, and so costs that wait at each lead. With one port slow the ADC rates bench saw up to 66 cycles, which puts that frame's latency at about 152 cycles. At 6.666 ns a port more than 17.2% fast fills its FIFO first and drops its oldest frames by the 17-word count, which keeps the other ports whole up to 35% fast (interface document, ADC rate tolerance). A held sync word is judged in the other port's words, so against a port much slower than the other a held sync word can lie further away than the window, which the ADC rates bench saw from 48% slow.
 
 The word counts come from the FIFO's synchronized write pointer less its read pointer, which the core side sees two or three cycles after the ADC side writes a word. That delay is the same for every port to within one core cycle, so it moves the decision only for sync words that lie within about one cycle of the window's end.
 

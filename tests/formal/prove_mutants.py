@@ -63,7 +63,7 @@ MUTANTS = [
     },
     {
         "name": "cmd_valid",
-        "number": 102,
+        "number": 106,
         "change": "rtl/downlink_decoder.sv:50: cmd_valid is never reset",
         "file": "rtl/downlink_decoder.sv",
         "module": "downlink_decoder",
