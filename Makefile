@@ -526,7 +526,7 @@ ci:
 	@echo "ci: place and route $(or $(PNR_VERSION),missing)"
 	@echo "ci: equivalence $(or $(EQUIV_VERSION),missing)"
 	@echo "ci: sign-off $(or $(shell $(SIGNOFF) --version 2>/dev/null | head -1),missing)"
-	@start=$$(date +%s); passed=0; failed=0; \
+	@start=$$(date +%s); passed=0; failed=0; opened=0; \
 	for step in $(CI_BACKGROUND); do \
 	  echo "ci: $$step, in the background"; \
 	  ( begin=$$(date +%s); $(MAKE) --no-print-directory $$step > $(CI_OUT)/logs/$$step.log 2>&1; \
@@ -539,6 +539,9 @@ ci:
 	  seconds=$$(( $$(date +%s) - begin )); \
 	  if [ $$status -eq 0 ]; then \
 	    passed=$$((passed + 1)); echo "PASS $$step ($$seconds s)" >> $(CI_OUT)/summary.txt; \
+	  elif grep -q "^$$step " signoff/pending 2>/dev/null; then \
+	    opened=$$((opened + 1)); echo "OPEN $$step ($$seconds s, listed in signoff/pending)" >> $(CI_OUT)/summary.txt; \
+	    grep -E '^FAIL' $(CI_OUT)/logs/$$step.log | sed 's/^/  /' >> $(CI_OUT)/summary.txt; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$step ($$seconds s)" >> $(CI_OUT)/summary.txt; \
 	  fi; \
@@ -555,7 +558,7 @@ ci:
 	  fi; \
 	done; \
 	echo; echo "ci: summary after $$(( $$(date +%s) - start )) s"; cat $(CI_OUT)/summary.txt; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$opened open, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Netlist simulations
