@@ -523,6 +523,28 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r39-release-2.0`
+   * - r40
+     - 9e85fbb
+     - both
+     - whole sign-off stopped after the partition, whose layout was release 2.0's: the testbench's ADC fault run failed, the fast port dropping no frame once the window held for waiting sync words
+     - +0.253,
+     - 0
+     - +0.101,
+     - 
+     - 
+     - 1.319, 7.75
+     - :doc:`r41-frame-mends-whole-run`
+   * - r41
+     - 2ee9674
+     - both
+     - whole sign-off from an empty ``build/``: SIGNOFF PASS for the partition, the top failed only its record (renewed from this layout with ``--record``), 16 of 17 own checks, the top's placed utilization 62.37% against 57%
+     - +0.253, +0.170
+     - 0
+     - +0.101, +0.093
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r41-frame-mends-whole-run`
    * - r42
      - 2ee9674, 9e85fbb and 5b9caa9
      - top
