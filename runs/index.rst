@@ -556,3 +556,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 
      - 
      - :doc:`r42-frame-window-rates`
+   * - r43
+     - 92df0a5
+     - both
+     - release run in a fresh clone with an empty ``build/``: SIGNOFF PASS with the release bars at both levels and ``make bench-133`` passes; 15 of 17 own checks, the top's placed utilization open and the mutant proof failing on a miter numbering mended at 1eff6f7
+     - +0.253, +0.170
+     - 0
+     - +0.101, +0.093
+     - 
+     - 0
+     - 1.319, 7.75
+     - :doc:`r43-mends-release-run`
