@@ -567,3 +567,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - :doc:`r43-mends-release-run`
+   * - r44
+     - 93516ca
+     - top
+     - placement of four scratch forms of the frame assembler, none at or under 57% of the strip (58.85% at best with every rule in, against 62.37% on the main branch)
+     - +0.615
+     - 0
+     - -0.452
+     - 
+     - 
+     - 7.75
+     - :doc:`r44-strip-utilization`
