@@ -1,12 +1,12 @@
 Run r44: the top's strip utilization after the frame mends
 ==========================================================
 
-Runs r41 and r43 placed the top's strip at 62.37%, against the 51 to 57% that the floorplan check accepts around the planned 54%. Release 2.0 placed it at 56.6%. The outline cannot grow, because its bounding box is 7,747,487 um2 against the locked die area of 7,748,000 um2. This run finds where the new area goes and tries three ways to take it out. Each form was synthesized with the project's synthesis script and placed with ``make place-top check-floorplan-top THREADS=4`` in a scratch clone of commit 93516ca, on run r43's partition views. None of them meets the target, and no form of the mended function can, as the last form shows.
+Runs r41 and r43 placed the top's strip at 62.37%, against the 51 to 57% that the floorplan check accepts around the planned 54%. Release 2.0 placed it at 56.6%. The outline cannot grow, because its bounding box is 7,747,487 um2 against the locked die area of 7,748,000 um2. This run finds where the new area goes and tries three ways to take it out. The forms were synthesized with the project's synthesis script in a scratch clone of commit 93516ca, and those of the second table were placed with ``make place-top check-floorplan-top THREADS=4`` on run r43's partition views. None of them meets the target, and no form of the mended function can, as the last form shows.
 
 Where the area goes
 -------------------
 
-The top's own logic grew from 581,760 to 645,535 um2 in synthesis (21,261 to 26,302 cells, 6,940 to 7,268 registers). The table takes the rules out one at a time from the main branch's frame assembler, with the records left to synthesis, which removes them when nothing reads them.
+The frame assembler's mends cost 63,775 um2 of the top's own logic in synthesis, from 581,760 to 645,535 um2 (21,261 to 26,302 cells, 6,940 to 7,268 registers). The table takes the rules out one at a time from the main branch's frame assembler, with the records left to synthesis, which removes them when nothing reads them.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The top's own logic grew from 581,760 to 645,535 um2 in synthesis (21,261 to 26,
      - 584,533
      - 21,436
      - 6,964
-   * - Release 2.0 (commit 5b9caa9)
+   * - Release 2.0's (commit 5b9caa9), with an unused input for the FIFO's new output
      - 581,760
      - 21,261
      - 6,940
@@ -45,7 +45,7 @@ Attempts
 
 1. Less repair area per unit of slack. ``set_opt_config -area_per_period`` of 0.3 and 0 before global placement gave 62.3% and 62.2% (run r41), since the repair is for the limits above and not for timing.
 
-2. Synthesis for area. The script's ``synthesize`` with ``-goal area`` gave 645,455 um2, 0.01% less. Without the kept registers it gave 642,236 um2, 0.5% less, and the sign-off command's rtl check needs them kept. The high and maximum efforts kept the medium result. Neither was placed, since the netlist barely changes.
+2. Synthesis for area, in scratch copies of the synthesis script. ``synthesize`` with ``-goal area`` gave 645,455 um2, 0.01% less. Without the kept registers it gave 642,236 um2, 0.5% less, and the sign-off command's rtl check needs them kept. The high and maximum efforts kept the medium result. Neither was placed, since the netlist barely changes.
 
 3. Arrival bits in place of the records (``runs/r44-arrival-bits.patch``). Each port keeps its two oldest unread sync words, each with a word count that stops at 15. For each ordered pair of ports, one bit for each pair of those sync words says whether one came after the other's fifteenth word. The bits of a sync word that is taken are kept for the held sync word's judgement, and the FIFO shows the low bit of its write count, so the assembler sees each new word. This drops the six-bit counts, the subtractions and the comparisons at the frame start. It gave 605,553 um2 and 58.85%, with +0.615 ns of setup slack at placement against +0.157 ns on the main branch. Without the fast port's surplus drop it gave 58.21%. The form was written for its area only and is not correct yet. It fails 68 of the frame assembler bench's 110 checks, 45 of the frame window bench's 488 cases and 40 of the fast port bench's 46. A correct form keeps at least this state, so its area is a lower estimate.
 
