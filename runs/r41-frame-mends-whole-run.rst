@@ -87,7 +87,7 @@ Synthesis of the top's own logic, by commit:
      - 26,302 (7,268)
      - +819
 
-Of the cells, many are gates upsized on the frame start path (``nand2_2`` 3 to 562, ``inv_2`` to ``inv_8`` 53 to 418). A synthesis of 2ee9674 with the arrival records switched off gives 23,436 cells, so the records and their comparisons take about 2,900. Placement then adds the same repair area as before (about 52,000 um2), and the strip goes from 56.6% to 62.37%. ``set_opt_config -area_per_period`` of 0.3 and 0 before global placement gave 62.3% and 62.2%, since that repair is for slew, load and fanout. The outline is at its goal, so the strip cannot grow. A lighter form that judges each sync word as it reaches its head, from the FIFO levels, with the result registered, was begun and not finished: it moves the frame start by a cycle, and the frame assembler bench's cycle-exact cases failed on it. The miss is listed in ``signoff/pending``, and CI counts that step as open.
+Of the cells, many are gates upsized on the frame start path (``nand2_2`` 3 to 562, ``inv_2`` to ``inv_8`` 53 to 418). A synthesis of 2ee9674 with the arrival records switched off gives 23,436 cells, so the records and their comparisons take about 2,900. Placement then adds the same repair area as before (about 52,000 um2), and the strip goes from 56.6% to 62.37%. The placer's price of repair area against slack, lowered to 0.3 and 0 before global placement, gave 62.3% and 62.2%, since that repair is for slew, load and fanout. The outline is at its goal, so the strip cannot grow. A lighter form that judges each sync word as it reaches its head, from the FIFO levels, with the result registered, was begun and not finished: it moves the frame start by a cycle, and the frame assembler bench's cycle-exact cases failed on it. The miss is listed in ``signoff/pending``, and CI counts that step as open.
 
 Mutants
 -------

@@ -43,9 +43,9 @@ Placement then adds about 53,000 um2 to both, mostly buffers (5,400 on release 2
 Attempts
 --------
 
-1. Less repair area per unit of slack. ``set_opt_config -area_per_period`` of 0.3 and 0 before global placement gave 62.3% and 62.2% (run r41), since the repair is for the limits above and not for timing.
+1. Less repair area per unit of slack. The placer's price of repair area against slack, lowered to 0.3 and 0 before global placement, gave 62.3% and 62.2% (run r41), since the repair is for the limits above and not for timing.
 
-2. Synthesis for area, in scratch copies of the synthesis script. ``synthesize`` with ``-goal area`` gave 645,455 um2, 0.01% less. Without the kept registers it gave 642,236 um2, 0.5% less, and the sign-off command's rtl check needs them kept. The high and maximum efforts kept the medium result. Neither was placed, since the netlist barely changes.
+2. Synthesis for area, in scratch copies of the synthesis script. Synthesis aimed at area rather than at a balance of area and delay gave 645,455 um2, 0.01% less. Without the kept registers it gave 642,236 um2, 0.5% less, and the sign-off command's rtl check needs them kept. The two higher efforts kept the result of the script's own effort. Neither was placed, since the netlist barely changes.
 
 3. Arrival bits in place of the records (``runs/r44-arrival-bits.patch``). Each port keeps its two oldest unread sync words, each with a word count that stops at 15. For each ordered pair of ports, one bit for each pair of those sync words says whether one came after the other's fifteenth word. The bits of a sync word that is taken are kept for the held sync word's judgement, and the FIFO shows the low bit of its write count, so the assembler sees each new word. This drops the six-bit counts, the subtractions and the comparisons at the frame start. It gave 605,553 um2 and 58.85%, with +0.615 ns of setup slack at placement against +0.157 ns on the main branch. Without the fast port's surplus drop it gave 58.21%. The form was written for its area only and is not correct yet. It fails 68 of the frame assembler bench's 110 checks, 45 of the frame window bench's 488 cases and 40 of the fast port bench's 46. A correct form keeps at least this state, so its area is a lower estimate.
 
