@@ -166,7 +166,7 @@ Median
 The median of frame n, m[n], is a 13-bit signed value computed from the frame's values d[c] and the previous median m[n-1] (0 after reset). The median unit works as follows.
 
 1. Channel c is available when it is not masked (``MASK``) and not absent. Let A be the number of available channels.
-2. Channel c is protected when it is not available or when |d[c] - m[n-1]| > ``MED_THR``. Let U be the number of unprotected channels.
+2. Channel c is protected when it is not available or when ``|d[c] - m[n-1]|`` > ``MED_THR``. Let U be the number of unprotected channels.
 3. The minimum is ``MED_MIN`` if it is not 0, else floor(A / 2). If U is at least the minimum and U > 0, the candidates are the unprotected channels. Otherwise the candidates are the available channels, and the frame's fallback flag is set.
 4. With N candidates (N > 0), m[n] is the candidate value of rank floor((N - 1) / 2) in ascending order (the lower median). With no available channel, m[n] = m[n-1].
 
