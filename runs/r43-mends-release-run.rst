@@ -53,7 +53,7 @@ Figures
      - 0.712% / 0.691%
    * - Both levels at 1.25 times, VDD / VSS
      - 0.946% / 0.908%
-     - 0.949% / 0.910%
+     - 0.949% / 0.911%
    * - Electromigration, worst ratio, top / partition
      - 0.748 / 0.420
      - 0.590 / 0.420
