@@ -27,7 +27,7 @@ Levels, clocks and modes
      - about 26,300 of its own
      - Metal1 to TopMetal2
 
-The first estimate was 18,000 cells a partition and 16,000 of the top's own, about 88,000 in all. The planned sizes above are the synthesized sizes at RTL freeze, so that every figure is measured against the design as it stands. The partition has 16 FIR taps a channel, the top of the accepted range of 12 to 16, so no tap can be added. It came out smaller than the estimate because its coefficients and notch states are held in the SRAMs and its FIR forms four taps a cycle in one shared carry-save tree. No logic is added to reach a size. The top's own logic came to about 19,700 cells at RTL freeze, and the south strip was made taller to hold it (see Floorplan). Release 2.0's configuration stage added 428 flip-flops and their load enables (section Boundary budgets), which brought the top's own logic to 21,267 cells and the design to about 77,800 (run r38). The frame assembler's mends on the main branch bring the top's own logic to 26,296 cells and the design to about 82,900 in all, as synthesized in run r43.
+The first estimate was 18,000 cells a partition and 16,000 of the top's own, about 88,000 in all. The sizes above are those synthesized from the present RTL, so that every figure is measured against the design as it stands. The partition has 16 FIR taps a channel, the top of the accepted range of 12 to 16, so no tap can be added. It came out smaller than the estimate because its coefficients and notch states are held in the SRAMs and its FIR forms four taps a cycle in one shared carry-save tree. No logic is added to reach a size. The top's own logic came to about 19,700 cells at RTL freeze, and the south strip was made taller to hold it (see Floorplan). Release 2.0's configuration stage added 428 flip-flops and their load enables (section Boundary budgets), which brought the top's own logic to 21,267 cells and the design to about 77,800 (run r38). The frame assembler's mends on the main branch bring the top's own logic to 26,296 cells and the design to about 82,900 in all, as synthesized in run r43.
 
 .. list-table::
    :header-rows: 1
