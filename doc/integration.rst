@@ -32,7 +32,7 @@ Views
 
 Each Liberty view is written in a session with only its corner loaded, on that corner's extraction (the nominal one with sign-off's capacitance scale), from the flow's own constraints without their input drivers, so that no arc carries a driving cell's delay. Those constraints leave ``scan_en`` free, and in the partition ``bist_en`` too, so that the views keep every boundary arc. The timing model leaves out exceptions given with ``-to`` or ``-through``, such as the false path to the scan outputs in ``func`` and ``bist``, so it can be tighter than the block in those modes. The top's views time the partitions through the partitions' own views.
 
-The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's setup slack at the slow corner on the final layout comes close to sign-off's. In run r43 the partition's final stage read 0.244 ns against sign-off's 0.253 ns, and the top's views stage 0.169 ns against 0.170 ns. The top's final stage read 0.112 ns, and the cause of that gap was not traced. Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
+The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's setup slack at the slow corner on the final layout comes close to sign-off's. In run r43 the partition's final stage read 0.244 ns against sign-off's 0.253 ns, and the top's views stage 0.169 ns against 0.170 ns. The top's final stage read 0.112 ns on the path from ``scan_in[7]`` to ``u_part3``, because the flow's constraints give the scan inputs of chains 0 to 7 1.0 ns more input delay than sign-off's, so that repair buffers their long wires to the partition's budget. Sign-off reads 1.122 ns on that path, and on the frame assembler path that sets sign-off's worst slack the final stage reads 0.17 ns, as sign-off does. Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
 
 Outline and pins
 ----------------
