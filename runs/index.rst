@@ -578,3 +578,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 
      - 7.75
      - :doc:`r44-strip-utilization`
+   * - r45
+     - 899f979
+     - both
+     - release run in a fresh clone with an empty ``build/``: SIGNOFF PASS with the release bars at both levels; 16 of 17 own checks, the top's placed utilization open; both levels' final DEF and netlists equal run r43's
+     - +0.253, +0.170
+     - 0
+     - +0.101, +0.093
+     - 
+     - 0
+     - 1.319, 7.75
+     - 
