@@ -18,6 +18,7 @@ module dispatch (
     output logic                    frame_release,
     output logic                    frame_half,
     output logic                    busy,
+    output logic                    closing,
 
     output logic                    smp_valid,
     output logic [3:0]              smp_chan,
@@ -41,6 +42,11 @@ module dispatch (
     // Start a frame after the last slot of the previous one
     assign finishing = busy && (step == 6'd63);
     assign result_take = result_valid && parts_ready && (!busy || finishing);
+
+    // Let the next frame take its last words 20 cycles before this one ends
+    // Its median is then known as its slot 0 becomes free, 19 cycles after
+    // its last FIFO read, as in steady traffic.
+    assign closing = busy && (step >= 6'd44);
 
     // Send a slot every fourth cycle
     assign slot = busy && (step[1:0] == 2'd0);

@@ -28,6 +28,7 @@ module frame_assembler (
     input  logic                    frame_shift,
     input  logic                    frame_release,
     input  logic                    frame_dispatch_half,
+    input  logic                    frame_closing,
     output logic                    holding
 );
 
@@ -92,6 +93,10 @@ module frame_assembler (
     logic              frame_open;
     logic              fill_half;
     logic [1:0]        full;
+    logic              may_finish;
+    logic [3:0]        hold_last;
+    logic              waiting_end;
+    logic              ended;
 
     logic              drop;
     logic [3:0]        backlog;
@@ -108,6 +113,7 @@ module frame_assembler (
     logic [3:0][1:0][5:0] slot_index;
     logic [3:0][1:0][3:0][5:0] slot_counts;
     logic [3:0]        head_known;
+    logic [3:0]        sync_head;
     logic [3:0][3:0][5:0] head_counts;
     logic [3:0][5:0]   held;
     logic [3:0][5:0]   held_next;
@@ -116,6 +122,7 @@ module frame_assembler (
     logic [3:0][3:0]   far;
     logic [3:0][5:0]   sync_at;
     logic [3:0]        held_fits;
+    logic [3:0]        held_early;
     logic [3:0]        fast;
     logic [3:0]        cut_late;
     logic [3:0]        leader;
@@ -140,22 +147,49 @@ module frame_assembler (
 
     assign drop = !run || !parts_ready || hold;
 
-    // A port holds a whole frame and the next one's first word
+    // Hold each port's sixteenth word until dispatch can take the frame
+    // A frame that completed while the other half still had most of its
+    // dispatch ahead would wait in its half after its last FIFO read, beyond
+    // the latency bound. Its last words wait in the FIFOs instead, until the
+    // other half is empty or its dispatch is closing.
+    assign may_finish = !full[!fill_half] || (frame_closing && frame_dispatch_half != fill_half);
+
     always_comb begin
+        waiting_end = frame_open;
         for (int p = 0; p < 4; p++) begin
-            backlog[p] = level[p] >= 6'd17;
+            hold_last[p] = frame_open && !may_finish && state[p] == ACTIVE && count[p] == 4'd15
+                           && head_valid[p] && !head_sync[p];
+            if (state[p] != DONE && state[p] != ABSENT && !hold_last[p]) begin
+                waiting_end = 1'b0;
+            end
         end
     end
 
-    // Judge a port's backlog as it was when the last frame settled, not after
-    // the wait for a frame register half, since every port gains words during
-    // that wait and none of them is then a frame behind the others. A drop
-    // started during the wait uses up that count, so a port drops at most one
-    // frame a wait.
+    // A port holds a whole frame and the next one's first word, not
+    // counting a held sixteenth word
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            backlog[p] = level[p] - 6'(hold_last[p]) >= 6'd17;
+        end
+    end
+
+    // Judge a port's backlog as it was when the last frame had all but its
+    // held words, not after the hold or the wait for a frame register half,
+    // since every port gains words during those waits and none of them is
+    // then a frame behind the others. A drop started during the wait uses up
+    // that count, so a port drops at most one frame a wait.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ended <= 1'b0;
+        end else begin
+            ended <= frame_open && (ended || waiting_end);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             behind <= 4'd0;
-        end else if (frame_open || !full[fill_half]) begin
+        end else if ((frame_open && !ended) || (!frame_open && !full[fill_half])) begin
             behind <= backlog;
         end else begin
             behind <= behind & ~drop_start;
@@ -192,7 +226,7 @@ module frame_assembler (
     always_comb begin
         start = 1'b0;
         for (int p = 0; p < 4; p++) begin
-            candidate[p] = head_valid[p] && head_sync[p] && !purge[p] && !behind[p];
+            candidate[p] = head_valid[p] && sync_head[p] && !purge[p] && !behind[p];
             if (!frame_open && !drop && !full[fill_half] && candidate[p]) begin
                 start = 1'b1;
             end
@@ -215,6 +249,10 @@ module frame_assembler (
                 head_known[q] = 1'b1;
                 head_counts[q] = write_count;
             end
+
+            // A sync word without a record began an input frame that the
+            // next sync word cut short, so it is read as a plain word
+            sync_head[q] = head_sync[q] && head_known[q];
         end
     end
 
@@ -236,16 +274,23 @@ module frame_assembler (
 
     // Judge a held sync word against the sync words of the open frame
     // A port's sync word fits when neither it nor the other came after the
-    // other port's fifteenth word, that is within 14 words either way.
+    // other port's fifteenth word, that is within 14 words either way. One
+    // that came 14 words or more before another port's can fit no later
+    // frame either.
     always_comb begin
         for (int q = 0; q < 4; q++) begin
             held_fits[q] = 1'b1;
+            held_early[q] = 1'b0;
             for (int p = 0; p < 4; p++) begin
                 logic [5:0] received;
+                logic       framed;
                 received = head_counts[q][p] - sync_at[p];
-                if (p != q && head_known[q] && (state[p] == ACTIVE || state[p] == DONE)
-                    && received >= 6'(WINDOW_WORDS) && received <= 6'd50) begin
+                framed = p != q && head_known[q] && (state[p] == ACTIVE || state[p] == DONE);
+                if (framed && received >= 6'(WINDOW_WORDS) && received <= 6'd50) begin
                     held_fits[q] = 1'b0;
+                end
+                if (framed && received[5] && received <= 6'd50) begin
+                    held_early[q] = 1'b1;
                 end
             end
         end
@@ -286,7 +331,7 @@ module frame_assembler (
         for (int q = 0; q < 4; q++) begin
             surplus_wait[q] = frame_open && !drop && one_ahead && |(ahead & fast)
                               && state[q] == WAIT && last_present[q] && !purge[q];
-            surplus_take[q] = surplus_wait[q] && !port_reset[q] && head_valid[q] && head_sync[q]
+            surplus_take[q] = surplus_wait[q] && !port_reset[q] && head_valid[q] && sync_head[q]
                               && age[q] != OPEN_LIMIT;
         end
         surplus_late = |surplus_take;
@@ -300,7 +345,7 @@ module frame_assembler (
 
             state_next[p] = state[p];
             count_next[p] = count[p];
-            age_next[p] = (age[p] == OPEN_LIMIT) ? age[p] : age[p] + 7'd1;
+            age_next[p] = (age[p] == OPEN_LIMIT || hold_last[p]) ? age[p] : age[p] + 7'd1;
             purge_next[p] = purge[p];
             purge_first_next[p] = purge_first[p];
             take[p] = 1'b0;
@@ -314,12 +359,14 @@ module frame_assembler (
                 discard[p] = head_valid[p];
                 purge_next[p] = 1'b0;
             end else if (purge[p]) begin
+                // A drop that reaches the next sync word as a frame opens
+                // goes on for a cycle, so that the word is judged as held
                 if (port_reset[p]) begin
                     purge_next[p] = 1'b0;
-                end else if (head_valid[p] && (purge_first[p] || !head_sync[p])) begin
+                end else if (head_valid[p] && (purge_first[p] || !sync_head[p])) begin
                     discard[p] = 1'b1;
                     purge_first_next[p] = 1'b0;
-                end else if (head_valid[p]) begin
+                end else if (head_valid[p] && !start) begin
                     purge_next[p] = 1'b0;
                 end
             end else if (!frame_open) begin
@@ -327,7 +374,7 @@ module frame_assembler (
                     purge_next[p] = 1'b1;
                     purge_first_next[p] = 1'b1;
                     drop_start[p] = 1'b1;
-                end else if (head_valid[p] && !head_sync[p]) begin
+                end else if (head_valid[p] && !sync_head[p]) begin
                     discard[p] = 1'b1;
                 end else if (head_valid[p] && start && late[p] && !(surplus_open && far[p] == leader)) begin
                     state_next[p] = ABSENT;
@@ -353,18 +400,21 @@ module frame_assembler (
                         end else if (port_reset[p] || timed_out) begin
                             state_next[p] = ABSENT;
                         end else if (purge[p] && held[p] != 6'd0) begin
-                            if (!drop && head_valid[p] && head_sync[p] && !purge_first[p]) begin
+                            if (!drop && head_valid[p] && sync_head[p] && !purge_first[p]) begin
                                 if (held_fits[p]) begin
                                     take[p] = 1'b1;
                                     state_next[p] = ACTIVE;
                                     count_next[p] = 4'd1;
+                                end else if (held_early[p]) begin
+                                    discard[p] = 1'b1;
+                                    purge_next[p] = 1'b1;
                                 end else begin
                                     state_next[p] = ABSENT;
                                 end
                             end
                         end else if (aged && !surplus_wait[p]) begin
                             state_next[p] = ABSENT;
-                        end else if (!drop && head_valid[p] && head_sync[p] && !(purge[p] && purge_first[p])) begin
+                        end else if (!drop && head_valid[p] && sync_head[p] && !(purge[p] && purge_first[p])) begin
                             take[p] = 1'b1;
                             state_next[p] = ACTIVE;
                             count_next[p] = 4'd1;
@@ -376,7 +426,7 @@ module frame_assembler (
                     ACTIVE: begin
                         if (port_reset[p] || stalled) begin
                             state_next[p] = ABSENT;
-                        end else if (!drop && head_valid[p]) begin
+                        end else if (!drop && head_valid[p] && !hold_last[p]) begin
                             if (head_sync[p]) begin
                                 state_next[p] = ABSENT;
                             end else begin
@@ -392,13 +442,13 @@ module frame_assembler (
                     DONE: begin
                         if (port_reset[p]) begin
                             state_next[p] = ABSENT;
-                        end else if (!drop && head_valid[p] && !head_sync[p]) begin
+                        end else if (!drop && head_valid[p] && !sync_head[p]) begin
                             discard[p] = 1'b1;
                         end
                     end
 
                     default: begin
-                        if (!drop && head_valid[p] && !head_sync[p]) begin
+                        if (!drop && head_valid[p] && !sync_head[p]) begin
                             discard[p] = 1'b1;
                         end
                     end
@@ -411,7 +461,7 @@ module frame_assembler (
                 purge_next[p] = 1'b1;
                 purge_first_next[p] = 1'b0;
                 take[p] = 1'b0;
-                discard[p] = head_valid[p] && !head_sync[p] && !drop;
+                discard[p] = head_valid[p] && !sync_head[p] && !drop;
             end
 
             // Close or abandon the frame
@@ -458,7 +508,9 @@ module frame_assembler (
     // Record every port's word count as a sync word arrives
     // A sync word's place in time is lost once it waits behind other words or
     // at its FIFO head, so the window for a waiting sync word is judged from
-    // this record. Two records a port cover a frame and the next one.
+    // this record. Two records a port cover a frame and the next one in 32
+    // words. A sync word less than 16 words after the last one cuts that
+    // input frame short, and takes over its record.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_valid <= '0;
@@ -467,9 +519,13 @@ module frame_assembler (
         end else begin
             for (int q = 0; q < 4; q++) begin
                 logic [1:0] free;
+                logic [1:0] cut;
 
                 for (int s = 0; s < 2; s++) begin
+                    logic [5:0] distance;
+                    distance = write_count[q] - 6'd1 - slot_index[q][s];
                     free[s] = !slot_valid[q][s] || (pop[q] && head_sync[q] && slot_index[q][s] == read_count[q]);
+                    cut[s] = !free[s] && distance < 6'd16;
                     if (port_reset[q] || free[s]) begin
                         slot_valid[q][s] <= 1'b0;
                     end
@@ -477,7 +533,15 @@ module frame_assembler (
 
                 // Skip a sync word taken in the cycle it arrives
                 if (!port_reset[q] && sync_arrived[q] && !(pop[q] && read_count[q] == write_count[q] - 6'd1)) begin
-                    if (free[0]) begin
+                    if (cut[0]) begin
+                        slot_valid[q][0] <= 1'b1;
+                        slot_index[q][0] <= write_count[q] - 6'd1;
+                        slot_counts[q][0] <= write_count;
+                    end else if (cut[1]) begin
+                        slot_valid[q][1] <= 1'b1;
+                        slot_index[q][1] <= write_count[q] - 6'd1;
+                        slot_counts[q][1] <= write_count;
+                    end else if (free[0]) begin
                         slot_valid[q][0] <= 1'b1;
                         slot_index[q][0] <= write_count[q] - 6'd1;
                         slot_counts[q][0] <= write_count;

@@ -57,6 +57,7 @@ module frame_path (
     logic                    frame_dispatch_half;
     logic                    holding;
     logic                    dispatch_busy;
+    logic                    dispatch_closing;
 
     logic                    result_valid;
     logic                    result_half;
@@ -113,6 +114,7 @@ module frame_path (
         .frame_shift         (frame_shift),
         .frame_release       (frame_release),
         .frame_dispatch_half (frame_dispatch_half),
+        .frame_closing       (dispatch_closing),
         .holding             (holding)
     );
 
@@ -158,6 +160,7 @@ module frame_path (
         .frame_release     (frame_release),
         .frame_half        (frame_dispatch_half),
         .busy              (dispatch_busy),
+        .closing           (dispatch_closing),
         .smp_valid         (smp_valid),
         .smp_chan          (smp_chan),
         .smp_absent        (smp_absent),
