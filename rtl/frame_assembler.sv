@@ -112,8 +112,11 @@ module frame_assembler (
     logic [3:0][1:0]   slot_valid;
     logic [3:0][1:0][5:0] slot_index;
     logic [3:0][1:0][3:0][5:0] slot_counts;
+    logic [3:0]        slot_newest;
+    logic [3:0][3:0]   since_sync;
     logic [3:0]        head_known;
     logic [3:0]        sync_head;
+    logic [3:0]        was_empty;
     logic [3:0][3:0][5:0] head_counts;
     logic [3:0][5:0]   held;
     logic [3:0][5:0]   held_next;
@@ -234,7 +237,18 @@ module frame_assembler (
     end
 
     // Find the word counts recorded when each head sync word arrived, or
-    // the counts now for one that arrives in this cycle
+    // the counts now for one that arrives in this cycle, which only an empty
+    // FIFO can show at its head
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            was_empty <= 4'hf;
+        end else begin
+            for (int p = 0; p < 4; p++) begin
+                was_empty[p] <= port_reset[p] || level[p] == 6'(pop[p] && head_valid[p]);
+            end
+        end
+    end
+
     always_comb begin
         for (int q = 0; q < 4; q++) begin
             head_known[q] = 1'b0;
@@ -245,7 +259,7 @@ module frame_assembler (
                     head_counts[q] = slot_counts[q][s];
                 end
             end
-            if (sync_arrived[q] && read_count[q] == write_count[q] - 6'd1) begin
+            if (was_empty[q]) begin
                 head_known[q] = 1'b1;
                 head_counts[q] = write_count;
             end
@@ -516,16 +530,15 @@ module frame_assembler (
             slot_valid <= '0;
             slot_index <= '0;
             slot_counts <= '0;
+            slot_newest <= '0;
         end else begin
             for (int q = 0; q < 4; q++) begin
                 logic [1:0] free;
                 logic [1:0] cut;
 
                 for (int s = 0; s < 2; s++) begin
-                    logic [5:0] distance;
-                    distance = write_count[q] - 6'd1 - slot_index[q][s];
                     free[s] = !slot_valid[q][s] || (pop[q] && head_sync[q] && slot_index[q][s] == read_count[q]);
-                    cut[s] = !free[s] && distance < 6'd16;
+                    cut[s] = !free[s] && slot_newest[q] == 1'(s) && since_sync[q] != 4'd15;
                     if (port_reset[q] || free[s]) begin
                         slot_valid[q][s] <= 1'b0;
                     end
@@ -533,23 +546,32 @@ module frame_assembler (
 
                 // Skip a sync word taken in the cycle it arrives
                 if (!port_reset[q] && sync_arrived[q] && !(pop[q] && read_count[q] == write_count[q] - 6'd1)) begin
-                    if (cut[0]) begin
+                    if (cut[0] || (!cut[1] && free[0])) begin
                         slot_valid[q][0] <= 1'b1;
                         slot_index[q][0] <= write_count[q] - 6'd1;
                         slot_counts[q][0] <= write_count;
-                    end else if (cut[1]) begin
+                        slot_newest[q] <= 1'b0;
+                    end else if (cut[1] || free[1]) begin
                         slot_valid[q][1] <= 1'b1;
                         slot_index[q][1] <= write_count[q] - 6'd1;
                         slot_counts[q][1] <= write_count;
-                    end else if (free[0]) begin
-                        slot_valid[q][0] <= 1'b1;
-                        slot_index[q][0] <= write_count[q] - 6'd1;
-                        slot_counts[q][0] <= write_count;
-                    end else if (free[1]) begin
-                        slot_valid[q][1] <= 1'b1;
-                        slot_index[q][1] <= write_count[q] - 6'd1;
-                        slot_counts[q][1] <= write_count;
+                        slot_newest[q] <= 1'b1;
                     end
+                end
+            end
+        end
+    end
+
+    // Count the words that arrived after each port's last sync word, up to 15
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            since_sync <= '0;
+        end else begin
+            for (int q = 0; q < 4; q++) begin
+                if (port_reset[q] || sync_arrived[q]) begin
+                    since_sync[q] <= 4'd0;
+                end else if (write_count[q] != write_last[q] && since_sync[q] != 4'd15) begin
+                    since_sync[q] <= since_sync[q] + 4'd1;
                 end
             end
         end
