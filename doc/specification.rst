@@ -219,7 +219,7 @@ The four ADC ports run at the same nominal rate with any phase between them, and
 
 The window is set between two bounds. Four ports at any phases leave a gap of at least 125 ns somewhere in the 500 ns frame period, so cutting the frames at the largest gap keeps every frame's sync words within 375 ns, and that cut always fits the window with more than a word to spare. A frame that holds samples of two sample periods, which a memory clear ending between the ports' sync words would otherwise start, spans 500 ns less the ports' spread, and the window keeps it out for ports less than 62.5 ns apart. Release 1.2's window, about one frame period from the frame's first sync word, let such a frame stand for good.
 
-The engine does not search for the best cut. Any cut whose span fits the window is kept, and a cut whose span lies within about a word of the window can flip once as the ADC and core clocks drift past each other, so that one port is absent from one frame, which costs no input frame. A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Since the window holds a frame's span under 14 words, no port's FIFO reaches 17 words when a frame ends while the ports deliver their words without a pause and the engine keeps up with the frames, even when their rates differ, because a port that leads by 14 words is cut off by the window first. A port reaches it after its ADC clock or its words stopped while the others went on, since its input frames then lie a frame apart from theirs, and every port can reach it when the frames come faster than the engine's 64 cycles a frame. Words that arrive while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. A drop made during that wait uses up the count, so a port drops at most one frame a wait. A port that drops a frame may already hold its next sync word, so the frame waits for it while it discards the old words. That word is then judged by its arrival against the sync word of every port in the frame, and a word that arrived after the frame started gets no such grace.
+The engine does not search for the best cut. Any cut whose span fits the window is kept, and a cut whose span lies within about a word of the window can flip once as the ADC and core clocks drift past each other, so that one port is absent from one frame, which costs no input frame. A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Since the window holds a frame's span under 14 words, no port's FIFO reaches 17 words when a frame ends while the ports deliver their words without a pause and the engine keeps up with the frames, and no port runs more than about 15% slow, since a slower port holds each frame open while the others gain words. A port reaches it after its ADC clock or its words stopped while the others went on, since its input frames then lie a frame apart from theirs, and every port can reach it when the frames come faster than the engine's 64 cycles a frame. Words that arrive while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. A drop made during that wait uses up the count, so a port drops at most one frame a wait. A port that drops a frame may already hold its next sync word, so the frame waits for it while it discards the old words. That word is then judged by its arrival against the sync word of every port in the frame, and a word that arrived after the frame started gets no such grace.
 
 A sync word can wait at its FIFO head, behind the words of a frame that is still open or while the engine waits for a free half, and its place in time is then no longer seen. So the engine records every FIFO's word count as each sync word arrives, and keeps two records a port, for a frame and the next one. When a frame starts with sync words waiting at several heads, a port whose sync word arrived after another waiting port's fifteenth word is absent. A third sync word in one FIFO, which only input with sync words less than 16 words apart can bring, has no record and is taken as if it came inside the window.
 
