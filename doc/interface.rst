@@ -84,11 +84,13 @@ A port is absent from a frame, and its 16 channels are marked absent, when:
 * a sync word arrives before its sixteenth word, or
 * its FIFO is reset while the frame is open.
 
-The first rule counts ADC time, so the window for a late sync word is the same at any core clock: a port is present whose sync word comes less than 14 word periods (437.5 ns) after the earliest sync word of the frame, to within the FIFO crossing. It holds for sync words that wait at their FIFO heads when the frame starts too, since the engine notes every port's word count as each sync word arrives. Of two sync words waiting when a frame starts, the later is absent if it arrived after the earlier port's fifteenth word. The engine keeps those counts for two sync words a port, so a third sync word waiting in one FIFO, which only sync words less than 16 words apart can bring, is taken as if it came inside the window. Four ports at any phases can always be cut into frames whose sync words lie within 375 ns, and the window keeps out a sync word of the next sample period, which ports less than 62.5 ns apart would bring 438 ns or more after the frame's first. The second rule only ends a frame in which no other port is still running. A port's sixteenth word comes 468.75 ns after its sync word, and the third rule watches each word, so a port that has started is not absent while its words keep coming.
+The first rule counts ADC time, so the window for a late sync word is the same at any core clock: a port is present whose sync word comes less than 14 word periods (437.5 ns) after the earliest sync word of the frame, to within the FIFO crossing. It holds for sync words that wait at their FIFO heads when the frame starts too, since the engine notes every port's word count as each sync word arrives. Of two sync words waiting when a frame starts, the later is absent if it arrived after the earlier port's fifteenth word. A sync word that arrives less than 16 words after the port's last sync word cuts that port's input frame short. If the input frame has not been started by then, the engine discards it at the FIFO head like words that are not sync words, and the port is judged by its next sync word. Four ports at any phases can always be cut into frames whose sync words lie within 375 ns, and the window keeps out a sync word of the next sample period, which ports less than 62.5 ns apart would bring 438 ns or more after the frame's first. The second rule only ends a frame in which no other port is still running. A port's sixteenth word comes 468.75 ns after its sync word, and the third rule watches each word, so a port that has started is not absent while its words keep coming.
 
 An absent port's words of that frame are discarded up to its next sync word. Words after the sixteenth that are not sync words are discarded. A frame in which all four ports are absent is discarded and gets no frame number. Otherwise the frame is complete when every port is either done or absent, and gets the next frame number, counting from 0 after reset.
 
-A port whose FIFO holds 17 or more words, a whole frame and the first word of the next, is a frame behind the others, and it drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. The count is taken while the engine waits to start a frame, and if the engine then waits for a free frame register half, as it does for a few cycles a frame, the count from the cycle in which the last frame was complete stands, because every port gains words during that wait. A port drops at most one frame during such a wait. A port that drops a frame as a frame starts still takes its next sync word into that frame, even if another port of the frame has received its fifteenth word by then, if that word was already in its FIFO when the frame started and arrived within 14 words of the sync word of every port already in the frame, either way. Otherwise it is absent. A sync word that arrives after the frame started is judged by the window like any other.
+A port whose FIFO holds 17 or more words, a whole frame and the first word of the next, is a frame behind the others, and it drops its oldest frame: the engine discards words from the head of that FIFO up to its next sync word. The count is taken while the engine waits to start a frame. The last frame's count is taken in the cycle in which it had all its words but the sixteenth words that wait for dispatch (see below), not counting those, and it stands through that wait and while the engine waits for a free frame register half, because every port gains words during those waits. A port drops at most one frame during such a wait. A port that drops a frame as a frame starts, or whose drop reaches its next sync word in the cycle in which a frame starts, still takes that sync word into the frame, even if another port of the frame has received its fifteenth word by then, if the word was already in its FIFO when the frame started and arrived within 14 words of the sync word of every port already in the frame, either way. A word that arrived 14 words or more before the sync word of a port in the frame fits no later frame either, so the port drops that input frame too and judges its next sync word in the same way. A word that arrived 14 words or more after one is kept for a later frame, and the port is absent. A sync word that arrives after the frame started is judged by the window like any other.
+
+A frame waits for dispatch in the FIFOs, not in its frame register half. While the other half holds a frame that dispatch has not brought to step 44 of its 64 cycles, each port's sixteenth word waits at its FIFO head, and a port does not count that wait against its 12-cycle limit. The frame then completes at most 20 cycles before the frame before it has been dispatched, which is no later than its median needs, so every frame reaches the uplink within the same latency.
 
 A port whose clock runs fast leads the others by a little more in each frame. Each time that its sync word leads one port of the last frame by the window, the frames are cut afresh. That port is absent from one frame and delivers its input frame in the next, and the frames follow the fast port. When its sync word leads every other port of the last frame by the window at once, which happens when they lie closer together than it gains in one input frame, it forms a frame on its own, in which the other ports are absent, and they deliver those input frames in the next frame. If it leads by the window again within 127 frames of that, it drops that input frame instead. It discards its words up to its next sync word and takes that word into the frame, and the ports of the last frame join the frame, so no frame is added. This second lead applies when the fast port was in the last frame and is the only port of the open frame that has received its fifteenth word, or the only port that the late sync words waiting at a frame's start are late against. While such a port leads, the ports of the last frame wait for their sync words, up to the 127-cycle limit, instead of being absent. The 127 frames count frames that are complete, and dropped input clears the count. A port that leads twice within 127 frames for another reason, such as a pause of the other ports' clocks between their input frames, drops an input frame in the same way.
 
@@ -402,7 +404,7 @@ The three counters count from the core reset, and the status word carries their 
 
 Nothing else in the status word, the header or the data words differs between the releases. With a wrapping counter a receiver that misses status words cannot tell 0 events from 64, so release 1.2 reports a saturated count instead.
 
-The output buffer holds 256 entries of two data words, 16 frames. A frame is accepted when, at its first entry, the buffer has 16 free entries. Otherwise the whole frame is discarded and counted, and the frame numbers of the frames that are sent show the gap. An entry is free once it has been read. The buffer starts sending a frame while the frame is still being written, so the latency from the frame's last ADC word to its last data word on the uplink is at most 120 cycles with ``ul_ready`` high (105 cycles in the plan).
+The output buffer holds 256 entries of two data words, 16 frames. A frame is accepted when, at its first entry, the buffer has 16 free entries. Otherwise the whole frame is discarded and counted, and the frame numbers of the frames that are sent show the gap. An entry is free once it has been read. The buffer starts sending a frame while the frame is still being written, so the latency from the frame's last word leaving its FIFO to its last data word on the uplink is at most 107 cycles with ``ul_ready`` high, and 105 in steady traffic.
 
 TAP
 ---
@@ -497,3 +499,5 @@ Requests that meet
      - The run stops with every enable low. Done stays 0. The reset drops BIST_EN together with the enables, which the macros' idle-cycle rule can't allow for, and the memory clear after the reset rewrites every word.
    * - Two ADC ports delivering frames a fraction of a frame apart
      - The frame waits for the later sync word until another port of the frame has received its fifteenth word, at most 127 cycles.
+   * - A frame complete while the frame before it is still dispatched
+     - Each port's sixteenth word waits at its FIFO head until dispatch of the frame before reaches step 44 of 64.

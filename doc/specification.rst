@@ -181,7 +181,7 @@ One frame is one sample of all 64 channels, 500 ns apart (2 MS/s), which is 75.0
 5. Each partition reads a channel's four coefficient words in its four-cycle slot, applies the pending update, multiplies with the median history four taps a cycle, writes the words back through port B, subtracts the estimate and runs the two notch sections, whose states are read from and written back to the notch memory.
 6. The top collects the four partitions' cleaned samples of each slot, packs them into one 64-bit entry of the output buffer, and the uplink framer sends header, data and status.
 
-The frame register half that holds frame n is free once its last channel has been dispatched. The next frame but one waits in the FIFOs until then. In steady traffic that wait is at most 2 cycles at 150 MHz and 11 cycles at 133 MHz, and in the frames after a port's reset at most 47 and 49 cycles (``make frame-phases``, 400 trials at each clock), which the 32-word FIFOs hold.
+The frame register half that holds frame n is free once its last channel has been dispatched. The next frame but one waits in the FIFOs until then. A frame that completes while the frame before it still has more than 20 cycles of dispatch ahead would wait in its half after its last FIFO read, beyond the latency bound. So each port's sixteenth word waits at its FIFO head until dispatch of the other half reaches step 44 of 64. The frame's median is then ready as its slot 0 comes free, at most 21 cycles after its last FIFO read, and every frame reaches the uplink within 107 cycles of that read. In steady traffic that wait is at most 2 cycles at 150 MHz and 11 cycles at 133 MHz, and in the frames after a port's reset at most 47 and 49 cycles (``make frame-phases``, 400 trials at each clock), which the 32-word FIFOs hold.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -219,11 +219,11 @@ The four ADC ports run at the same nominal rate with any phase between them, and
 
 The window is set between two bounds. Four ports at any phases leave a gap of at least 125 ns somewhere in the 500 ns frame period, so cutting the frames at the largest gap keeps every frame's sync words within 375 ns, and that cut always fits the window with more than a word to spare. A frame that holds samples of two sample periods, which a memory clear ending between the ports' sync words would otherwise start, spans 500 ns less the ports' spread, and the window keeps it out for ports less than 62.5 ns apart. Release 1.2's window, about one frame period from the frame's first sync word, let such a frame stand for good.
 
-The engine does not search for the best cut. Any cut whose span fits the window is kept, and a cut whose span lies within about a word of the window can flip once as the ADC and core clocks drift past each other, so that one port is absent from one frame, which costs no input frame. A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Since the window holds a frame's span under 14 words, no port's FIFO reaches 17 words when a frame ends while the ports deliver their words without a pause and the engine keeps up with the frames, and no port runs more than about 15% slow, since a slower port holds each frame open while the others gain words. A port reaches it after its ADC clock or its words stopped while the others went on, since its input frames then lie a frame apart from theirs, and every port can reach it when the frames come faster than the engine's 64 cycles a frame. Words that arrive while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. A drop made during that wait uses up the count, so a port drops at most one frame a wait. A port that drops a frame may already hold its next sync word, so the frame waits for it while it discards the old words. That word is then judged by its arrival against the sync word of every port in the frame, and a word that arrived after the frame started gets no such grace.
+The engine does not search for the best cut. Any cut whose span fits the window is kept, and a cut whose span lies within about a word of the window can flip once as the ADC and core clocks drift past each other, so that one port is absent from one frame, which costs no input frame. A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Since the window holds a frame's span under 14 words, no port's FIFO reaches 17 words when a frame ends while the ports deliver their words without a pause and the engine keeps up with the frames, and no port runs more than about 15% slow, since a slower port holds each frame open while the others gain words. A port reaches it after its ADC clock or its words stopped while the others went on, since its input frames then lie a frame apart from theirs, and every port can reach it when the frames come faster than the engine's 64 cycles a frame. Words that arrive while the sixteenth words wait for dispatch or while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. A drop made during that wait uses up the count, so a port drops at most one frame a wait. A port that drops a frame may already hold its next sync word, so the frame waits for it while it discards the old words. That word is then judged by its arrival against the sync word of every port in the frame, also when the drop reaches it in the cycle in which the frame starts, and a word that arrived after the frame started gets no such grace. A held word that came 14 words or more before another port's sync word of the frame fits no later frame either, so the port drops that input frame too and judges its next sync word. Otherwise such a port stays a frame behind, and drops and loses every input frame.
 
-A sync word can wait at its FIFO head, behind the words of a frame that is still open or while the engine waits for a free half, and its place in time is then no longer seen. So the engine records every FIFO's word count as each sync word arrives, and keeps two records a port, for a frame and the next one. When a frame starts with sync words waiting at several heads, a port whose sync word arrived after another waiting port's fifteenth word is absent. A third sync word in one FIFO, which only input with sync words less than 16 words apart can bring, has no record and is taken as if it came inside the window.
+A sync word can wait at its FIFO head, behind the words of a frame that is still open or while the engine waits for a free half, and its place in time is then no longer seen. So the engine records every FIFO's word count as each sync word arrives, and keeps two records a port, for a frame and the next one, which is all that 32 words can hold. When a frame starts with sync words waiting at several heads, a port whose sync word arrived after another waiting port's fifteenth word is absent. A sync word less than 16 words after the port's last one cuts that input frame short and takes over its record. The sync word left without a record is read as a plain word and discarded with its input frame, so no sync word opens or joins a frame unjudged.
 
-The 17-word count reaches a port whose clock runs fast only once the frames come faster than the engine takes them, so the frame rules find such a port by its lead. While it passes the other ports one at a time, each lead cuts the frames afresh and the frames follow it. When it leads all the other ports of the last frame at once, it forms a frame alone, exactly as a cut made afresh at one rate does, and costs no input frame. A second lead within 127 frames of that means that it runs fast: at 1% fast it leads again after about 100 frames. It then drops that input frame, which is its surplus, and the others join the frame, so that the engine is not given a frame more. A frame alone takes 64 engine cycles, and at 7.518 ns the engine has only 2.5 cycles a frame to spare, so a frame that follows one waits up to one frame's dispatch. The frame path bench's fast port saw 56 cycles from a frame's last read to its first slot, against 19 in steady traffic, which puts that frame's latency at about 142 cycles, above the bound of 120. A port less than about 0.8% fast forms a frame alone at each lead, and so costs that wait at each lead. With one port slow the ADC rates bench saw up to 66 cycles, which puts that frame's latency at about 152 cycles. At 6.666 ns a port more than 17.2% fast fills its FIFO first and drops its oldest frames by the 17-word count, which keeps the other ports whole up to 35% fast (interface document, ADC rate tolerance). A held sync word is judged in the other port's words, so against a port much slower than the other a held sync word can lie further away than the window, which the ADC rates bench saw from 48% slow.
+The 17-word count reaches a port whose clock runs fast only once the frames come faster than the engine takes them, so the frame rules find such a port by its lead. While it passes the other ports one at a time, each lead cuts the frames afresh and the frames follow it. When it leads all the other ports of the last frame at once, it forms a frame alone, exactly as a cut made afresh at one rate does, and costs no input frame. A second lead within 127 frames of that means that it runs fast: at 1% fast it leads again after about 100 frames. It then drops that input frame, which is its surplus, and the others join the frame, so that the engine is not given a frame more. A frame alone takes 64 engine cycles, and at 7.518 ns the engine has only 2.5 cycles a frame to spare, so the frame after it completes while the frame alone is still dispatched, and its sixteenth words wait in the FIFOs (section Schedule). A port less than about 0.8% fast forms a frame alone at each lead. A frame that a slow port held open ends close to the next one in the same way. At 6.666 ns a port more than 17.2% fast fills its FIFO first and drops its oldest frames by the 17-word count, which keeps the other ports whole up to 35% fast (interface document, ADC rate tolerance). A held sync word is judged in the other port's words, so against a port much slower than the other a held sync word can lie further away than the window, which the ADC rates bench saw from 48% slow.
 
 The word counts come from the FIFO's synchronized write pointer less its read pointer, which the core side sees two or three cycles after the ADC side writes a word. That delay is the same for every port to within one core cycle, so it moves the decision only for sync words that lie within about one cycle of the window's end.
 
