@@ -13,13 +13,15 @@ set part_height [expr {[$partition getHeight] / double($micron)}]
 # The die is the bounding box of the L. The partitions stand in one row
 # along the north edge, the south strip holds the top's own logic, and the
 # notch for the link serializer is cut from the southeast corner, as tall
-# as the strip. The strip's height comes from the first synthesis of the
-# RTL: 556,219 um2 of cells after the scan swap and 98,977 um2 of buffer
-# macros over 54% of the strip's 2,597 um width need 467 um, rounded up to
-# 124 rows. The stage's area report gives the utilization that results.
+# as the strip. The strip is 141 rows tall, the most that the die area
+# limit of 7,969,000 um2 allows. The synthesized 652,192 um2 of cells after
+# the scan swap and 98,977 um2 of buffer macros fill 51.1% of it at the
+# start, under the 54% planned, which leaves room within the 57% accepted
+# for the 4 points that repair adds during placement. The stage's area
+# report gives the utilization that results.
 set site_width 0.48
 set row_height 3.78
-set strip_rows 124
+set strip_rows 141
 set west_margin 76.32
 set east_margin 70.08
 set south_margin 49.14
