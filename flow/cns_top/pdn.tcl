@@ -86,7 +86,12 @@ set channel_center [expr {([lindex $part_right 0] + [lindex $part_left 1]) / 2}]
 set channel_offset [expr {$channel_center - 4.0 - $core_left}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 3.0 -pitch $channel_pitch \
   -offset $channel_offset -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 12.0 -pitch 64.0 -offset 10.0 \
+# The straps keep one phase to the partition row, 17.28 um above its south
+# edge modulo the pitch, so that the partition's feed points, which its own
+# sign-off reads, stay put when the strip's height changes.
+set strap_pitch 64.0
+set strap_offset [expr {fmod($part_bottom - $core_bottom + 17.28, $strap_pitch)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 12.0 -pitch $strap_pitch -offset $strap_offset \
   -extend_to_core_ring
 # The rails join TopMetal1 through stacks of single cuts on Metal2 to Metal4.
 # Stacks as wide as the straps closed a quarter of the Metal2 and Metal4
