@@ -6,8 +6,9 @@ source $::env(FLOW_ROOT)/flow/cns_top/setup.tcl
 global_placement -timing_driven -density 0.70
 
 # Spare cells in the south strip
-# The strip is 469 um tall, so a 170 um grid gives two rows of 16 clusters,
-# about 1.6% of the cells, within 170 um of Manhattan wire of any cell.
+# The strip is 533 um tall, so a 170 um grid gives three rows of 16
+# clusters, about 2.4% of the cells, within 200 um of Manhattan wire of any
+# cell.
 source $::env(FLOW_ROOT)/flow/lib/spares.tcl
 insert_spare_cells [strip_region] 170 clk
 
