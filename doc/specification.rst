@@ -438,9 +438,9 @@ The macros are placed unrotated (R0 or MX), so that their Metal4 supply pins sta
 
 The partition is 800.16 um wide and 1,648.08 um tall. Utilization is the cell area after scan plus the macro area, over the core. At 53% the core would be about 750 um wide, and it is 790.56 um wide so that the nets that cross the macros get 44 um strips beside them, which gives 51.7% at the start. From north to south it holds ``u_coef0`` (R0, pins south), the MAC band with the FIR array, LMS update and coefficient registers, ``u_coef1`` (MX, pins north), a 50 um channel for the registers of ``u_coef2``, ``u_coef2`` (MX, pins north), ``u_notch`` (R0, pins south) back to back with it, and the notch and interface band with the sequencer, median history, configuration and BIST logic and the ports on the south edge. The read and write-back buses of ``u_coef2`` cross ``u_coef1`` on TopMetal1 in corridors left open in the partition grid, registered at both ends.
 
-The top is an L 3,437.76 um wide and 2,253.66 um tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, 468.72 um tall, runs from the west edge to the notch, which is 600 um wide and 517.86 um tall and cut from the southeast corner for the link serializer. The strip is taller than the planned 300 um because the top's own logic came to 19,700 cells, not 16,000. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge. The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, planned at 54% and 52.9% at the start. With the larger logic of the main branch, run r43's placement fills 62.37% of the strip, above the 51 to 57% accepted, and this is open.
+The top is an L 3,437.76 um wide and 2,317.92 um tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, 141 rows or 532.98 um tall, runs from the west edge to the notch, which is 600 um wide and 582.12 um tall and cut from the southeast corner for the link serializer. The strip is taller than the planned 300 um because the top's own logic is 26,296 cells, not 16,000, and it has the most rows that the die area limit allows. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge. The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, planned at 54%. The 652,192 um2 of cells after the scan swap and the 98,977 um2 of the buffer macros fill 51.1% of the strip at the start, and placement, whose repair adds about 4 points, fills 55.23%, within the 51 to 57% accepted.
 
-Both levels carry spare cells for metal-only changes after hand-off, in clusters on a regular grid over their rows: 28 clusters at a 190 um pitch in the partition and 32 at 170 um in the south strip, each with twelve gates and one scan flip-flop of the core clock, which is in a chain. Their free sites are filled with the kit's decap cells before detailed routing, except for a reserve near the spares and along the paths with the least setup slack. The integration notes give the cells and how a change uses them.
+Both levels carry spare cells for metal-only changes after hand-off, in clusters on a regular grid over their rows: 28 clusters at a 190 um pitch in the partition and 48 at 170 um in the south strip, each with twelve gates and one scan flip-flop of the core clock, which is in a chain. Their free sites are filled with the kit's decap cells before detailed routing, except for a reserve near the spares and along the paths with the least setup slack. The integration notes give the cells and how a change uses them.
 
 Power grid
 ----------
@@ -452,7 +452,7 @@ Static IR drop must stay under 2% per rail at 1.25 times the peak workload's pow
 RTL freeze
 ----------
 
-The RTL was frozen at commit cb3ec13. From then on, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit and run record must give that reason. The outline below comes from the starting utilization and stands with the frozen RTL.
+The RTL was frozen at commit cb3ec13. From then on, an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its commit and run record must give that reason. The partition's outline below comes from its starting utilization and stands with the frozen RTL. The top's south strip is sized for the present frame assembler, which keeps the frame window, with the most rows that the die area limit of 7,969,000 um2 allows.
 
 .. list-table::
    :header-rows: 1
@@ -466,9 +466,9 @@ The RTL was frozen at commit cb3ec13. From then on, an RTL change needs a reason
      - 1,318,728 um2
      - 51.7% of the 790.56 x 1,640.52 um core, planned at 53%
    * - ``cns_top``
-     - 3,437.76 x 2,253.66 um, less the 600.00 x 517.86 um notch at the southeast corner
-     - 7,436,826 um2 (bounding box 7,747,542 um2)
-     - 52.9% of the south strip, planned at 54%
+     - 3,437.76 x 2,317.92 um, less the 600.00 x 582.12 um notch at the southeast corner
+     - 7,619,181 um2 (bounding box 7,968,453 um2)
+     - 51.1% of the south strip, planned at 54%
 
 Releases
 --------
