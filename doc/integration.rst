@@ -57,7 +57,7 @@ The engine takes its supply from the chip grid on TopMetal2 at ten taps, five pe
      - 30.00 x 20.00
    * - VDD
      - west
-     - (19.16, 1115.14), (19.16, 1691.14)
+     - (19.16, 1179.40), (19.16, 1755.40)
      - 38.32 x 26.00
    * - VSS
      - south
@@ -65,7 +65,7 @@ The engine takes its supply from the chip grid on TopMetal2 at ten taps, five pe
      - 30.00 x 20.00
    * - VSS
      - west
-     - (36.16, 1083.14), (36.16, 1659.14)
+     - (36.16, 1147.40), (36.16, 1723.40)
      - 72.32 x 26.00
 
 A south tap is a 30 um length of the south supply ring. A west tap widens one TopMetal2 strap of the partition row to 26 um from the die edge to 30 um past the strap's west end, so the VSS taps reach further in than the VDD taps.
@@ -141,10 +141,10 @@ Both levels carry clusters of spare cells for metal-only changes, on a regular g
      - 364, about 1.9% of the level's cells
      - 112
    * - ``cns_top``
-     - 32, in the south strip
+     - 48, in the south strip
      - 170 um
-     - 416, about 1.2% of the top's own cells
-     - 128
+     - 624, about 1.8% of the top's own cells
+     - 192
 
 The pitch puts a cluster within about one pitch of Manhattan wire of any cell. Every gate input is tied low through one of the cluster's three ``sg13g2_tielo`` cells, at most eight inputs to a tie cell, and every gate output is open. The flip-flop's clock pin is on the core clock tree, its scan enable on ``scan_en``, and it sits in a core-domain scan chain, so it is timed and shifted like every other register. Its D input is tied low and its reset pin is tied high through the cluster's ``sg13g2_tiehi``, so that it adds no load to the reset tree, which has less than half a period inside the partition. The spare cells are fixed and kept from repair.
 
