@@ -73,6 +73,9 @@ module frame_window_tb;
     int      case_errors = 0;
     int      cases = 0;
     int      shown = -1;
+    int      margin_cycles = 1;
+    int      burst_seed = 1;
+    int      burst_sets = 6;
 
     // Core clock
     initial begin
@@ -176,6 +179,17 @@ module frame_window_tb;
         end
     end
 
+    // Count the words that find a FIFO full
+    int overflows [4];
+
+    for (genvar p = 0; p < 4; p++) begin : g_overflow
+        always @(posedge adc_clk[p]) begin
+            if (dut.g_port[p].u_fifo.in_valid && !dut.g_port[p].u_fifo.write
+                && (dut.g_port[p].u_fifo.in_sync || dut.g_port[p].u_fifo.started))
+                overflows[p]++;
+        end
+    end
+
     // Input frame of every port in each frame delivered, -1 if absent
     int frame_seq [$][4];
 
@@ -234,7 +248,7 @@ module frame_window_tb;
             end
             if (present > 0 && latest - earliest > widest)
                 widest = latest - earliest;
-            if (present > 0 && latest - earliest > WINDOW + clk_period) begin
+            if (present > 0 && latest - earliest > WINDOW + margin_cycles * clk_period) begin
                 if (over < 3)
                     $display("FAIL %s: frame %0d takes input frames %0d %0d %0d %0d, sync words %0.2f ns apart, over the window",
                              case_name, i, frame_seq[i][0], frame_seq[i][1], frame_seq[i][2], frame_seq[i][3], latest - earliest);
@@ -291,6 +305,88 @@ module frame_window_tb;
         end
     endtask
 
+    // Find the earliest sync word of a frame, or -1 if every port is absent
+    function automatic realtime earliest_sync(int i);
+        realtime earliest;
+
+        earliest = -1.0;
+        for (int p = 0; p < 4; p++) begin
+            if (frame_seq[i][p] >= 0 && sync_time[p].exists(frame_seq[i][p])) begin
+                if (earliest < 0.0 || sync_time[p][frame_seq[i][p]] < earliest)
+                    earliest = sync_time[p][frame_seq[i][p]];
+            end
+        end
+        return earliest;
+    endfunction
+
+    // Check that no frame holds older samples than the frame before
+    task automatic check_order();
+        realtime previous;
+
+        previous = -1.0;
+        foreach (frame_seq[i]) begin
+            realtime earliest;
+
+            earliest = earliest_sync(i);
+            if (earliest < 0.0)
+                continue;
+            if (earliest < previous) begin
+                $display("FAIL %s: frame %0d takes input frames %0d %0d %0d %0d, whose samples are %0.2f ns older than those of the frame before",
+                         case_name, i, frame_seq[i][0], frame_seq[i][1], frame_seq[i][2], frame_seq[i][3], previous - earliest);
+                case_errors++;
+            end
+            previous = earliest;
+        end
+    endtask
+
+    // Count a port's whole input frames from a given one on that no frame took
+    task automatic check_lost(int port, int from, realtime last_sync, int may_lose, output int lost);
+        lost = 0;
+        for (int f = from; f < sent[port] && sync_time[port][f] < last_sync; f++) begin
+            bit taken;
+
+            taken = 1'b0;
+            foreach (frame_seq[i])
+                taken |= frame_seq[i][port] == f;
+            if (whole(port, f) && !taken)
+                lost++;
+        end
+        if (lost > may_lose) begin
+            $display("FAIL %s: port %0d lost %0d of its whole input frames from %0d on, more than %0d",
+                     case_name, port, lost, from, may_lose);
+            case_errors++;
+        end
+    endtask
+
+    // Check that a port is in every frame from the first that takes a given input frame or a later one
+    task automatic check_present(int port, int from, realtime last_sync, output int missed);
+        int joined;
+
+        missed = 0;
+        joined = -1;
+        foreach (frame_seq[i]) begin
+            if (joined < 0 && frame_seq[i][port] >= from)
+                joined = i;
+        end
+        if (joined < 0) begin
+            $display("FAIL %s: port %0d delivers none of its input frames from %0d on", case_name, port, from);
+            case_errors++;
+            return;
+        end
+        for (int i = joined; i < frame_seq.size(); i++) begin
+            realtime earliest;
+
+            earliest = earliest_sync(i);
+            if (earliest >= 0.0 && earliest < last_sync && frame_seq[i][port] < 0) begin
+                if (missed < 3)
+                    $display("FAIL %s: port %0d is absent from frame %0d, input frames %0d %0d %0d %0d",
+                             case_name, port, i, frame_seq[i][0], frame_seq[i][1], frame_seq[i][2], frame_seq[i][3]);
+                missed++;
+                case_errors++;
+            end
+        end
+    endtask
+
     // Run one case from reset
     task automatic run_case(string name, real period, real phases [4], int frames, bit may_drop);
         real widest;
@@ -310,6 +406,7 @@ module frame_window_tb;
             word_count[p].delete();
             widest_gap[p].delete();
             sent[p] = 0;
+            overflows[p] = 0;
         end
         frame_seq.delete();
 
@@ -342,11 +439,78 @@ module frame_window_tb;
         cases++;
     endtask
 
+    // Three early sync words of one port, then clean input frames
+    // The port sends its next sync word in place of word 3, 2 and 1 of input
+    // frames 8 to 10, which moves its sync words 187.5 ns earlier, within a
+    // few words of the others'. After them it may drop one input frame as a
+    // frame behind, and must then be in every frame. The others lose nothing.
+    task automatic early_burst_case(real period, real phases [4], int port, int frames);
+        int lost;
+        int missed;
+        int others;
+
+        margin_cycles = 2;
+        early_sync(port, 8, 3);
+        early_sync(port, 9, 2);
+        early_sync(port, 10, 1);
+        run_case($sformatf("port %0d sync words in place of words 3, 2 and 1, phases %0.1f %0.1f %0.1f %0.1f",
+                           port, phases[0], phases[1], phases[2], phases[3]), period, phases, frames, 1'b1);
+        margin_cycles = 1;
+
+        case_errors = 0;
+        check_order();
+        check_lost(port, 11, epoch_start + 500.0 * (frames - 3), 1, lost);
+        check_present(port, 11, epoch_start + 500.0 * (frames - 3), missed);
+        others = 0;
+        for (int q = 0; q < 4; q++) begin
+            int count;
+
+            if (q == port)
+                continue;
+            check_lost(q, 2, epoch_start + 500.0 * (frames - 3), 0, count);
+            others += count;
+        end
+        for (int p = 0; p < 4; p++) begin
+            if (overflows[p] != 0) begin
+                $display("FAIL %s: port %0d lost %0d words at a full FIFO", case_name, p, overflows[p]);
+                case_errors++;
+            end
+        end
+        $display("frame window: %s: port %0d lost %0d clean input frames and was absent from %0d frames after it rejoined, the others lost %0d",
+                 case_name, port, lost, missed, others);
+        errors += case_errors;
+    endtask
+
+    // A burst of sync words of one port after all clocks stop
+    // Every port's clock stops for a while before its sync word of input
+    // frame 8. The bursting port then sends its next sync word in place of
+    // the given words of input frames 8 on, so that a sync word arrives while
+    // two others wait in its FIFO. Every frame must keep the window, with two
+    // core cycles for the crossing, and none may hold older samples than the
+    // frame before.
+    task automatic sync_burst_case(string name, real period, real phases [4], int port, real stop, int words [$]);
+        for (int p = 0; p < 4; p++)
+            stop_clock(p, 8, 0, stop);
+        foreach (words[k])
+            early_sync(port, 8 + k, words[k]);
+        margin_cycles = 2;
+        run_case(name, period, phases, 24, 1'b1);
+        margin_cycles = 1;
+
+        case_errors = 0;
+        check_order();
+        if (case_errors == 0)
+            $display("frame window: %s: no frame older than the frame before", case_name);
+        errors += case_errors;
+    endtask
+
     initial begin
         real periods [2] = '{6.666, 7.518};
         real phases [4];
 
         void'($value$plusargs("show=%d", shown));
+        void'($value$plusargs("burst_seed=%d", burst_seed));
+        void'($value$plusargs("burst_sets=%d", burst_sets));
         $display("frame window: started");
 
         // Early sync word on port 1, with the ports in four orders within 4 ns
@@ -390,6 +554,50 @@ module frame_window_tb;
                                  periods[c], phases, 30, 1'b1);
                     end
                 end
+            end
+        end
+
+        // Port 2's early sync words bring it within 323 ns of the others at
+        // 6.666 ns and within 396 ns at 7.518 ns
+        phases = '{0.0, 281.5, 135.0, 153.5};
+        early_burst_case(6.666, phases, 2, 40);
+        phases = '{0.0, 214.2, 207.7, 291.2};
+        early_burst_case(7.518, phases, 2, 40);
+
+        // Port 2 sends three sync words 62.5 ns apart after the clocks stop
+        // Its sync words come at t, t + 62.5 and t + 125 ns and its clean
+        // input frames from t + 250 ns, ports 3, 0 and 1 sync at t + 269,
+        // t + 334 and t + 365 ns.
+        foreach (periods[c]) begin
+            int words [$];
+
+            phases = '{334.0, 365.0, 0.0, 269.0};
+            words = '{2, 2, 4};
+            sync_burst_case("port 2 sync words in place of words 2, 2 and 4 after a clock stop", periods[c], phases, 2, 2000.0, words);
+        end
+
+        // Random phases, one port sending three or four sync words a few words apart
+        void'($urandom(burst_seed));
+        foreach (periods[c]) begin
+            for (int set = 0; set < burst_sets; set++) begin
+                int    words [$];
+                int    port;
+                real   stop;
+                string places;
+
+                for (int p = 0; p < 4; p++)
+                    phases[p] = real'($urandom_range(49999)) / 100.0;
+                port = $urandom_range(3);
+                stop = real'($urandom_range(1000, 3000));
+                words.delete();
+                places = "";
+                repeat ($urandom_range(2, 3)) begin
+                    words.push_back($urandom_range(1, 4));
+                    places = {places, (places == "") ? "" : " ", $sformatf("%0d", words[$])};
+                end
+                sync_burst_case($sformatf("random set %0d, port %0d sync words in place of words %s after a %0.0f ns clock stop, phases %0.2f %0.2f %0.2f %0.2f",
+                                          set, port, places, stop, phases[0], phases[1], phases[2], phases[3]),
+                                periods[c], phases, port, stop, words);
             end
         end
 
