@@ -4,7 +4,7 @@
 
 module frame_assembler_tb;
 
-    localparam int CHECKS = 110;
+    localparam int CHECKS = 114;
 
     logic                    clk;
     logic                    rst_n;
@@ -320,6 +320,121 @@ module frame_assembler_tb;
             seeds = '{350, 351, 352, 353};
             expect_frame({name, ": frame after the second lead"}, 4'b0000, seeds, 100);
         end
+        expect_no_frame({name, ": no frame left"}, 60);
+    endtask
+
+    // Note the cycle in which a given sync word first stands at a FIFO head, and the cycle in which it is read
+    logic [3:0][11:0] watch_word;
+    int               watch_head [4];
+    int               watch_pop [4];
+
+    initial begin
+        forever begin
+            @(negedge clk);
+            #1;
+            for (int p = 0; p < 4; p++) begin
+                if (watch_head[p] < 0 && head_valid[p] && head_sync[p] && head_data[p] == watch_word[p])
+                    watch_head[p] = cycle;
+                if (watch_pop[p] < 0 && pop[p] && head_valid[p] && head_sync[p] && head_data[p] == watch_word[p])
+                    watch_pop[p] = cycle;
+            end
+        end
+    end
+
+    function automatic logic [11:0] sync_data(input int p, input int seed);
+        return 12'((seed * 37 + p * 613) % 4096);
+    endfunction
+
+    // A port's drop reaches its next sync word in the cycle a frame opens
+    // Ports 1 and 3 trail port 0 by 11 words and port 2 runs fast. As frame A
+    // completes, port 2 holds its next input frame and the sync word after
+    // it, so it is a frame behind and drops that input frame while frame A
+    // waits in one half and frame Z in the other. Z's half is released so
+    // that frame B opens in the cycle in which the drop reaches port 2's
+    // sync word, which arrived 9.5 of port 0's words after port 0's sync word
+    // of frame B and 1.5 words before those of ports 1 and 3. Port 0 then
+    // holds its fifteenth word of frame B. Port 2's sync word was in its FIFO
+    // as the frame opened and lies within 14 words of every port's, so frame
+    // B must take it.
+    task automatic drop_at_opening();
+        string name;
+        int    base;
+        int    drop;
+        int    seeds [4];
+
+        name = "drop ends as a frame opens";
+        restart();
+        base = cycle + 2;
+        for (int p = 0; p < 4; p++) send(p, base, 1, 16, 400 + p);
+        send(0, base + 30, 4, 16, 410);
+        send(1, base + 74, 4, 16, 411);
+        send(2, base + 36, 3, 16, 412);
+        send(3, base + 74, 4, 16, 413);
+        send(2, base + 84, 3, 16, 422);
+        send(0, base + 94, 4, 16, 430);
+        send(1, base + 138, 4, 16, 431);
+        send(2, base + 132, 4, 16, 432);
+        send(3, base + 138, 4, 16, 433);
+        for (int p = 0; p < 4; p++) begin
+            watch_word[p] = sync_data(p, 430 + p);
+            watch_head[p] = -1;
+            watch_pop[p] = -1;
+        end
+
+        // Take frame Z and hold its half
+        while (!frame_ready[0] && cycle < base + 40) @(negedge clk);
+        if (frame_absent[0] != 4'b0000 || !frame_ready[0]) begin
+            $display("ERROR %s: frame Z ready %b absent %b", name, frame_ready[0], frame_absent[0]);
+            errors++;
+        end
+        frame_take = 1'b1;
+        frame_take_half = 1'b0;
+        @(negedge clk);
+        frame_take = 1'b0;
+
+        // Find the cycle in which port 2 starts to discard its input frame
+        drop = -1;
+        while (drop < 0 && cycle < base + 200) begin
+            @(negedge clk);
+            #1;
+            if (pop[2] && head_valid[2] && head_sync[2] && head_data[2] == sync_data(2, 422))
+                drop = cycle;
+        end
+        if (drop < 0) begin
+            $display("ERROR %s: port 2 never drops its input frame", name);
+            errors++;
+            return;
+        end
+
+        // Shift frame Z out and release its half, so that frame B can open as the drop ends
+        frame_dispatch_half = 1'b0;
+        for (int s = 0; s < 16; s++) begin
+            frame_shift = 1'b1;
+            frame_release = s == 15;
+            @(negedge clk);
+            frame_shift = 1'b0;
+            frame_release = 1'b0;
+        end
+        take_half = 1;
+        if (frame_ready[1] != 1'b1 || frame_absent[1] != 4'b0000) begin
+            $display("ERROR %s: frame A ready %b absent %b as frame Z leaves", name, frame_ready[1], frame_absent[1]);
+            errors++;
+        end
+        seeds = '{410, 411, 412, 413};
+        expect_frame({name, ": frame A"}, 4'b0000, seeds, 10);
+
+        // Check that frame B opened in the cycle in which port 2's drop reached its sync word
+        if (watch_pop[0] < 0 || watch_head[2] < 0 || watch_pop[0] != watch_head[2]) begin
+            $display("ERROR %s: frame B opened at cycle %0d, port 2's drop reached its sync word at cycle %0d, not the same cycle",
+                     name, watch_pop[0], watch_head[2]);
+            errors++;
+        end else begin
+            checks++;
+            $display("frame_assembler_tb: %s: port 2's drop started at cycle %0d and reached its sync word at cycle %0d, as frame B opened",
+                     name, drop, watch_head[2]);
+        end
+        seeds = '{430, 431, 432, 433};
+        expect_frame({name, ": frame B takes port 2's held sync word"}, 4'b0000, seeds, 200);
         expect_no_frame({name, ": no frame left"}, 60);
     endtask
 
@@ -674,6 +789,9 @@ module frame_assembler_tb;
         // Cleared run clears the history, so the second lead forms a frame alone again
         fast_port_lead(0, 1, 1'b0);
         fast_port_lead(1, 1, 1'b0);
+
+        // A drop that reaches its sync word as a frame opens
+        drop_at_opening();
 
         // Check that no port was given more words than a FIFO holds
         if (most_held > 32) begin
