@@ -183,6 +183,17 @@ module fast_port_tb;
         end
     end
 
+    // Count the words that find a FIFO full
+    int overflows [4];
+
+    for (genvar p = 0; p < 4; p++) begin : g_overflow
+        always @(posedge adc_clk[p]) begin
+            if (dut.g_port[p].u_fifo.in_valid && !dut.g_port[p].u_fifo.write
+                && (dut.g_port[p].u_fifo.in_sync || dut.g_port[p].u_fifo.started))
+                overflows[p]++;
+        end
+    end
+
     // Clear CTRL.RUN for a while
     initial begin
         forever begin
@@ -402,6 +413,7 @@ module fast_port_tb;
             word_count[p].delete();
             widest_gap[p].delete();
             sent[p] = 0;
+            overflows[p] = 0;
         end
         frame_seq.delete();
         commit_open.delete();
@@ -664,6 +676,55 @@ module fast_port_tb;
         end_case($sformatf("%s, leads %0d frames apart", summary(t, 0, last - first + 1), apart));
     endtask
 
+    // A port far faster than the others loses only its surplus
+    // The fast port gains at most one input frame a frame on the others, so
+    // between two frames that take its input frames it may drop one, its
+    // surplus. Every further input frame that it skips there is lost beyond
+    // its surplus. The others must lose nothing, and no word may find a FIFO
+    // full.
+    task automatic surplus_case(real period, real phases [4], int fast, real percent, int frames);
+        real    rates [4];
+        int     first;
+        int     last;
+        int     previous;
+        int     beyond;
+        tally_t t;
+
+        for (int p = 0; p < 4; p++)
+            rates[p] = (p == fast) ? percent : 0.0;
+        run_case($sformatf("port %0d %0.0f%% fast, phases %0.2f %0.2f %0.2f %0.2f", fast, percent,
+                           phases[0], phases[1], phases[2], phases[3]), period, phases, rates, frames);
+
+        first = all_present(0);
+        last = opened_before(frames - 2);
+        expect_count("first frame with every port", first, 0, 1);
+        tally(first, last, t);
+
+        // Count the whole input frames skipped beyond one between two frames that take the fast port's
+        beyond = 0;
+        previous = -1;
+        for (int i = first; i <= last; i++) begin
+            int skipped;
+
+            if (frame_seq[i][fast] < 0)
+                continue;
+            skipped = 0;
+            for (int f = previous + 1; previous >= 0 && f < frame_seq[i][fast]; f++)
+                skipped += whole(fast, f);
+            if (skipped > 1)
+                beyond += skipped - 1;
+            previous = frame_seq[i][fast];
+        end
+        expect_count($sformatf("input frames lost by port %0d beyond its surplus", fast), beyond, 0, 0);
+        for (int q = 0; q < 4; q++) begin
+            if (q != fast)
+                expect_count($sformatf("input frames lost by port %0d", q), t.lost[q], 0, 0);
+            expect_count($sformatf("words lost at port %0d's full FIFO", q), overflows[q], 0, 0);
+        end
+        end_case($sformatf("%0d frames, port %0d dropped %0d input frames as its surplus and lost %0d beyond it, absences %0d %0d %0d %0d",
+                           last - first + 1, fast, t.dropped[fast], beyond, t.absent[0], t.absent[1], t.absent[2], t.absent[3]));
+    endtask
+
     initial begin
         real periods [2];
         real slow [3];
@@ -699,6 +760,18 @@ module fast_port_tb;
             $display("fast port: leads more or fewer than 127 frames apart at %0.3f ns", periods[c]);
             far_lead_case(periods[c], (bad_input == 6) ? 0.9 : 0.7, 1'b1);
             far_lead_case(periods[c], 0.9, 1'b0);
+        end
+
+        // Port 2 35% fast at random phases found by a search
+        // On the RTL before this case, port 2's drop of its oldest input
+        // frame reached its next sync word in the cycle that frames 20 and 42
+        // opened, and port 2 was absent from both and lost that input frame.
+        begin
+            real phases [4];
+
+            $display("fast port: one port 35%% fast at 6.666 ns");
+            phases = '{85.82, 32.81, 332.24, 498.68};
+            surplus_case(6.666, phases, 2, 35.0, 50);
         end
 
         if (errors == 0)
