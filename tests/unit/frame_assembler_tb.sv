@@ -29,6 +29,7 @@ module frame_assembler_tb;
     logic                    frame_shift;
     logic                    frame_release;
     logic                    frame_dispatch_half;
+    logic                    frame_closing;
     logic                    holding;
 
     frame_assembler u_dut (
@@ -56,6 +57,7 @@ module frame_assembler_tb;
         .frame_shift         (frame_shift),
         .frame_release       (frame_release),
         .frame_dispatch_half (frame_dispatch_half),
+        .frame_closing       (frame_closing),
         .holding             (holding)
     );
 
@@ -179,11 +181,14 @@ module frame_assembler_tb;
         $display("frame_assembler_tb: %s checked at cycle %0d, absent %b", name, cycle, frame_absent[take_half]);
 
         // Take it, then shift it out as dispatch does and release the half
+        // The bench sends a slot a cycle, so its whole dispatch lies within
+        // the last 20 cycles of a real one, which closes from step 44 on.
         frame_take = 1'b1;
         frame_take_half = 1'(take_half);
+        frame_dispatch_half = 1'(take_half);
+        frame_closing = 1'b1;
         @(negedge clk);
         frame_take = 1'b0;
-        frame_dispatch_half = 1'(take_half);
         for (int s = 0; s < 16; s++) begin
             frame_shift = 1'b1;
             frame_release = s == 15;
@@ -191,6 +196,7 @@ module frame_assembler_tb;
             frame_shift = 1'b0;
             frame_release = 1'b0;
         end
+        frame_closing = 1'b0;
         take_half = 1 - take_half;
     endtask
 
@@ -207,10 +213,20 @@ module frame_assembler_tb;
         $display("frame_assembler_tb: %s, no frame", name);
     endtask
 
+    // Hold the next frame to be taken as if its dispatch were closing
+    // A frame may take its last words while the other half is dispatched
+    // from step 44 on, so both halves are full only in that time. The bench
+    // keeps that state while a case waits with both halves full.
+    task automatic hold_closing();
+        frame_dispatch_half = 1'(take_half);
+        frame_closing = 1'b1;
+    endtask
+
     // Fill both frame register halves and leave them held
     task automatic fill_halves(input int seed);
         int first;
         first = cycle + 2;
+        hold_closing();
         for (int p = 0; p < 4; p++) send(p, first, 1, 16, seed + p);
         for (int p = 0; p < 4; p++) send(p, first + 30, 1, 16, seed + 4 + p);
         repeat (80) @(negedge clk);
@@ -288,6 +304,7 @@ module frame_assembler_tb;
 
         // Second lead, with a frame held in the other half when waiting
         if (opening) begin
+            hold_closing();
             for (int p = 0; p < 4; p++) send(p, base + 144, 2, 16, 330 + p);
             lead = base + 180;
         end else begin
@@ -346,82 +363,46 @@ module frame_assembler_tb;
     endfunction
 
     // A port's drop reaches its next sync word in the cycle a frame opens
-    // Ports 1 and 3 trail port 0 by 11 words and port 2 runs fast. As frame A
-    // completes, port 2 holds its next input frame and the sync word after
-    // it, so it is a frame behind and drops that input frame while frame A
-    // waits in one half and frame Z in the other. Z's half is released so
-    // that frame B opens in the cycle in which the drop reaches port 2's
-    // sync word, which arrived 9.5 of port 0's words after port 0's sync word
-    // of frame B and 1.5 words before those of ports 1 and 3. Port 0 then
-    // holds its fifteenth word of frame B. Port 2's sync word was in its FIFO
-    // as the frame opened and lies within 14 words of every port's, so frame
-    // B must take it.
+    // Port 3 is slow and keeps frame A open, while ports 0 and 2 take in a
+    // whole input frame more, so both are a frame behind as frame A
+    // completes. Port 2's input frame ends in a word after its sixteenth, so
+    // its drop takes a cycle longer than port 0's. Frame B opens on port 0's
+    // sync word as its drop ends, in the cycle in which port 2's drop
+    // reaches its sync word, which arrived 10 of port 0's words after port
+    // 0's. Port 0 then holds its fifteenth word of frame B. Port 2's sync
+    // word was in its FIFO as the frame opened and lies within 14 words of
+    // port 0's, so frame B must take it. Frame A is dispatched at once, so no
+    // frame waits in the other half.
     task automatic drop_at_opening();
         string name;
         int    base;
-        int    drop;
         int    seeds [4];
+        word_t extra;
 
         name = "drop ends as a frame opens";
         restart();
         base = cycle + 2;
-        for (int p = 0; p < 4; p++) send(p, base, 1, 16, 400 + p);
-        send(0, base + 30, 4, 16, 410);
-        send(1, base + 74, 4, 16, 411);
-        send(2, base + 36, 3, 16, 412);
-        send(3, base + 74, 4, 16, 413);
-        send(2, base + 84, 3, 16, 422);
-        send(0, base + 94, 4, 16, 430);
-        send(1, base + 138, 4, 16, 431);
-        send(2, base + 132, 4, 16, 432);
-        send(3, base + 138, 4, 16, 433);
+        send(0, base, 2, 16, 410);
+        send(1, base + 2, 2, 16, 411);
+        send(2, base + 2, 2, 16, 412);
+        send(3, base + 4, 8, 16, 413);
+        send(0, base + 32, 2, 16, 420);
+        send(2, base + 40, 2, 16, 422);
+        extra.sync = 1'b0;
+        extra.data = 12'd77;
+        extra.arrival = base + 72;
+        fifo[2].push_back(extra);
+        send(0, base + 83, 4, 16, 430);
+        send(2, base + 120, 4, 16, 432);
         for (int p = 0; p < 4; p++) begin
             watch_word[p] = sync_data(p, 430 + p);
             watch_head[p] = -1;
             watch_pop[p] = -1;
         end
 
-        // Take frame Z and hold its half
-        while (!frame_ready[0] && cycle < base + 40) @(negedge clk);
-        if (frame_absent[0] != 4'b0000 || !frame_ready[0]) begin
-            $display("ERROR %s: frame Z ready %b absent %b", name, frame_ready[0], frame_absent[0]);
-            errors++;
-        end
-        frame_take = 1'b1;
-        frame_take_half = 1'b0;
-        @(negedge clk);
-        frame_take = 1'b0;
-
-        // Find the cycle in which port 2 starts to discard its input frame
-        drop = -1;
-        while (drop < 0 && cycle < base + 200) begin
-            @(negedge clk);
-            #1;
-            if (pop[2] && head_valid[2] && head_sync[2] && head_data[2] == sync_data(2, 422))
-                drop = cycle;
-        end
-        if (drop < 0) begin
-            $display("ERROR %s: port 2 never drops its input frame", name);
-            errors++;
-            return;
-        end
-
-        // Shift frame Z out and release its half, so that frame B can open as the drop ends
-        frame_dispatch_half = 1'b0;
-        for (int s = 0; s < 16; s++) begin
-            frame_shift = 1'b1;
-            frame_release = s == 15;
-            @(negedge clk);
-            frame_shift = 1'b0;
-            frame_release = 1'b0;
-        end
-        take_half = 1;
-        if (frame_ready[1] != 1'b1 || frame_absent[1] != 4'b0000) begin
-            $display("ERROR %s: frame A ready %b absent %b as frame Z leaves", name, frame_ready[1], frame_absent[1]);
-            errors++;
-        end
         seeds = '{410, 411, 412, 413};
-        expect_frame({name, ": frame A"}, 4'b0000, seeds, 10);
+        expect_frame({name, ": frame A"}, 4'b0000, seeds, 200);
+        while (cycle < base + 160) @(negedge clk);
 
         // Check that frame B opened in the cycle in which port 2's drop reached its sync word
         if (watch_pop[0] < 0 || watch_head[2] < 0 || watch_pop[0] != watch_head[2]) begin
@@ -430,11 +411,11 @@ module frame_assembler_tb;
             errors++;
         end else begin
             checks++;
-            $display("frame_assembler_tb: %s: port 2's drop started at cycle %0d and reached its sync word at cycle %0d, as frame B opened",
-                     name, drop, watch_head[2]);
+            $display("frame_assembler_tb: %s: port 2's sync word arrived at cycle %0d and stood at its FIFO head after the drop at cycle %0d, as frame B opened",
+                     name, base + 120, watch_head[2]);
         end
-        seeds = '{430, 431, 432, 433};
-        expect_frame({name, ": frame B takes port 2's held sync word"}, 4'b0000, seeds, 200);
+        seeds = '{430, 0, 432, 0};
+        expect_frame({name, ": frame B takes port 2's held sync word"}, 4'b1010, seeds, 200);
         expect_no_frame({name, ": no frame left"}, 60);
     endtask
 
@@ -460,6 +441,7 @@ module frame_assembler_tb;
         frame_shift = 1'b0;
         frame_release = 1'b0;
         frame_dispatch_half = 1'b0;
+        frame_closing = 1'b0;
         for (int c = 0; c < 64; c++) begin
             pedestal[c] = 12'd2048;
         end
