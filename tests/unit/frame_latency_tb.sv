@@ -82,7 +82,7 @@ module frame_latency_tb;
     realtime epoch_start = 0.0;
     string   case_name;
     int      seed = 1;
-    int      sets = 6;
+    int      sets = 8;
     int      errors = 0;
     int      case_errors = 0;
     int      cases = 0;
@@ -181,8 +181,9 @@ module frame_latency_tb;
     end
 
     // Measure each frame from its last FIFO read to its slot 0, and check its words
-    int frame_seq [$][4];
-    int waits [$];
+    int      frame_seq [$][4];
+    int      waits [$];
+    realtime slot_times [$];
 
     always @(negedge clk) begin
         if (rst_n && smp_valid) begin
@@ -198,6 +199,7 @@ module frame_latency_tb;
                 end
                 frame_seq.push_back(row);
                 waits.push_back((latest < 0) ? -1 : cycle - latest);
+                slot_times.push_back($realtime);
             end else if (frame_seq.size() > 0) begin
                 for (int p = 0; p < 4; p++) begin
                     int value;
@@ -213,10 +215,15 @@ module frame_latency_tb;
     end
 
     // Run one case from reset and check every frame's wait against the bound
+    // The ports stop in mid-frame at the end, and a frame that then waits for
+    // a stalled port is not counted, so only frames whose slot 0 comes before
+    // that are checked.
     task automatic run_case(string name, real period, real phases [4], real rates [4], int frames);
-        int worst;
-        int over;
-        int alone;
+        int      worst;
+        int      over;
+        int      alone;
+        int      checked;
+        realtime stop;
 
         case_name = $sformatf("%s at %0.3f ns", name, period);
         case_errors = 0;
@@ -235,6 +242,7 @@ module frame_latency_tb;
         end
         frame_seq.delete();
         waits.delete();
+        slot_times.delete();
 
         // Start the ports on a core clock edge
         #(100.0);
@@ -244,6 +252,7 @@ module frame_latency_tb;
         epoch_start = $realtime + 100.0;
         epoch = cases + 1;
         #(100.0 + 500.0 * frames);
+        stop = $realtime;
         epoch = 0;
         #(1500.0);
 
@@ -251,9 +260,13 @@ module frame_latency_tb;
         worst = 0;
         over = 0;
         alone = 0;
+        checked = 0;
         foreach (frame_seq[i]) begin
             int present;
 
+            if (slot_times[i] >= stop)
+                continue;
+            checked++;
             present = 0;
             for (int p = 0; p < 4; p++)
                 present += int'(frame_seq[i][p] >= 0);
@@ -274,12 +287,12 @@ module frame_latency_tb;
             if (waits[i] > worst)
                 worst = waits[i];
         end
-        if (frame_seq.size() < frames / 2) begin
-            $display("FAIL %s: only %0d frames in %0d sample periods", case_name, frame_seq.size(), frames);
+        if (checked < frames / 2) begin
+            $display("FAIL %s: only %0d frames in %0d sample periods", case_name, checked, frames);
             case_errors++;
         end
         $display("frame latency: %s: %0d frames, %0d with one port, slot 0 at most %0d cycles after the last read (%0d to the last sample), %0d over %0d%s",
-                 case_name, frame_seq.size(), alone, worst, worst + AFTER_SLOT, over, BOUND, (case_errors == 0) ? "" : ", FAILED");
+                 case_name, checked, alone, worst, worst + AFTER_SLOT, over, BOUND, (case_errors == 0) ? "" : ", FAILED");
         for (int p = 0; p < 4; p++)
             events[p].delete();
         errors += case_errors;
