@@ -214,7 +214,7 @@ module mutant_miter #(
         end
     end
 
-    if (MUTANT == 106) begin : g_cmd_valid
+    if (MUTANT == 107) begin : g_cmd_valid
         always_comb begin
             if (u_gold.core_rst_n) begin
                 assert (u_mutant.u_downlink_decoder.cmd_valid == u_gold.u_downlink_decoder.cmd_valid);

@@ -49,7 +49,7 @@ MUTANTS = [
     {
         "name": "dispatch_busy",
         "number": 23,
-        "change": "rtl/frame_path.sv:171: dispatch_busy stuck at 0 in the idle term",
+        "change": "rtl/frame_path.sv:177: dispatch_busy stuck at 0 in the idle term",
         "file": "rtl/frame_path.sv",
         "module": "frame_path",
         "edits": [
@@ -63,7 +63,7 @@ MUTANTS = [
     },
     {
         "name": "cmd_valid",
-        "number": 106,
+        "number": 107,
         "change": "rtl/downlink_decoder.sv:50: cmd_valid is never reset",
         "file": "rtl/downlink_decoder.sv",
         "module": "downlink_decoder",
