@@ -589,3 +589,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.75
      - 
+   * - r46
+     - 41d2cda
+     - top
+     - function only: the ADC rate grids of run r42 and the frame phases bench on the mended frame assembler. The tolerance is unchanged (one port 35% and 3.9% fast, 45% slow), the wait from a frame's last FIFO read to its slot 0 is at most 21 cycles in every case, and a sync word waits at most 15 cycles for a free half. No flow run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r46-frame-mends-rates`
