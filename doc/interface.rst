@@ -111,13 +111,13 @@ When all four ports run slow, the window and the 17-word rule count ADC words an
 
 A port that runs faster than the others gains on them with each of its input frames, by 5 ns at 1% fast and 73 ns at 17%. Each time it leads one of them by the window, the frames are cut afresh. That port is absent from one frame and delivers its input frame in the next, so no input frame is lost, and the frames follow the fast port. The engine then takes as many frames as the fast port has input frames. When the other three ports lie closer together than the fast port gains in one input frame, it leads all of them at once and forms a frame alone, in which they are absent. At each further lead within 127 frames it drops that input frame, which is its surplus, and the frames follow the other ports. The count starts again at each frame alone, and a port that keeps leading forms another frame alone at its first lead after the 127 frames. With random phases this happened in 25 of 448 phase sets at 17% fast at 6.666 ns and in 1 of 384 at 3.9% fast at 7.518 ns.
 
-Once the frames come faster than the engine's 64 cycles a frame, the FIFOs fill. At 6.666 ns the fast port then holds 17 words as a frame ends before any other port does, and it drops its oldest frame. So it loses only its surplus, and the other ports lose nothing, up to 35% fast, where its FIFO holds up to 31 of its 32 words. At 40% fast the fast port lost more input frames than its surplus in 2 of 448 phase sets, and from 45% it also loses words at its full FIFO while the other ports lose input frames. At 7.518 ns the other ports lose input frames as soon as the fast port runs 4% fast, in 382 of 384 phase sets.
+Once the frames come faster than the engine's 64 cycles a frame, the FIFOs fill. At 6.666 ns the fast port then holds 17 words as a frame ends before any other port does, and it drops its oldest frame. So it loses only its surplus, and the other ports lose nothing, up to 35% fast, where its FIFO holds up to 31 of its 32 words. Above that its FIFO can overflow. The fast port lost words at its full FIFO in 3 of 448 phase sets at 38% fast and in 120 of 448 at 40%, and the other ports lost no input frame up to 45% fast. At 7.518 ns the other ports lose input frames as soon as the fast port runs 4% fast, in 382 of 384 phase sets.
 
 A port that runs slower than the others is absent from the frames for which it has no input frame, and the frames follow the other ports. It holds every frame that it joins open until its sixteenth word while the other ports gain words. From 16% slow at 6.666 ns and 15% at 7.518 ns, another port can then hold 17 words as a frame ends and drop its oldest frame, and the frames follow the slow port for a while. The other ports then lose input frames, which the table counts as surplus over the slow port. Up to 45% slow every frame lies within the window. From 48% slow at either clock a few frames hold sync words up to 495 ns apart (615 ns at 55% slow at 6.666 ns, where words are also lost at a full FIFO). Note that at 10% slow at 6.666 ns, one phase set of 128 already lost one input frame of a port at the nominal rate.
 
-Both cases take engine cycles. A frame cut afresh or formed alone adds a frame to dispatch, and a frame that a slow port held open ends close to the next one, so a frame can wait for the frame before it to be dispatched. The second table gives the longest wait from a frame's last FIFO read to its slot 0. The bounds for one port were therefore measured rather than derived, with the testbench of ``make adc-rates`` over random phase sets of 800 sample periods (400 for a slow port) in run r42. That testbench also fails any frame in which a port's sync word comes more than 14 word periods, counted in another port's words, after that other port's sync word, with two core cycles allowed for the crossing.
+Both cases take engine cycles. A frame cut afresh or formed alone adds a frame to dispatch, and a frame that a slow port held open ends close to the next one, so a frame can complete while the frame before it is still dispatched. Its sixteenth words then wait in the FIFOs (section Frame assembly), and the second table shows that the wait from a frame's last FIFO read to its slot 0 stays at most 21 cycles, as with all four ports at one rate. The bounds for one port were measured rather than derived, with the testbench of ``make adc-rates`` over random phase sets of 800 sample periods (400 for a slow port) in run r46. That testbench also fails any frame in which a port's sync word comes more than 14 word periods, counted in another port's words, after that other port's sync word, with two core cycles allowed for the crossing.
 
-.. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a port's surplus over the slowest port, no word lost at a full FIFO, and every frame within the window (run r42)
+.. list-table:: ADC rate tolerance, from nominal, with no input frame lost except a port's surplus over the slowest port, no word lost at a full FIFO, and every frame within the window (run r46)
    :header-rows: 1
 
    * - Ports
@@ -135,13 +135,13 @@ Both cases take engine cycles. A frame cut afresh or formed alone adds a frame t
    * - One port faster
      - 35%
      - 3.9%
-     - Passes 448 and 384 phase sets. Fails some at 40% (the fast port loses more than its surplus) and nearly all at 4% (other ports lose input frames).
+     - Passes 448 and 384 phase sets. Fails some at 38% and 40% (words lost at the fast port's full FIFO) and nearly all at 4% (other ports lose input frames).
    * - One port slower
      - 45%
      - 45%
      - Passes 384 and 256 phase sets. Fails some at 48% (window).
 
-.. list-table:: Longest wait from a frame's last FIFO read to its slot 0, in core cycles, with one port within the tolerance above (run r42)
+.. list-table:: Longest wait from a frame's last FIFO read to its slot 0, in core cycles, with one port within the tolerance above (run r46)
    :header-rows: 1
 
    * - Ports
@@ -151,14 +151,14 @@ Both cases take engine cycles. A frame cut afresh or formed alone adds a frame t
      - 19 to 21
      - 19
    * - One port faster
-     - 65
-     - 56
+     - 21
+     - 21
    * - One port faster, the frame after a frame that it formed alone
-     - 53
-     - 53
+     - 21
+     - 21
    * - One port slower
-     - 66
-     - 66
+     - 21
+     - 21
 
 The testbench clocks all four ports 8% fast at 6.666 ns for its in-flight ``NOTCH`` and slot 0 writes, so that frames come 69.4 cycles apart. This lies inside the tolerance at 6.666 ns, with about 5.4 cycles a frame to spare. It would lie outside at 7.518 ns, and those cases do not run there.
 
