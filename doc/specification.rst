@@ -181,7 +181,7 @@ One frame is one sample of all 64 channels, 500 ns apart (2 MS/s), which is 75.0
 5. Each partition reads a channel's four coefficient words in its four-cycle slot, applies the pending update, multiplies with the median history four taps a cycle, writes the words back through port B, subtracts the estimate and runs the two notch sections, whose states are read from and written back to the notch memory.
 6. The top collects the four partitions' cleaned samples of each slot, packs them into one 64-bit entry of the output buffer, and the uplink framer sends header, data and status.
 
-The frame register half that holds frame n is free once its last channel has been dispatched. The next frame but one waits in the FIFOs until then. A frame that completes while the frame before it still has more than 20 cycles of dispatch ahead would wait in its half after its last FIFO read, beyond the latency bound. So each port's sixteenth word waits at its FIFO head until dispatch of the other half reaches step 44 of 64. The frame's median is then ready as its slot 0 comes free, at most 21 cycles after its last FIFO read, and every frame reaches the uplink within 107 cycles of that read. In steady traffic that wait is at most 2 cycles at 150 MHz and 11 cycles at 133 MHz, and in the frames after a port's reset at most 47 and 49 cycles (``make frame-phases``, 400 trials at each clock), which the 32-word FIFOs hold.
+The frame register half that holds frame n is free once its last channel has been dispatched. The next frame but one waits in the FIFOs until then, in steady traffic at most 2 cycles at 150 MHz and 11 cycles at 133 MHz, and in the frames after a port's reset at most 15 cycles at either clock (``make frame-phases``, 400 trials at each clock), which the 32-word FIFOs hold. A frame that completes while the frame before it still has more than 20 cycles of dispatch ahead would wait in its half after its last FIFO read, beyond the latency bound. So each port's sixteenth word waits at its FIFO head until dispatch of the other half reaches step 44 of 64. The frame's median is then ready as its slot 0 comes free, at most 21 cycles after its last FIFO read, and every frame reaches the uplink within 107 cycles of that read.
 
 Latency budget
 ~~~~~~~~~~~~~~
