@@ -194,6 +194,22 @@ module fast_port_tb;
         end
     end
 
+    // Note the words in each FIFO, as the core side sees them, when a sync
+    // word leaves its head and in the cycle before, by its input frame
+    int         read_level [4][int];
+    int         read_level_before [4][int];
+    logic [5:0] level_before [4];
+
+    always @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            if (rst_n && dut.pop[p] && dut.head_valid[p] && dut.head_sync[p]) begin
+                read_level[p][int'(dut.head_data[p])] = int'(dut.level[p]);
+                read_level_before[p][int'(dut.head_data[p])] = int'(level_before[p]);
+            end
+            level_before[p] = dut.level[p];
+        end
+    end
+
     // Clear CTRL.RUN for a while
     initial begin
         forever begin
@@ -412,6 +428,8 @@ module fast_port_tb;
             sync_time[p].delete();
             word_count[p].delete();
             widest_gap[p].delete();
+            read_level[p].delete();
+            read_level_before[p].delete();
             sent[p] = 0;
             overflows[p] = 0;
         end
@@ -599,36 +617,126 @@ module fast_port_tb;
                            summary(later, fast, last - restart + 1)));
     endtask
 
+    // Check whether a broken input frame had started when the cut arrived
+    // The cut is the word after the broken frame's last, so it is in the FIFO
+    // once the core side sees more words there than that frame had.
+    task automatic expect_started(int port, int frame, bit started);
+        int words;
+
+        words = word_count[port].exists(frame) ? word_count[port][frame] : 0;
+        if (!read_level[port].exists(frame)) begin
+            $display("FAIL %s: port %0d's sync word of input frame %0d never left its FIFO", case_name, port, frame);
+            case_errors++;
+        end else if (started && read_level[port][frame] > words) begin
+            $display("FAIL %s: port %0d's input frame %0d had not started when the cut arrived, %0d words in its FIFO as its sync word was read",
+                     case_name, port, frame, read_level[port][frame]);
+            case_errors++;
+        end else if (!started && read_level_before[port][frame] <= words) begin
+            $display("FAIL %s: port %0d's input frame %0d had started by the cut, %0d words in its FIFO the cycle before its sync word was read",
+                     case_name, port, frame, read_level_before[port][frame]);
+            case_errors++;
+        end
+    endtask
+
+    // Check that a broken input frame that had not started went to no frame,
+    // and that the port's next input frame joined the others' next one
+    task automatic expect_rejoined(int port, int frame);
+        int earlier;
+
+        earlier = -1;
+        foreach (frame_seq[i]) begin
+            if (frame_seq[i][port] == frame) begin
+                $display("FAIL %s: frame %0d takes port %0d's broken input frame %0d", case_name, i, port, frame);
+                case_errors++;
+            end
+            if (frame_seq[i][port] == frame - 1)
+                earlier = i;
+        end
+        if (earlier < 0 || earlier + 1 >= frame_seq.size() || frame_seq[earlier + 1][port] != frame + 1) begin
+            $display("FAIL %s: port %0d's input frame %0d is not in the frame after its input frame %0d",
+                     case_name, port, frame + 1, frame - 1);
+            case_errors++;
+        end else begin
+            for (int q = 0; q < 4; q++) begin
+                if (q != port && frame_seq[earlier + 1][q] != frame_seq[earlier][q] + 1) begin
+                    $display("FAIL %s: port %0d's input frame %0d joins port %0d's input frame %0d, which does not follow %0d",
+                             case_name, port, frame + 1, q, frame_seq[earlier + 1][q], frame_seq[earlier][q]);
+                    case_errors++;
+                end
+            end
+        end
+    endtask
+
     // A port absent from the last frame never drops
     // Port 1 leads by 20 ns and sends a sync word in place of word 1 of input
-    // frames 8 and 20. Each time it is absent from the frame it breaks and
-    // its next sync word leads the others by the window. With bad input port
-    // 1 runs 8% fast instead of breaking input frame 20, and leads again
-    // while present.
-    task automatic early_sync_case(real period);
+    // frames 8 and 20. Once such an input frame has started, port 1 is absent
+    // from the frame it breaks and its next sync word leads the others by the
+    // window, so it forms a frame alone both times. Without a pause, at 7.518
+    // ns the frame waits about ten cycles for a free frame register half and
+    // the cut arrives first. The broken input frame is then discarded at the
+    // FIFO head, and port 1's next input frame joins the others' next frame.
+    // The paused case stops all four clocks for a sample period before each
+    // broken input frame, which lets the engine catch up, also after the frame
+    // alone at 7.518 ns, so the frame opens as the sync words arrive. With bad
+    // input 5 port 1 runs 8% fast in the paused case instead of breaking input
+    // frame 20, and leads again while present. With bad input 7 the other
+    // case pauses instead, and both fail at 7.518 ns.
+    localparam real PAUSE = 500.0;
+
+    task automatic early_sync_case(real period, bit paused);
         real    phases [4];
         real    rates [4];
+        int     breaks [$];
+        bit     pause;
+        bit     started;
         int     first;
         int     last;
+        string  levels;
         tally_t t;
 
         phases = '{20.0, 0.0, 20.4, 20.8};
-        rates = '{0.0, (bad_input == 5) ? 8.0 : 0.0, 0.0, 0.0};
-        early_sync(1, 8, 1);
-        if (bad_input != 5)
-            early_sync(1, 20, 1);
-        run_case("port 1 early sync words", period, phases, rates, 32);
+        rates = '{0.0, (paused && bad_input == 5) ? 8.0 : 0.0, 0.0, 0.0};
+        breaks = '{8, 20};
+        if (paused && bad_input == 5)
+            breaks.pop_back();
+        pause = paused != (bad_input == 7);
+        started = paused || period < 7.0;
+
+        // Break the input frames, the others' counted one less after the first break
+        foreach (breaks[k]) begin
+            early_sync(1, breaks[k], 1);
+            if (pause) begin
+                for (int p = 0; p < 4; p++)
+                    stop_clock(p, (p == 1) ? breaks[k] : breaks[k] - k, 0, PAUSE);
+            end
+        end
+        run_case(paused ? "port 1 early sync words after a pause" : "port 1 early sync words", period, phases, rates, 32);
 
         first = all_present(0);
         last = opened_before(30.0);
         expect_count("first frame with every port", first, 0, 1);
         tally(first, last, t);
-        expect_count("frames formed alone by port 1", t.alone[1], 2, 2);
+        levels = "";
+        foreach (breaks[k]) begin
+            expect_started(1, breaks[k], started);
+            levels = $sformatf("%s %0d", levels, read_level[1].exists(breaks[k]) ? read_level[1][breaks[k]] : -1);
+        end
+
         expect_count("input frames dropped by port 1", t.dropped[1], 0, 0);
         expect_count("whole input frames lost by port 1", t.lost[1], 0, 0);
-        expect_count("absences of port 1", t.absent[1], 2, 2);
-        expect_others(t, 1, 2);
-        end_case(summary(t, 1, last - first + 1));
+        if (started) begin
+            expect_count("frames formed alone by port 1", t.alone[1], 2, 2);
+            expect_count("absences of port 1", t.absent[1], 2, 2);
+            expect_others(t, 1, 2);
+        end else begin
+            expect_count("frames formed alone by port 1", t.alone[1], 0, 0);
+            expect_count("absences of port 1", t.absent[1], 0, 0);
+            expect_others(t, 1, 0);
+            foreach (breaks[k])
+                expect_rejoined(1, breaks[k]);
+        end
+        end_case($sformatf("%s, port 1's FIFO held%s words as the broken frames' sync words were read",
+                           summary(t, 1, last - first + 1), levels));
     endtask
 
     // Two leads of a slightly fast port, more or fewer than 127 frames apart
@@ -755,7 +863,8 @@ module fast_port_tb;
             run_cleared_case(periods[c], 3);
 
             $display("fast port: early sync words at %0.3f ns", periods[c]);
-            early_sync_case(periods[c]);
+            early_sync_case(periods[c], 1'b0);
+            early_sync_case(periods[c], 1'b1);
 
             $display("fast port: leads more or fewer than 127 frames apart at %0.3f ns", periods[c]);
             far_lead_case(periods[c], (bad_input == 6) ? 0.9 : 0.7, 1'b1);
