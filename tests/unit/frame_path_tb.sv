@@ -4,6 +4,15 @@
 
 module frame_path_tb;
 
+    // Cycles from a frame's last FIFO read to its slot 0
+    // Pedestal (2), flags (2) and the median search (15) come before slot 0.
+    // The 86 cycles of the latency budget after it leave 34 of the 120 that
+    // the uplink may take from that read to the frame's last cleaned sample.
+    localparam int BEFORE_SLOT = 2 + 2 + 15;
+    localparam int REQUIRED = 120;
+    localparam int AFTER_SLOT = 60 + 3 + 7 + 9 + 7;
+    localparam int BOUND = REQUIRED - AFTER_SLOT;
+
     logic              clk;
     logic              rst_n;
     logic              rst_n_raw;
@@ -395,8 +404,8 @@ module frame_path_tb;
     );
         bit bad;
         bad = frames < least_frames;
-        if (timed && worst_latency > 19) begin
-            $display("ERROR: %s: slot 0 came %0d cycles after the frame's last read, more than 19", name, worst_latency);
+        if (timed && worst_latency > BEFORE_SLOT) begin
+            $display("ERROR: %s: slot 0 came %0d cycles after the frame's last read, more than %0d", name, worst_latency, BEFORE_SLOT);
             bad = 1'b1;
         end
         for (int p = 0; p < 4; p++) begin
@@ -629,13 +638,15 @@ module frame_path_tb;
 
         // A port whose clock runs fast drifts through the frames of the others
         // Its surplus frame can form a frame alone when the frames are cut
-        // afresh, and the next frame then waits for that frame's dispatch.
+        // afresh. The next frame's last words then wait in the FIFOs until
+        // that frame's dispatch is closing, so its slot 0 keeps the bound.
         begin_phase();
         fast_port = 1'b1;
         wait_frames(150);
         end_phase("port 0 fast", 150, many, none, many, 0);
-        if (worst_latency > 19 + 64) begin
-            $display("ERROR: port 0 fast: slot 0 came %0d cycles after the frame's last read, more than one dispatch after 19", worst_latency);
+        if (worst_latency > BOUND) begin
+            $display("ERROR: port 0 fast: slot 0 came %0d cycles after the frame's last read, more than %0d (%0d less the %0d after slot 0)",
+                     worst_latency, BOUND, REQUIRED, AFTER_SLOT);
             errors++;
         end
 
