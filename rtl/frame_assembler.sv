@@ -559,6 +559,20 @@ module frame_assembler (
                     end
                 end
             end
+
+            // Restart the counts of a port in reset in every record
+            // Its words are counted from 0 again, and a sync word recorded
+            // before the reset came before every word that the port
+            // delivers after it.
+            for (int q = 0; q < 4; q++) begin
+                for (int s = 0; s < 2; s++) begin
+                    for (int p = 0; p < 4; p++) begin
+                        if (p != q && port_reset[p]) begin
+                            slot_counts[q][s][p] <= 6'd0;
+                        end
+                    end
+                end
+            end
         end
     end
 
