@@ -149,7 +149,7 @@ Both cases take engine cycles. A frame cut afresh or formed alone adds a frame t
      - At 7.518 ns
    * - All four at one rate
      - 19 to 21
-     - 19
+     - 19 to 21
    * - One port faster
      - 21
      - 21

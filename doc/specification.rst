@@ -221,7 +221,7 @@ The window is set between two bounds. Four ports at any phases leave a gap of at
 
 The engine does not search for the best cut. Any cut whose span fits the window is kept, and a cut whose span lies within about a word of the window can flip once as the ADC and core clocks drift past each other, so that one port is absent from one frame, which costs no input frame. A port is a frame behind when its FIFO holds a whole frame and the next frame's first word (17 words). Since the window holds a frame's span under 14 words, no port's FIFO reaches 17 words when a frame ends while the ports deliver their words without a pause and the engine keeps up with the frames, and no port runs more than about 15% slow, since a slower port holds each frame open while the others gain words. A port reaches it after its ADC clock or its words stopped while the others went on, since its input frames then lie a frame apart from theirs, and every port can reach it when the frames come faster than the engine's 64 cycles a frame. Words that arrive while the sixteenth words wait for dispatch or while the engine waits for a frame register half do not count, because every port gains them: at 133 MHz that wait is up to 11 cycles in steady traffic, and a port that is not behind can hold 19 words when the frame starts. A drop made during that wait uses up the count, so a port drops at most one frame a wait. A port that drops a frame may already hold its next sync word, so the frame waits for it while it discards the old words. That word is then judged by its arrival against the sync word of every port in the frame, also when the drop reaches it in the cycle in which the frame starts, and a word that arrived after the frame started gets no such grace. A held word that came 14 words or more before another port's sync word of the frame fits no later frame either, so the port drops that input frame too and judges its next sync word. Otherwise such a port stays a frame behind, and drops and loses every input frame.
 
-A sync word can wait at its FIFO head, behind the words of a frame that is still open or while the engine waits for a free half, and its place in time is then no longer seen. So the engine records every FIFO's word count as each sync word arrives, and keeps two records a port, for a frame and the next one, which is all that 32 words can hold. When a frame starts with sync words waiting at several heads, a port whose sync word arrived after another waiting port's fifteenth word is absent. A sync word less than 16 words after the port's last one cuts that input frame short and takes over its record. The sync word left without a record is read as a plain word and discarded with its input frame, so no sync word opens or joins a frame unjudged.
+A sync word can wait at its FIFO head, behind the words of a frame that is still open or while the engine waits for a free half, and its place in time is then no longer seen. So the engine records every FIFO's word count as each sync word arrives, and keeps two records a port, for a frame and the next one, which is all that 32 words can hold. When a frame starts with sync words waiting at several heads, a port whose sync word arrived after another waiting port's fifteenth word is absent. A sync word less than 16 words after the port's last one cuts that input frame short and takes over its record. The sync word left without a record is read as a plain word and discarded with its input frame, so no sync word opens or joins a frame unjudged. A port's reset restarts its word count, and every record then holds 0 for that port, so a sync word recorded before the reset counts as earlier than every word that the port delivers after it.
 
 The 17-word count reaches a port whose clock runs fast only once the frames come faster than the engine takes them, so the frame rules find such a port by its lead. While it passes the other ports one at a time, each lead cuts the frames afresh and the frames follow it. When it leads all the other ports of the last frame at once, it forms a frame alone, exactly as a cut made afresh at one rate does, and costs no input frame. A second lead within 127 frames of that means that it runs fast: at 1% fast it leads again after about 100 frames. It then drops that input frame, which is its surplus, and the others join the frame, so that the engine is not given a frame more. A frame alone takes 64 engine cycles, and at 7.518 ns the engine has only 2.5 cycles a frame to spare, so the frame after it completes while the frame alone is still dispatched, and its sixteenth words wait in the FIFOs (section Schedule). A port less than about 0.8% fast forms a frame alone at each lead. A frame that a slow port held open ends close to the next one in the same way. At 6.666 ns a port more than 17.2% fast fills its FIFO first and drops its oldest frames by the 17-word count, which keeps the other ports whole up to 35% fast (interface document, ADC rate tolerance). A held sync word is judged in the other port's words, so against a port much slower than the other a held sync word can lie further away than the window, which the ADC rates bench saw from 48% slow.
 

@@ -44,8 +44,8 @@ module dispatch (
     assign result_take = result_valid && parts_ready && (!busy || finishing);
 
     // Let the next frame take its last words 20 cycles before this one ends
-    // Its median is then known as its slot 0 becomes free, 19 cycles after
-    // its last FIFO read, as in steady traffic.
+    // Its median is then known about as its slot 0 becomes free, 19 to 21
+    // cycles after its last FIFO read, as in steady traffic.
     assign closing = busy && (step >= 6'd44);
 
     // Send a slot every fourth cycle

@@ -104,7 +104,7 @@ The 2ee9674 column gives run r42's figures. A failure counts phase sets with any
      - 47 and 49
      - 15 and 15
 
-Where two figures are given for a row of both clocks, the first is at 6.666 ns. The slot 0 waits of one port come from the passing rates above (17%, 35% and 3.9% fast, 45% slow). A typical pair of trials at 17% fast, with the same frames and drops as in run r42:
+Where two figures are given for a row of both clocks, the first is at 6.666 ns. A later scratch run of the ADC rates bench with all four ports at the nominal rate, seed 9 and 300 sample periods a trial, saw 21 cycles at 7.518 ns in trials 6 and 15, so the interface document gives 19 to 21 cycles at both clocks for that row. The slot 0 waits of one port come from the passing rates above (17%, 35% and 3.9% fast, 45% slow). A typical pair of trials at 17% fast, with the same frames and drops as in run r42:
 
 .. code-block:: text
 
