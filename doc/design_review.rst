@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan, and rows S1 to S6 from the review of the plan for release 1.1 (spare cells, decoupling, repair that sees sign-off's parasitics, the extra DRC rules on the top and the clock insertion delay). Rows E1 to E4 come from the review of the plan for release 1.2, engineering change 1 made in metal only on the release 1.1 top. Rows G1 to G5 come from the review of the plan for release 2.0, the 150 MHz grade, after a trial of release 1.2's RTL and testbench at 6.666 ns; a row whose run comes with the timing closure of that release says so. Rows H1 to H4 come from the review of the closure changes of release 2.0 (the configuration register stage, the macro lead trim, the budgets split again and the placement of the partition). Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
+The plan was reviewed against the requirements by reviewers who had no part in it and who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Rows R13 to R18 come from a second reading of the plan, and rows S1 to S6 from the review of the plan for release 1.1 (spare cells, decoupling, repair that sees sign-off's parasitics, the extra DRC rules on the top and the clock insertion delay). Rows E1 to E4 come from the review of the plan for release 1.2, engineering change 1 made in metal only on the release 1.1 top. Rows G1 to G5 come from the review of the plan for release 2.0, the 150 MHz grade, after a trial of release 1.2's RTL and testbench at 6.666 ns; a row whose run comes with the timing closure of that release says so. Rows H1 to H4 come from the review of the closure changes of release 2.0 (the configuration register stage, the macro lead trim, the budgets split again and the placement of the partition). Rows F1 to F5 come from the review of the frame path mends after release 2.0 (the sixteenth words held for dispatch, the arrival record taken over by a cut-short input frame, the held sync word dropped when it is early, and the drop that ends as a frame opens), by a reviewer who simulated each case. Runs named ``bench:NAME`` are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -197,5 +197,33 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - minor
      - The chain table is given again from the release build's chain file.
      - The integration notes, section Test; ``scan-sim-top``.
+
+   * - F1
+     - The fast port bench's case that breaks port 1's input frames 8 and 20 with a sync word in place of word 1 expects two frames alone and two absences. At 7.518 ns the input frame now waits at its FIFO head for a free register half until the cut arrives, and is discarded unread as the interface document states, so the case fails there and ``make unit-benches`` fails.
+     - moderate
+     - The case checks the stated outcome of the old stimulus at 7.518 ns, and a new case with a pause of all ADC clocks before each break makes port 1 absent at both clocks, so the rule that a port absent from the last frame never drops is still tested at both.
+     - ``fast_port_tb``, cases "port 1 early sync words" and "after a pause".
+   * - F2
+     - The interface document's table of waits from a frame's last FIFO read to its slot 0 still gave run r42's 53 to 66 cycles, and its text said a frame can wait for the frame before it to be dispatched. On the mended RTL every measured wait is at most 21 cycles.
+     - minor
+     - The table and text are given again from run r46.
+     - Run record r46; interface document, ADC rate tolerance.
+   * - F3
+     - The specification's Schedule gave a wait of 47 and 49 cycles for a free register half after a port's reset, release 2.0's figures. ``make frame-phases`` gives 15 at both clocks.
+     - minor
+     - The figure is given again from run r46.
+     - Run record r46; ``make frame-phases``.
+   * - F4
+     - The tolerance table gave 19 cycles at 7.518 ns for all four ports at one rate, and the dispatch comment 19. The ADC rates bench at 7.518 ns with seed 9 saw 21 cycles in two trials, 107 cycles to the uplink.
+     - minor
+     - The table and the comment give 19 to 21 cycles, and the latency bound stated is 107 cycles.
+     - Run record r46 names the run; ``frame_latency_tb`` checks every frame against the derived 34 cycles.
+   * - F5
+     - A port's reset restarts its read count, but the other ports' arrival records kept its count from before the reset. A sync word recorded just before port 1's reset was judged late against port 1 at the next frame start, so that port was absent and then dropped the input frame by the 17-word rule. With port 1 reset at random for 100 to 300 ns, ports 0, 2 and 3 lost 21 whole input frames in 300 trials at 6.666 ns and 63 at 7.518 ns, against the rule that a port's reset costs no other port an input frame. Release 2.0 does the same.
+     - serious
+     - Every record holds 0 for a port in reset, which places the recorded sync word before every word that port delivers after the reset. The same trials then lose no input frame.
+     - A unit bench case with repeated resets of one port at both clocks.
+
+For rows F1 to F5 the reviewer also worked the release of the held sixteenth words across both halves, drop, hold and ``CTRL.RUN`` changes and port resets (no deadlock was found), the latency of about 3,000 stress trials at both clocks (at most 21 cycles from a frame's last read to its slot 0), the throughput with all four ports 3.9% fast at 7.518 ns, the FIFO depth within the tolerance (at most 31 words), the 17-word count and the age freeze during the hold, the range of the early held word, and the arrival records with 10% of input frames cut short, and found no fault there.
 
 For rows H1 to H4 the reviewer also worked the configuration write timing and order, the write drops and status counters, the BIST hold-off, the reset of the new registers, hold at the macro pins after the trim, and the flow-only input delay against sign-off and the hand-off constraints, and found no fault there.
