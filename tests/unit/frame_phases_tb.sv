@@ -66,6 +66,11 @@ module frame_phases_tb;
     real     adc_period = 15.625;
     int      seed = 1;
     int      trials = 40;
+    int      short_trials = 100;
+    int      short_resets = 8;
+    int      short_done = 0;
+    int      short_absent = 0;
+    int      short_lost = 0;
     real     phase [4];
     int      epoch = 0;
     realtime epoch_start = 0.0;
@@ -119,6 +124,19 @@ module frame_phases_tb;
                     end
                     edge_time += adc_period;
                 end
+            end
+        end
+    end
+
+    // Sync words sent
+    event sync_sent;
+    int   sync_port;
+
+    for (genvar p = 0; p < 4; p++) begin : g_sync
+        always @(posedge adc_clk[p]) begin
+            if (adc_valid[p] && adc_sync[p]) begin
+                sync_port = p;
+                ->sync_sent;
             end
         end
     end
@@ -191,15 +209,8 @@ module frame_phases_tb;
         end
     endtask
 
-    // One trial: steady traffic, then one port's receiver reset
-    task automatic trial(int number, int reset_port);
-        int      absent [4];
-        int      skipped [4];
-        int      settled;
-        int      resumed;
-        realtime reset_at;
-        string   phases;
-
+    // Restart the ports at new random phases
+    task automatic restart(output string phases);
         #1;
         rst_n = 1'b0;
         adc_rst_n = '0;
@@ -215,6 +226,18 @@ module frame_phases_tb;
         #(700.0);
         rst_n = 1'b1;
         adc_rst_n = 4'hf;
+    endtask
+
+    // One trial: steady traffic, then one port's receiver reset
+    task automatic trial(int number, int reset_port);
+        int      absent [4];
+        int      skipped [4];
+        int      settled;
+        int      resumed;
+        realtime reset_at;
+        string   phases;
+
+        restart(phases);
 
         // Steady state after the first frames
         #(8000.0);
@@ -264,10 +287,119 @@ module frame_phases_tb;
         end
     endtask
 
+    // One trial of short resets, each just after another port's sync word
+    // A waiting sync word is judged by the word counts recorded as it
+    // arrived, and a reset restarts its port's count from 0. The resets come
+    // one and two frames apart in turn, so that a count recorded before a
+    // reset often lies a frame ahead of the restarted one, within the window.
+    task automatic short_trial(int number, int reset_port);
+        string phases;
+        string reset_note [$];
+        int    reset_frame [$];
+        int    first;
+        int    last [4];
+        int    absent [4];
+        int    lost [4];
+        int    skipped [4];
+        int    fault [4];
+
+        restart(phases);
+        #(4000.0);
+        first = frame_seq.size();
+
+        for (int i = 0; i < short_resets; i++) begin
+            int  other;
+            real delay;
+            real length;
+
+            // Wait for another port's sync word
+            do
+                @(sync_sent);
+            while (sync_port == reset_port);
+            other = sync_port;
+            delay = real'($urandom_range(100));
+            length = real'($urandom_range(100, 300));
+            reset_note.push_back($sformatf("reset %0d for %0.0f ns, %0.0f ns after port %0d's sync word", i, length,
+                                           delay, other));
+            reset_frame.push_back(frame_seq.size());
+
+            // Reset the receiver, then wait one or two frames
+            #(delay);
+            adc_rst_n[reset_port] = 1'b0;
+            #(length);
+            adc_rst_n[reset_port] = 1'b1;
+            #(500.0 * real'(1 + i % 2));
+            short_done++;
+        end
+        #(4000.0);
+
+        // Count absent frames and lost input frames, also across an absence
+        for (int p = 0; p < 4; p++) begin
+            last[p] = first > 0 ? frame_seq[first - 1][p] : -1;
+            absent[p] = 0;
+            lost[p] = 0;
+            fault[p] = -1;
+        end
+        for (int f = first; f < frame_seq.size(); f++) begin
+            for (int p = 0; p < 4; p++) begin
+                if (frame_seq[f][p] < 0) begin
+                    absent[p]++;
+                    if (fault[p] < 0)
+                        fault[p] = f;
+                end else begin
+                    if (last[p] >= 0 && frame_seq[f][p] != last[p] + 1) begin
+                        lost[p] += frame_seq[f][p] > last[p] ? frame_seq[f][p] - last[p] - 1 : 1;
+                        if (fault[p] < 0)
+                            fault[p] = f;
+                    end
+                    last[p] = frame_seq[f][p];
+                end
+            end
+        end
+
+        // Judge the other ports, naming the last reset before a fault
+        // A single absence that costs no input frame is a cut made afresh, as
+        // in the trials above.
+        for (int p = 0; p < 4; p++) begin
+            string reason;
+
+            if (p == reset_port || (absent[p] == 0 && lost[p] == 0))
+                continue;
+            reason = "";
+            for (int r = 0; r < reset_note.size(); r++) begin
+                if (reset_frame[r] <= fault[p])
+                    reason = reset_note[r];
+            end
+            short_absent += absent[p];
+            short_lost += lost[p];
+            if (absent[p] == 1 && lost[p] == 0) begin
+                $display("NOTE trial %0d phases %s: port %0d reset, port %0d absent once, the frames cut afresh",
+                         number, phases, reset_port, p);
+                recut++;
+            end else begin
+                $display("FAIL trial %0d phases %s: port %0d reset, port %0d absent %0d, lost %0d input frames, from frame %0d after %s",
+                         number, phases, reset_port, p, absent[p], lost[p], fault[p] - first, reason);
+                errors++;
+            end
+        end
+
+        // Every port is back at the end
+        tally(frame_seq.size() - 4, absent, skipped);
+        for (int p = 0; p < 4; p++) begin
+            if (absent[p] != 0 || skipped[p] != 0) begin
+                $display("FAIL trial %0d phases %s: port %0d absent %0d, skipped %0d after the short resets of port %0d",
+                         number, phases, p, absent[p], skipped[p], reset_port);
+                errors++;
+            end
+        end
+    endtask
+
     initial begin
         void'($value$plusargs("period_ns=%f", clk_period));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("trials=%d", trials));
+        void'($value$plusargs("short_trials=%d", short_trials));
+        void'($value$plusargs("short_resets=%d", short_resets));
         void'($value$plusargs("show=%d", shown));
         void'($urandom(seed));
         $display("frame phases: clk %0.3f ns, seed %0d, %0d trials", clk_period, seed, trials);
@@ -277,14 +409,24 @@ module frame_phases_tb;
             if (t % 10 == 9)
                 $display("frame phases: %0d trials, %0d errors", t + 1, errors);
         end
+        $display("frame phases: %0d short trials, %0d resets each", short_trials, short_resets);
+        for (int t = trials; t < trials + short_trials; t++) begin
+            current = t;
+            short_trial(t, t % 4);
+            if ((t - trials) % 10 == 9)
+                $display("frame phases: %0d short trials, %0d errors", t - trials + 1, errors);
+        end
         $display("frame phases: at most %0d words in a FIFO at a frame start", highest);
+        $display("frame phases: %0d short resets, other ports absent from %0d frames and lost %0d input frames",
+                 short_done, short_absent, short_lost);
         $display("frame phases: %0d times a port was absent from one frame while the frames were cut afresh", recut);
         $display("frame phases: a sync word waited at most %0d cycles for a frame register half, %0d in steady traffic",
                  longest_wait, steady_wait);
         if (errors == 0)
-            $display("frame phases: PASS, %0d trials at %0.3f ns", trials, clk_period);
+            $display("frame phases: PASS, %0d trials and %0d short trials at %0.3f ns", trials, short_trials, clk_period);
         else
-            $display("frame phases: FAIL, %0d errors in %0d trials at %0.3f ns", errors, trials, clk_period);
+            $display("frame phases: FAIL, %0d errors in %0d trials and %0d short trials at %0.3f ns", errors, trials,
+                     short_trials, clk_period);
         $finish;
     end
 
