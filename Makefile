@@ -791,7 +791,8 @@ check-fault-em:
 
 # Frame assembly across random port phases at both core clocks: steady
 # traffic, then one port's receiver reset, in which no other port may skip an
-# input frame. FRAME_RTL may name other assembly files.
+# input frame, and short trials of eight resets of one port, each just after
+# another port's sync word. FRAME_RTL may name other assembly files.
 FRAME_TRIALS ?= 400
 FRAME_SEED ?= 1
 FRAME_PERIODS ?= 6.666 7.518

@@ -222,7 +222,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - A port's reset restarts its read count, but the other ports' arrival records kept its count from before the reset. A sync word recorded just before port 1's reset was judged late against port 1 at the next frame start, so that port was absent and then dropped the input frame by the 17-word rule. With port 1 reset at random for 100 to 300 ns, ports 0, 2 and 3 lost 21 whole input frames in 300 trials at 6.666 ns and 63 at 7.518 ns, against the rule that a port's reset costs no other port an input frame. Release 2.0 does the same.
      - serious
      - Every record holds 0 for a port in reset, which places the recorded sync word before every word that port delivers after the reset. The same trials then lose no input frame.
-     - A unit bench case with repeated resets of one port at both clocks.
+     - ``make frame-phases``: 100 short trials at each clock, each with eight resets of one port just after another port's sync word, in which no other port may lose an input frame. They lose 12 and 57 input frames on the RTL before the mend.
 
 For rows F1 to F5 the reviewer also worked the release of the held sixteenth words across both halves, drop, hold and ``CTRL.RUN`` changes and port resets (no deadlock was found), the latency of about 3,000 stress trials at both clocks (at most 21 cycles from a frame's last read to its slot 0), the throughput with all four ports 3.9% fast at 7.518 ns, the FIFO depth within the tolerance (at most 31 words), the 17-word count and the age freeze during the hold, the range of the early held word, and the arrival records with 10% of input frames cut short, and found no fault there.
 

@@ -227,7 +227,7 @@ The 17-word count reaches a port whose clock runs fast only once the frames come
 
 The word counts come from the FIFO's synchronized write pointer less its read pointer, which the core side sees two or three cycles after the ADC side writes a word. That delay is the same for every port to within one core cycle, so it moves the decision only for sync words that lie within about one cycle of the window's end.
 
-The test bench ``tests/unit/frame_phases_tb.sv`` (``make frame-phases``) drives the frame path with four ports at random phases, at 6.666 ns and at 7.518 ns. In each trial it runs 16 frames to settle, checks 12 frames of steady traffic, then resets one port's receiver for a random time in mid-frame and checks 20 more frames. No port may skip an input frame, the reset port must be back in the last four frames, and a port may be absent from at most one frame in each part, which the bench counts as a cut made afresh. In 400 trials at each clock (seed 1) it found no fault; release 1.2's frame assembly fails it at both clocks.
+The test bench ``tests/unit/frame_phases_tb.sv`` (``make frame-phases``) drives the frame path with four ports at random phases, at 6.666 ns and at 7.518 ns. In each trial it runs 16 frames to settle, checks 12 frames of steady traffic, then resets one port's receiver for a random time in mid-frame and checks 20 more frames. No port may skip an input frame, the reset port must be back in the last four frames, and a port may be absent from at most one frame in each part, which the bench counts as a cut made afresh. In 400 trials at each clock (seed 1) it found no fault; release 1.2's frame assembly fails it at both clocks. It then runs 100 short trials, each of which resets one port's receiver eight times for 100 to 300 ns, each reset starting within 100 ns after another port's sync word, so that a sync word recorded before the reset waits at a frame start. No other port may lose an input frame. The short trials pass at both clocks, and they lose 12 input frames at 6.666 ns and 57 at 7.518 ns when the records keep a reset port's count from before its reset.
 
 Core-cycle rules
 ~~~~~~~~~~~~~~~~
