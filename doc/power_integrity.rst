@@ -3,7 +3,7 @@ Power integrity
 
 Rodriguesa-CNS is hardened in two levels that share one supply path. The chip grid feeds the top ``cns_top`` on TopMetal2 at five taps per rail. The top's grid carries the current along the L to the south strip and to the four partitions ``u_part0`` to ``u_part3`` in the row along the north edge, and each partition ``cns_part`` spreads it from its TopMetal1 supply pins over its own grid down to the cells and the four two-port SRAMs. Static drop adds along this path, so the specification shares its limit between the levels. This page gives the power at the peak workload, the decoupling capacitance, the static drop of each rail at each level, the maps of that drop, the electromigration bound and the worst wires and vias, and what these figures leave out.
 
-Every figure here comes from run r43, the release run of the main branch at commit 92df0a5, unless a section names another run. The partition's layout in that run is release 2.0's, and every partition figure on this page equals that of run r38, the record run of release 2.0 at commit 4360eeb. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
+Every figure here comes from run r48, the record run of the main branch at commit d328ee4, unless a section names another run. The partition's layout in that run is release 2.0's, and every partition figure on this page equals that of run r38, the record run of release 2.0 at commit 4360eeb. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
 
 Supply taps and limits
 ----------------------
@@ -18,10 +18,10 @@ The taps are on TopMetal2, three on the south edge and two on the west edge for 
      - West edge
    * - VDD
      - (560.76, 11.14), (1471.80, 11.14), (2382.84, 11.14)
-     - (19.16, 1115.14), (19.16, 1691.14)
+     - (19.16, 1179.40), (19.16, 1755.40)
    * - VSS
      - (560.76, 35.14), (1471.80, 35.14), (2382.84, 35.14)
-     - (36.16, 1083.14), (36.16, 1659.14)
+     - (36.16, 1147.40), (36.16, 1723.40)
 
 The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, of which the specification gives 1.3% to the top and 0.3% to the partition. Every supply wire and via must stay under 70% of the kit's DC current limit at 125 C at that same 1.25 times the power.
 
@@ -49,9 +49,9 @@ Some parts are less than fully busy, and you should keep this in mind when you r
 Power by group
 --------------
 
-The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give more than half of the partition's power (26.3 of 49.1 mW) and 106.7 of the 226.7 mW of the top with its partitions, and every total, drop and current on this page is an estimate for that reason. The decap cells draw only leakage, and they give most of it (0.024 of 0.028 mW in the partition, 0.019 of 0.029 mW in the top's own cells).
+The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give more than half of the partition's power (26.3 of 49.1 mW) and 106.7 of the 226.6 mW of the top with its partitions, and every total, drop and current on this page is an estimate for that reason. The decap cells draw only leakage, and they give most of it (0.024 of 0.028 mW in the partition, 0.030 of 0.040 mW in the top's own cells).
 
-.. list-table:: Power at the peak workload, 10 to 69 us, r43 (mW)
+.. list-table:: Power at the peak workload, 10 to 69 us, r48 (mW)
    :header-rows: 1
 
    * - Group
@@ -59,29 +59,29 @@ The groups come from the report of each level. Leakage is part of each group and
      - ``cns_top``
    * - Registers
      - 11.73
-     - 17.60
+     - 17.85
    * - Clock tree
      - 4.55
-     - 8.84
+     - 8.69
    * - Combinational logic
      - 6.49
-     - 2.42
+     - 2.32
    * - Macros (estimate)
      - 26.27 (four two-port SRAMs, 6.53 to 6.63 each)
-     - 197.80 (four partitions at 49.05 and the two output buffer SRAMs at 0.79 each)
+     - 197.79 (four partitions at 49.05 and the two output buffer SRAMs at 0.79 each)
    * - Leakage, included above
      - 0.028
-     - 0.029
+     - 0.040
    * - Total (estimate)
      - 49.05
-     - 226.66, of which 30.45 in the top's own logic and buffers
+     - 226.65, of which 30.44 in the top's own logic and buffers
 
 At 1.2 V the partition draws 40.9 mA from each rail and the whole top 188.9 mA. Release 2.0's top drew 223.24 mW, 27.03 mW of it in its own logic and buffers (run r38).
 
 Decoupling capacitance
 ----------------------
 
-Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`` in the free row space beside the filler cells. Each is a gate capacitance between VDD and VSS with its pins on the Metal1 rails, like any other cell. Static drop and electromigration were signed off again with the decap in place, because the decap changes the rails' pin shapes and adds leakage. Run r43's ir check of both levels and ``make em-check`` include every decap cell, and both pass with the figures on this page.
+Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`` in the free row space beside the filler cells. Each is a gate capacitance between VDD and VSS with its pins on the Metal1 rails, like any other cell. Static drop and electromigration were signed off again with the decap in place, because the decap changes the rails' pin shapes and adds leakage. Run r48's ir check of both levels and ``make em-check`` include every decap cell, and both pass with the figures on this page.
 
 ``make decap-report`` simulates each cell's transistor netlist from the kit in ngspice, with the kit's MOS models, at the supply and temperature of the typical corner (1.2 V, 25 C) and of the slow corner (1.08 V, 125 C). The capacitance is the imaginary part of the supply current of a small-signal analysis, divided by :math:`2 \pi f V`, at the core clock of 150.015 MHz, which the report takes from the period of the constraints. It is the same at 1 MHz, so it does not fall off at the clock frequency. The leakage is the Liberty's value, which the simulated operating point matches within 1.5%.
 
@@ -106,7 +106,7 @@ Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`
 
 A level's capacitance C is the sum over the decap cells in its final layout, and the top's total adds that of each partition. The workload draws the charge Q = P / (V f) in each core cycle, with the run's power P, V = 1.2 V and f = 150.015 MHz. For the top's own cells P is the top's power less that of its partitions. C V is the charge that the decap holds at the supply, and C V / Q says how many cycles' charge that is.
 
-.. list-table:: Decap of each level, r43 (typical corner unless named)
+.. list-table:: Decap of each level, r48 (typical corner unless named)
    :header-rows: 1
 
    * - Figure
@@ -115,49 +115,49 @@ A level's capacitance C is the sum over the decap cells in its final layout, and
      - ``cns_top`` with its partitions
    * - Cells, ``decap_4`` and ``decap_8``
      - 1,476 and 29,283
-     - 2,984 and 22,328
-     - 8,888 and 139,460
+     - 3,299 and 36,543
+     - 9,203 and 153,675
    * - Capacitance C (nF)
      - 1.065
-     - 0.846
-     - 5.107
+     - 1.355
+     - 5.617
    * - Capacitance at the slow corner (nF)
      - 1.014
-     - 0.805
-     - 4.861
+     - 1.290
+     - 5.346
    * - Power P (mW)
      - 49.05
-     - 30.45
-     - 226.66
+     - 30.44
+     - 226.65
    * - Charge per core cycle Q (pC)
      - 272.5
      - 169.1
-     - 1,259.1
+     - 1,259.0
    * - Charge held C V (pC)
      - 1,278
-     - 1,015
-     - 6,128
+     - 1,627
+     - 6,740
    * - C V / Q
      - 4.69
-     - 6.00
-     - 4.87
+     - 9.62
+     - 5.35
    * - Droop estimate Q / C (mV)
      - 256
-     - 200
-     - 247
+     - 125
+     - 224
    * - Leakage of the decap (uW)
      - 23.8
-     - 18.8
-     - 113.9
+     - 30.2
+     - 125.2
 
-The partition's decap holds 4.7 cycles' charge, the least of the levels, and the top's own decap 6.0. In release 2.0 the top's own decap held 8.9 cycles' charge (run r38). The cells that the mends add leave the top 248,370 free sites before the decap against 287,147, so it holds 25,312 decap cells against 32,918, and its own power rose by 3.4 mW. Q / C is the droop if the decap alone gave one cycle's charge, with the grid and the package cut off. It leaves out the capacitance of idle cells, wells and the grid, the supply's refill within the cycle and the package's inductance, so it only weighs the decap against the load and must not be read as a dynamic drop, which is not analysed. The decap adds 0.114 mW of leakage to the whole engine, about 0.05% of its power.
+The partition's decap holds 4.7 cycles' charge, the least of the levels, and the top's own decap 9.6. In release 2.0 the top's own decap held 8.9 cycles' charge (run r38). The taller south strip leaves the top 349,752 free sites before the decap, against 287,147 in release 2.0, so it holds 39,842 decap cells against 32,918, while its own power is 3.4 mW higher. Q / C is the droop if the decap alone gave one cycle's charge, with the grid and the package cut off. It leaves out the capacitance of idle cells, wells and the grid, the supply's refill within the cycle and the package's inductance, so it only weighs the decap against the load and must not be read as a dynamic drop, which is not analysed. The decap adds 0.125 mW of leakage to the whole engine, about 0.06% of its power.
 
 Static drop
 -----------
 
 The sign-off command solves each rail's grid with the cells' power as current sinks and the sources as ideal supplies. The top's grid carries the partitions' current to their pins, and the partition's own grid is solved apart, so the drops of the two levels add. The partition is fed at the 259 (VDD) and 270 (VSS) points where the top's TopMetal2 straps land on its TopMetal1 supply pins through TopVia2 cuts. ``make partition-feeds`` writes these points from the top's layout, and it fails when the committed list no longer matches. The sum below adds the worst drop of each level, which is pessimistic, since the two worst places need not be on one path.
 
-.. list-table:: Worst static drop per rail, r43 (estimate)
+.. list-table:: Worst static drop per rail, r48 (estimate)
    :header-rows: 1
 
    * - Level
@@ -169,17 +169,17 @@ The sign-off command solves each rail's grid with the cells' power as current si
      - Limit
    * - ``cns_top``
      - VDD
-     - 8.54
-     - 0.712
-     - 10.68
-     - 0.890
+     - 9.83
+     - 0.819
+     - 12.29
+     - 1.024
      - 1.3% at the workload
    * - ``cns_top``
      - VSS
-     - 8.29
-     - 0.691
-     - 10.37
-     - 0.864
+     - 8.93
+     - 0.744
+     - 11.16
+     - 0.930
      - 1.3% at the workload
    * - ``cns_part``
      - VDD
@@ -197,39 +197,39 @@ The sign-off command solves each rail's grid with the cells' power as current si
      - 0.3% at the workload
    * - Both levels
      - VDD
-     - 9.11
-     - 0.759
-     - 11.38
-     - 0.949
+     - 10.40
+     - 0.866
+     - 13.00
+     - 1.083
      - 2% at 1.25 times
    * - Both levels
      - VSS
-     - 8.74
-     - 0.728
-     - 10.93
-     - 0.911
+     - 9.38
+     - 0.781
+     - 11.72
+     - 0.977
      - 2% at 1.25 times
 
-Both levels stay well inside their shares. The summed drop at 1.25 times the workload's power is under half of the 2% on both rails. In release 2.0 it was 0.946% on VDD and 0.908% on VSS (run r38).
+Both levels stay well inside their shares. The summed drop at 1.25 times the workload's power is 1.083% on VDD and 0.977% on VSS, against the limit of 2%. In release 2.0 it was 0.946% on VDD and 0.908% on VSS (run r38). The top's worst place in run r48 is a clock buffer in a channel, on no partition's feed path (section Drop maps), so no path passes both worst places. Through the terminal of ``u_part3``, the worst partition terminal, the two levels add to 9.14 mV on VDD and 8.75 mV on VSS at the workload's power.
 
 Drop maps
 ---------
 
-``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal. Each map names the run and the commit that it was drawn from, here run r43 at commit 92df0a5.
+``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal. Each map names the run and the commit that it was drawn from, here run r48 at commit d328ee4.
 
 .. image:: ir_top_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the top in run r43, with the four partitions, the taps and the notch
+   :alt: Static drop of VDD over the top in run r48, with the four partitions, the taps and the notch
 
 .. image:: ir_top_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the top in run r43
+   :alt: Static drop of VSS over the top in run r48
 
-On the top, the south taps feed the south strip. Its drop is about 2.5 mV in the median cell on both rails, and no cell of the strip sees more than 4.5 mV on VDD and 4.8 mV on VSS, both in its top rows near the notch, at x = 2600 to 2660 um and y = 495 to 499 um. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 4.8, 6.7, 8.0 and 8.5 mV on VDD, and 4.6, 6.5, 7.7 and 8.3 mV on VSS, and the channels between the partitions follow the same rise, up to 8.1 mV (VDD) and 7.8 mV (VSS) in the upper part of the channel between ``u_part2`` and ``u_part3``, near y = 1875 to 1901 um. The drop is highest at ``u_part3``, the partition farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
+On the top, the south taps feed the south strip. Its drop is about 2.5 mV in the median cell on both rails, and no cell of the strip sees more than 4.4 mV on VDD and 3.9 mV on VSS, both in its top rows near the west end, at x = 77 to 320 um and y = 555 to 575 um. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 4.8, 6.8, 8.0 and 8.6 mV on VDD, and 4.5, 6.5, 7.8 and 8.3 mV on VSS, and the channels between the partitions follow the same rise, up to 8.1 mV (VDD) and 7.8 mV (VSS) in the upper part of the channel between ``u_part2`` and ``u_part3``, near y = 1935 to 1977 um. Among the partitions the drop is highest at ``u_part3``, the one farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
 
 The current file confirms this path. The table gives the current on the wires that cross each side of a partition. The file gives each segment's current without its direction, so each sum is an upper bound on the net flow. No top wire crosses a partition's south or north edge, because the top's TopMetal1 straps run only in the strip and the channels.
 
-.. list-table:: Current across the partitions' sides, r43 (mA, estimate)
+.. list-table:: Current across the partitions' sides, r48 (mA, estimate)
    :header-rows: 1
 
    * - Partition
@@ -238,37 +238,37 @@ The current file confirms this path. The table gives the current on the wires th
      - VSS west
      - VSS east
    * - ``u_part0``
-     - 139.1
-     - 98.2
-     - 136.9
-     - 96.4
+     - 140.0
+     - 99.1
+     - 137.4
+     - 96.7
    * - ``u_part1``
      - 99.1
-     - 59.6
-     - 106.8
-     - 64.9
+     - 59.1
+     - 107.1
+     - 65.2
    * - ``u_part2``
-     - 66.1
-     - 28.2
-     - 64.9
-     - 27.6
+     - 65.7
+     - 27.3
+     - 65.2
+     - 27.5
    * - ``u_part3``
+     - 34.6
+     - 9.2
      - 34.4
-     - 9.3
-     - 34.5
      - 11.2
 
-``u_part0`` to ``u_part2`` each take 37 to 42 mA out of the eastward flow on TopMetal2, close to their 40.9 mA. ``u_part3`` receives about 34 mA from the west, and at most 9.3 mA (VDD) and 11.2 mA (VSS) across its east side, where the ring comes up from the notch's inner edges and down from the north edge. The path from the south taps past the notch therefore carries at most about a quarter of the east partition's current (23% on VDD, 27% on VSS), close to the share that the specification's power grid plan gives it, and the rest comes from the west taps.
+``u_part0`` to ``u_part2`` each take 38 to 42 mA out of the eastward flow on TopMetal2, close to their 40.9 mA. ``u_part3`` receives about 34 mA from the west, and at most 9.2 mA (VDD) and 11.2 mA (VSS) across its east side, where the ring comes up from the notch's inner edges and down from the north edge. The path from the south taps past the notch therefore carries at most about a quarter of the east partition's current (23% on VDD, 27% on VSS), close to the share that the specification's power grid plan gives it, and the rest comes from the west taps.
 
-The worst drop of the top, 8.54 mV on VDD and 8.29 mV on VSS, is at the terminal of ``u_part3`` itself, so the partition's own drop adds to it directly. The top's worst vias are VSS stacks of single cuts from Metal1 to Metal5 at (2656.3, 495.2), (2784.8, 192.8) and (2736.3, 495.2) um, which carry 0.038 to 0.040 mA at 1.25 times the workload's current (see the tables below).
+The worst terminal of the top is not a partition's. It is the core clock tree's buffer ``clkbuf_2_0_0_clk`` (``sg13g2_buf_16``), which stands alone among fillers on a short row piece in the channel between ``u_part0`` and ``u_part1``, about 62 um above the row's south edge. It sees 9.83 mV on VDD and 8.93 mV on VSS, where the channel around it sees about 5.1 and 4.3 mV. Each rail reaches that row piece through a single stack of one cut a layer from Metal1 to Metal5, at (884.0, 680.4) um on VDD and (896.3, 684.2) um on VSS, and each stack carries the buffer's whole current of 0.057 mA. These two stacks are the top's worst vias (see the tables below). The worst partition terminal is that of ``u_part3``, at 8.57 mV on VDD and 8.30 mV on VSS, and the partition's own drop adds to it directly.
 
 .. image:: ir_part_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the partition in run r43, with its SRAMs and feed points
+   :alt: Static drop of VDD over the partition in run r48, with its SRAMs and feed points
 
 .. image:: ir_part_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the partition in run r43
+   :alt: Static drop of VSS over the partition in run r48
 
 The partition's maps are those of release 2.0 (run r38) but for the run named under them. In the partition, the small squares are the 259 VDD and 270 VSS feed points. The drop is about 0.08 mV in the median cell and stays under 0.35 mV in 99% of the cells. The worst place is local on each rail. On VDD it is at a filler cell near (204, 1066) um, with 0.565 mV. On VSS it is at a clock buffer of the core clock's tree near (300, 865) um, with 0.449 mV.
 
@@ -327,9 +327,9 @@ The bound is 70% of the derated limit, 0.3498 of the LEF's value. The check mult
      - 4.997
      - 3.498
 
-In run r43 none of the partition's 577,074 segments and vias, nor the top's 800,953, exceeds the bound. The worst ratios are 0.420 in the partition, on a 0.25 um Metal1 finger of a cell's VSS pin near (384.9, 517.7) um, and 0.590 in the top, on two pieces of the joined 0.44 um Metal1 VDD rail at y = 498.96 um between x = 418.3 and 418.7 um, one of them where a pin finger leaves the rail. That is the rail row of run r32's worst place, which the end of this section traces to the solver's short between the boxes of a pin. Release 2.0's worst, 0.748, lay on the same row between x = 426.3 and 430.3 um (run r38). Whether either is such a short was not examined. The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the midpoint of the piece in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
+In run r48 none of the partition's 577,074 segments and vias, nor the top's 965,086, exceeds the bound. The worst ratios are 0.420 in the partition, on a 0.25 um Metal1 finger of a cell's VSS pin near (384.9, 517.7) um, and 0.507 in the top, on the two via stacks that feed the clock buffer's row piece in the channel between ``u_part0`` and ``u_part1`` (section Drop maps). They carry that buffer's own current, so this ratio is not the solver's short that the end of this section describes. The top's worst wire, at 0.495, is a piece of the joined 0.44 um Metal1 VSS rail at y = 540.54 um between x = 2260.7 and 2263.6 um, and whether it is such a short was not examined. Release 2.0's worst, 0.748, lay on the Metal1 VDD rail at y = 498.96 um between x = 426.3 and 430.3 um (run r38). The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the midpoint of the piece in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
 
-.. csv-table:: Ten worst supply wires of the partition, r43 (estimate)
+.. csv-table:: Ten worst supply wires of the partition, r48 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
    1, VSS, Metal1, 0.250, 0.0367, 0.0875, 0.420, "384.9, 517.7"
@@ -343,7 +343,7 @@ In run r43 none of the partition's 577,074 segments and vias, nor the top's 800,
    9, VSS, Metal1, 0.260, 0.0367, 0.0910, 0.404, "384.8, 517.3"
    10, VDD, Metal1, 0.440, 0.0620, 0.1539, 0.403, "130.5, 1066.0"
 
-.. csv-table:: Ten worst supply vias of the partition, r43 (estimate)
+.. csv-table:: Ten worst supply vias of the partition, r48 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
    1, VSS, TopVia1, 20, 0.6813, 9.7948, 0.070, "396.4, 963.6"
@@ -357,33 +357,33 @@ In run r43 none of the partition's 577,074 segments and vias, nor the top's 800,
    9, VDD, Via4, 12, 0.0732, 1.6791, 0.044, "265.6, 869.4"
    10, VDD, Via2, 12, 0.0732, 1.6791, 0.044, "265.6, 869.4"
 
-.. csv-table:: Ten worst supply wires of the top, r43 (estimate)
+.. csv-table:: Ten worst supply wires of the top, r48 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VDD, Metal1, 0.440, 0.0909, 0.1539, 0.590, "418.3, 498.6"
-   2, VDD, Metal1, 0.440, 0.0909, 0.1539, 0.590, "418.6, 499.0"
-   3, VDD, Metal1, 0.440, 0.0817, 0.1539, 0.530, "1726.8, 468.7"
-   4, VDD, Metal1, 0.440, 0.0817, 0.1539, 0.530, "1727.2, 468.7"
-   5, VDD, Metal1, 0.440, 0.0817, 0.1539, 0.530, "1727.6, 468.7"
-   6, VDD, Metal1, 0.440, 0.0817, 0.1539, 0.530, "1729.1, 468.7"
-   7, VDD, Metal1, 0.440, 0.0775, 0.1539, 0.503, "398.5, 499.0"
-   8, VDD, Metal1, 0.440, 0.0775, 0.1539, 0.503, "398.8, 499.0"
-   9, VDD, Metal1, 0.440, 0.0747, 0.1539, 0.486, "2601.7, 189.0"
-   10, VDD, Metal1, 0.440, 0.0747, 0.1539, 0.486, "2602.4, 189.0"
+   1, VSS, Metal1, 0.440, 0.0762, 0.1539, 0.495, "2260.9, 540.5"
+   2, VSS, Metal1, 0.440, 0.0762, 0.1539, 0.495, "2261.5, 540.5"
+   3, VSS, Metal1, 0.440, 0.0762, 0.1539, 0.495, "2262.2, 540.5"
+   4, VSS, Metal1, 0.440, 0.0762, 0.1539, 0.495, "2262.9, 540.5"
+   5, VDD, Metal1, 0.440, 0.0726, 0.1539, 0.471, "902.1, 438.5"
+   6, VDD, Metal1, 0.440, 0.0726, 0.1539, 0.471, "902.4, 438.5"
+   7, VDD, Metal1, 0.440, 0.0709, 0.1539, 0.461, "884.5, 680.4"
+   8, VDD, Metal1, 0.440, 0.0709, 0.1539, 0.461, "888.0, 680.4"
+   9, VSS, Metal1, 0.440, 0.0695, 0.1539, 0.451, "2278.6, 540.5"
+   10, VSS, Metal1, 0.440, 0.0695, 0.1539, 0.451, "2279.5, 540.5"
 
-.. csv-table:: Ten worst supply vias of the top, r43 (estimate)
+.. csv-table:: Ten worst supply vias of the top, r48 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Via4, 1, 0.0398, 0.1399, 0.285, "2656.3, 495.2"
-   2, VSS, Via3, 1, 0.0398, 0.1399, 0.285, "2656.3, 495.2"
-   3, VSS, Via2, 1, 0.0398, 0.1399, 0.285, "2656.3, 495.2"
-   4, VSS, Via1, 1, 0.0398, 0.1399, 0.285, "2656.3, 495.2"
-   5, VSS, Via4, 1, 0.0384, 0.1399, 0.275, "2784.8, 192.8"
-   6, VSS, Via3, 1, 0.0384, 0.1399, 0.275, "2784.8, 192.8"
-   7, VSS, Via2, 1, 0.0384, 0.1399, 0.275, "2784.8, 192.8"
-   8, VSS, Via1, 1, 0.0384, 0.1399, 0.275, "2784.8, 192.8"
-   9, VSS, Via4, 1, 0.0384, 0.1399, 0.275, "2736.3, 495.2"
-   10, VSS, Via3, 1, 0.0384, 0.1399, 0.275, "2736.3, 495.2"
+   1, VDD, Via4, 1, 0.0709, 0.1399, 0.507, "884.0, 680.4"
+   2, VDD, Via3, 1, 0.0709, 0.1399, 0.507, "884.0, 680.4"
+   3, VDD, Via2, 1, 0.0709, 0.1399, 0.507, "884.0, 680.4"
+   4, VDD, Via1, 1, 0.0709, 0.1399, 0.507, "884.0, 680.4"
+   5, VSS, Via4, 1, 0.0709, 0.1399, 0.507, "896.3, 684.2"
+   6, VSS, Via3, 1, 0.0709, 0.1399, 0.507, "896.3, 684.2"
+   7, VSS, Via2, 1, 0.0709, 0.1399, 0.507, "896.3, 684.2"
+   8, VSS, Via1, 1, 0.0709, 0.1399, 0.507, "896.3, 684.2"
+   9, VSS, Via4, 1, 0.0353, 0.1399, 0.252, "1776.3, 608.6"
+   10, VSS, Via3, 1, 0.0353, 0.1399, 0.252, "1776.3, 608.6"
 
 The solver joins every box of a cell's supply pin to one node through 1 mOhm links, and the current file leaves those links out. A cell whose pin has several boxes thus shorts the rail across its own width, and part of the grid's current along the rail runs through the short rail and pin pieces left between such cells, which is current that no cell draws there. The decap cells, with four or six boxes a pin, made such shorts common, and the top's worst ratio rose from 0.580 in release 1.0 to 0.763 in release 1.1 with them. The check reads current along a rail on a pin finger that it crosses as the joined 0.44 um rail, and a damaged current file with one rail piece at ten times its current is caught (``make check-fault-em``). On release 1.2's top, a solve in a scratch folder with one box a supply pin gave 0.436 where the check reported 0.764.
 
@@ -431,6 +431,6 @@ Each map and each summary prints the run's name and commit. Give the name with `
 
 .. code-block:: sh
 
-   make drop-maps RUN_NAME=r43 RUN_COMMIT=92df0a5
+   make drop-maps RUN_NAME=r48 RUN_COMMIT=d328ee4
 
 The map script marks the taps as the run fed each rail, which its report states. When a run was fed at the configuration's sources, the script draws those sources and fails if their number differs from the run's. Otherwise it draws the rail's pins from the run's layout.
