@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for you if you place Rodriguesa-CNS on a readout chip. The engine is delivered as the hardened top ``cns_top``, which contains four copies of the hardened partition ``cns_part`` and two output buffer macros. The interface document gives the behaviour at the ports, and the specification gives the architecture. This guide gives what the engine needs from your chip: supply, fill, clocks and resets, the timing at its ports, and access to scan and memory BIST.
 
-These notes describe the main branch, which is release 2.0, the 150 MHz grade (commit 1c8e5a9, signed off in run r39), with three defects of the frame assembler and the TAP mended. The figures below (power, drop, decap, clock insertion, port timing, hand-off timing and scan chains) come from run r43, the release run of commit 92df0a5, and each table names it. Run r43 passed the sign-off command at both levels with the release bars, but the top's placed utilization is still open, so the main branch is not a release. The partition's layout in run r43 is release 2.0's, and its figures equal those of run r38, release 2.0's record run at commit 4360eeb. A part of this grade also runs in a 133 MHz system, as the section Use in a 133 MHz system describes.
+These notes describe the main branch, which is release 2.0, the 150 MHz grade (commit 1c8e5a9, signed off in run r39), with three defects of the frame assembler and the TAP mended. The figures below (power, drop, decap, clock insertion, port timing, hand-off timing and scan chains) come from run r48, the record run of commit d328ee4, and each table names it. Run r48 passed the sign-off command at both levels, but the main branch is not a release. The partition's layout in run r48 is release 2.0's, and its figures equal those of run r38, release 2.0's record run at commit 4360eeb. A part of this grade also runs in a 133 MHz system, as the section Use in a 133 MHz system describes.
 
 Views
 -----
@@ -32,7 +32,7 @@ Views
 
 Each Liberty view is written in a session with only its corner loaded, on that corner's extraction (the nominal one with sign-off's capacitance scale), from the flow's own constraints without their input drivers, so that no arc carries a driving cell's delay. Those constraints leave ``scan_en`` free, and in the partition ``bist_en`` too, so that the views keep every boundary arc. The timing model leaves out exceptions given with ``-to`` or ``-through``, such as the false path to the scan outputs in ``func`` and ``bist``, so it can be tighter than the block in those modes. The top's views time the partitions through the partitions' own views.
 
-The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's setup slack at the slow corner on the final layout comes close to sign-off's. In run r43 the partition's final stage read 0.244 ns against sign-off's 0.253 ns, and the top's views stage 0.169 ns against 0.170 ns. The top's final stage read 0.112 ns on the path from ``scan_in[7]`` to ``u_part3``, because the flow's constraints give the scan inputs of chains 0 to 7 1.0 ns more input delay than sign-off's, so that repair buffers their long wires to the partition's budget. Sign-off reads 1.122 ns on that path, and on the frame assembler path that sets sign-off's worst slack the final stage reads 0.17 ns, as sign-off does. Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
+The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's setup slack at the slow corner on the final layout comes close to sign-off's. In run r48 the partition's final stage read 0.244 ns against sign-off's 0.253 ns, and the top's views stage 0.218 ns against 0.219 ns. The top's final stage read 0.170 ns on the path from ``scan_in[7]`` to ``u_part3``, because the flow's constraints give the scan inputs of chains 0 to 7 1.0 ns more input delay than sign-off's, so that repair buffers their long wires to the partition's budget. Sign-off reads 1.210 ns on that path, and on the median unit path that sets sign-off's worst slack the final stage reads 0.22 ns, as sign-off does. Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
 
 Outline and pins
 ----------------
@@ -42,7 +42,7 @@ The top is an L, notched at its southeast corner for the link serializer. Keep t
 Power
 -----
 
-The engine takes its supply from the chip grid on TopMetal2 at ten taps, five per rail, three on the south edge and two on the west edge, none on the notch. Connect your grid to each tap over the tap's whole shape. In run r43 the engine draws 226.7 mW on the peak workload at the typical corner with ``clk`` at 6.666 ns, the four partitions included at 49.05 mW each, which is about 189 mA per rail at 1.2 V. This is the power while frames stream through every unit, from 10 to 69 us of the workload run.
+The engine takes its supply from the chip grid on TopMetal2 at ten taps, five per rail, three on the south edge and two on the west edge, none on the notch. Connect your grid to each tap over the tap's whole shape. In run r48 the engine draws 226.6 mW on the peak workload at the typical corner with ``clk`` at 6.666 ns, the four partitions included at 49.05 mW each, which is about 189 mA per rail at 1.2 V. This is the power while frames stream through every unit, from 10 to 69 us of the workload run.
 
 .. list-table:: Supply taps on TopMetal2 (um, origin at the die's southwest corner)
    :header-rows: 1
@@ -70,29 +70,29 @@ The engine takes its supply from the chip grid on TopMetal2 at ten taps, five pe
 
 A south tap is a 30 um length of the south supply ring. A west tap widens one TopMetal2 strap of the partition row to 26 um from the die edge to 30 um past the strap's west end, so the VSS taps reach further in than the VDD taps.
 
-The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r43, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. The power integrity guide gives the drop maps and the electromigration figures.
+The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r48, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. In run r48 they are not, because the top's worst place is a clock buffer in a channel between two partitions. The power integrity guide gives the places, the drop maps and the electromigration figures.
 
 .. list-table:: Static drop per rail and what is left for the chip grid (% of 1.2 V)
    :header-rows: 1
 
    * - Rail
-     - Top, r43
-     - Partition, r43
+     - Top, r48
+     - Partition, r48
      - Both levels
      - Left at the workload's power (of 1.6)
      - Left at 1.25 times that power (of 2.0)
    * - VDD
-     - 0.712 (8.54 mV)
+     - 0.819 (9.83 mV)
      - 0.047 (0.57 mV)
-     - 0.759
-     - 0.841 (10.1 mV)
-     - 1.051 (12.6 mV)
+     - 0.866
+     - 0.734 (8.8 mV)
+     - 0.917 (11.0 mV)
    * - VSS
-     - 0.691 (8.29 mV)
+     - 0.744 (8.93 mV)
      - 0.037 (0.45 mV)
-     - 0.728
-     - 0.872 (10.5 mV)
-     - 1.089 (13.1 mV)
+     - 0.781
+     - 0.819 (9.8 mV)
+     - 1.023 (12.3 mV)
 
 Fill and density
 ----------------
@@ -101,7 +101,7 @@ Both levels fill most free sites of their standard-cell rows with the kit's deco
 
 The decap leaves a reserve of sites free of decap for later changes: every site within 10 um of a spare cell, every site within 10 um along the row (and one row above and below) of a cell on a path with less than 0.5 ns of setup slack when the decap went in, and four sites at the end of every gap. Those sites hold fillers only, which a change may remove by name (``sg13g2_fill_*``). Never remove a decap cell in a metal-only change, and remove fillers by name only, since the placer's filler removal takes the decap with it.
 
-.. list-table:: Decap and reserve in run r43
+.. list-table:: Decap and reserve in run r48
    :header-rows: 1
 
    * - Level
@@ -115,12 +115,12 @@ The decap leaves a reserve of sites free of decap for later changes: every site 
      - 80,494 (27.6%)
      - 54,481
    * - ``cns_top``
-     - 22,328 ``decap_8``, 2,984 ``decap_4``
-     - 248,370
-     - 80,117 (32.3%)
-     - 28,058
+     - 36,543 ``decap_8``, 3,299 ``decap_4``
+     - 349,752
+     - 80,748 (23.1%)
+     - 24,332
 
-The sites are counted when the decap goes in. The top's ECO stage later left out three ``decap_8`` cells where its repair took their sites, and the counts of cells are those of the final layouts.
+The sites are counted when the decap goes in. The top's ECO stage later left out one ``decap_8`` cell where its repair took the sites, and the counts of cells are those of the final layouts.
 
 Spare cells
 -----------
@@ -150,7 +150,7 @@ The pitch puts a cluster within about one pitch of Manhattan wire of any cell. E
 
 ``make handoff`` writes the map of each level to ``build/handoff/spares/``: ``LEVEL_spares.csv`` gives each spare's instance, cell, cluster, position of its lower left corner in um and orientation, and ``LEVEL_spare_counts.txt`` the count by cell. To use a spare gate, take the nearest cluster from the map, move the gate's inputs from their tie net onto the signals, connect its output, and route the change in metal. To use the flip-flop, move its D input from the tie and connect its Q output where it is needed, keeping Q's connection to the next register's scan input so that the chain stays whole, and move its reset pin onto the nearest branch of the core reset if the register must be reset. Its clock needs no change. Then rerun the scan simulation, whose chain order does not change.
 
-The map also has a column ``used``, which is ``yes`` for a gate whose output drives a net, a flip-flop whose Q reaches more than the next scan input, and a tie cell that drives a used spare. No spare is used on the main branch (run r43) or in release 2.0. In release 1.2 the top used 32 gates and 6 tie cells for engineering change 1.
+The map also has a column ``used``, which is ``yes`` for a gate whose output drives a net, a flip-flop whose Q reaches more than the next scan input, and a tie cell that drives a used spare. No spare is used on the main branch (run r48) or in release 2.0. In release 1.2 the top used 32 gates and 6 tie cells for engineering change 1.
 
 Neither level has metal fill on any layer. The engine's sign-off runs the kit's DRC deck without its density rules, and it checks the SRAM macros only as the kit's black boxes. You must therefore add the metal fill over the engine and check density on the chip. Fill near the engine's wiring adds capacitance that the handed-off extraction does not hold.
 
@@ -207,92 +207,92 @@ At power-up, start the clocks, then hold every reset low for at least its minimu
 Clock insertion delay
 ---------------------
 
-Your chip's clock tree must meet the engine's ``clk`` port about 2.78 ns ahead of the registers that face your logic at the slow corner, and about 1.21 ns ahead at the fast corner (2.49 and 1.08 ns in release 2.0, run r38). ``make clock-insertion`` breaks the delay down from the sign-off runs' netlists and extraction, with both levels timed flat, at both corners in ``func`` mode and without the 5% derates. The table gives run r43.
+Your chip's clock tree must meet the engine's ``clk`` port about 2.66 ns ahead of the registers that face your logic at the slow corner, and about 1.14 ns ahead at the fast corner (2.49 and 1.08 ns in release 2.0, run r38). ``make clock-insertion`` breaks the delay down from the sign-off runs' netlists and extraction, with both levels timed flat, at both corners in ``func`` mode and without the 5% derates. The table gives run r48.
 
-.. list-table:: Core clock insertion delay, run r43 (ns, without derates)
+.. list-table:: Core clock insertion delay, run r48 (ns, without derates)
    :header-rows: 1
 
    * - Sinks
      - Slow
      - Fast
-   * - Port ``clk`` to the top's root buffer (244 um on the way, on a 249 um net)
-     - 0.104
-     - 0.042
-   * - Trunk, ``clk`` to ``u_part0/clk`` (5 cells, 3,453 um of wire, 313 um Manhattan)
-     - 1.183
-     - 0.541
-   * - Trunk, ``clk`` to ``u_part1/clk`` (5 cells, 3,454 um of wire, 1,144 um Manhattan)
-     - 1.180
-     - 0.539
-   * - Trunk, ``clk`` to ``u_part2/clk`` (5 cells, 3,352 um of wire, 1,974 um Manhattan)
-     - 1.146
-     - 0.539
-   * - Trunk, ``clk`` to ``u_part3/clk`` (5 cells, 3,477 um of wire, 2,805 um Manhattan)
-     - 1.138
-     - 0.531
+   * - Port ``clk`` to the top's root buffer (142 um on the way, on a 142 um net)
+     - 0.081
+     - 0.034
+   * - Trunk, ``clk`` to ``u_part0/clk`` (5 cells, 2,136 um of wire, 381 um Manhattan)
+     - 0.997
+     - 0.427
+   * - Trunk, ``clk`` to ``u_part1/clk`` (5 cells, 3,044 um of wire, 1,211 um Manhattan)
+     - 1.097
+     - 0.490
+   * - Trunk, ``clk`` to ``u_part2/clk`` (5 cells, 2,361 um of wire, 2,042 um Manhattan)
+     - 1.070
+     - 0.466
+   * - Trunk, ``clk`` to ``u_part3/clk`` (5 cells, 3,194 um of wire, 2,872 um Manhattan)
+     - 1.116
+     - 0.507
    * - Partition registers after its pin (8 to 9 cells), min
-     - 1.397 to 1.401
-     - 0.570 to 0.574
+     - 1.397 to 1.402
+     - 0.570 to 0.575
    * - Partition registers after its pin (8 to 9 cells), mean
-     - 1.481 to 1.485
+     - 1.481 to 1.486
      - 0.618 to 0.622
    * - Partition registers after its pin (8 to 9 cells), max
-     - 1.532 to 1.536
-     - 0.672 to 0.676
+     - 1.532 to 1.538
+     - 0.672 to 0.677
    * - Partition boundary registers after its pin, mean
-     - 1.465 to 1.469
+     - 1.465 to 1.471
      - 0.599 to 0.603
    * - Partition macro clock pins after its pin
      - 0.574 to 0.780
      - 0.231 to 0.396
    * - Partition macro lead over their registers
-     - 0.705 to 0.908
-     - 0.212 to 0.387
+     - 0.706 to 0.909
+     - 0.211 to 0.388
    * - Partition registers from ``clk``, min / mean / max
-     - 2.535 / 2.644 / 2.716
-     - 1.102 / 1.157 / 1.216
-   * - Top registers other than port registers (13 to 14 cells), min / mean / max
-     - 2.695 / 2.781 / 2.873
-     - 1.142 / 1.210 / 1.248
+     - 2.393 / 2.553 / 2.654
+     - 0.997 / 1.092 / 1.184
+   * - Top registers other than port registers (14 to 15 cells), min / mean / max
+     - 2.576 / 2.662 / 2.755
+     - 1.104 / 1.142 / 1.201
    * - Top port registers, min / mean / max
-     - 2.741 / 2.755 / 2.795
-     - 1.187 / 1.220 / 1.234
+     - 2.601 / 2.641 / 2.733
+     - 1.112 / 1.132 / 1.184
    * - Top SRAM clock pins
-     - 2.018
-     - 0.829
+     - 1.770 to 1.771
+     - 0.735 to 0.736
    * - Top SRAM lead over their registers
-     - 0.761 to 0.767
-     - 0.385 to 0.393
+     - 0.889 to 0.895
+     - 0.413 to 0.415
    * - Skew of each partition's registers
      - 0.136
      - 0.102
    * - Skew of the top's registers on ``clk``
-     - 0.178
-     - 0.106
+     - 0.179
+     - 0.097
    * - Skew, partition boundary registers less the top registers facing them, between means
-     - -0.175 to -0.106
-     - -0.083 to -0.049
+     - -0.189 to -0.059
+     - -0.128 to -0.030
    * - Skew of the ``adc0_clk`` registers
-     - 0.043
-     - 0.028
+     - 0.034
+     - 0.021
    * - Skew of the ``adc1_clk`` registers
-     - 0.027
-     - 0.022
+     - 0.038
+     - 0.016
    * - Skew of the ``adc2_clk`` registers
+     - 0.048
      - 0.030
-     - 0.014
    * - Skew of the ``adc3_clk`` registers
-     - 0.037
-     - 0.024
+     - 0.030
+     - 0.022
    * - Skew of the ``tck`` registers
-     - 0.032
-     - 0.019
+     - 0.050
+     - 0.038
 
-Most of the delay sits inside the partitions. Each partition's register tree is 8 to 9 cells deep and takes about 1.48 ns at the slow corner from its ``clk`` pin to its registers. The partition's memories must be clocked about 0.8 ns ahead of their pin registers, and their branch, from a buffer at the middle of the four macros on the pin's own net, reaches them 0.57 to 0.78 ns after the pin. A branch started at the pin, as at the top, was tried and left out: the partition's routing then ended with 525 router markers, and the top's registers came later. The top's trunk reaches the four partition pins 1.14 to 1.18 ns after the port through five cells. The top balances its own registers, which the clock reaches 2.78 ns after the port on average, against the partitions' boundary registers, which it reaches 0.11 to 0.18 ns earlier.
+Most of the delay sits inside the partitions. Each partition's register tree is 8 to 9 cells deep and takes about 1.48 ns at the slow corner from its ``clk`` pin to its registers. The partition's memories must be clocked about 0.8 ns ahead of their pin registers, and their branch, from a buffer at the middle of the four macros on the pin's own net, reaches them 0.57 to 0.78 ns after the pin. A branch started at the pin, as at the top, was tried and left out: the partition's routing then ended with 525 router markers, and the top's registers came later. The top's trunk reaches the four partition pins 1.00 to 1.12 ns after the port through five cells. The top balances its own registers, which the clock reaches 2.66 ns after the port on average, against the partitions' boundary registers, which it reaches 0.06 to 0.19 ns earlier.
 
-In release 1.0 the top's output buffer macros took their branch from the clock port's own net, through a buffer placed at the macros 2.4 mm away, so that wire loaded the port, and the clock reached the root of the register tree 0.58 ns after the port with a slew of 0.96 ns. Their branch now starts with a buffer at the port and is repeated every 700 um. The trunk to the partitions still runs through the tree builder's H-tree, whose wire to each partition pin is 1.2 to 11 times the Manhattan distance (``u_part0`` takes 3,453 um of wire for 313 um), because the partitions are ordinary sinks of the core clock's tree. A trunk of its own along the channel under the row was not built, because the tree builder would have to leave the partition pins to it and the top's registers would have to be balanced against it again.
+In release 1.0 the top's output buffer macros took their branch from the clock port's own net, through a buffer placed at the macros 2.4 mm away, so that wire loaded the port, and the clock reached the root of the register tree 0.58 ns after the port with a slew of 0.96 ns. Their branch now starts with a buffer at the port and is repeated every 700 um. The trunk to the partitions still runs through the tree builder's H-tree, whose wire to each partition pin is 1.1 to 5.6 times the Manhattan distance (``u_part0`` takes 2,136 um of wire for 381 um), because the partitions are ordinary sinks of the core clock's tree. A trunk of its own along the channel under the row was not built, because the tree builder would have to leave the partition pins to it and the top's registers would have to be balanced against it again.
 
-The clock stage builds the macro branches on placement estimates, so the routed lead can land far from the planned 0.8 ns. In run r32, which had no trim yet, the output buffer macros led their registers by 1.44 ns at the slow corner and the partition's macros by 0.51 to 0.67 ns. The ECO stage now measures the lead on the extracted wires of the routed layout and swaps the delay cells at the head of the macro trunk (specification, section Memories). In run r43 it read the output buffer macros' lead as 1.404 to 1.409 ns after routing and brought it to 0.807 to 0.812 ns with ``sg13g2_dlygate4sd3_1`` and an added ``sg13g2_dlygate4sd1_1`` at the head of the trunk. Sign-off's flat timing gives them 0.761 to 0.767 ns, as in the table. In the partition, whose layout is release 2.0's, the stage read 0.770 to 0.977 ns and left the trunk as it was, since one more delay cell would have given 0.541 to 0.750 ns. The partition's macros lead by 0.705 to 0.908 ns at the slow corner in sign-off, inside the accepted 0.6 to 1.0 ns.
+The clock stage builds the macro branches on placement estimates, so the routed lead can land far from the planned 0.8 ns. In run r32, which had no trim yet, the output buffer macros led their registers by 1.44 ns at the slow corner and the partition's macros by 0.51 to 0.67 ns. The ECO stage now measures the lead on the extracted wires of the routed layout and swaps the delay cells at the head of the macro trunk (specification, section Memories). In run r48 it read the output buffer macros' lead as 1.333 to 1.340 ns after routing, with ``sg13g2_dlygate4sd1_1`` at the head of the trunk, and brought it to 0.933 to 0.940 ns by swapping that cell for ``sg13g2_dlygate4sd3_1``. Sign-off's flat timing gives them 0.889 to 0.895 ns, as in the table. In the partition, whose layout is release 2.0's, the stage read 0.770 to 0.977 ns and left the trunk as it was, since one more delay cell would have given 0.541 to 0.750 ns. The partition's macros lead by 0.706 to 0.909 ns at the slow corner in sign-off, inside the accepted 0.6 to 1.0 ns.
 
 Port timing
 -----------
@@ -341,9 +341,9 @@ The port budgets count from the mean clock arrival at the engine's port register
 
 The functional ports keep their budgets in the ``shift`` mode. The resets are asynchronous and reach every register within 7.0 ns, with no hold check. ``test_mode`` and ``scan_en`` are static in each mode. Inside the top, each partition leaves the top 3.0 to 4.97 ns of the core period at its pins, by port group, as the specification gives in section Boundary budgets. This matters to you only if you time both levels flat.
 
-The second table gives the mean clock arrival at the top's registers of each clock, from the clock port, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 5.920 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 2.920 ns), and must hold until 2.642 ns after that edge.
+The second table gives the mean clock arrival at the top's registers of each clock, from the clock port, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 5.793 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 2.793 ns), and must hold until 2.527 ns after that edge.
 
-.. list-table:: Clock arrival at the top's registers, run r43 (ns)
+.. list-table:: Clock arrival at the top's registers, run r48 (ns)
    :header-rows: 1
 
    * - Clock
@@ -352,35 +352,35 @@ The second table gives the mean clock arrival at the top's registers of each clo
      - Fast
      - Farthest port register from the mean, slow and fast
    * - ``clk``
-     - 2.781
-     - 1.789
-     - 1.210
-     - 0.041, 0.024
+     - 2.660
+     - 1.692
+     - 1.142
+     - 0.072, 0.042
    * - ``adc0_clk``
-     - 0.902
-     - 0.574
-     - 0.380
-     - 0.023, 0.018
+     - 0.955
+     - 0.611
+     - 0.412
+     - 0.007, 0.013
    * - ``adc1_clk``
-     - 0.886
-     - 0.564
-     - 0.373
-     - 0.008, 0.016
+     - 0.975
+     - 0.626
+     - 0.425
+     - 0.012, 0.005
    * - ``adc2_clk``
-     - 1.059
-     - 0.688
-     - 0.469
-     - 0.005, 0.008
+     - 1.080
+     - 0.698
+     - 0.474
+     - 0.022, 0.016
    * - ``adc3_clk``
-     - 1.123
-     - 0.724
-     - 0.487
-     - 0.015, 0.007
+     - 0.993
+     - 0.641
+     - 0.437
+     - 0.009, 0.012
    * - ``tck``
-     - 1.246
-     - 0.810
-     - 0.560
-     - 0.017, 0.012
+     - 1.188
+     - 0.769
+     - 0.531
+     - 0.008, 0.005
 
 Timing constraints
 ------------------
@@ -404,9 +404,9 @@ A file carries the clocks as propagated clocks, the setup uncertainty of 0.225 n
 
 The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` and the macros' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C``.
 
-``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against the sign-off runs of run r43, all 18 cases, the typical corner included, agreed within 0.005 ps, so the figures below are those of sign-off and of the hand-off files alike.
+``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against the sign-off runs of run r48, all 18 cases, the typical corner included, agreed within 0.005 ps, so the figures below are those of sign-off and of the hand-off files alike.
 
-.. list-table:: Worst slack from the hand-off files, run r43 (ns)
+.. list-table:: Worst slack from the hand-off files, run r48 (ns)
    :header-rows: 1
 
    * - Level
@@ -417,16 +417,16 @@ The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast
      - Hold, fast
    * - ``cns_top``
      - ``func``, ``bist``
-     - 0.170
-     - 0.182
-     - 2.345
-     - 0.093
+     - 0.219
+     - 0.264
+     - 2.351
+     - 0.073
    * - ``cns_top``
      - ``shift``
-     - 0.553
-     - 0.182
-     - 3.775
-     - 0.093
+     - 0.807
+     - 0.264
+     - 3.944
+     - 0.073
    * - ``cns_part``
      - ``func``, ``bist``
      - 0.253
@@ -448,14 +448,14 @@ A part of this grade runs in a 133 MHz system, with ``clk`` at 7.518 ns. The han
 * Use them as they are. In the ``func`` and ``bist`` files every setup check from ``clk`` to ``clk``, at the registers and at the ports of that clock, then has 0.852 ns more than the timer shows. The checks of the ADC clocks and ``tck`` do not change, and the ``shift`` files keep ``clk`` at 50 ns.
 * Set the period of ``clk`` to 7.518 ns in each ``func`` and ``bist`` file yourself.
 
-The crossings between ``clk`` and the ADC clocks and ``tck`` are bounded by ``set_max_delay``, and this bound does not gain with the period. The constraints derive it from the core period as the period less 0.666 ns, which gives 6.0 ns in the files, and run r43 meets it. The bound only has to keep the skew between the bits of a Gray code under one core period. A crossing that meets 6.0 ns therefore also holds at 7.518 ns, and you can keep 6.0 ns when you set the period yourself. The reset ports keep their bound of 7.0 ns, which does not follow the period.
+The crossings between ``clk`` and the ADC clocks and ``tck`` are bounded by ``set_max_delay``, and this bound does not gain with the period. The constraints derive it from the core period as the period less 0.666 ns, which gives 6.0 ns in the files, and run r48 meets it. The bound only has to keep the skew between the bits of a Gray code under one core period. A crossing that meets 6.0 ns therefore also holds at 7.518 ns, and you can keep 6.0 ns when you set the period yourself. The reset ports keep their bound of 7.0 ns, which does not follow the period.
 
 Hold checks do not depend on the period, and the hold figures of section Timing constraints hold unchanged at 7.518 ns. The interface document gives the frame rules in ns at both clocks (sections Frame assembly and ADC rate tolerance). The power and drop figures of these notes were taken with ``clk`` at 6.666 ns.
 
 Test
 ----
 
-Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_out[14:0]``. Shift at 20 MHz with ``test_mode`` and ``scan_en`` high. In ``test_mode`` every reset synchronizer passes its raw reset through, so hold the resets high while you shift. The longest chain takes 2,689 shift cycles (run r43). The chains include the spare flip-flops, one in each spare cluster.
+Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_out[14:0]``. Shift at 20 MHz with ``test_mode`` and ``scan_en`` high. In ``test_mode`` every reset synchronizer passes its raw reset through, so hold the resets high while you shift. The longest chain takes 2,710 shift cycles (run r48). The chains include the spare flip-flops, one in each spare cluster.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -471,7 +471,7 @@ Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_ou
      - 1,184 each
    * - 8, 9
      - ``clk``
-     - 2,689 each
+     - 2,710 and 2,709
    * - 10 to 13
      - ``adc0_clk`` to ``adc3_clk``
      - 457 each
