@@ -24,10 +24,10 @@ Levels, clocks and modes
    * - Top
      - ``cns_top``
      - one
-     - about 26,300 of its own
+     - about 25,400 of its own
      - Metal1 to TopMetal2
 
-The first estimate was 18,000 cells a partition and 16,000 of the top's own, about 88,000 in all. The sizes above are those synthesized from the present RTL, so that every figure is measured against the design as it stands. The partition has 16 FIR taps a channel, the top of the accepted range of 12 to 16, so no tap can be added. It came out smaller than the estimate because its coefficients and notch states are held in the SRAMs and its FIR forms four taps a cycle in one shared carry-save tree. No logic is added to reach a size. The top's own logic came to about 19,700 cells at RTL freeze, and the south strip was made taller to hold it (see Floorplan). Release 2.0's configuration stage added 428 flip-flops and their load enables (section Boundary budgets), which brought the top's own logic to 21,267 cells and the design to about 77,800 (run r38). The frame assembler's mends on the main branch bring the top's own logic to 26,296 cells and the design to about 82,900 in all, as synthesized in run r43.
+The first estimate was 18,000 cells a partition and 16,000 of the top's own, about 88,000 in all. The sizes above are those synthesized from the present RTL, so that every figure is measured against the design as it stands. The partition has 16 FIR taps a channel, the top of the accepted range of 12 to 16, so no tap can be added. It came out smaller than the estimate because its coefficients and notch states are held in the SRAMs and its FIR forms four taps a cycle in one shared carry-save tree. No logic is added to reach a size. The top's own logic came to about 19,700 cells at RTL freeze, and the south strip was made taller to hold it (see Floorplan). Release 2.0's configuration stage added 428 flip-flops and their load enables (section Boundary budgets), which brought the top's own logic to 21,267 cells and the design to about 77,800 (run r38). The frame assembler's mends on the main branch bring the top's own logic to 25,367 cells and the design to about 81,900 in all, as synthesized in run r48.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +78,9 @@ Boundary budgets
 
 Every partition port is registered on both sides. Each budget below is the top's share of the core period at the partition's pins, counted from the mean clock arrival at the partition's registers. The partition's constraints use it as input or output delay, and the partition keeps the rest of the period less the setup uncertainty. The top's share is what its own wiring takes up to an input pin or after an output pin. The partition's side is what the partition leaves the top, its required time at an input pin or its arrival at an output pin, from the same mean arrival. A margin is the budget less the largest top share, or the smallest partition side less the budget, over all four partitions. Both must be positive.
 
-The budgets were first split from release 1.2's flat timing, and split again where a side came within a few tens of picoseconds on the 150 MHz layouts: ``med_*`` to 4.95 ns on run r32's and ``smp_*`` to 4.3 ns on run r34's (run records r34 and r36). The table gives the main branch's layouts in flat timing at the slow corner (``make boundary-budget``, run r43). ``func`` and ``bist`` give the same figures, since the top's constraints of the two modes differ only in name. ``make boundary-budget`` fails when a margin is not positive, and it is one of the own checks of ``make signoff``.
+The budgets were first split from release 1.2's flat timing, and split again where a side came within a few tens of picoseconds on the 150 MHz layouts: ``med_*`` to 4.95 ns on run r32's and ``smp_*`` to 4.3 ns on run r34's (run records r34 and r36). The table gives the main branch's layouts in flat timing at the slow corner (``make boundary-budget``, run r48). ``func`` and ``bist`` give the same figures, since the top's constraints of the two modes differ only in name. ``make boundary-budget`` fails when a margin is not positive, and it is one of the own checks of ``make signoff``.
 
-.. list-table:: Partition boundary budgets at 6.666 ns, run r43 (ns)
+.. list-table:: Partition boundary budgets at 6.666 ns, run r48 (ns)
    :header-rows: 1
 
    * - Ports
@@ -93,75 +93,75 @@ The budgets were first split from release 1.2's flat timing, and split again whe
    * - ``rst_n``
      - in
      - 3.35
-     - 2.490
-     - 3.826
-     - 0.860
-     - 0.476
+     - 2.158
+     - 3.893
+     - 1.192
+     - 0.543
    * - ``smp_*``
      - in
      - 4.3
-     - 3.851
-     - 5.444
-     - 0.449
-     - 1.144
+     - 3.180
+     - 5.473
+     - 1.120
+     - 1.173
    * - ``med_*``
      - in
      - 4.95
-     - 4.371
-     - 5.481
-     - 0.579
-     - 0.531
+     - 3.733
+     - 5.487
+     - 1.217
+     - 0.537
    * - ``cfg_data``
      - in
      - 4.35
-     - 1.276
-     - 5.464
-     - 3.074
-     - 1.114
+     - 1.710
+     - 5.472
+     - 2.640
+     - 1.122
    * - ``cfg_addr``, ``cfg_target``, ``cfg_valid``
      - in
      - 4.45
-     - 0.858
-     - 5.534
-     - 3.592
-     - 1.084
+     - 0.976
+     - 5.525
+     - 3.474
+     - 1.075
    * - ``bist_`` inputs
      - in
      - 4.97
-     - 4.739
-     - 5.486
-     - 0.231
-     - 0.516
+     - 4.066
+     - 5.507
+     - 0.904
+     - 0.537
    * - ``scan_in`` in ``func`` and ``bist``
      - in
      - 4.8
-     - 4.142
-     - 5.124
-     - 0.658
-     - 0.324
+     - 4.006
+     - 5.127
+     - 0.794
+     - 0.327
    * - ``out_*``
      - out
      - 3.0
-     - 2.494
-     - 4.832
-     - 0.506
-     - 1.832
+     - 2.929
+     - 4.900
+     - 0.071
+     - 1.900
    * - ``stat_*``
      - out
      - 3.5
-     - 2.342
-     - 5.271
-     - 1.158
-     - 1.771
+     - 2.888
+     - 5.232
+     - 0.612
+     - 1.732
    * - ``bist_fail``
      - out
      - 3.1
-     - 1.495
-     - 4.601
-     - 1.605
      - 1.501
+     - 4.728
+     - 1.599
+     - 1.628
 
-The thinnest margin is the top's side of the ``bist_`` inputs, 0.231 ns. In release 2.0 it was the top's side of ``rst_n``, 0.130 ns (run r39).
+The thinnest margin is the top's side of the ``out_*`` outputs, 0.071 ns, at ``u_part0/out_valid``. In release 2.0 it was the top's side of ``rst_n``, 0.130 ns (run r39).
 
 ``scan_in`` keeps 10 ns of the 50 ns period in ``shift``, and in the flow ``scan_en`` has 4.0 ns and the scan outputs 4.0 ns.
 
@@ -438,7 +438,7 @@ The macros are placed unrotated (R0 or MX), so that their Metal4 supply pins sta
 
 The partition is 800.16 um wide and 1,648.08 um tall. Utilization is the cell area after scan plus the macro area, over the core. At 53% the core would be about 750 um wide, and it is 790.56 um wide so that the nets that cross the macros get 44 um strips beside them, which gives 51.7% at the start. From north to south it holds ``u_coef0`` (R0, pins south), the MAC band with the FIR array, LMS update and coefficient registers, ``u_coef1`` (MX, pins north), a 50 um channel for the registers of ``u_coef2``, ``u_coef2`` (MX, pins north), ``u_notch`` (R0, pins south) back to back with it, and the notch and interface band with the sequencer, median history, configuration and BIST logic and the ports on the south edge. The read and write-back buses of ``u_coef2`` cross ``u_coef1`` on TopMetal1 in corridors left open in the partition grid, registered at both ends.
 
-The top is an L 3,437.76 um wide and 2,317.92 um tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, 141 rows or 532.98 um tall, runs from the west edge to the notch, which is 600 um wide and 582.12 um tall and cut from the southeast corner for the link serializer. The strip is taller than the planned 300 um because the top's own logic is 26,296 cells, not 16,000, and it has the most rows that the die area limit allows. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge. The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, planned at 54%. The 652,192 um2 of cells after the scan swap and the 98,977 um2 of the buffer macros fill 51.1% of the strip at the start, and placement, whose repair adds about 4 points, fills 55.23%, within the 51 to 57% accepted.
+The top is an L 3,437.76 um wide and 2,317.92 um tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, 141 rows or 532.98 um tall, runs from the west edge to the notch, which is 600 um wide and 582.12 um tall and cut from the southeast corner for the link serializer. The strip is taller than the planned 300 um because the top's own logic is 25,367 cells, not 16,000, and it has the most rows that the die area limit allows. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge. The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, planned at 54%. In run r48 the 641,871 um2 of cells after the scan swap and the 98,977 um2 of the buffer macros fill 50.4% of the strip at the start, and placement, whose repair adds about 4 points, fills 54.30%, within the 51 to 57% accepted.
 
 Both levels carry spare cells for metal-only changes after hand-off, in clusters on a regular grid over their rows: 28 clusters at a 190 um pitch in the partition and 48 at 170 um in the south strip, each with twelve gates and one scan flip-flop of the core clock, which is in a chain. Their free sites are filled with the kit's decap cells before detailed routing, except for a reserve near the spares and along the paths with the least setup slack. The integration notes give the cells and how a change uses them.
 
@@ -468,7 +468,7 @@ The RTL was frozen at commit cb3ec13. From then on, an RTL change needs a reason
    * - ``cns_top``
      - 3,437.76 x 2,317.92 um, less the 600.00 x 582.12 um notch at the southeast corner
      - 7,619,181 um2 (bounding box 7,968,453 um2)
-     - 51.1% of the south strip, planned at 54%
+     - 50.4% of the south strip in run r48, planned at 54%
 
 Releases
 --------
