@@ -14,8 +14,8 @@ set part_height [expr {[$partition getHeight] / double($micron)}]
 # along the north edge, the south strip holds the top's own logic, and the
 # notch for the link serializer is cut from the southeast corner, as tall
 # as the strip. The strip is 141 rows tall, the most that the die area
-# limit of 7,969,000 um2 allows. The synthesized 652,192 um2 of cells after
-# the scan swap and 98,977 um2 of buffer macros fill 51.1% of it at the
+# limit of 7,969,000 um2 allows. The synthesized 641,871 um2 of cells after
+# the scan swap and 98,977 um2 of buffer macros fill 50.4% of it at the
 # start, under the 54% planned, which leaves room within the 57% accepted
 # for the 4 points that repair adds during placement. The stage's area
 # report gives the utilization that results.
