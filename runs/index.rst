@@ -600,3 +600,36 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 
      - 
      - :doc:`r46-frame-mends-rates`
+   * - r47
+     - 484999a
+     - both
+     - release run of the mended frame path in the taller outline (141 strip rows): partition SIGNOFF PASS, top 30 of 31 items with ``record`` failed on the outline's areas, the synthesized cells and the excepted endpoints; 17 of 17 own checks
+     - +0.253, +0.242
+     - 0
+     - +0.101, +0.083
+     - 
+     - 0
+     - 1.319, 7.97
+     - :doc:`r47-taller-outline`
+   * - r48
+     - d328ee4
+     - both
+     - record run with the reset record mend: SIGNOFF PASS at both levels, the top's row of ``runs/signoff.csv`` renewed; 17 of 17 own checks; strip 54.3% used after placement
+     - +0.253, +0.219
+     - 0
+     - +0.101, +0.073
+     - 
+     - 0
+     - 1.319, 7.97
+     - :doc:`r47-taller-outline`
+   * - r49
+     - 9c6767d
+     - both
+     - release run in a fresh clone with an empty ``build/``: SIGNOFF PASS with the release bars at both levels; 17 of 17 own checks and ``make bench-133`` passed; both levels' final DEF and netlists equal run r48's
+     - +0.253, +0.219
+     - 0
+     - +0.101, +0.073
+     - 
+     - 0
+     - 1.319, 7.97
+     - :doc:`r47-taller-outline`
