@@ -111,6 +111,8 @@ Where two figures are given for a row of both clocks, the first is at 6.666 ns. 
    adc rates: trial 0, 936 frames, 0 of them with one port, 0 surplus drops, 0 backlog drops, slot 0 at most 21 cycles after the last read, 0 after a frame with one port
    adc rates: trial 39, 823 frames, 5 of them with one port, 114 surplus drops, 0 backlog drops, slot 0 at most 21 cycles after the last read, 21 after a frame with one port
 
+The RTL measured here is commit 41d2cda's. Commit 6b6c1b2 later changed only what a port's reset does to the other ports' arrival records. The ADC rates bench resets its ports only together, at the start of each trial, so its grids do not reach that change, and the frame phases bench on the later RTL (CI of commit 9c6767d, 400 trials at each clock with seed 1) prints the same summary lines as below, with its short reset trials added.
+
 Frame phases
 ------------
 
