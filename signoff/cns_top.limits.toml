@@ -100,9 +100,8 @@ max = 64
 figure = "bench_latency_cycles"
 max = 120
 
-# outline from the starting utilization of 54% over the south strip, as at RTL freeze (124 rows), now for the
-# frame assembler that keeps the frame window: 645,535 um2 of synthesized cells and 98,977 um2 of buffer macros
-# over 54% of the strip's 2,597 um width need 531 um, 141 rows; bounding box of the L 3,437.76 x 2,317.92 um
+# outline for the frame assembler that keeps the frame window: a south strip of at most 141 rows, 124 at RTL
+# freeze; bounding box of the L 3,437.76 x 2,317.92 um
 [[goal]]
 figure = "die_area_um2"
 max = 7969000
