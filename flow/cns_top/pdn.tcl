@@ -43,14 +43,18 @@ foreach name $partition_order {
 # pdngen draws the ring round the bounding box and the notch's obstructions
 # cut it. The two sides along the notch's inner edges are drawn here and
 # pdngen joins them to the ring and the straps. The north inner side is
-# narrower, to stay within the channel beneath u_part3.
+# narrower, to stay within the channel beneath u_part3. Lines on TopMetal2
+# keep 5 um apart, which the kit's rule TM2.bR asks beside a line wider than
+# 5 um over a run of more than 50 um.
 set ring_widths {30.0 20.0}
-set ring_spacing 4.0
+set ring_spacings {4.0 5.0}
 set ring_offset 4.0
 set vertical_width [lindex $ring_widths 0]
 set horizontal_width [lindex $ring_widths 1]
+set vertical_spacing [lindex $ring_spacings 0]
+set horizontal_spacing [lindex $ring_spacings 1]
 set notch_side_width 12.0
-set notch_side_spacing 3.0
+set notch_side_spacing 5.0
 set notch_side_offset 2.0
 proc add_supply_box {block net layer x1 y1 x2 y2} {
   set micron [$block getDbUnitsPerMicron]
@@ -59,10 +63,10 @@ proc add_supply_box {block net layer x1 y1 x2 y2} {
     [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
     [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}] STRIPE
 }
-set inner_bottom [expr {$core_bottom - $ring_offset - 2 * $horizontal_width - $ring_spacing}]
-set inner_right [expr {$core_right + $ring_offset + 2 * $vertical_width + $ring_spacing}]
+set inner_bottom [expr {$core_bottom - $ring_offset - 2 * $horizontal_width - $horizontal_spacing}]
+set inner_right [expr {$core_right + $ring_offset + 2 * $vertical_width + $vertical_spacing}]
 foreach net {VDD VSS} index {0 1} {
-  set right [expr {$notch_x - $ring_offset - $index * ($vertical_width + $ring_spacing)}]
+  set right [expr {$notch_x - $ring_offset - $index * ($vertical_width + $vertical_spacing)}]
   set bottom [expr {$strip_top + $notch_side_offset + $index * ($notch_side_width + $notch_side_spacing)}]
   add_supply_box $block $net TopMetal1 [expr {$right - $vertical_width}] $inner_bottom \
     $right [expr {$bottom + $notch_side_width}]
@@ -76,7 +80,7 @@ foreach net {VDD VSS} index {0 1} {
 # strip and in each channel between partitions.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_widths \
-  -spacings [list $ring_spacing $ring_spacing] -core_offsets $ring_offset
+  -spacings $ring_spacings -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 4.0 -pitch 80.0 -offset 20.0 \
   -extend_to_core_ring
@@ -116,11 +120,11 @@ add_pdn_connect -grid notch -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# Supply taps
-# Five taps a rail on TopMetal2, none on the notch: three on the south ring
-# and two on the west edge, where the partition row takes most of its
-# current. A west tap widens one TopMetal2 strap to 26 um out to the die
-# edge, which leaves 6 um to the neighbouring strap of the other net.
+# Join straps to ring sides close by
+# A strap can come closer than 5 um to a ring side of its own net, as the
+# south strip's first strap does, since the straps keep their phase to the
+# partition row. The gap is filled over their common length, so that the
+# two are one shape and TM2.bR has no gap to judge.
 proc supply_shapes {block net layer} {
   set shapes {}
   foreach wire [[$block findNet $net] getSWires] {
@@ -132,6 +136,30 @@ proc supply_shapes {block net layer} {
   }
   return $shapes
 }
+
+set wide_space [expr {round(5.0 * $micron)}]
+foreach net {VDD VSS} {
+  set shapes [supply_shapes $block $net TopMetal2]
+  foreach lower $shapes {
+    foreach upper $shapes {
+      set gap [expr {[$upper yMin] - [$lower yMax]}]
+      set x1 [expr {max([$lower xMin], [$upper xMin])}]
+      set x2 [expr {min([$lower xMax], [$upper xMax])}]
+      if {$gap > 0 && $gap < $wide_space && $x2 > $x1} {
+        add_supply_box $block $net TopMetal2 [expr {$x1 / double($micron)}] [expr {[$lower yMax] / double($micron)}] \
+          [expr {$x2 / double($micron)}] [expr {[$upper yMin] / double($micron)}]
+        puts [format "joined %s: TopMetal2 gap of %.2f um at y = %.2f um" $net \
+          [expr {$gap / double($micron)}] [expr {[$lower yMax] / double($micron)}]]
+      }
+    }
+  }
+}
+
+# Supply taps
+# Five taps a rail on TopMetal2, none on the notch: three on the south ring
+# and two on the west edge, where the partition row takes most of its
+# current. A west tap widens one TopMetal2 strap to 26 um out to the die
+# edge, which leaves 6 um to the neighbouring strap of the other net.
 proc add_tap {block net x1 y1 x2 y2} {
   set micron [$block getDbUnitsPerMicron]
   set bterm [$block findBTerm $net]
