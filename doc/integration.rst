@@ -53,7 +53,7 @@ The engine takes its supply from the chip grid on TopMetal2 at ten taps, five pe
      - Width x height
    * - VDD
      - south
-     - (560.76, 11.14), (1471.80, 11.14), (2382.84, 11.14)
+     - (560.76, 10.14), (1471.80, 10.14), (2382.84, 10.14)
      - 30.00 x 20.00
    * - VDD
      - west

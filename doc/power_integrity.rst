@@ -17,7 +17,7 @@ The taps are on TopMetal2, three on the south edge and two on the west edge for 
      - South edge
      - West edge
    * - VDD
-     - (560.76, 11.14), (1471.80, 11.14), (2382.84, 11.14)
+     - (560.76, 10.14), (1471.80, 10.14), (2382.84, 10.14)
      - (19.16, 1179.40), (19.16, 1755.40)
    * - VSS
      - (560.76, 35.14), (1471.80, 35.14), (2382.84, 35.14)

@@ -101,7 +101,7 @@ output_ns = [0.0, 2.6]
 # and the set-up packets do not dilute the peak
 from_ns = 10000
 to_ns = 69000
-sources.VDD = [["TopMetal2", 560.76, 11.14], ["TopMetal2", 1471.80, 11.14], ["TopMetal2", 2382.84, 11.14], ["TopMetal2", 19.16, 1179.40], ["TopMetal2", 19.16, 1755.40]]
+sources.VDD = [["TopMetal2", 560.76, 10.14], ["TopMetal2", 1471.80, 10.14], ["TopMetal2", 2382.84, 10.14], ["TopMetal2", 19.16, 1179.40], ["TopMetal2", 19.16, 1755.40]]
 sources.VSS = [["TopMetal2", 560.76, 35.14], ["TopMetal2", 1471.80, 35.14], ["TopMetal2", 2382.84, 35.14], ["TopMetal2", 36.16, 1147.40], ["TopMetal2", 36.16, 1723.40]]
 
 # clock and reset crossings
