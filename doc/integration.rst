@@ -37,7 +37,7 @@ The SPEF files are the sign-off run's own extraction of the final layout, with t
 Outline and pins
 ----------------
 
-The top is an L, notched at its southeast corner for the link serializer. Keep the notch free of the engine's wiring, since the engine has no pins, straps or obstructions there. The ADC ports, ``clk``, ``rst_n``, the TAP and the test ports are on the west edge. The uplink is on the notch's west inner edge and the downlink on its north inner edge, so that both face the serializer. The engine routes signals on Metal1 to TopMetal2, and the partitions use Metal1 to TopMetal1.
+The top is an L, notched at its southeast corner for the link serializer. Keep the notch free of the engine's wiring, since the engine has no pins, straps or obstructions there. The ADC ports, ``clk``, ``rst_n``, the TAP and the test ports are on the west edge. The uplink is on the notch's west inner edge and the downlink on its north inner edge, so that both face the serializer. The top's signals use Metal1 to TopMetal1 and its supply grid Metal1 to TopMetal2, and the partitions use Metal1 to TopMetal1.
 
 Power
 -----
@@ -68,7 +68,7 @@ The engine takes its supply from the chip grid on TopMetal2 at ten taps, five pe
      - (36.16, 1147.40), (36.16, 1723.40)
      - 72.32 x 26.00
 
-A south tap is a 30 um length of the south supply ring. A west tap widens one TopMetal2 strap of the partition row to 26 um from the die edge to 30 um past the strap's west end, so the VSS taps reach further in than the VDD taps.
+A south tap is a 30 um length of the south supply ring. A west tap widens one TopMetal2 strap of the partition row to 26 um from the die edge to 30 um past the strap's west end, so the VSS taps reach further in than the VDD taps. The outer ring's TopMetal2 sides lie 0.14 um inside the south edge and 0.92 um inside the north edge. Where your TopMetal2 runs beside them for more than 50 um, keep it 5 um away or join it to the ring on the same rail, since the kit's rule TM2.bR asks 5 um beside a line wider than 5 um.
 
 The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r48, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. In run r48 they are not, because the top's worst place is a clock buffer in a channel between two partitions. The power integrity guide gives the places, the drop maps and the electromigration figures.
 
