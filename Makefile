@@ -947,7 +947,7 @@ all: handoff layout-picture
 SIGNOFF_LEVELS := cns_part cns_top
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_LOGS ?= build/logs
-OWN_CHECKS := partition-feeds prove-part prove-top-mutants check-floorplan-part check-floorplan-top scan-sim-part scan-sim-top \
+OWN_CHECKS := partition-feeds prove-part prove-top-mutants check-floorplan-part check-floorplan-top tm2-spacing scan-sim-part scan-sim-top \
   bist-netlist reset-check flat-timing em-check handoff-timing check-handoff-sdc pi-reports decap-report clock-insertion boundary-budget
 
 signoff: handoff
@@ -1009,6 +1009,16 @@ partition-feeds:
 	  echo "partition-feeds: FAIL, $(CHECK_TOP) moves the feed points of $(PARTITION_FEEDS)"; \
 	  exit 1; \
 	fi
+
+
+# TopMetal2 spacing beside wide lines (rule TM2.bR) on the top's final
+# layout, which the sign-off command's DRC does not report. The script first
+# checks itself on planted lines. The partition draws no TopMetal2.
+
+.PHONY: tm2-spacing
+
+tm2-spacing:
+	@$(PYTHON_EXE) scripts/layout/topmetal2_spacing.py --gds $(CHECK_TOP)/final.gds --top cns_top
 
 
 # Power-integrity reports
