@@ -445,7 +445,7 @@ Both levels carry spare cells for metal-only changes after hand-off, in clusters
 Power grid
 ----------
 
-Supply taps come from the chip grid on TopMetal2, five per rail, three on the south edge and two on the west edge, none on the notch. At the top, TopMetal2 straps run east-west over the whole die and join each partition's TopMetal1 supply pins, and TopMetal1 straps run north-south in the strip and in the channels. The notch leaves only a long, narrow ring path from the south taps to the east partition, which carries about a quarter of its current within the drop limit. The partition row is therefore fed mainly from the two west taps. TopMetal2 over the row runs at 60 to 70% density, each west ring is at least 30 um wide, and each west tap lands on at least 25 um of TopMetal2. The south taps feed the strip. A ring follows the L, including the notch's inner edges. Its two rails lie 5 um apart on TopMetal2, as do the notch's two sides, because the kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um. The top's straps keep their phase to the partition row, so a strap can come within 5 um of a ring side. The flow joins such a strap to a ring side of its own rail, as it does with the strip's first strap, a VSS strap 4.26 um above the VSS ring. In the partition, Metal1 rails, Metal5 straps over the cells and across the macros' Metal4 pins, and TopMetal1 straps form the grid, with corridors for the ``u_coef2`` buses.
+Supply taps come from the chip grid on TopMetal2, five per rail, three on the south edge and two on the west edge, none on the notch. At the top, TopMetal2 straps run east-west over the whole die and join each partition's TopMetal1 supply pins, and TopMetal1 straps run north-south in the strip and in the channels. The notch leaves only a long, narrow ring path from the south taps to the east partition, which carries about a quarter of its current within the drop limit. The partition row is therefore fed mainly from the two west taps. TopMetal2 over the row runs at 60 to 70% density, each west ring is at least 30 um wide, and each west tap lands on at least 25 um of TopMetal2. The south taps feed the strip. A ring follows the L, including the notch's inner edges. Its two rails lie 5 um apart on TopMetal2, as do the notch's two sides, because the kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um. The top's straps keep their phase to the partition row, so a strap can come within 5 um of a ring side. A fill that joined the two would pass the 30 um that TopMetal2 may reach without slits, so the flow removes such a strap with its cuts, as it does with the strip's first strap, a VSS strap 4.26 um above the VSS ring. In the partition, Metal1 rails, Metal5 straps over the cells and across the macros' Metal4 pins, and TopMetal1 straps form the grid, with corridors for the ``u_coef2`` buses.
 
 Static IR drop must stay under 2% per rail at 1.25 times the peak workload's power. Drop is linear in current, so at the workload's own power the limit is 1.6%, shared as 1.3% for the top and 0.3% for the partition. The electromigration check scales the sign-off run's currents by 1.25 and holds every supply wire and via to 70% of the kit's DC limit at 125 C. The process specification gives its limits for 105 C (section Maximum Current Densities). They are derated to 125 C by Black's equation with an activation energy of 0.9 eV and a current exponent of 2, a factor of 0.50, so the check's bound is 35% of the table.
 

@@ -120,11 +120,12 @@ add_pdn_connect -grid notch -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# Join straps to ring sides close by
-# A strap can come closer than 5 um to a ring side of its own net, as the
-# south strip's first strap does, since the straps keep their phase to the
-# partition row. The gap is filled over their common length, so that the
-# two are one shape and TM2.bR has no gap to judge.
+# Drop straps beside the ring
+# The straps keep their phase to the partition row, so the strip's first
+# strap can land closer than 5 um to a ring side. TM2.bR asks 5 um there,
+# and a fill that joined the two would exceed the 30 um that TopMetal2 may
+# reach without slits. Such a strap is removed with the cuts that land on
+# it, and the ring side carries its current.
 proc supply_shapes {block net layer} {
   set shapes {}
   foreach wire [[$block findNet $net] getSWires] {
@@ -136,21 +137,52 @@ proc supply_shapes {block net layer} {
   }
   return $shapes
 }
+proc via_top_layer {shape} {
+  set via [$shape getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$shape getTechVia]
+  }
+  return [[$via getTopLayer] getName]
+}
 
 set wide_space [expr {round(5.0 * $micron)}]
+set parallel_run [expr {round(50.0 * $micron)}]
+set core_top_dbu [$core yMax]
+set ring_sides {}
+set straps {}
 foreach net {VDD VSS} {
-  set shapes [supply_shapes $block $net TopMetal2]
-  foreach lower $shapes {
-    foreach upper $shapes {
-      set gap [expr {[$upper yMin] - [$lower yMax]}]
-      set x1 [expr {max([$lower xMin], [$upper xMin])}]
-      set x2 [expr {min([$lower xMax], [$upper xMax])}]
-      if {$gap > 0 && $gap < $wide_space && $x2 > $x1} {
-        add_supply_box $block $net TopMetal2 [expr {$x1 / double($micron)}] [expr {[$lower yMax] / double($micron)}] \
-          [expr {$x2 / double($micron)}] [expr {[$upper yMin] / double($micron)}]
-        puts [format "joined %s: TopMetal2 gap of %.2f um at y = %.2f um" $net \
-          [expr {$gap / double($micron)}] [expr {[$lower yMax] / double($micron)}]]
+  foreach shape [supply_shapes $block $net TopMetal2] {
+    if {[$shape yMax] <= [$core yMin] || [$shape yMin] >= $core_top_dbu} {
+      lappend ring_sides $shape
+    } else {
+      lappend straps [list $net $shape]
+    }
+  }
+}
+foreach entry $straps {
+  lassign $entry net strap
+  foreach side $ring_sides {
+    set gap [expr {max([$side yMin] - [$strap yMax], [$strap yMin] - [$side yMax])}]
+    set run [expr {min([$side xMax], [$strap xMax]) - max([$side xMin], [$strap xMin])}]
+    if {$gap > 0 && $gap < $wide_space && $run > $parallel_run} {
+      set x1 [$strap xMin]
+      set y1 [$strap yMin]
+      set x2 [$strap xMax]
+      set y2 [$strap yMax]
+      set cuts 0
+      foreach wire [[$block findNet $net] getSWires] {
+        foreach shape [$wire getWires] {
+          if {[$shape isVia] && [via_top_layer $shape] eq "TopMetal2"
+              && [$shape xMin] >= $x1 && [$shape xMax] <= $x2 && [$shape yMin] >= $y1 && [$shape yMax] <= $y2} {
+            odb::dbSBox_destroy $shape
+            incr cuts
+          }
+        }
       }
+      odb::dbSBox_destroy $strap
+      puts [format "dropped %s strap at y = %.2f to %.2f um, %.2f um from a ring side, with %d via arrays" \
+        $net [expr {$y1 / double($micron)}] [expr {$y2 / double($micron)}] [expr {$gap / double($micron)}] $cuts]
+      break
     }
   }
 }
