@@ -78,9 +78,9 @@ Boundary budgets
 
 Every partition port is registered on both sides. Each budget below is the top's share of the core period at the partition's pins, counted from the mean clock arrival at the partition's registers. The partition's constraints use it as input or output delay, and the partition keeps the rest of the period less the setup uncertainty. The top's share is what its own wiring takes up to an input pin or after an output pin. The partition's side is what the partition leaves the top, its required time at an input pin or its arrival at an output pin, from the same mean arrival. A margin is the budget less the largest top share, or the smallest partition side less the budget, over all four partitions. Both must be positive.
 
-The budgets were first split from release 1.2's flat timing, and split again where a side came within a few tens of picoseconds on the 150 MHz layouts: ``med_*`` to 4.95 ns on run r32's and ``smp_*`` to 4.3 ns on run r34's (run records r34 and r36). The table gives the main branch's layouts in flat timing at the slow corner (``make boundary-budget``, run r48). ``func`` and ``bist`` give the same figures, since the top's constraints of the two modes differ only in name. ``make boundary-budget`` fails when a margin is not positive, and it is one of the own checks of ``make signoff``.
+The budgets were first split from release 1.2's flat timing, and split again where a side came within a few tens of picoseconds on the 150 MHz layouts: ``med_*`` to 4.95 ns on run r32's and ``smp_*`` to 4.3 ns on run r34's (run records r34 and r36). The table gives the main branch's layouts in flat timing at the slow corner (``make boundary-budget``, run r51). ``func`` and ``bist`` give the same figures, since the top's constraints of the two modes differ only in name. ``make boundary-budget`` fails when a margin is not positive, and it is one of the own checks of ``make signoff``.
 
-.. list-table:: Partition boundary budgets at 6.666 ns, run r48 (ns)
+.. list-table:: Partition boundary budgets at 6.666 ns, run r51 (ns)
    :header-rows: 1
 
    * - Ports
@@ -93,75 +93,75 @@ The budgets were first split from release 1.2's flat timing, and split again whe
    * - ``rst_n``
      - in
      - 3.35
-     - 2.158
-     - 3.893
-     - 1.192
-     - 0.543
+     - 2.326
+     - 3.914
+     - 1.024
+     - 0.564
    * - ``smp_*``
      - in
      - 4.3
-     - 3.180
+     - 3.137
      - 5.473
-     - 1.120
+     - 1.163
      - 1.173
    * - ``med_*``
      - in
      - 4.95
-     - 3.733
-     - 5.487
-     - 1.217
-     - 0.537
+     - 4.084
+     - 5.493
+     - 0.866
+     - 0.543
    * - ``cfg_data``
      - in
      - 4.35
-     - 1.710
-     - 5.472
-     - 2.640
-     - 1.122
+     - 1.843
+     - 5.455
+     - 2.507
+     - 1.105
    * - ``cfg_addr``, ``cfg_target``, ``cfg_valid``
      - in
      - 4.45
-     - 0.976
-     - 5.525
-     - 3.474
-     - 1.075
+     - 0.966
+     - 5.530
+     - 3.484
+     - 1.080
    * - ``bist_`` inputs
      - in
      - 4.97
-     - 4.066
-     - 5.507
-     - 0.904
-     - 0.537
+     - 4.259
+     - 5.493
+     - 0.711
+     - 0.523
    * - ``scan_in`` in ``func`` and ``bist``
      - in
      - 4.8
-     - 4.006
-     - 5.127
-     - 0.794
-     - 0.327
+     - 4.021
+     - 5.131
+     - 0.779
+     - 0.331
    * - ``out_*``
      - out
      - 3.0
-     - 2.929
-     - 4.900
-     - 0.071
-     - 1.900
+     - 3.052
+     - 4.868
+     - -0.052
+     - 1.868
    * - ``stat_*``
      - out
      - 3.5
-     - 2.888
-     - 5.232
-     - 0.612
-     - 1.732
+     - 2.897
+     - 5.184
+     - 0.603
+     - 1.684
    * - ``bist_fail``
      - out
      - 3.1
-     - 1.501
-     - 4.728
-     - 1.599
-     - 1.628
+     - 1.374
+     - 4.724
+     - 1.726
+     - 1.624
 
-The thinnest margin is the top's side of the ``out_*`` outputs, 0.071 ns, at ``u_part0/out_valid``. In release 2.0 it was the top's side of ``rst_n``, 0.130 ns (run r39).
+The top's side of the ``out_*`` outputs has no margin in run r51: the top takes 3.052 ns at ``u_part0/out_valid``, 0.052 ns over the budget, where run r48 left 0.071 ns. The new placement of the top's grid change puts the boundary register of that pin 1.9 mm east, near its loads, and ``make boundary-budget`` fails on it. Every other margin is positive, the thinnest 0.331 ns on the partition's side of ``scan_in``. In release 2.0 the thinnest margin was the top's side of ``rst_n``, 0.130 ns (run r39).
 
 ``scan_in`` keeps 10 ns of the 50 ns period in ``shift``, and in the flow ``scan_en`` has 4.0 ns and the scan outputs 4.0 ns.
 
