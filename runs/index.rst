@@ -633,3 +633,25 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.97
      - :doc:`r47-taller-outline`
+   * - r50
+     - 25b9ef2
+     - both
+     - record run with the TopMetal2 gaps mended and the first strap joined to the ring: partition SIGNOFF PASS, top failed ``drc`` on Slt.c.TM2 (a 44.26 um line); stopped in the own checks
+     - +0.253, +0.158
+     - 0
+     - +0.101, +0.074
+     - 
+     - 1
+     - 1.319, 7.97
+     - :doc:`r50-topmetal2-spacing`
+   * - r51
+     - dbe1a82
+     - both
+     - record run with the strap beside the ring removed: SIGNOFF PASS at both levels, the top's row of ``runs/signoff.csv`` renewed; 17 of 18 own checks, ``boundary-budget`` failed (``out_*`` at -0.052 ns); ``tm2-spacing`` passes
+     - +0.253, +0.278
+     - 0
+     - +0.101, +0.083
+     - 
+     - 0
+     - 1.319, 7.97
+     - :doc:`r50-topmetal2-spacing`
