@@ -655,3 +655,14 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.97
      - :doc:`r50-topmetal2-spacing`
+   * - r52
+     - 16521b4
+     - both
+     - release run in a fresh clone with an empty ``build/``: SIGNOFF PASS with the release bars at both levels; 17 of 18 own checks, ``boundary-budget`` failed as in run r51; both levels' final DEF and netlists equal run r51's
+     - +0.253, +0.278
+     - 0
+     - +0.101, +0.083
+     - 
+     - 0
+     - 1.319, 7.97
+     - :doc:`r50-topmetal2-spacing`

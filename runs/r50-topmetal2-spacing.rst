@@ -1,5 +1,5 @@
-Runs r50 and r51: TopMetal2 spacing of the top's grid
-=====================================================
+Runs r50 to r52: TopMetal2 spacing of the top's grid
+====================================================
 
 The kit's rule TM2.bR asks 5 um of space beside a TopMetal2 line wider than 5 um where the two run side by side for more than 50 um. A run of the kit's deck on the top of commit 506130c found four such places in the top's grid, and the sign-off command's DRC had passed that layout:
 
@@ -28,6 +28,11 @@ Each run below is ``make signoff THREADS=8`` in a fresh clone.
      - ``--record``, the partition's layouts of run r50 kept
      - 115 minutes, beside a CI run and run r52
      - SIGNOFF PASS at both levels; 17 of 18 own checks passed, ``boundary-budget`` failed; the top's row of ``runs/signoff.csv`` renewed
+   * - r52
+     - 16521b4
+     - ``--release``, empty ``build/``
+     - 82 minutes, beside a CI run
+     - SIGNOFF PASS with the release bars at both levels; the same 17 of 18 own checks; final DEF and netlists of both levels equal run r51's
 
 Cause
 -----
@@ -132,4 +137,4 @@ The two misses are the same pin in ``func`` and ``bist``. The grid change moved 
 Not run
 -------
 
-The release run of this layout (run r52) had not ended when this record was written. ``make bench-delay`` and ``make bench-fails`` were not run. The farthest port register column of the integration notes' clock arrival table, the flow's own slack readings on the scan input paths and the lead trim figures in the integration notes are run r48's and were not read again.
+``make bench-133``, ``make bench-delay`` and ``make bench-fails`` were not run outside CI, which ran ``make bench-133`` on commits dbe1a82 and 1b74854. The farthest port register column of the integration notes' clock arrival table, the flow's own slack readings on the scan input paths and the lead trim figures in the integration notes are run r48's and were not read again.
