@@ -15,19 +15,19 @@ cns_part,timed_endpoints,17380
 cns_part,wire_length_um,1.16578e+06
 cns_top,bench_frame_cycles,64
 cns_top,bench_latency_cycles,105
-cns_top,cell_area_um2,735108
+cns_top,cell_area_um2,736634
 cns_top,core_area_um2,7.30307e+06
 cns_top,die_area_um2,7.96845e+06
 cns_top,excepted_endpoints,14908
 cns_top,exceptions,15
-cns_top,hold_slack_ns,0.082888
+cns_top,hold_slack_ns,0.080872
 cns_top,max_delays_ns,13
 cns_top,period_ns,6.666
-cns_top,power_mw,226.703
-cns_top,setup_slack_ns,0.278146
+cns_top,power_mw,227.427
+cns_top,setup_slack_ns,0.234389
 cns_top,synth_cells,25367
 cns_top,timed_endpoints,53358
-cns_top,wire_length_um,2.40795e+06
+cns_top,wire_length_um,2.4982e+06
 cns_top_eco1,bench_frame_cycles,64
 cns_top_eco1,bench_latency_cycles,105
 cns_top_eco1,cell_area_um2,628659
