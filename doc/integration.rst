@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for you if you place Rodriguesa-CNS on a readout chip. The engine is delivered as the hardened top ``cns_top``, which contains four copies of the hardened partition ``cns_part`` and two output buffer macros. The interface document gives the behaviour at the ports, and the specification gives the architecture. This guide gives what the engine needs from your chip: supply, fill, clocks and resets, the timing at its ports, and access to scan and memory BIST.
 
-These notes describe the main branch, which is release 2.0, the 150 MHz grade (commit 1c8e5a9, signed off in run r39), with three defects of the frame assembler and the TAP mended. The figures below (power, drop, decap, clock insertion, port timing and hand-off timing) come from run r51, the record run of commit dbe1a82, and each table names it, and the few that were not read again name run r48. Run r51 passed the sign-off command at both levels, but the main branch is not a release. The partition's layout in run r51 is release 2.0's, and its figures equal those of run r38, release 2.0's record run at commit 4360eeb. A part of this grade also runs in a 133 MHz system, as the section Use in a 133 MHz system describes.
+These notes describe the main branch, which is release 2.0, the 150 MHz grade (commit 1c8e5a9, signed off in run r39), with three defects of the frame assembler and the TAP mended. The figures below (power, drop, decap, clock insertion, port timing and hand-off timing) come from run r53, the record run of commit 8408242, and each table names it. Run r53 passed the sign-off command at both levels, but the main branch is not a release. The partition's layout in run r53 is release 2.0's, and its figures equal those of run r38, release 2.0's record run at commit 4360eeb. A part of this grade also runs in a 133 MHz system, as the section Use in a 133 MHz system describes.
 
 Views
 -----
@@ -32,7 +32,7 @@ Views
 
 Each Liberty view is written in a session with only its corner loaded, on that corner's extraction (the nominal one with sign-off's capacitance scale), from the flow's own constraints without their input drivers, so that no arc carries a driving cell's delay. Those constraints leave ``scan_en`` free, and in the partition ``bist_en`` too, so that the views keep every boundary arc. The timing model leaves out exceptions given with ``-to`` or ``-through``, such as the false path to the scan outputs in ``func`` and ``bist``, so it can be tighter than the block in those modes. The top's views time the partitions through the partitions' own views.
 
-The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's setup slack at the slow corner on the final layout comes close to sign-off's. In run r51 the partition's final stage read 0.244 ns against sign-off's 0.253 ns, and the top's views stage 0.277 ns against 0.278 ns. The top's final stage can read less on the paths from ``scan_in[0]`` to ``scan_in[7]``, because the flow's constraints give the scan inputs of chains 0 to 7 1.0 ns more input delay than sign-off's, so that repair buffers their long wires to the partition's budget. In run r48 it read 0.170 ns on the path from ``scan_in[7]`` to ``u_part3``, where sign-off read 1.210 ns. Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
+The SPEF files are the sign-off run's own extraction of the final layout, with the kit's RC rules and the capacitance 12% above nominal in the slow file and 12% below in the fast one. The flow's routed stages run the same extractor, with the same rules and scale, on their own layout, so the flow's setup slack at the slow corner on the final layout comes close to sign-off's. In run r53 the partition's final stage read 0.244 ns against sign-off's 0.253 ns, and the top's views stage 0.234 ns against 0.234 ns. The top's final stage can read less on the paths from ``scan_in[0]`` to ``scan_in[7]``, because the flow's constraints give the scan inputs of chains 0 to 7 1.0 ns more input delay than sign-off's, so that repair buffers their long wires to the partition's budget. In run r53 it read 0.218 ns on the path from ``scan_in[7]`` to ``u_part3``, where sign-off read 1.188 ns, and 0.23 ns on the median unit path that sets sign-off's worst slack of 0.234 ns. Up to release 1.0 the flow used the place-and-route tool's own extraction, unscaled, which read the partition's worst setup slack in ``func`` at the slow corner 0.194 ns better than sign-off, and not about 50 ps as these notes then said: 0.236 ns came from the capacitance scale and 0.047 ns from the via resistance, less 0.088 ns that the tool's extraction puts on the other side. For timing across both levels, read ``cns_top.v`` and ``cns_part.v`` with their SPEF files, each partition instance with its own path, as the flat timing check does.
 
 Outline and pins
 ----------------
@@ -42,7 +42,7 @@ The top is an L, notched at its southeast corner for the link serializer. Keep t
 Power
 -----
 
-The engine takes its supply from the chip grid on TopMetal2 at ten taps, five per rail, three on the south edge and two on the west edge, none on the notch. Connect your grid to each tap over the tap's whole shape. In run r51 the engine draws 226.7 mW on the peak workload at the typical corner with ``clk`` at 6.666 ns, the four partitions included at 49.05 mW each, which is about 189 mA per rail at 1.2 V. This is the power while frames stream through every unit, from 10 to 69 us of the workload run.
+The engine takes its supply from the chip grid on TopMetal2 at ten taps, five per rail, three on the south edge and two on the west edge, none on the notch. Connect your grid to each tap over the tap's whole shape. In run r53 the engine draws 227.4 mW on the peak workload at the typical corner with ``clk`` at 6.666 ns, the four partitions included at 49.05 mW each, which is about 190 mA per rail at 1.2 V. This is the power while frames stream through every unit, from 10 to 69 us of the workload run.
 
 .. list-table:: Supply taps on TopMetal2 (um, origin at the die's southwest corner)
    :header-rows: 1
@@ -70,29 +70,29 @@ The engine takes its supply from the chip grid on TopMetal2 at ten taps, five pe
 
 A south tap is a 30 um length of the south supply ring. A west tap widens one TopMetal2 strap of the partition row to 26 um from the die edge to 30 um past the strap's west end, so the VSS taps reach further in than the VDD taps. The outer ring's TopMetal2 sides lie 0.14 um inside the south edge and 0.92 um inside the north edge. Where your TopMetal2 runs beside them for more than 50 um, keep it 5 um away or join it to the ring on the same rail, since the kit's rule TM2.bR asks 5 um beside a line wider than 5 um.
 
-The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r51, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. In run r51 they are not, because the top's worst place is a row piece beside a clock buffer in a channel between two partitions. The power integrity guide gives the places, the drop maps and the electromigration figures.
+The specification limits the static drop to 2% of the supply per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 1.6% at the workload's own power, and the specification shares it as 1.3% for the top's grid and 0.3% for a partition's, both at the workload's own power. The engine's sign-off feeds each rail at the centres of its five taps as ideal supplies, and the drop that the chip grid adds up to the taps must fit in what the two levels leave. The figures below come from run r53, which feeds each partition at the points where the top's TopVia2 cuts land on the partition's TopMetal1 supply pins. They add the worst drop of each level, which is pessimistic, since the two worst places need not be on one path. In run r53 they are, because the top's worst place is the terminal of ``u_part3``, the partition farthest from the west taps. The power integrity guide gives the places, the drop maps and the electromigration figures.
 
 .. list-table:: Static drop per rail and what is left for the chip grid (% of 1.2 V)
    :header-rows: 1
 
    * - Rail
-     - Top, r51
-     - Partition, r51
+     - Top, r53
+     - Partition, r53
      - Both levels
      - Left at the workload's power (of 1.6)
      - Left at 1.25 times that power (of 2.0)
    * - VDD
-     - 0.824 (9.89 mV)
+     - 0.714 (8.57 mV)
      - 0.047 (0.57 mV)
-     - 0.871
-     - 0.729 (8.7 mV)
-     - 0.911 (10.9 mV)
+     - 0.762
+     - 0.838 (10.1 mV)
+     - 1.048 (12.6 mV)
    * - VSS
-     - 0.753 (9.04 mV)
+     - 0.695 (8.34 mV)
      - 0.037 (0.45 mV)
-     - 0.790
-     - 0.810 (9.7 mV)
-     - 1.012 (12.1 mV)
+     - 0.732
+     - 0.868 (10.4 mV)
+     - 1.085 (13.0 mV)
 
 Fill and density
 ----------------
@@ -101,7 +101,7 @@ Both levels fill most free sites of their standard-cell rows with the kit's deco
 
 The decap leaves a reserve of sites free of decap for later changes: every site within 10 um of a spare cell, every site within 10 um along the row (and one row above and below) of a cell on a path with less than 0.5 ns of setup slack when the decap went in, and four sites at the end of every gap. Those sites hold fillers only, which a change may remove by name (``sg13g2_fill_*``). Never remove a decap cell in a metal-only change, and remove fillers by name only, since the placer's filler removal takes the decap with it.
 
-.. list-table:: Decap and reserve in run r51
+.. list-table:: Decap and reserve in run r53
    :header-rows: 1
 
    * - Level
@@ -115,10 +115,10 @@ The decap leaves a reserve of sites free of decap for later changes: every site 
      - 80,494 (27.6%)
      - 54,481
    * - ``cns_top``
-     - 36,384 ``decap_8``, 3,259 ``decap_4``
-     - 348,903
-     - 81,172 (23.3%)
-     - 25,880
+     - 35,638 ``decap_8``, 2,897 ``decap_4``
+     - 348,220
+     - 87,159 (25.0%)
+     - 39,069
 
 The sites are counted when the decap goes in. The top's ECO stage later left out one ``decap_8`` cell where its repair took the sites, and the counts of cells are those of the final layouts.
 
@@ -150,7 +150,7 @@ The pitch puts a cluster within about one pitch of Manhattan wire of any cell. E
 
 ``make handoff`` writes the map of each level to ``build/handoff/spares/``: ``LEVEL_spares.csv`` gives each spare's instance, cell, cluster, position of its lower left corner in um and orientation, and ``LEVEL_spare_counts.txt`` the count by cell. To use a spare gate, take the nearest cluster from the map, move the gate's inputs from their tie net onto the signals, connect its output, and route the change in metal. To use the flip-flop, move its D input from the tie and connect its Q output where it is needed, keeping Q's connection to the next register's scan input so that the chain stays whole, and move its reset pin onto the nearest branch of the core reset if the register must be reset. Its clock needs no change. Then rerun the scan simulation, whose chain order does not change.
 
-The map also has a column ``used``, which is ``yes`` for a gate whose output drives a net, a flip-flop whose Q reaches more than the next scan input, and a tie cell that drives a used spare. No spare is used on the main branch (run r51) or in release 2.0. In release 1.2 the top used 32 gates and 6 tie cells for engineering change 1.
+The map also has a column ``used``, which is ``yes`` for a gate whose output drives a net, a flip-flop whose Q reaches more than the next scan input, and a tie cell that drives a used spare. No spare is used on the main branch (run r53) or in release 2.0. In release 1.2 the top used 32 gates and 6 tie cells for engineering change 1.
 
 Neither level has metal fill on any layer. The engine's sign-off runs the kit's DRC deck without its density rules, and it checks the SRAM macros only as the kit's black boxes. You must therefore add the metal fill over the engine and check density on the chip. Fill near the engine's wiring adds capacitance that the handed-off extraction does not hold.
 
@@ -207,92 +207,92 @@ At power-up, start the clocks, then hold every reset low for at least its minimu
 Clock insertion delay
 ---------------------
 
-Your chip's clock tree must meet the engine's ``clk`` port about 2.66 ns ahead of the registers that face your logic at the slow corner, and about 1.15 ns ahead at the fast corner (2.49 and 1.08 ns in release 2.0, run r38). ``make clock-insertion`` breaks the delay down from the sign-off runs' netlists and extraction, with both levels timed flat, at both corners in ``func`` mode and without the 5% derates. The table gives run r51.
+Your chip's clock tree must meet the engine's ``clk`` port about 2.62 ns ahead of the registers that face your logic at the slow corner, and about 1.11 ns ahead at the fast corner (2.49 and 1.08 ns in release 2.0, run r38). ``make clock-insertion`` breaks the delay down from the sign-off runs' netlists and extraction, with both levels timed flat, at both corners in ``func`` mode and without the 5% derates. The table gives run r53.
 
-.. list-table:: Core clock insertion delay, run r51 (ns, without derates)
+.. list-table:: Core clock insertion delay, run r53 (ns, without derates)
    :header-rows: 1
 
    * - Sinks
      - Slow
      - Fast
-   * - Port ``clk`` to the top's root buffer (142 um on the way, on a 142 um net)
-     - 0.080
+   * - Port ``clk`` to the top's root buffer (146 um on the way, on a 146 um net)
+     - 0.079
      - 0.034
-   * - Trunk, ``clk`` to ``u_part0/clk`` (5 cells, 2,136 um of wire, 381 um Manhattan)
-     - 0.997
-     - 0.428
-   * - Trunk, ``clk`` to ``u_part1/clk`` (5 cells, 3,044 um of wire, 1,211 um Manhattan)
-     - 1.101
-     - 0.494
-   * - Trunk, ``clk`` to ``u_part2/clk`` (5 cells, 2,364 um of wire, 2,042 um Manhattan)
-     - 1.075
+   * - Trunk, ``clk`` to ``u_part0/clk`` (5 cells, 2,519 um of wire, 381 um Manhattan)
+     - 1.070
+     - 0.447
+   * - Trunk, ``clk`` to ``u_part1/clk`` (5 cells, 2,521 um of wire, 1,211 um Manhattan)
+     - 1.071
+     - 0.448
+   * - Trunk, ``clk`` to ``u_part2/clk`` (5 cells, 2,379 um of wire, 2,042 um Manhattan)
+     - 1.036
+     - 0.455
+   * - Trunk, ``clk`` to ``u_part3/clk`` (5 cells, 3,014 um of wire, 2,872 um Manhattan)
+     - 1.054
      - 0.470
-   * - Trunk, ``clk`` to ``u_part3/clk`` (5 cells, 3,197 um of wire, 2,872 um Manhattan)
-     - 1.120
-     - 0.511
    * - Partition registers after its pin (8 to 9 cells), min
-     - 1.397 to 1.402
-     - 0.570 to 0.575
+     - 1.398 to 1.405
+     - 0.571 to 0.578
    * - Partition registers after its pin (8 to 9 cells), mean
-     - 1.481 to 1.486
-     - 0.618 to 0.622
+     - 1.482 to 1.489
+     - 0.618 to 0.626
    * - Partition registers after its pin (8 to 9 cells), max
-     - 1.532 to 1.538
-     - 0.672 to 0.677
+     - 1.534 to 1.541
+     - 0.672 to 0.680
    * - Partition boundary registers after its pin, mean
-     - 1.465 to 1.471
-     - 0.599 to 0.603
+     - 1.466 to 1.474
+     - 0.599 to 0.607
    * - Partition macro clock pins after its pin
-     - 0.574 to 0.780
-     - 0.231 to 0.396
+     - 0.575 to 0.785
+     - 0.231 to 0.398
    * - Partition macro lead over their registers
-     - 0.706 to 0.909
-     - 0.211 to 0.388
+     - 0.705 to 0.909
+     - 0.212 to 0.388
    * - Partition registers from ``clk``, min / mean / max
-     - 2.393 / 2.556 / 2.658
-     - 0.999 / 1.095 / 1.187
-   * - Top registers other than port registers (14 to 15 cells), min / mean / max
-     - 2.586 / 2.674 / 2.751
-     - 1.109 / 1.150 / 1.200
+     - 2.441 / 2.542 / 2.604
+     - 1.018 / 1.076 / 1.146
+   * - Top registers other than port registers (14 cells), min / mean / max
+     - 2.554 / 2.623 / 2.726
+     - 1.068 / 1.111 / 1.154
    * - Top port registers, min / mean / max
-     - 2.625 / 2.661 / 2.736
-     - 1.129 / 1.147 / 1.185
+     - 2.557 / 2.619 / 2.677
+     - 1.094 / 1.112 / 1.135
    * - Top SRAM clock pins
-     - 1.778 to 1.779
-     - 0.738 to 0.739
+     - 1.771 to 1.772
+     - 0.735
    * - Top SRAM lead over their registers
-     - 0.900 to 0.908
-     - 0.424
+     - 0.836 to 0.840
+     - 0.373 to 0.379
    * - Skew of each partition's registers
      - 0.136
      - 0.102
    * - Skew of the top's registers on ``clk``
-     - 0.164
-     - 0.091
+     - 0.172
+     - 0.085
    * - Skew, partition boundary registers less the top registers facing them, between means
-     - -0.198 to -0.075
-     - -0.133 to -0.039
+     - -0.143 to -0.097
+     - -0.064 to -0.046
    * - Skew of the ``adc0_clk`` registers
-     - 0.035
-     - 0.021
+     - 0.041
+     - 0.024
    * - Skew of the ``adc1_clk`` registers
-     - 0.041
-     - 0.018
+     - 0.038
+     - 0.027
    * - Skew of the ``adc2_clk`` registers
-     - 0.048
-     - 0.030
-   * - Skew of the ``adc3_clk`` registers
-     - 0.030
+     - 0.035
      - 0.018
+   * - Skew of the ``adc3_clk`` registers
+     - 0.045
+     - 0.023
    * - Skew of the ``tck`` registers
-     - 0.052
-     - 0.041
+     - 0.051
+     - 0.047
 
-Most of the delay sits inside the partitions. Each partition's register tree is 8 to 9 cells deep and takes about 1.48 ns at the slow corner from its ``clk`` pin to its registers. The partition's memories must be clocked about 0.8 ns ahead of their pin registers, and their branch, from a buffer at the middle of the four macros on the pin's own net, reaches them 0.57 to 0.78 ns after the pin. A branch started at the pin, as at the top, was tried and left out: the partition's routing then ended with 525 router markers, and the top's registers came later. The top's trunk reaches the four partition pins 1.00 to 1.12 ns after the port through five cells. The top balances its own registers, which the clock reaches 2.67 ns after the port on average, against the partitions' boundary registers, which it reaches 0.08 to 0.20 ns earlier.
+Most of the delay sits inside the partitions. Each partition's register tree is 8 to 9 cells deep and takes about 1.48 ns at the slow corner from its ``clk`` pin to its registers. The partition's memories must be clocked about 0.8 ns ahead of their pin registers, and their branch, from a buffer at the middle of the four macros on the pin's own net, reaches them 0.57 to 0.78 ns after the pin. A branch started at the pin, as at the top, was tried and left out: the partition's routing then ended with 525 router markers, and the top's registers came later. The top's trunk reaches the four partition pins 1.04 to 1.07 ns after the port through five cells. The top balances its own registers, which the clock reaches 2.62 ns after the port on average, against the partitions' boundary registers, which it reaches 0.10 to 0.14 ns earlier.
 
-In release 1.0 the top's output buffer macros took their branch from the clock port's own net, through a buffer placed at the macros 2.4 mm away, so that wire loaded the port, and the clock reached the root of the register tree 0.58 ns after the port with a slew of 0.96 ns. Their branch now starts with a buffer at the port and is repeated every 700 um. The trunk to the partitions still runs through the tree builder's H-tree, whose wire to each partition pin is 1.1 to 5.6 times the Manhattan distance (``u_part0`` takes 2,136 um of wire for 381 um), because the partitions are ordinary sinks of the core clock's tree. A trunk of its own along the channel under the row was not built, because the tree builder would have to leave the partition pins to it and the top's registers would have to be balanced against it again.
+In release 1.0 the top's output buffer macros took their branch from the clock port's own net, through a buffer placed at the macros 2.4 mm away, so that wire loaded the port, and the clock reached the root of the register tree 0.58 ns after the port with a slew of 0.96 ns. Their branch now starts with a buffer at the port and is repeated every 700 um. The trunk to the partitions still runs through the tree builder's H-tree, whose wire to each partition pin is 1.05 to 6.6 times the Manhattan distance (``u_part0`` takes 2,519 um of wire for 381 um), because the partitions are ordinary sinks of the core clock's tree. A trunk of its own along the channel under the row was not built, because the tree builder would have to leave the partition pins to it and the top's registers would have to be balanced against it again.
 
-The clock stage builds the macro branches on placement estimates, so the routed lead can land far from the planned 0.8 ns. In run r32, which had no trim yet, the output buffer macros led their registers by 1.44 ns at the slow corner and the partition's macros by 0.51 to 0.67 ns. The ECO stage now measures the lead on the extracted wires of the routed layout and swaps the delay cells at the head of the macro trunk (specification, section Memories). In run r48 it read the output buffer macros' lead as 1.333 to 1.340 ns after routing, with ``sg13g2_dlygate4sd1_1`` at the head of the trunk, and brought it to 0.933 to 0.940 ns by swapping that cell for ``sg13g2_dlygate4sd3_1``. Sign-off's flat timing gives them 0.889 to 0.895 ns, as in the table. In the partition, whose layout is release 2.0's, the stage read 0.770 to 0.977 ns and left the trunk as it was, since one more delay cell would have given 0.541 to 0.750 ns. The partition's macros lead by 0.706 to 0.909 ns at the slow corner in sign-off, inside the accepted 0.6 to 1.0 ns.
+The clock stage builds the macro branches on placement estimates, so the routed lead can land far from the planned 0.8 ns. In run r32, which had no trim yet, the output buffer macros led their registers by 1.44 ns at the slow corner and the partition's macros by 0.51 to 0.67 ns. The ECO stage now measures the lead on the extracted wires of the routed layout and swaps the delay cells at the head of the macro trunk (specification, section Memories). In run r53 it read the output buffer macros' lead as 1.277 to 1.282 ns after routing, with ``sg13g2_dlygate4sd1_1`` at the head of the trunk, and brought it to 0.877 to 0.882 ns by swapping that cell for ``sg13g2_dlygate4sd3_1``. Sign-off's flat timing gives them 0.836 to 0.840 ns, as in the table. In the partition, whose layout is release 2.0's, the stage read 0.770 to 0.977 ns and left the trunk as it was, since one more delay cell would have given 0.541 to 0.750 ns. The partition's macros lead by 0.705 to 0.909 ns at the slow corner in sign-off, inside the accepted 0.6 to 1.0 ns.
 
 Port timing
 -----------
@@ -341,9 +341,9 @@ The port budgets count from the mean clock arrival at the engine's port register
 
 The functional ports keep their budgets in the ``shift`` mode. The resets are asynchronous and reach every register within 7.0 ns, with no hold check. ``test_mode`` and ``scan_en`` are static in each mode. Inside the top, each partition leaves the top 3.0 to 4.97 ns of the core period at its pins, by port group, as the specification gives in section Boundary budgets. This matters to you only if you time both levels flat.
 
-The second table gives the mean clock arrival at the top's registers of each clock, from the clock port, as the hand-off constraints of run r51 resolve it, and how far the farthest port register lay from that mean in run r48, which was not measured again. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 5.807 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 2.807 ns), and must hold until 2.539 ns after that edge.
+The second table gives the mean clock arrival at the top's registers of each clock, from the clock port, as the hand-off constraints of run r53 resolve it, and how far the farthest port register lies from that mean. Add the arrival to a budget to get the time at the engine's pins. The constraints files do this with the late arrival, 5% above the mean, for a maximum and the early arrival, 5% below it, for a minimum. At the slow corner, for example, the downlink must be valid 5.754 ns after a rising edge of ``clk`` at its pin (3.0 ns and the late arrival of 2.754 ns), and must hold until 2.492 ns after that edge.
 
-.. list-table:: Clock arrival at the top's registers, run r51, with the farthest port register from run r48 (ns)
+.. list-table:: Clock arrival at the top's registers, run r53 (ns)
    :header-rows: 1
 
    * - Clock
@@ -352,35 +352,35 @@ The second table gives the mean clock arrival at the top's registers of each clo
      - Fast
      - Farthest port register from the mean, slow and fast
    * - ``clk``
-     - 2.673
-     - 1.701
-     - 1.150
-     - 0.072, 0.042
+     - 2.623
+     - 1.660
+     - 1.111
+     - 0.065, 0.024
    * - ``adc0_clk``
-     - 0.958
-     - 0.612
-     - 0.413
-     - 0.007, 0.013
+     - 1.027
+     - 0.661
+     - 0.448
+     - 0.017, 0.014
    * - ``adc1_clk``
-     - 0.980
-     - 0.631
-     - 0.429
-     - 0.012, 0.005
+     - 0.946
+     - 0.605
+     - 0.409
+     - 0.018, 0.019
    * - ``adc2_clk``
-     - 1.082
-     - 0.699
-     - 0.475
-     - 0.022, 0.016
+     - 1.183
+     - 0.758
+     - 0.510
+     - 0.018, 0.007
    * - ``adc3_clk``
-     - 0.995
-     - 0.643
-     - 0.438
-     - 0.009, 0.012
+     - 0.967
+     - 0.621
+     - 0.420
+     - 0.015, 0.010
    * - ``tck``
-     - 1.197
-     - 0.779
-     - 0.537
-     - 0.008, 0.005
+     - 1.305
+     - 0.837
+     - 0.565
+     - 0.020, 0.019
 
 Timing constraints
 ------------------
@@ -404,9 +404,9 @@ A file carries the clocks as propagated clocks, the setup uncertainty of 0.225 n
 
 The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` and the macros' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C``.
 
-``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against the sign-off runs of run r51, all 18 cases, the typical corner included, agreed within 0.005 ps, so the figures below are those of sign-off and of the hand-off files alike.
+``make check-handoff-sdc`` reads only these files, in a fresh timer session for each level, mode and corner. It fails on any error or warning while reading, and it compares the worst setup and hold slack with those of the sign-off run, which must agree within 1 ps. ``make check-handoff-sdc-fault`` plants a clock period changed by 1% and a line that names no port in copies of one file, and passes only if the check fails both. Against the sign-off runs of run r53, all 18 cases, the typical corner included, agreed within 0.005 ps, so the figures below are those of sign-off and of the hand-off files alike.
 
-.. list-table:: Worst slack from the hand-off files, run r51 (ns)
+.. list-table:: Worst slack from the hand-off files, run r53 (ns)
    :header-rows: 1
 
    * - Level
@@ -417,16 +417,16 @@ The kit's views are the cells' ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast
      - Hold, fast
    * - ``cns_top``
      - ``func``, ``bist``
-     - 0.278
-     - 0.297
-     - 2.380
-     - 0.083
+     - 0.234
+     - 0.277
+     - 2.264
+     - 0.081
    * - ``cns_top``
      - ``shift``
-     - 0.926
-     - 0.297
-     - 3.970
-     - 0.083
+     - 0.978
+     - 0.277
+     - 4.013
+     - 0.081
    * - ``cns_part``
      - ``func``, ``bist``
      - 0.253
@@ -448,14 +448,14 @@ A part of this grade runs in a 133 MHz system, with ``clk`` at 7.518 ns. The han
 * Use them as they are. In the ``func`` and ``bist`` files every setup check from ``clk`` to ``clk``, at the registers and at the ports of that clock, then has 0.852 ns more than the timer shows. The checks of the ADC clocks and ``tck`` do not change, and the ``shift`` files keep ``clk`` at 50 ns.
 * Set the period of ``clk`` to 7.518 ns in each ``func`` and ``bist`` file yourself.
 
-The crossings between ``clk`` and the ADC clocks and ``tck`` are bounded by ``set_max_delay``, and this bound does not gain with the period. The constraints derive it from the core period as the period less 0.666 ns, which gives 6.0 ns in the files, and run r51 meets it. The bound only has to keep the skew between the bits of a Gray code under one core period. A crossing that meets 6.0 ns therefore also holds at 7.518 ns, and you can keep 6.0 ns when you set the period yourself. The reset ports keep their bound of 7.0 ns, which does not follow the period.
+The crossings between ``clk`` and the ADC clocks and ``tck`` are bounded by ``set_max_delay``, and this bound does not gain with the period. The constraints derive it from the core period as the period less 0.666 ns, which gives 6.0 ns in the files, and run r53 meets it. The bound only has to keep the skew between the bits of a Gray code under one core period. A crossing that meets 6.0 ns therefore also holds at 7.518 ns, and you can keep 6.0 ns when you set the period yourself. The reset ports keep their bound of 7.0 ns, which does not follow the period.
 
 Hold checks do not depend on the period, and the hold figures of section Timing constraints hold unchanged at 7.518 ns. The interface document gives the frame rules in ns at both clocks (sections Frame assembly and ADC rate tolerance). The power and drop figures of these notes were taken with ``clk`` at 6.666 ns.
 
 Test
 ----
 
-Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_out[14:0]``. Shift at 20 MHz with ``test_mode`` and ``scan_en`` high. In ``test_mode`` every reset synchronizer passes its raw reset through, so hold the resets high while you shift. The longest chain takes 2,710 shift cycles (run r51). The chains include the spare flip-flops, one in each spare cluster.
+Scan has 15 chains, each in one clock domain, on ``scan_in[14:0]`` and ``scan_out[14:0]``. Shift at 20 MHz with ``test_mode`` and ``scan_en`` high. In ``test_mode`` every reset synchronizer passes its raw reset through, so hold the resets high while you shift. The longest chain takes 2,710 shift cycles (run r53). The chains include the spare flip-flops, one in each spare cluster.
 
 .. list-table:: Scan chains
    :header-rows: 1

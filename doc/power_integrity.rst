@@ -3,7 +3,7 @@ Power integrity
 
 Rodriguesa-CNS is hardened in two levels that share one supply path. The chip grid feeds the top ``cns_top`` on TopMetal2 at five taps per rail. The top's grid carries the current along the L to the south strip and to the four partitions ``u_part0`` to ``u_part3`` in the row along the north edge, and each partition ``cns_part`` spreads it from its TopMetal1 supply pins over its own grid down to the cells and the four two-port SRAMs. Static drop adds along this path, so the specification shares its limit between the levels. This page gives the power at the peak workload, the decoupling capacitance, the static drop of each rail at each level, the maps of that drop, the electromigration bound and the worst wires and vias, and what these figures leave out.
 
-Every figure here comes from run r51, the record run of the main branch at commit dbe1a82, unless a section names another run. The partition's layout in that run is release 2.0's, and every partition figure on this page equals that of run r38, the record run of release 2.0 at commit 4360eeb. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
+Every figure here comes from run r53, the record run of the main branch at commit 8408242, unless a section names another run. The partition's layout in that run is release 2.0's, and every partition figure on this page equals that of run r38, the record run of release 2.0 at commit 4360eeb. Its sign-off files are in ``build/signoff/cns_part`` and ``build/signoff/cns_top``, and its power-integrity and decap reports in ``build/handoff/power/``. The project's own scripts read those folders. ``make pi-reports``, ``make decap-report`` and ``make drop-maps`` repeat every table and picture from whatever runs are in the folders, so you can check the figures after a new run.
 
 Supply taps and limits
 ----------------------
@@ -49,9 +49,9 @@ Some parts are less than fully busy, and you should keep this in mind when you r
 Power by group
 --------------
 
-The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give more than half of the partition's power (26.3 of 49.1 mW) and 106.7 of the 226.7 mW of the top with its partitions, and every total, drop and current on this page is an estimate for that reason. The decap cells draw only leakage, and they give most of it (0.024 of 0.028 mW in the partition, 0.030 of 0.040 mW in the top's own cells).
+The groups come from the report of each level. Leakage is part of each group and is also given alone. Each macro's power comes from the kit's Liberty with the activity of the kit's functional SRAM model, so it is an estimate. The SRAMs give more than half of the partition's power (26.3 of 49.1 mW) and 106.7 of the 227.4 mW of the top with its partitions, and every total, drop and current on this page is an estimate for that reason. The decap cells draw only leakage, and they give most of it (0.024 of 0.028 mW in the partition, 0.029 of 0.039 mW in the top's own cells).
 
-.. list-table:: Power at the peak workload, 10 to 69 us, r51 (mW)
+.. list-table:: Power at the peak workload, 10 to 69 us, r53 (mW)
    :header-rows: 1
 
    * - Group
@@ -59,29 +59,29 @@ The groups come from the report of each level. Leakage is part of each group and
      - ``cns_top``
    * - Registers
      - 11.73
-     - 17.86
+     - 17.96
    * - Clock tree
      - 4.55
-     - 8.69
+     - 9.35
    * - Combinational logic
      - 6.49
-     - 2.36
+     - 2.32
    * - Macros (estimate)
      - 26.27 (four two-port SRAMs, 6.53 to 6.63 each)
      - 197.79 (four partitions at 49.05 and the two output buffer SRAMs at 0.79 each)
    * - Leakage, included above
      - 0.028
-     - 0.040
+     - 0.039
    * - Total (estimate)
      - 49.05
-     - 226.70, of which 30.49 in the top's own logic and buffers
+     - 227.43, of which 31.22 in the top's own logic and buffers
 
-At 1.2 V the partition draws 40.9 mA from each rail and the whole top 188.9 mA. Release 2.0's top drew 223.24 mW, 27.03 mW of it in its own logic and buffers (run r38).
+At 1.2 V the partition draws 40.9 mA from each rail and the whole top 189.5 mA. Release 2.0's top drew 223.24 mW, 27.03 mW of it in its own logic and buffers (run r38).
 
 Decoupling capacitance
 ----------------------
 
-Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`` in the free row space beside the filler cells. Each is a gate capacitance between VDD and VSS with its pins on the Metal1 rails, like any other cell. Static drop and electromigration were signed off again with the decap in place, because the decap changes the rails' pin shapes and adds leakage. Run r51's ir check of both levels and ``make em-check`` include every decap cell, and both pass with the figures on this page.
+Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`` in the free row space beside the filler cells. Each is a gate capacitance between VDD and VSS with its pins on the Metal1 rails, like any other cell. Static drop and electromigration were signed off again with the decap in place, because the decap changes the rails' pin shapes and adds leakage. Run r53's ir check of both levels and ``make em-check`` include every decap cell, and both pass with the figures on this page.
 
 ``make decap-report`` simulates each cell's transistor netlist from the kit in ngspice, with the kit's MOS models, at the supply and temperature of the typical corner (1.2 V, 25 C) and of the slow corner (1.08 V, 125 C). The capacitance is the imaginary part of the supply current of a small-signal analysis, divided by :math:`2 \pi f V`, at the core clock of 150.015 MHz, which the report takes from the period of the constraints. It is the same at 1 MHz, so it does not fall off at the clock frequency. The leakage is the Liberty's value, which the simulated operating point matches within 1.5%.
 
@@ -106,7 +106,7 @@ Both levels carry the kit's decap cells ``sg13g2_decap_4`` and ``sg13g2_decap_8`
 
 A level's capacitance C is the sum over the decap cells in its final layout, and the top's total adds that of each partition. The workload draws the charge Q = P / (V f) in each core cycle, with the run's power P, V = 1.2 V and f = 150.015 MHz. For the top's own cells P is the top's power less that of its partitions. C V is the charge that the decap holds at the supply, and C V / Q says how many cycles' charge that is.
 
-.. list-table:: Decap of each level, r51 (typical corner unless named)
+.. list-table:: Decap of each level, r53 (typical corner unless named)
    :header-rows: 1
 
    * - Figure
@@ -115,49 +115,49 @@ A level's capacitance C is the sum over the decap cells in its final layout, and
      - ``cns_top`` with its partitions
    * - Cells, ``decap_4`` and ``decap_8``
      - 1,476 and 29,283
-     - 3,259 and 36,384
-     - 9,163 and 153,516
+     - 2,897 and 35,638
+     - 8,801 and 152,770
    * - Capacitance C (nF)
      - 1.065
-     - 1.349
-     - 5.610
+     - 1.316
+     - 5.577
    * - Capacitance at the slow corner (nF)
      - 1.014
-     - 1.284
-     - 5.340
+     - 1.253
+     - 5.309
    * - Power P (mW)
      - 49.05
-     - 30.49
-     - 226.70
+     - 31.22
+     - 227.43
    * - Charge per core cycle Q (pC)
      - 272.5
-     - 169.4
-     - 1,259.3
+     - 173.4
+     - 1,263.4
    * - Charge held C V (pC)
      - 1,278
-     - 1,619
-     - 6,732
+     - 1,579
+     - 6,693
    * - C V / Q
      - 4.69
-     - 9.56
-     - 5.35
+     - 9.11
+     - 5.30
    * - Droop estimate Q / C (mV)
      - 256
-     - 126
-     - 224
+     - 132
+     - 227
    * - Leakage of the decap (uW)
      - 23.8
-     - 30.1
-     - 125.1
+     - 29.3
+     - 124.4
 
-The partition's decap holds 4.7 cycles' charge, the least of the levels, and the top's own decap 9.6. In release 2.0 the top's own decap held 8.9 cycles' charge (run r38). The taller south strip leaves the top 348,903 free sites before the decap, against 287,147 in release 2.0, so it holds 39,643 decap cells against 32,918, while its own power is 3.5 mW higher. Q / C is the droop if the decap alone gave one cycle's charge, with the grid and the package cut off. It leaves out the capacitance of idle cells, wells and the grid, the supply's refill within the cycle and the package's inductance, so it only weighs the decap against the load and must not be read as a dynamic drop, which is not analysed. The decap adds 0.125 mW of leakage to the whole engine, about 0.06% of its power.
+The partition's decap holds 4.7 cycles' charge, the least of the levels, and the top's own decap 9.1. In release 2.0 the top's own decap held 8.9 cycles' charge (run r38). The taller south strip leaves the top 348,220 free sites before the decap, against 287,147 in release 2.0, so it holds 38,535 decap cells against 32,918, while its own power is 4.2 mW higher. Q / C is the droop if the decap alone gave one cycle's charge, with the grid and the package cut off. It leaves out the capacitance of idle cells, wells and the grid, the supply's refill within the cycle and the package's inductance, so it only weighs the decap against the load and must not be read as a dynamic drop, which is not analysed. The decap adds 0.124 mW of leakage to the whole engine, about 0.06% of its power.
 
 Static drop
 -----------
 
 The sign-off command solves each rail's grid with the cells' power as current sinks and the sources as ideal supplies. The top's grid carries the partitions' current to their pins, and the partition's own grid is solved apart, so the drops of the two levels add. The partition is fed at the 259 (VDD) and 270 (VSS) points where the top's TopMetal2 straps land on its TopMetal1 supply pins through TopVia2 cuts. ``make partition-feeds`` writes these points from the top's layout, and it fails when the committed list no longer matches. The sum below adds the worst drop of each level, which is pessimistic, since the two worst places need not be on one path.
 
-.. list-table:: Worst static drop per rail, r51 (estimate)
+.. list-table:: Worst static drop per rail, r53 (estimate)
    :header-rows: 1
 
    * - Level
@@ -169,17 +169,17 @@ The sign-off command solves each rail's grid with the cells' power as current si
      - Limit
    * - ``cns_top``
      - VDD
-     - 9.89
-     - 0.824
-     - 12.36
-     - 1.030
+     - 8.57
+     - 0.714
+     - 10.72
+     - 0.893
      - 1.3% at the workload
    * - ``cns_top``
      - VSS
-     - 9.04
-     - 0.753
-     - 11.29
-     - 0.941
+     - 8.34
+     - 0.695
+     - 10.42
+     - 0.869
      - 1.3% at the workload
    * - ``cns_part``
      - VDD
@@ -197,39 +197,39 @@ The sign-off command solves each rail's grid with the cells' power as current si
      - 0.3% at the workload
    * - Both levels
      - VDD
-     - 10.46
-     - 0.871
-     - 13.07
-     - 1.089
+     - 9.14
+     - 0.762
+     - 11.42
+     - 0.952
      - 2% at 1.25 times
    * - Both levels
      - VSS
-     - 9.48
-     - 0.790
-     - 11.86
-     - 0.988
+     - 8.79
+     - 0.732
+     - 10.99
+     - 0.915
      - 2% at 1.25 times
 
-Both levels stay well inside their shares. The summed drop at 1.25 times the workload's power is 1.089% on VDD and 0.988% on VSS, against the limit of 2%. In release 2.0 it was 0.946% on VDD and 0.908% on VSS (run r38). The top's worst place in run r51 is a row piece beside a clock buffer in a channel, on no partition's feed path (section Drop maps), so no path passes both worst places. Through the terminal of ``u_part3``, the worst partition terminal, the two levels add to 9.14 mV on VDD and 8.79 mV on VSS at the workload's power.
+Both levels stay well inside their shares. The summed drop at 1.25 times the workload's power is 0.952% on VDD and 0.915% on VSS, against the limit of 2%. In release 2.0 it was 0.946% on VDD and 0.908% on VSS (run r38). The top's worst terminal in run r53 is that of ``u_part3``, the partition farthest from the west taps, so here the sum is the drop along one path, 9.14 mV on VDD and 8.79 mV on VSS at the workload's power.
 
 Drop maps
 ---------
 
-``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal. Each map names the run and the commit that it was drawn from, here run r51 at commit dbe1a82.
+``make drop-maps`` draws one map per rail and level from the run's voltage file. The solver gives the voltage at every cell's supply terminal. Each pixel shows the worst drop of the terminals in it, on one scale for both rails of a level, and pixels between cells take the mean of their neighbours for up to three pixels. A macro has a single terminal in the file, so the macros are grey, and each partition on the top's maps carries a dot in the colour of its terminal's drop, with the drop in mV beside its name. Light grey marks parts of the die without cells, such as the routing margins. The red cross marks the worst terminal. Each map names the run and the commit that it was drawn from, here run r53 at commit 8408242.
 
 .. image:: ir_top_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the top in run r51, with the four partitions, the taps and the notch
+   :alt: Static drop of VDD over the top in run r53, with the four partitions, the taps and the notch
 
 .. image:: ir_top_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the top in run r51
+   :alt: Static drop of VSS over the top in run r53
 
-On the top, the south taps feed the south strip. Its drop is about 2.5 mV in the median cell on both rails, and no cell of the strip sees more than 4.35 mV on VDD and 4.03 mV on VSS, both in its top rows near the west end, near x = 210 to 230 um and y = 570 to 575 um. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 4.8, 6.8, 8.0 and 8.6 mV on VDD, and 4.6, 6.5, 7.8 and 8.3 mV on VSS, and the channels between the partitions follow the same rise, up to 8.1 mV (VDD) and 7.9 mV (VSS) in the upper part of the channel between ``u_part2`` and ``u_part3``, near y = 1935 to 1969 um. Among the partitions the drop is highest at ``u_part3``, the one farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
+On the top, the south taps feed the south strip. Its drop is about 2.5 mV in the median cell on both rails, and no cell of the strip sees more than 5.20 mV on VDD and 4.78 mV on VSS, both in its top rows among the registers that face the partition pins, on VDD near x = 96 to 107 um and y = 560 um under ``u_part0`` and on VSS near x = 2750 to 2768 um and y = 571 um under ``u_part3``. The drop rises from west to east along the row of partitions. The terminals of ``u_part0`` to ``u_part3`` see 4.8, 6.8, 8.0 and 8.6 mV on VDD, and 4.6, 6.5, 7.8 and 8.3 mV on VSS, and the channels between the partitions follow the same rise, up to 8.1 mV (VDD) and 7.9 mV (VSS) in the upper part of the channel between ``u_part2`` and ``u_part3``, near y = 1935 to 1969 um. Among the partitions the drop is highest at ``u_part3``, the one farthest from the west taps, which shows that the row is fed mainly from those taps along the TopMetal2 straps, and the currents below confirm it.
 
 The current file confirms this path. The table gives the current on the wires that cross each side of a partition. The file gives each segment's current without its direction, so each sum is an upper bound on the net flow. No top wire crosses a partition's south or north edge, because the top's TopMetal1 straps run only in the strip and the channels.
 
-.. list-table:: Current across the partitions' sides, r51 (mA, estimate)
+.. list-table:: Current across the partitions' sides, r53 (mA, estimate)
    :header-rows: 1
 
    * - Partition
@@ -260,15 +260,15 @@ The current file confirms this path. The table gives the current on the wires th
 
 ``u_part0`` to ``u_part2`` each take 38 to 42 mA out of the eastward flow on TopMetal2, close to their 40.9 mA. ``u_part3`` receives about 34 mA from the west, and at most 9.2 mA (VDD) and 11.2 mA (VSS) across its east side, where the ring comes up from the notch's inner edges and down from the north edge. The path from the south taps past the notch therefore carries at most about a quarter of the east partition's current (23% on VDD, 27% on VSS), close to the share that the specification's power grid plan gives it, and the rest comes from the west taps.
 
-The worst terminal of the top is not a partition's. It is the core clock tree's buffer ``clkbuf_2_0_0_clk`` (``sg13g2_buf_16``), which stands alone among fillers on a short row piece in the channel between ``u_part0`` and ``u_part1``, about 62 um above the row's south edge. It sees 9.89 mV on VDD and 9.04 mV on VSS, where the median cell of that channel sees 5.2 and 5.1 mV. The fillers on its row piece see the same drop, and the run's report names one of them as the worst terminal. Each rail reaches that row piece through a single stack of one cut a layer from Metal1 to Metal5, at (884.0, 680.4) um on VDD and (896.3, 684.2) um on VSS, and each stack carries the buffer's whole current of 0.057 mA. These two stacks are the top's worst vias (see the tables below). The worst partition terminal is that of ``u_part3``, at 8.57 mV on VDD and 8.34 mV on VSS, and the partition's own drop adds to it directly.
+The worst terminal of the top is that of ``u_part3``, at 8.57 mV on VDD and 8.34 mV on VSS, and the partition's own drop adds to it directly. The worst cells outside the partitions are fillers in the upper part of the channel between ``u_part2`` and ``u_part3``, at 8.1 mV (VDD) and 7.9 mV (VSS). The top's worst vias are single-cut stacks from Metal1 to Metal5 on VDD at (110.3, 559.4) and (110.3, 551.9) um, in the strip's top rows among the registers that face ``u_part0``'s pins (see the tables below).
 
 .. image:: ir_part_VDD.png
    :width: 480
-   :alt: Static drop of VDD over the partition in run r51, with its SRAMs and feed points
+   :alt: Static drop of VDD over the partition in run r53, with its SRAMs and feed points
 
 .. image:: ir_part_VSS.png
    :width: 480
-   :alt: Static drop of VSS over the partition in run r51
+   :alt: Static drop of VSS over the partition in run r53
 
 The partition's maps are those of release 2.0 (run r38) but for the run named under them. In the partition, the small squares are the 259 VDD and 270 VSS feed points. The drop is about 0.08 mV in the median cell and stays under 0.35 mV in 99% of the cells. The worst place is local on each rail. On VDD it is at a filler cell near (204, 1066) um, with 0.565 mV. On VSS it is at a clock buffer of the core clock's tree near (300, 865) um, with 0.449 mV.
 
@@ -327,9 +327,9 @@ The bound is 70% of the derated limit, 0.3498 of the LEF's value. The check mult
      - 4.997
      - 3.498
 
-In run r51 none of the partition's 577,074 segments and vias, nor the top's 963,664, exceeds the bound. The worst ratios are 0.420 in the partition, on a 0.25 um Metal1 finger of a cell's VSS pin near (384.9, 517.7) um, and 0.513 in the top, on the two via stacks that feed the clock buffer's row piece in the channel between ``u_part0`` and ``u_part1`` (section Drop maps). They carry that buffer's own current, so this ratio is not the solver's short that the end of this section describes. The top's worst wire, at 0.496, is a piece of the joined 0.44 um Metal1 VSS rail at y = 540.54 um between x = 2260.7 and 2263.6 um, and whether it is such a short was not examined. Release 2.0's worst, 0.748, lay on the Metal1 VDD rail at y = 498.96 um between x = 426.3 and 430.3 um (run r38). The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the midpoint of the piece in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
+In run r53 none of the partition's 577,074 segments and vias, nor the top's 955,663, exceeds the bound. The worst ratios are 0.420 in the partition, on a 0.25 um Metal1 finger of a cell's VSS pin near (384.9, 517.7) um, and 0.666 in the top, on a 0.26 um piece of the joined 0.44 um Metal1 VSS rail at y = 555.66 um between x = 250.49 and 250.75 um and the piece east of it. It lies in the strip's top rows, in the dense block of registers that face ``u_part0``'s pins. Whether it is the solver's short that the end of this section describes was not examined. Release 2.0's worst, 0.748, lay on the Metal1 VDD rail at y = 498.96 um between x = 426.3 and 430.3 um (run r38). The tables list the ten worst wires and the ten worst vias of each level, with the currents at 1.25 times the workload's and the midpoint of the piece in um. Widths under 0.44 um are those of cells' supply pins, where a segment runs from the rail into a cell.
 
-.. csv-table:: Ten worst supply wires of the partition, r51 (estimate)
+.. csv-table:: Ten worst supply wires of the partition, r53 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
    1, VSS, Metal1, 0.250, 0.0367, 0.0874, 0.420, "384.9, 517.7"
@@ -343,7 +343,7 @@ In run r51 none of the partition's 577,074 segments and vias, nor the top's 963,
    9, VSS, Metal1, 0.260, 0.0367, 0.0910, 0.404, "384.8, 517.3"
    10, VDD, Metal1, 0.440, 0.0620, 0.1539, 0.403, "130.5, 1066.0"
 
-.. csv-table:: Ten worst supply vias of the partition, r51 (estimate)
+.. csv-table:: Ten worst supply vias of the partition, r53 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
    1, VSS, TopVia1, 20, 0.6813, 9.7948, 0.070, "396.4, 963.6"
@@ -357,33 +357,33 @@ In run r51 none of the partition's 577,074 segments and vias, nor the top's 963,
    9, VDD, Via4, 12, 0.0732, 1.6791, 0.044, "265.6, 869.4"
    10, VDD, Via2, 12, 0.0732, 1.6791, 0.044, "265.6, 869.4"
 
-.. csv-table:: Ten worst supply wires of the top, r51 (estimate)
+.. csv-table:: Ten worst supply wires of the top, r53 (estimate)
    :header: "Rank", "Net", "Layer", "Width (um)", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VSS, Metal1, 0.440, 0.0764, 0.1539, 0.496, "2260.9, 540.5"
-   2, VSS, Metal1, 0.440, 0.0764, 0.1539, 0.496, "2261.5, 540.5"
-   3, VSS, Metal1, 0.440, 0.0764, 0.1539, 0.496, "2262.2, 540.5"
-   4, VSS, Metal1, 0.440, 0.0764, 0.1539, 0.496, "2262.9, 540.5"
-   5, VDD, Metal1, 0.440, 0.0718, 0.1539, 0.466, "884.5, 680.4"
-   6, VDD, Metal1, 0.440, 0.0718, 0.1539, 0.466, "888.0, 680.4"
-   7, VDD, Metal1, 0.440, 0.0705, 0.1539, 0.458, "902.1, 438.5"
-   8, VDD, Metal1, 0.440, 0.0705, 0.1539, 0.458, "902.4, 438.5"
-   9, VSS, Metal1, 0.440, 0.0697, 0.1539, 0.453, "2278.6, 540.5"
-   10, VSS, Metal1, 0.440, 0.0697, 0.1539, 0.453, "2279.5, 540.5"
+   1, VSS, Metal1, 0.440, 0.1025, 0.1539, 0.666, "250.6, 555.7"
+   2, VSS, Metal1, 0.440, 0.1025, 0.1539, 0.666, "251.1, 555.7"
+   3, VSS, Metal1, 0.440, 0.0986, 0.1539, 0.641, "313.1, 578.1"
+   4, VSS, Metal1, 0.440, 0.0986, 0.1539, 0.641, "313.4, 578.3"
+   5, VSS, Metal1, 0.440, 0.0986, 0.1539, 0.641, "330.9, 578.5"
+   6, VSS, Metal1, 0.440, 0.0986, 0.1539, 0.641, "331.2, 578.3"
+   7, VDD, Metal1, 0.440, 0.0926, 0.1539, 0.602, "2603.1, 551.9"
+   8, VDD, Metal1, 0.440, 0.0926, 0.1539, 0.602, "2603.3, 551.9"
+   9, VSS, Metal1, 0.440, 0.0913, 0.1539, 0.593, "1930.7, 548.3"
+   10, VSS, Metal1, 0.440, 0.0913, 0.1539, 0.593, "1930.8, 548.1"
 
-.. csv-table:: Ten worst supply vias of the top, r51 (estimate)
+.. csv-table:: Ten worst supply vias of the top, r53 (estimate)
    :header: "Rank", "Net", "Layer", "Cuts", "Current (mA)", "Bound (mA)", "Ratio", "Place (um)"
 
-   1, VDD, Via4, 1, 0.0718, 0.1399, 0.513, "884.0, 680.4"
-   2, VDD, Via3, 1, 0.0718, 0.1399, 0.513, "884.0, 680.4"
-   3, VDD, Via2, 1, 0.0718, 0.1399, 0.513, "884.0, 680.4"
-   4, VDD, Via1, 1, 0.0718, 0.1399, 0.513, "884.0, 680.4"
-   5, VSS, Via4, 1, 0.0718, 0.1399, 0.513, "896.3, 684.2"
-   6, VSS, Via3, 1, 0.0718, 0.1399, 0.513, "896.3, 684.2"
-   7, VSS, Via2, 1, 0.0718, 0.1399, 0.513, "896.3, 684.2"
-   8, VSS, Via1, 1, 0.0718, 0.1399, 0.513, "896.3, 684.2"
-   9, VSS, Via4, 1, 0.0352, 0.1399, 0.252, "1776.3, 608.6"
-   10, VSS, Via3, 1, 0.0352, 0.1399, 0.252, "1776.3, 608.6"
+   1, VDD, Via4, 1, 0.0427, 0.1399, 0.305, "110.3, 559.4"
+   2, VDD, Via3, 1, 0.0427, 0.1399, 0.305, "110.3, 559.4"
+   3, VDD, Via2, 1, 0.0427, 0.1399, 0.305, "110.3, 559.4"
+   4, VDD, Via1, 1, 0.0427, 0.1399, 0.305, "110.3, 559.4"
+   5, VDD, Via4, 1, 0.0394, 0.1399, 0.281, "110.3, 551.9"
+   6, VDD, Via3, 1, 0.0394, 0.1399, 0.281, "110.3, 551.9"
+   7, VDD, Via2, 1, 0.0394, 0.1399, 0.281, "110.3, 551.9"
+   8, VDD, Via1, 1, 0.0394, 0.1399, 0.281, "110.3, 551.9"
+   9, VDD, Via4, 1, 0.0374, 0.1399, 0.268, "270.3, 567.0"
+   10, VDD, Via3, 1, 0.0374, 0.1399, 0.268, "270.3, 567.0"
 
 The solver joins every box of a cell's supply pin to one node through 1 mOhm links, and the current file leaves those links out. A cell whose pin has several boxes thus shorts the rail across its own width, and part of the grid's current along the rail runs through the short rail and pin pieces left between such cells, which is current that no cell draws there. The decap cells, with four or six boxes a pin, made such shorts common, and the top's worst ratio rose from 0.580 in release 1.0 to 0.763 in release 1.1 with them. The check reads current along a rail on a pin finger that it crosses as the joined 0.44 um rail, and a damaged current file with one rail piece at ten times its current is caught (``make check-fault-em``). On release 1.2's top, a solve in a scratch folder with one box a supply pin gave 0.436 where the check reported 0.764.
 
@@ -431,6 +431,6 @@ Each map and each summary prints the run's name and commit. Give the name with `
 
 .. code-block:: sh
 
-   make drop-maps RUN_NAME=r51 RUN_COMMIT=dbe1a82
+   make drop-maps RUN_NAME=r53 RUN_COMMIT=8408242
 
 The map script marks the taps as the run fed each rail, which its report states. When a run was fed at the configuration's sources, the script draws those sources and fails if their number differs from the run's. Otherwise it draws the rail's pins from the run's layout.

@@ -78,9 +78,9 @@ Boundary budgets
 
 Every partition port is registered on both sides. Each budget below is the top's share of the core period at the partition's pins, counted from the mean clock arrival at the partition's registers. The partition's constraints use it as input or output delay, and the partition keeps the rest of the period less the setup uncertainty. The top's share is what its own wiring takes up to an input pin or after an output pin. The partition's side is what the partition leaves the top, its required time at an input pin or its arrival at an output pin, from the same mean arrival. A margin is the budget less the largest top share, or the smallest partition side less the budget, over all four partitions. Both must be positive.
 
-The budgets were first split from release 1.2's flat timing, and split again where a side came within a few tens of picoseconds on the 150 MHz layouts: ``med_*`` to 4.95 ns on run r32's and ``smp_*`` to 4.3 ns on run r34's (run records r34 and r36). The table gives the main branch's layouts in flat timing at the slow corner (``make boundary-budget``, run r51). ``func`` and ``bist`` give the same figures, since the top's constraints of the two modes differ only in name. ``make boundary-budget`` fails when a margin is not positive, and it is one of the own checks of ``make signoff``.
+The budgets were first split from release 1.2's flat timing, and split again where a side came within a few tens of picoseconds on the 150 MHz layouts: ``med_*`` to 4.95 ns on run r32's and ``smp_*`` to 4.3 ns on run r34's (run records r34 and r36). The table gives the main branch's layouts in flat timing at the slow corner (``make boundary-budget``, run r53). ``func`` and ``bist`` give the same figures, since the top's constraints of the two modes differ only in name. ``make boundary-budget`` fails when a margin is not positive, and it is one of the own checks of ``make signoff``.
 
-.. list-table:: Partition boundary budgets at 6.666 ns, run r51 (ns)
+.. list-table:: Partition boundary budgets at 6.666 ns, run r53 (ns)
    :header-rows: 1
 
    * - Ports
@@ -93,75 +93,75 @@ The budgets were first split from release 1.2's flat timing, and split again whe
    * - ``rst_n``
      - in
      - 3.35
-     - 2.326
-     - 3.914
-     - 1.024
-     - 0.564
+     - 2.921
+     - 3.834
+     - 0.429
+     - 0.484
    * - ``smp_*``
      - in
      - 4.3
-     - 3.137
-     - 5.473
-     - 1.163
-     - 1.173
+     - 3.300
+     - 5.464
+     - 1.000
+     - 1.164
    * - ``med_*``
      - in
      - 4.95
-     - 4.084
-     - 5.493
-     - 0.866
-     - 0.543
+     - 3.064
+     - 5.489
+     - 1.886
+     - 0.539
    * - ``cfg_data``
      - in
      - 4.35
-     - 1.843
-     - 5.455
-     - 2.507
-     - 1.105
+     - 0.836
+     - 5.483
+     - 3.514
+     - 1.133
    * - ``cfg_addr``, ``cfg_target``, ``cfg_valid``
      - in
      - 4.45
-     - 0.966
-     - 5.530
-     - 3.484
-     - 1.080
+     - 0.795
+     - 5.545
+     - 3.655
+     - 1.095
    * - ``bist_`` inputs
      - in
      - 4.97
-     - 4.259
-     - 5.493
-     - 0.711
-     - 0.523
+     - 2.799
+     - 5.450
+     - 2.171
+     - 0.480
    * - ``scan_in`` in ``func`` and ``bist``
      - in
      - 4.8
-     - 4.021
-     - 5.131
-     - 0.779
-     - 0.331
+     - 4.096
+     - 5.125
+     - 0.704
+     - 0.325
    * - ``out_*``
      - out
      - 3.0
-     - 3.052
-     - 4.868
-     - -0.052
-     - 1.868
+     - 0.704
+     - 5.117
+     - 2.296
+     - 2.117
    * - ``stat_*``
      - out
      - 3.5
-     - 2.897
-     - 5.184
-     - 0.603
-     - 1.684
+     - 0.783
+     - 5.416
+     - 2.717
+     - 1.916
    * - ``bist_fail``
      - out
      - 3.1
-     - 1.374
-     - 4.724
-     - 1.726
-     - 1.624
+     - 0.445
+     - 4.838
+     - 2.655
+     - 1.738
 
-The top's side of the ``out_*`` outputs has no margin in run r51: the top takes 3.052 ns at ``u_part0/out_valid``, 0.052 ns over the budget, where run r48 left 0.071 ns. The new placement of the top's grid change puts the boundary register of that pin 1.9 mm east, near its loads, and ``make boundary-budget`` fails on it. Every other margin is positive, the thinnest 0.331 ns on the partition's side of ``scan_in``. In release 2.0 the thinnest margin was the top's side of ``rst_n``, 0.130 ns (run r39).
+The top places each register that drives or takes a partition pin beside the pins that it faces, so that its share is a short wire. Before global placement the flow finds every such register, through buffers, inverters and the test-mode multiplexer of ``rst_n``, and places it in the strip's top rows, as near as the rows allow to the middle of its pins. It stays fixed through global placement and is then legalized with the other cells. A register that drives all four partitions, such as ``med_value``, ``smp_valid`` or the BIST bus, sits near the middle of the row, where its farthest pin is nearest. In run r53 the flow places 631 registers so, each at most 69 um from the strip's edge under the middle of its pins before legalization. Every margin is positive, the thinnest 0.325 ns on the partition's side of ``scan_in`` and, on the top's side, 0.429 ns at ``rst_n``, whose one register drives the four partitions. In release 2.0 the thinnest margin was the top's side of ``rst_n``, 0.130 ns (run r39).
 
 ``scan_in`` keeps 10 ns of the 50 ns period in ``shift``, and in the flow ``scan_en`` has 4.0 ns and the scan outputs 4.0 ns.
 
@@ -438,7 +438,7 @@ The macros are placed unrotated (R0 or MX), so that their Metal4 supply pins sta
 
 The partition is 800.16 um wide and 1,648.08 um tall. Utilization is the cell area after scan plus the macro area, over the core. At 53% the core would be about 750 um wide, and it is 790.56 um wide so that the nets that cross the macros get 44 um strips beside them, which gives 51.7% at the start. From north to south it holds ``u_coef0`` (R0, pins south), the MAC band with the FIR array, LMS update and coefficient registers, ``u_coef1`` (MX, pins north), a 50 um channel for the registers of ``u_coef2``, ``u_coef2`` (MX, pins north), ``u_notch`` (R0, pins south) back to back with it, and the notch and interface band with the sequencer, median history, configuration and BIST logic and the ports on the south edge. The read and write-back buses of ``u_coef2`` cross ``u_coef1`` on TopMetal1 in corridors left open in the partition grid, registered at both ends.
 
-The top is an L 3,437.76 um wide and 2,317.92 um tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, 141 rows or 532.98 um tall, runs from the west edge to the notch, which is 600 um wide and 582.12 um tall and cut from the southeast corner for the link serializer. The strip is taller than the planned 300 um because the top's own logic is 25,367 cells, not 16,000, and it has the most rows that the die area limit allows. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge. The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, planned at 54%. In run r48 the 641,871 um2 of cells after the scan swap and the 98,977 um2 of the buffer macros fill 50.4% of the strip at the start, and placement, whose repair adds about 4 points, fills 54.30%, within the 51 to 57% accepted.
+The top is an L 3,437.76 um wide and 2,317.92 um tall. The partitions sit in one row along the north edge with 30 um channels between them and a 36 um channel beneath them, both under the requirement's 40 um. A west margin of at least 70 um holds the supply rings that feed the row from the west taps. The south strip, 141 rows or 532.98 um tall, runs from the west edge to the notch, which is 600 um wide and 582.12 um tall and cut from the southeast corner for the link serializer. The strip is taller than the planned 300 um because the top's own logic is 25,367 cells, not 16,000, and it has the most rows that the die area limit allows. The strip holds, west to east, the TAP and ADC receivers at the west edge, the frame assembler and median unit, dispatch, configuration and the BIST sequencer, and the output buffer macros with the uplink framer next to the notch. The partition ports lie on the west part of each partition's south edge, and the top's registers that face them are placed in the strip's top rows beneath them (section Boundary budgets). The channels beside and beneath the partitions are routing channels with soft placement blockages that admit only repeaters, so the top's utilization is its own cell and macro area over the south strip, planned at 54%. The 641,871 um2 of cells after the scan swap and the 98,977 um2 of the buffer macros fill 50.4% of the strip at the start, and placement, whose repair adds about 4 points, fills 54.62% in run r53, within the 51 to 57% accepted.
 
 Both levels carry spare cells for metal-only changes after hand-off, in clusters on a regular grid over their rows: 28 clusters at a 190 um pitch in the partition and 48 at 170 um in the south strip, each with twelve gates and one scan flip-flop of the core clock, which is in a chain. Their free sites are filled with the kit's decap cells before detailed routing, except for a reserve near the spares and along the paths with the least setup slack. The integration notes give the cells and how a change uses them.
 
@@ -468,7 +468,7 @@ The RTL was frozen at commit cb3ec13. From then on, an RTL change needs a reason
    * - ``cns_top``
      - 3,437.76 x 2,317.92 um, less the 600.00 x 582.12 um notch at the southeast corner
      - 7,619,181 um2 (bounding box 7,968,453 um2)
-     - 50.4% of the south strip in run r48, planned at 54%
+     - 50.4% of the south strip, planned at 54%
 
 Releases
 --------
