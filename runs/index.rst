@@ -666,3 +666,25 @@ Each row is one run of the flow or of the sign-off command. Slack is in ns at th
      - 0
      - 1.319, 7.97
      - :doc:`r50-topmetal2-spacing`
+   * - r53
+     - 8408242
+     - both
+     - record run with every register that faces a partition pin placed beside its pins: SIGNOFF PASS at both levels, the top's row of ``runs/signoff.csv`` renewed; 18 of 18 own checks, ``out_*`` keeps 2.296 ns on the top's side
+     - +0.253, +0.234
+     - 0
+     - +0.101, +0.081
+     - 
+     - 0
+     - 1.319, 7.97
+     - :doc:`r53-boundary-registers`
+   * - r54
+     - 5094056
+     - both
+     - release run in a fresh clone with an empty ``build/``: SIGNOFF PASS with the release bars at both levels; 18 of 18 own checks; both levels' final DEF and netlists equal run r53's
+     - +0.253, +0.234
+     - 0
+     - +0.101, +0.081
+     - 
+     - 0
+     - 1.319, 7.97
+     - :doc:`r53-boundary-registers`
