@@ -288,7 +288,7 @@ Your chip's clock tree must meet the engine's ``clk`` port about 2.62 ns ahead o
      - 0.051
      - 0.047
 
-Most of the delay sits inside the partitions. Each partition's register tree is 8 to 9 cells deep and takes about 1.48 ns at the slow corner from its ``clk`` pin to its registers. The partition's memories must be clocked about 0.8 ns ahead of their pin registers, and their branch, from a buffer at the middle of the four macros on the pin's own net, reaches them 0.57 to 0.78 ns after the pin. A branch started at the pin, as at the top, was tried and left out: the partition's routing then ended with 525 router markers, and the top's registers came later. The top's trunk reaches the four partition pins 1.04 to 1.07 ns after the port through five cells. The top balances its own registers, which the clock reaches 2.62 ns after the port on average, against the partitions' boundary registers, which it reaches 0.10 to 0.14 ns earlier.
+Most of the delay sits inside the partitions. Each partition's register tree is 8 to 9 cells deep and takes about 1.48 ns at the slow corner from its ``clk`` pin to its registers. The partition's memories must be clocked about 0.8 ns ahead of their pin registers, and their branch, from a buffer at the middle of the four macros on the pin's own net, reaches them 0.58 to 0.79 ns after the pin. A branch started at the pin, as at the top, was tried and left out: the partition's routing then ended with 525 router markers, and the top's registers came later. The top's trunk reaches the four partition pins 1.04 to 1.07 ns after the port through five cells. The top balances its own registers, which the clock reaches 2.62 ns after the port on average, against the partitions' boundary registers, which it reaches 0.10 to 0.14 ns earlier.
 
 In release 1.0 the top's output buffer macros took their branch from the clock port's own net, through a buffer placed at the macros 2.4 mm away, so that wire loaded the port, and the clock reached the root of the register tree 0.58 ns after the port with a slew of 0.96 ns. Their branch now starts with a buffer at the port and is repeated every 700 um. The trunk to the partitions still runs through the tree builder's H-tree, whose wire to each partition pin is 1.05 to 6.6 times the Manhattan distance (``u_part0`` takes 2,519 um of wire for 381 um), because the partitions are ordinary sinks of the core clock's tree. A trunk of its own along the channel under the row was not built, because the tree builder would have to leave the partition pins to it and the top's registers would have to be balanced against it again.
 
